@@ -1,0 +1,340 @@
+Interface of the write-ordering unit
+=====================================
+
+The write-ordering unit (``wou_top``) takes no-snoop DMA writes from the die's fabric on eight AXI4
+write slaves and hands them to eight DDR5 subchannel controllers. A stream's writes become visible in
+sequence order, even where consecutive writes of the stream go to different channels. This note gives
+what can be seen at the ports and registers, which is what the testbench checks.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - ports timed by it
+   * - ``mclk``
+     - 1.111 ns (900 MHz)
+     - ``ddr<c>_*``
+   * - ``nclk``
+     - 1.000 ns (1.0 GHz)
+     - ``axi<c>_*``
+   * - ``pclk``
+     - 10.0 ns (100 MHz)
+     - ``apb_*``
+
+The three clocks are asynchronous to each other. Each has its own active-low reset (``mrst_n``,
+``nrst_n``, ``prst_n``), which may be asserted at any time and is released without regard to the
+other clocks. At power-up all three are asserted together, with every clock running. In scan shift all
+three clocks run at 100 MHz.
+
+Ports
+-----
+
+``c`` runs from 0 to 7. Directions are seen from the unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``axi<c>_awvalid``, ``axi<c>_awready``
+     - in, out
+     - 1, 1
+     - nclk
+     - AW handshake
+   * - ``axi<c>_awid``
+     - in
+     - 8
+     - nclk
+     - returned as ``bid``
+   * - ``axi<c>_awaddr``
+     - in
+     - 40
+     - nclk
+     - byte address of the first beat; bits 4:0 are ignored
+   * - ``axi<c>_awlen``
+     - in
+     - 8
+     - nclk
+     - beats minus one, 0 to 7
+   * - ``axi<c>_awsize``
+     - in
+     - 3
+     - nclk
+     - must be 5 (32 bytes)
+   * - ``axi<c>_awburst``
+     - in
+     - 2
+     - nclk
+     - must be 1 (INCR)
+   * - ``axi<c>_awuser``
+     - in
+     - 14
+     - nclk
+     - ``{seq[7:0], stream[5:0]}``
+   * - ``axi<c>_wvalid``, ``axi<c>_wready``
+     - in, out
+     - 1, 1
+     - nclk
+     - W handshake
+   * - ``axi<c>_wdata``, ``axi<c>_wstrb``, ``axi<c>_wlast``
+     - in
+     - 256, 32, 1
+     - nclk
+     - write beat
+   * - ``axi<c>_bvalid``, ``axi<c>_bready``
+     - out, in
+     - 1, 1
+     - nclk
+     - B handshake
+   * - ``axi<c>_bid``, ``axi<c>_bresp``
+     - out
+     - 8, 2
+     - nclk
+     - response, 0 (OKAY) or 2 (SLVERR)
+   * - ``ddr<c>_wvalid``, ``ddr<c>_wready``
+     - out, in
+     - 1, 1
+     - mclk
+     - beat handshake to the controller
+   * - ``ddr<c>_waddr``
+     - out
+     - 35
+     - mclk
+     - address bits 39:5 of this beat
+   * - ``ddr<c>_wdata``, ``ddr<c>_wstrb``
+     - out
+     - 256, 32
+     - mclk
+     - beat data and byte strobes
+   * - ``ddr<c>_wlast``
+     - out
+     - 1
+     - mclk
+     - last beat of a write
+   * - ``ddr<c>_wtag``
+     - out
+     - 6
+     - mclk
+     - tag of the write, the same on all its beats
+   * - ``ddr<c>_ackvalid``, ``ddr<c>_acktag``
+     - in
+     - 1, 6
+     - mclk
+     - the controller has made the tagged write visible
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1, 1, 1
+     - pclk
+     - APB3 control
+   * - ``apb_paddr``, ``apb_pwdata``
+     - in
+     - 12, 32
+     - pclk
+     - byte address and write data
+   * - ``apb_prdata``, ``apb_pready``, ``apb_pslverr``
+     - out
+     - 32, 1, 1
+     - pclk
+     - read data, ready and error
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - all
+     - scan shift enable; test mode (clock gates pass the clock)
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 72, 72
+     - all
+     - scan chains: bits 8c to 8c+7 are partition c's, bits 64 to 71 the top's own
+   * - ``mclk``, ``nclk``, ``pclk``
+     - in
+     - 1
+     -
+     - clocks
+   * - ``mrst_n``, ``nrst_n``, ``prst_n``
+     - in
+     - 1
+     -
+     - resets, active low, asynchronous
+
+In functional mode ``scan_en`` and ``test_mode`` are 0.
+
+Writes
+------
+
+A write is an AXI4 INCR burst of 1 to 8 beats of 32 bytes that does not cross a 256-byte boundary
+(``awaddr[7:5] + awlen <= 7``). Beat ``k`` of a write goes to address ``awaddr[39:5] + k``. Only the
+first and the last beat may have partial strobes. A beat in between with ``wstrb`` other than all
+ones is a strobe fault. The W beats on a port follow the order of the AWs on that port, as AXI4 requires;
+a W beat may arrive before its AW.
+
+A write is malformed when ``awsize`` is not 5, ``awburst`` is not 1, ``awlen`` is over 7, or the burst
+crosses a 256-byte boundary. Its beats are taken up to ``wlast`` and dropped, it never reaches a
+controller, and its B is SLVERR. It still counts in its stream's sequence, so that the stream goes on.
+
+Where a strobe fault is found on beat ``k``, beat ``k`` and every later beat of that write reach the
+controller with ``wstrb`` of zero, and the write's B is SLVERR. Beats before ``k`` may already have
+been written. The write still counts as written for the order of its stream.
+
+Each accepted AW gets exactly one B, on its own port, in AW order, with ``bid`` equal to ``awid``.
+B is sent once the write has been admitted by the ordering logic and its last beat has been taken.
+A B does not wait for the controller's acknowledgment.
+
+Every malformed AW and every strobe fault is counted in an APB register (``ERR_AW``, ``ERR_STRB``).
+
+Order
+-----
+
+A write carries its stream ``s`` (64 streams) and sequence number ``n`` (8 bits, wrapping) in ``awuser``.
+The unit guarantees the following, for every stream.
+
+* Write (s, n) appears on its controller port only after every earlier write of s that went to
+  another channel has been acknowledged by that channel's controller.
+* Earlier writes of s on the same channel have all their beats accepted on that port before the
+  first beat of (s, n) appears.
+* A write's beats appear contiguously, in address order, with ``wlast`` on the last one.
+
+Where requests meet, the outcome is as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - requests that meet
+     - outcome
+   * - two writes of one stream, on any channels
+     - sequence order, by the rules above
+   * - writes of different streams, on one channel or on several
+     - the order is free
+   * - writes of different streams to one address
+     - the order is free; the stream of each write says what its writer needs
+   * - a malformed write or one with a strobe fault, and later writes of its stream
+     - the later writes go on in sequence order; the faulty write holds no one up
+   * - two acknowledgments in one cycle on different channels
+     - both are taken
+   * - a tag
+     - not reused on its channel until the controller has acknowledged it
+   * - a released write and a new write on one channel
+     - the released write of the same stream goes first; other streams are free
+   * - an APB write of ``GATE_CTRL`` and traffic on that channel
+     - the new setting takes effect within 20 mclk cycles of the APB access's end; no transfer is lost
+
+Latency and rate
+----------------
+
+* When an acknowledgment on one channel completes the set that a parked write waited for, and the
+  target port is ready, has no drain in progress and its drain buffer has room, both beats of the
+  released write's first 64-byte line are on the target port within 8 mclk cycles. Cycle 0 is the cycle
+  in which ``ddr<c'>_ackvalid`` is high, and the second beat is accepted in cycle 8 or earlier.
+* Each channel moves one beat per mclk cycle in and out when its writes do not park, so the unit
+  carries 8 x 32 B x 900 MHz = 230.4 GB/s. A channel whose writes all park runs at half that rate.
+
+APB registers
+-------------
+
+Every access takes at least four pclk cycles after the setup phase: ``apb_pready`` is low while the
+access is passed to mclk and back. While ``mrst_n`` holds mclk in reset, an access waits with
+``apb_pready`` low. Unmapped offsets read as zero and answer with ``apb_pslverr``; a write to a
+read-only register is ignored and answered with ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - reset
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x574F_0001
+     - fixed identification
+   * - 0x004
+     - ``GATE_CTRL``
+     - RW
+     - 0x0000_0000
+     - bits 7:0 hold channel c's regional clock gate open
+   * - 0x008
+     - ``GATE_IDLE``
+     - RW
+     - 0x0000_0040
+     - bits 11:0: idle mclk cycles before a channel's gate closes (values below 8 act as 8)
+   * - 0x00C
+     - ``GATE_STATUS``
+     - RO
+     - 0x0000_0000
+     - bits 7:0: channel c's gate is closed
+   * - 0x010
+     - ``ERR_AW``
+     - RO
+     - 0
+     - bits 15:0: malformed AWs on all ports, saturating
+   * - 0x014
+     - ``ERR_STRB``
+     - RO
+     - 0
+     - bits 15:0: strobe faults on all ports, saturating
+   * - 0x018
+     - ``ERR_CLEAR``
+     - WO
+     -
+     - writing 1 to bit 0 clears ``ERR_AW`` and ``ERR_STRB``; reads as zero
+
+The mclk copies of ``GATE_CTRL`` and ``GATE_IDLE`` take a written value within 20 mclk cycles of the
+access's end.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum low time
+     - what it does alone
+   * - ``mrst_n``
+     - 20 ns
+     - Drops all ordering state, hold queues, free lists and tags. Writes accepted but not yet
+       acknowledged by a controller are lost, as they are in the controller, which shares this reset.
+       Every accepted AW whose B has not been sent is answered with SLVERR, in order, and its beats are
+       taken up to ``wlast`` and dropped. ``awready``, ``wready`` and ``ddr<c>_wvalid`` stay low while
+       the mclk logic is in reset. The configuration returns to its reset values.
+   * - ``nrst_n``
+     - 20 ns
+     - Resets the AXI side. ``awready``, ``wready`` and ``bvalid`` stay low while it is held. An
+       accepted AW that was not yet offered for admission becomes a null write: it advances its stream
+       and is never sent. One already offered is sent, and beats that will not arrive are sent with zero
+       strobes up to ``wlast``. No B is sent for any AW accepted before the reset. The fabric keeps its
+       stream numbering across it.
+   * - ``prst_n``
+     - 40 ns
+     - Returns the APB side to reset. An access in progress is dropped, and the mclk copies of the
+       configuration keep their values until the next APB write. A reset never makes a configuration
+       write.
+
+The minimum lengths cover every synchronizer and handshake that a reset must pass (see the
+specification, Resets). The first transfer after a reset ends may come in the first cycle in which the
+ready signal is high.
+
+What the unit needs from its neighbours
+---------------------------------------
+
+The fabric:
+
+* numbers each stream's writes ``0, 1, 2, ...`` (modulo 256) over all eight ports together;
+* presents write (s, n+1) on any port no earlier than the AW handshake of (s, n);
+* after ``mrst_n``, sends a stream's second write only after the B of its first one;
+* keeps its numbering across ``nrst_n``.
+
+The controller:
+
+* shares ``mrst_n`` with the unit;
+* acknowledges each write once, by its tag, in any order, and only after its last beat;
+* may hold ``wready`` low for any number of cycles.

@@ -1,0 +1,12 @@
+// Sizes shared by the partition and the top.
+package wou_pkg;
+
+  localparam int CHANNELS = 8;
+  localparam int STREAMS = 64;
+  localparam int BARRIERS = 32;
+  localparam int LINES = 128;
+  localparam int TAGS = 64;
+  localparam int REQUEST_CREDITS = 4;
+  localparam int HOLD_DEPTH = 32;  // sizing parameter, 16 to 48
+
+endpackage

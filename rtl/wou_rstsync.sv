@@ -1,0 +1,25 @@
+// Reset synchronizer: asserts at once, releases after two edges of its own clock.
+module wou_rstsync (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic test_mode,
+  output logic sync_rst_n
+);
+
+  logic stage0;
+  logic stage1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage0 <= 1'b0;
+      stage1 <= 1'b0;
+    end else begin
+      stage0 <= 1'b1;
+      stage1 <= stage0;
+    end
+  end
+
+  // Test mode hands the reset pin straight to the logic, so that scan controls it
+  assign sync_rst_n = test_mode ? rst_n : stage1;
+
+endmodule
