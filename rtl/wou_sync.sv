@@ -1,7 +1,7 @@
 // Synchronizer for a level that comes from another clock domain.
 module wou_sync #(
   parameter int WIDTH = 1,
-  parameter int STAGES = 2
+  parameter int STAGES = 3
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] async_in,

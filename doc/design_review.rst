@@ -1,0 +1,191 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by readers who had no part in it, each working concrete
+cases through it. Cases 1 to 13 came from that review and changed the plan. Cases 14 to 20 were found
+later by reading the plan again, and changed the partition and top contract. Every case has a run, a
+model or a script that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Stream s sends seq 0, 1 and 2 to channels A, B and A. (s,0) bypasses on A and (s,1) parks on B
+       owing A. The acknowledgment of (s,0) brings A's count to zero in the same cycle in which (s,2) is
+       granted a park on A. The filter drops the zero event because of that grant, a park raises no
+       count, no later event comes, and the stream stops.
+     - high
+     - Only counter-raising messages (bypass grants and releases) open the stale window.
+     - * message model, deadlock property
+       * bench run directed, case A-B-A
+   * - 2
+     - A zero event empties an owe set one cycle after a park grant, and the release read samples the
+       bank before the first park beat is written. The controller gets stale data.
+     - high
+     - An entry releases only when its beats are in the bank, and a partition asks for a drain read
+       only for a header whose beats are all written.
+     - * pipeline model, data property
+       * bench run backpressure, case W long after AW on a parked write
+   * - 3
+     - A channel drains an 8-beat write while another entry releases on it. The release read's beat
+       reaches the single drain input flop before ``wlast``, and a beat is lost. One cycle of
+       ``wready`` low does the same.
+     - high
+     - A 6-beat drain buffer, with the top holding the landing credit. Without the credit the top sends
+       the release alone.
+     - bench run backpressure, case two releases during a long drain with random ``wready``
+   * - 4
+     - The offer and grant loop, registered both ways, takes 4 cycles, so 64-byte writes reach half a
+       beat per cycle, 115.2 GB/s.
+     - high
+     - A 4-entry request queue per channel at the top, with credits and up to one grant per channel
+       per cycle.
+     - bench run workload, ``FIGURE throughput_gbps`` against 230
+   * - 5
+     - An entry on channel B holds two writes of s. After the release, the next write of s on B is
+       granted a bypass and goes out before the second held write, whose beat is not yet ready.
+     - medium
+     - A bypass of stream s waits while released writes of s are pending on its channel.
+     - bench run directed, case two-write barrier then a bypass on the same channel
+   * - 6
+     - ``mrst_n`` alone drops a parked write already answered OKAY, leaves a cut bypass write's beats in
+       the W FIFO for the next AW, replays old FIFO entries from one-sided pointers, and lets old
+       acknowledgments arrive for reused tags.
+     - high
+     - ``mrst_n`` is shared with the controllers. AWs are kept until their B and answered with SLVERR
+       in order, with their beats dropped to ``wlast``. FIFO pointers are reset together by a
+       handshake. Accepted writes that were not yet acknowledged are lost, as stated in the interface.
+     - bench runs mrst and reset_min, with a B count per AW
+   * - 7
+     - ``nrst_n`` alone drops an unadmitted (s,17) while ``next_seq[s]`` stays 17, so the stream stops.
+       An admitted 4-beat bypass loses its last 2 beats, and the port never sees ``wlast``.
+     - high
+     - The fabric keeps its numbering across ``nrst_n``. A dropped AW passes admission as a null write,
+       and an admitted write is finished with zero-strobe beats.
+     - bench runs nrst and reset_min
+   * - 8
+     - (s,9) with ``awsize`` 4 gets SLVERR and is never offered, so (s,10) is never granted. A bad strobe
+       on beat 2 of a bypass write is found after beats 0 and 1 have left.
+     - high
+     - Malformed AWs pass admission as null writes. A late strobe fault finishes the write with zero
+       strobes and a SLVERR.
+     - bench run errors
+   * - 9
+     - With a toggle request at 1 on both sides, ``prst_n`` clears it, and mclk sees a change and loads
+       data that is being reset.
+     - medium
+     - A level request acted on at its rising edge only, and ignored while mclk's view of ``prst_n``
+       is asserted.
+     - bench runs prst and reset_min
+   * - 10
+     - The plan read only the first beat of a released line. The partition's own request for beat 1
+       puts the line's end on the port in cycle 11.
+     - high
+     - The top reads both beats of the first line, so the line ends on the port in cycle 8.
+     - bench run ordering, ``FIGURE release_cycles`` against 8
+   * - 11
+     - With 2,048 top registers on the park path and about 7,100 ungated top flops, the gated share is
+       81% at 16 headers and 84.7% at 24.
+     - medium
+     - No top registers on the park data path. The depth is chosen with the share from the same
+       synthesis.
+     - gated-share script on the first synthesis and every final netlist
+   * - 12
+     - Enable registers at the taps (about 220 ps) against partition leaves (about 425 ps) give a flat
+       mclk skew of about 205 ps.
+     - medium
+     - Each enable register is a leaf of the top's balanced tree, and the gating check launches late.
+     - flat timing script (skew and gating slack), trunk-spread script
+   * - 13
+     - About 2,360 wires cross x = W/2, the 30 um street has about 1,900 tracks, and an unbuffered
+       300 um M6 run over the partitions has a slew of about 415 ps.
+     - medium
+     - The excess runs on M6 over partitions 4 to 7 with a repeater stage in each channel. The street
+       height is set from the global-route map.
+     - congestion map of the inner corner at the first top placement, sign-off slew check
+   * - 14
+     - A regional gate closes in the cycle new traffic arrives. The partition misses edges while its
+       request stays high, and the top takes the one request twice.
+     - high
+     - Sleep request and acknowledgment per partition. The gate closes only after the acknowledgment,
+       with nothing pending.
+     - * bench run gates, case traffic at the idle limit
+       * message model, unexpected message
+   * - 15
+     - A release read takes the bank slot already promised to a park beat, and the beat has nowhere to
+       wait.
+     - high
+     - The partition keeps each sent park beat until the bank controller acknowledges its write, and
+       sends displaced beats again. Only acknowledged beats count.
+     - * bench run allpark, with releases on the same channel
+       * pipeline model, data property
+   * - 16
+     - After ``mrst_n`` alone the top and the fabric disagree on a stream's next sequence number, and
+       the stream stops.
+     - high
+     - After ``mrst_n`` each stream's ``next_seq`` is loaded from its first request. The fabric sends a
+       stream's second write only after the first one's B.
+     - bench run mrst, case streams resumed at arbitrary numbers
+   * - 17
+     - A barrier index is given to a new entry while the partition still drains the headers of its
+       previous owner, and the new entry's headers are drained as released.
+     - high
+     - Released flags on the hold-queue headers, set at the release on the headers present. The drain
+       follows the flag.
+     - * message model, order property
+       * bench run directed, case index reuse during a drain
+   * - 18
+     - ``nrst_n`` withdraws a write that the top has already queued as a normal request, and its
+       sequence number is used twice.
+     - high
+     - Only AWs not yet offered become null writes. Offered ones are completed with zero-strobe beats.
+     - bench run nrst, case reset with requests in the queue
+   * - 19
+     - Writes that join an entry later hold back the release of its ready first line beyond 8 cycles.
+     - medium
+     - The release waits only for the beats of the entry's first held write (the full flag).
+     - * bench run ordering, ``FIGURE release_cycles``
+       * bench run directed, case late join
+   * - 20
+     - With the landing read and the release tied to the first write only, a new entry's first line
+       overtakes released or bypassed writes of the same stream on its own channel.
+     - high
+     - The owe set at arming is the full live set of the stream, the own channel included.
+     - * message model, order property
+       * bench run directed, case same-channel overtake
+
+The wire count of case 13 is now about 2,460 with the current ports, and the street takes about 1,010
+of them (see the specification, Floorplan). With case 13 came a smaller correction. The longest channel 0
+AXI wire is at least 384 um, not 350 um, so the partition's input budget is derived from that wire.
+
+Contract changes
+----------------
+
+Cases 14 to 20 changed the partition and top contract as follows:
+
+* ``gate_sleep`` and ``gate_sleep_ack`` joined ``gate_busy`` and ``gate_wake`` (case 14).
+* ``bank_wack`` and ``bank_wnack`` were added, and the partition keeps up to four sent park beats
+  (case 15).
+* The interface gained the fabric rule after ``mrst_n``, and the top resynchronizes ``next_seq``
+  (case 16).
+* Hold-queue headers carry a released flag, and a barrier index may be reused at once (case 17).
+* ``ord_full`` and the entry's ``full`` flag replaced the count of beats still to be parked (case 19).
+* The owe set includes the own channel, and ``ord_rel_read`` with the landing buffer replaced the
+  partition's own request for the first line (cases 10 and 20).
+
+Not yet reviewed
+----------------
+
+The specification adds the following, which have not had the same review:
+
+* Three synchronizer stages into mclk and nclk, from the MTBF figures.
+* The mark handshake on ``nrst_n``, which keeps the FIFO contents across it, and the pointer reset
+  handshake on ``mrst_n``, both four-phase and finished inside the minimum reset length.
+* The top's view of ``nrst_n``, which holds the regional gates open.
+* A W FIFO of at least 10 beats.

@@ -1,0 +1,130 @@
+Integration notes
+=================
+
+The write-ordering unit (``wou_top``) is delivered as one hard block for the server I/O die. It sits
+between the die's fabric crosspoint, which fills the notch of its L-shaped outline, and eight DDR5-7200
+subchannel controllers along its south edge. Its behaviour at the ports is fixed in "Interface of the
+write-ordering unit" and its sizes, clocking and budgets in the specification. These notes say what chip
+integration must provide and what it gets.
+
+Hand-off views
+--------------
+
+All views come from one signed-off run and are built by the Makefile.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+     - used for
+   * - top GDS
+     - ``wou_top`` with the eight partitions and the sixteen macros merged
+     - placing the unit in the die, DRC and LVS of the die
+   * - partition abstract
+     - LEF of ``wou_chan`` (outline, pins, M5 supply pins, blockages on M1 to M5) and its Liberty for
+       each sign-off corner
+     - timing and checking the top against the partition without its layout
+   * - SDC
+     - one file for ``func`` and one for ``shift``
+     - the clocks, uncertainties, port budgets and crossing bounds that the unit was closed to
+   * - pin map
+     - every top pin with its side, layer, position and clock
+     - routing the fabric, controller, APB, scan, clock and reset nets to the unit
+
+The outline is a 2:1 box with its upper-right quarter cut out. Its size is an estimate until RTL freeze,
+about 644 x 322 um at the plan's partition size (see the specification, Floorplan). After RTL freeze the
+outline does not change.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - side
+   * - ``ddr<c>_``
+     - south edge of the lower arm, channel 0 at the west, in the controllers' order
+   * - ``axi0_`` to ``axi3_``
+     - the west-facing notch edge
+   * - ``axi4_`` to ``axi7_``
+     - the south-facing notch edge
+   * - ``apb_``, ``scan_``, ``test_mode``, ``pclk``, ``prst_n``
+     - west edge
+   * - ``mclk``, ``mrst_n``
+     - middle of the south edge
+   * - ``nclk``, ``nrst_n``
+     - a notch edge next to the inner corner
+
+Clocks and resets at the pins
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - requirement
+   * - ``mclk``
+     - 1.111 ns from the memory PLL, the controllers' clock. Setup uncertainty 35 ps and hold 10 ps are
+       inside the unit's budget.
+   * - ``nclk``
+     - 1.000 ns from the fabric PLL, asynchronous to the others. Setup uncertainty 30 ps.
+   * - ``pclk``
+     - 10.0 ns, asynchronous to the others. Setup uncertainty 300 ps.
+   * - ``mrst_n``, ``nrst_n``, ``prst_n``
+     - active low, asynchronous, no timing relation to any clock. Low for at least 20, 20 and 40 ns.
+       All three low together at power-up with the clocks running.
+   * - ``scan_en``, ``test_mode``
+     - 0 in functional operation, 1 in scan shift, with every clock at 10 ns.
+
+``mrst_n`` must be the same reset as the eight controllers', because the unit drops its tags with it and
+expects no acknowledgment of an old tag afterwards.
+
+The ``ddr<c>_`` budgets (440 ps in and out) count from the mean mclk arrival at the unit's port
+registers. The mclk insertion from the pin to those registers is at most 600 ps (about 425 ps planned,
+an estimate), and the signed-off run reports the measured mean with the hand-off. The die's clock
+to the controllers must be balanced to that arrival, or the controllers' side of the budget shrinks by
+the difference. The same holds for nclk and the ``axi<c>_`` budgets (450 ps) on the fabric side.
+
+Neighbours
+----------
+
+What the unit needs from the fabric and from the controllers is listed in the interface note (What the
+unit needs from its neighbours). Full rate with 64-byte writes also needs the controllers to acknowledge
+within the latency derived in the specification (Throughput). A slower controller lowers the rate of its
+own channel, not the order.
+
+Power
+-----
+
+The unit has one supply pair, VDD and VSS, and no power domains. Its grid runs from M6 to M9 at the top,
+and M1 to M5 inside the partitions.
+
+* The die's bumps must land on the unit's M9 in a 50 um array for each rail, with VSS offset by half a
+  pitch in both directions. This is the feed for which the grid was analysed. Another bump map needs a
+  new IR analysis.
+* The static IR-drop limit is 3% per rail from the bumps to every cell. The unit splits it into 0.8% for
+  the partitions and 2.2% for the top. The drop above the bumps belongs to the die.
+* Each of the sixteen macros was taken at 5 mW in the analysis.
+
+Scan
+----
+
+The unit has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``. Bits 8c to 8c+7 belong to
+partition c and bits 64 to 71 to the top's own flops. Every chain stays within one clock domain. The
+chains are made of ``SDFH*`` flops, which have only an inverted output, so data inverts once per flop
+along a chain. The chain lengths come with the pin map from the signed-off netlist. In ``test_mode``
+every regional clock gate passes the clock and the reset synchronizers pass the reset pins straight to
+the logic, so the resets can be driven from the tester.
+
+Only scan shift is timed for test. A capture cycle at the functional clock rate is not covered by the
+constraints.
+
+Status
+------
+
+Sign-off has not been run at this stage. No hand-off view exists yet, and every size, delay and budget in
+these notes is a plan figure or an estimate from the specification. The pin positions, the outline and
+the partition budgets are fixed from the first synthesis and top placement, and the outline at RTL
+freeze.
