@@ -143,9 +143,10 @@ zero event leaves per cycle.
 The top sets ``live[s][c]`` when it grants a bypass of s to c or releases an entry of s on c. A zero
 event (s, c) clears ``live[s][c]`` and bit c of the owe set of every armed entry of s, unless the top
 sent a bypass grant or release of s to c within the stale window. Such an event left the partition
-before the raise arrived, and a later zero event will follow. The window runs from the cycle in which
-the raise was decided to the cycle in which a zero event that left before the raise was processed
-(derived in the specification from the pipeline depths; four cycles as drawn).
+before the raise arrived, and a later zero event will follow. A zero event processed in cycle P is
+dropped when such a raise was decided in cycle P-1, P-2 or P-3 (the derivation is in the
+specification). One processed in the raise's own decision cycle is applied, and on the live bit the
+raise wins over the clear.
 
 Barrier table
 -------------
@@ -153,15 +154,20 @@ Barrier table
 32 entries. Each holds its stream, channel, owe set (8 bits), armed and released flags, the link to the
 next entry of its stream, the first write's line, and a ``full`` flag. An entry arms when it becomes the
 oldest entry of its stream: at creation if there is none older, otherwise when the one before it is
-released. Its owe set at arming is ``live[s]``, the full live set of the stream, including its own
-channel. Own-channel writes must be waited for too, because released and bypassed writes on one channel
+released. Its owe set at arming is the full live set of the stream, including its own channel, as it
+stands after the cycle's own updates: the bits that this cycle's zero events clear are left out, and
+the channels of this cycle's bypass grants and releases of s are added. Own-channel writes must be waited for too, because released and bypassed writes on one channel
 can otherwise be overtaken by this entry's first line, which the top reads ahead of the partition's own
 drain. ``ord_full`` sets ``full``. An entry releases when it is armed, its owe set is empty and it is
 ``full``. Writes that joined it later do not delay it; the partition drains them only once their beats
 are all in the bank.
 
 On release the top sends ``ord_rel`` to the entry's channel and frees the entry; its index can be given
-to a new entry at once. If that channel's landing credit is free, the top also reads both beats of the
+to a new entry at once. A grant decided in the release cycle treats the released entry as gone. No
+write joins it, a new entry for its stream arms at creation, and the released entry's channel counts as
+live for the bypass decision. ``ord_rel`` and ``ord_gnt`` to one partition leave the top with the same
+latency, and where both arrive in one cycle the partition applies the release first, so a header made
+by that grant is never marked by it. If that channel's landing credit is free, the top also reads both beats of the
 first write's first line, in the cycle after the decision and the next, and sets ``rel_read``; the data
 comes back with ``bank_rdata_rel`` = 1.
 
