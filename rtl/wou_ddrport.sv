@@ -160,8 +160,16 @@ module wou_ddrport #(
       ddr_waddr <= use_drain ? drain_addr : bypass_addr;
       ddr_wdata <= use_drain ? drain_data : bypass_data;
       ddr_wstrb <= use_drain ? drain_strb : bypass_strb;
-      ddr_wlast <= beat_last;
       ddr_wtag <= starting ? tag_queue[0] : open_tag;
+    end
+  end
+
+  // Last-beat reset, so that no control output is unknown after reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ddr_wlast <= 1'b0;
+    end else if (load) begin
+      ddr_wlast <= beat_last;
     end
   end
 

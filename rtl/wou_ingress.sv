@@ -256,6 +256,14 @@ module wou_ingress (
   always_ff @(posedge nclk) begin
     if (b_take_doomed || b_take_result) begin
       axi_bid <= pend_id[pend_head[3:0]];
+    end
+  end
+
+  // Response reset, so that no control output is unknown after reset
+  always_ff @(posedge nclk) begin
+    if (!nclk_rst_n) begin
+      axi_bresp <= 2'b00;
+    end else if (b_take_doomed || b_take_result) begin
       axi_bresp <= (b_take_doomed || b_result_error) ? 2'b10 : 2'b00;
     end
   end
