@@ -303,9 +303,11 @@ Resets
      - 20 ns
      - Drops all ordering state, hold queues, free lists and tags. Writes accepted but not yet
        acknowledged by a controller are lost, as they are in the controller, which shares this reset.
-       Every accepted AW whose B has not been sent is answered with SLVERR, in order, and its beats are
-       taken up to ``wlast`` and dropped. ``awready``, ``wready`` and ``ddr<c>_wvalid`` stay low while
-       the mclk logic is in reset. The configuration returns to its reset values.
+       Every accepted AW whose B has not yet been presented is answered with SLVERR, in order, and its
+       beats are taken up to ``wlast`` and dropped; as AXI requires, each such B follows the write's last
+       W beat. A B that is already presented (``bvalid`` high) when the reset comes completes unchanged.
+       ``awready``, ``wready`` and ``ddr<c>_wvalid`` stay low while the mclk logic is in reset. The
+       configuration returns to its reset values.
    * - ``nrst_n``
      - 20 ns
      - Resets the AXI side. ``awready``, ``wready`` and ``bvalid`` stay low while it is held. An

@@ -110,6 +110,16 @@ module wou_chan #(
     .sync_rst_n (nclk_rst_n)
   );
 
+  // mrst_n seen on nclk: closes the AXI readies as soon as the mclk logic enters reset
+  logic mrst_nclk_n;
+
+  wou_rstsync u_mrst_nclk (
+    .clk        (nclk),
+    .rst_n      (mrst_n),
+    .test_mode  (test_mode),
+    .sync_rst_n (mrst_nclk_n)
+  );
+
   // Chains are stitched in layout
   assign scan_out = '0;
 
@@ -178,6 +188,7 @@ module wou_chan #(
   wou_ingress u_ingress (
     .nclk          (nclk),
     .nclk_rst_n    (nclk_rst_n),
+    .mrst_nclk_n   (mrst_nclk_n),
     .mclk          (mclk),
     .mclk_rst_n    (mclk_rst_n),
     .axi_awvalid   (axi_awvalid),

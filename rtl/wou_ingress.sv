@@ -2,6 +2,7 @@
 module wou_ingress (
   input  logic         nclk,
   input  logic         nclk_rst_n,
+  input  logic         mrst_nclk_n,
   input  logic         mclk,
   input  logic         mclk_rst_n,
 
@@ -56,7 +57,10 @@ module wou_ingress (
 );
 
   localparam int SETTLE = 4;         // own cycles between a pointer clear and the handshake edge that reports it
-  localparam int PEND_DEPTH = 16;    // AWs without a B
+  localparam int AW_DEPTH_LOG2 = 3;
+  localparam int W_DEPTH_LOG2 = 4;
+  localparam int PEND_LOG2 = 4;
+  localparam int PEND_DEPTH = 1 << PEND_LOG2;    // AWs without a B
   localparam int OPEN_LIMIT = 32;    // AWs whose wlast has not arrived
 
   typedef enum logic [1:0] {
@@ -92,15 +96,15 @@ module wou_ingress (
   logic        aw_accept;
   logic        w_accept;
   logic        w_push;
-  logic [3:0]  aw_write_used;
-  logic [3:0]  w_write_used;
+  logic [AW_DEPTH_LOG2:0] aw_write_used;
+  logic [W_DEPTH_LOG2:0]  w_write_used;
 
   logic [7:0]  pend_id [PEND_DEPTH];
-  logic [4:0]  pend_head;
-  logic [4:0]  pend_tail;
-  logic [4:0]  pend_count;
-  logic [4:0]  pend_count_next;
-  logic [4:0]  doom_count;
+  logic [PEND_LOG2:0] pend_head;
+  logic [PEND_LOG2:0] pend_tail;
+  logic [PEND_LOG2:0] pend_count;
+  logic [PEND_LOG2:0] pend_count_next;
+  logic [PEND_LOG2:0] doom_count;
   logic [5:0]  w_open;
   logic [5:0]  w_open_next;
   logic [5:0]  w_drop;
@@ -155,8 +159,8 @@ module wou_ingress (
 
   // AW AND W ACCEPTANCE
   // The ready outputs are cut at once by the synchronized reset, so that no transfer completes on the reset edge
-  assign axi_awready = aw_ready_q && nclk_rst_n;
-  assign axi_wready = w_ready_q && nclk_rst_n;
+  assign axi_awready = aw_ready_q && nclk_rst_n && mrst_nclk_n;
+  assign axi_wready = w_ready_q && nclk_rst_n && mrst_nclk_n;
   assign aw_accept = axi_awvalid && axi_awready;
   assign w_accept = axi_wvalid && axi_wready;
   assign w_push = w_accept && (w_drop == '0);
@@ -170,9 +174,12 @@ module wou_ingress (
   logic       w_closed;
 
   assign w_closed = w_accept && axi_wlast;
-  assign aw_room_next = aw_accept ? (aw_write_used < 4'd7) : (aw_write_used < 4'd8);
-  assign w_room_next = w_push ? (w_write_used < 4'd7) : (w_write_used < 4'd8);
-  assign pend_room_next = aw_accept ? (pend_count < 5'(PEND_DEPTH - 1)) : (pend_count < 5'(PEND_DEPTH));
+  assign aw_room_next = aw_accept ? (aw_write_used < (AW_DEPTH_LOG2+1)'((1 << AW_DEPTH_LOG2) - 1))
+                                  : (aw_write_used < (AW_DEPTH_LOG2+1)'(1 << AW_DEPTH_LOG2));
+  assign w_room_next = w_push ? (w_write_used < (W_DEPTH_LOG2+1)'((1 << W_DEPTH_LOG2) - 1))
+                              : (w_write_used < (W_DEPTH_LOG2+1)'(1 << W_DEPTH_LOG2));
+  assign pend_room_next = aw_accept ? (pend_count < (PEND_LOG2+1)'(PEND_DEPTH - 1))
+                                    : (pend_count < (PEND_LOG2+1)'(PEND_DEPTH));
   assign open_room_next = aw_accept ? (w_open < 6'(OPEN_LIMIT - 1)) : (w_open < 6'(OPEN_LIMIT));
   assign open_nonzero_next = aw_accept || (w_closed ? (w_open != 6'd1) : (w_open != '0));
 
@@ -218,7 +225,7 @@ module wou_ingress (
   // PENDING B QUEUE
   always_ff @(posedge nclk) begin
     if (aw_accept) begin
-      pend_id[pend_tail[3:0]] <= axi_awid;
+      pend_id[pend_tail[PEND_LOG2-1:0]] <= axi_awid;
     end
   end
 
@@ -255,7 +262,7 @@ module wou_ingress (
 
   always_ff @(posedge nclk) begin
     if (b_take_doomed || b_take_result) begin
-      axi_bid <= pend_id[pend_head[3:0]];
+      axi_bid <= pend_id[pend_head[PEND_LOG2-1:0]];
     end
   end
 
@@ -283,11 +290,11 @@ module wou_ingress (
   logic        n_ack_synced;
   logic        aw_nonempty;
   logic        w_nonempty;
-  logic [4:0]  b_write_used;
+  logic [PEND_LOG2:0] b_write_used;
   logic [61:0] aw_read_word;
   logic [288:0] w_read_word;
 
-  wou_afifo #(.WIDTH(62), .DEPTH_LOG2(3)) u_aw_fifo (
+  wou_afifo #(.WIDTH(62), .DEPTH_LOG2(AW_DEPTH_LOG2)) u_aw_fifo (
     .write_clk   (nclk),
     .write_clear (n_clear),
     .write_push  (aw_accept),
@@ -300,7 +307,7 @@ module wou_ingress (
     .read_nonempty (aw_nonempty)
   );
 
-  wou_afifo #(.WIDTH(289), .DEPTH_LOG2(3)) u_w_fifo (
+  wou_afifo #(.WIDTH(289), .DEPTH_LOG2(W_DEPTH_LOG2)) u_w_fifo (
     .write_clk   (nclk),
     .write_clear (n_clear),
     .write_push  (w_push),
@@ -314,7 +321,7 @@ module wou_ingress (
   );
 
   // B results carry only the error bit: the nclk side keeps the IDs in AW order
-  wou_afifo #(.WIDTH(1), .DEPTH_LOG2(4)) u_b_fifo (
+  wou_afifo #(.WIDTH(1), .DEPTH_LOG2(PEND_LOG2)) u_b_fifo (
     .write_clk   (mclk),
     .write_clear (m_clear),
     .write_push  (b_push),

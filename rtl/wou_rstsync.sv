@@ -19,7 +19,9 @@ module wou_rstsync (
     end
   end
 
-  // Test mode hands the reset pin straight to the logic, so that scan controls it
-  assign sync_rst_n = test_mode ? rst_n : stage1;
+  // Test mode hands the reset pin straight to the logic, so that scan controls it. Written as an OR
+  // rather than a mux: stage1 is low whenever rst_n is, and a mux lets synthesis add an rst_n & stage1
+  // term that case analysis on test_mode cannot cut, which puts the raw reset on functional paths.
+  assign sync_rst_n = stage1 | (test_mode & rst_n);
 
 endmodule

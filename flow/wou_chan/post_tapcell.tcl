@@ -1,0 +1,1 @@
+write_def $::env(RESULTS_DIR)/2_3_floorplan_tapcell.def
