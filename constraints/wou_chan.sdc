@@ -180,10 +180,11 @@ set_max_delay 265 -from [chan_sync_stage 0] -to [chan_sync_stage 1]
 set_max_delay 265 -from [chan_sync_stage 1] -to [chan_sync_stage 2]
 
 # RESETS
-if {$mode eq "func"} {
-  # Raw resets reach the reset synchronizers, which assert at once and release on their own clock: the
-  # release is bounded at 1.0 ns, which the specification's minimum reset length assumes, instead of a recovery check
-  set_max_delay -ignore_clock_latency -from [get_ports {mrst_n nrst_n}] 1000
-}
+# Raw resets are asynchronous inputs. They reach the reset synchronizers, which
+# assert at once and release on their own clock, so the release is bounded at 1.0 ns (which the
+# specification's minimum reset length assumes) instead of a recovery check; in shift the synchronizers
+# pass the pins to the logic, bounded by the shift period
+set reset_bound [expr {$mode eq "shift" ? $mclk_period : 1000}]
+set_max_delay -ignore_clock_latency -from [get_ports {mrst_n nrst_n}] $reset_bound
 # Raw resets are asynchronous at the synchronizers' clear pins, so no removal relation exists
 set_false_path -hold -from [get_ports {mrst_n nrst_n}]

@@ -64,19 +64,21 @@
       "tb/wou_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=ordering",
+      "+test=ordering +verilator+rand+reset+2",
       "+test=allpark",
-      "+test=errors",
-      "+test=backpressure",
+      "+test=errors +verilator+rand+reset+2",
+      "+test=backpressure +verilator+rand+reset+2",
       "+test=mrst",
       "+test=nrst",
       "+test=prst",
-      "+test=reset_min",
-      "+test=gates",
+      "+test=reset_min +verilator+rand+reset+2",
+      "+test=gates +verilator+rand+reset+2",
       "+test=apb",
       "+test=directed"
     ],

@@ -229,10 +229,18 @@ module wou_ingress (
     end
   end
 
+  // A doomed AW's B waits for its last W beat, as AXI requires. W follows AW order, so the AWs still
+  // owing beats are the youngest w_open of those pending, and the oldest has all its beats when more are
+  // pending than open.
+  logic head_complete;
+
+  assign head_complete = 6'(pend_count) > w_open;
   assign b_slot_free = !b_valid_q || axi_bready;
-  assign b_take_doomed = b_slot_free && (pend_count != '0) && (doom_count != '0) && (n_state != N_HOLD);
+  assign b_take_doomed = b_slot_free && (pend_count != '0) && (doom_count != '0) && (n_state != N_HOLD)
+                         && head_complete;
+  // No OKAY is presented once mrst_n has fallen: every B from then on is SLVERR
   assign b_take_result = b_slot_free && (pend_count != '0) && (doom_count == '0) && (n_state == N_RUN)
-                         && b_nonempty;
+                         && b_nonempty && mrst_nclk_n;
 
   always_ff @(posedge nclk) begin
     if (!nclk_rst_n) begin

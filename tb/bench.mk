@@ -1,0 +1,51 @@
+BENCH_DIR   ?= build/bench
+BENCH_JOBS  ?= 4
+BENCH_CELLS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+BENCH_RTL   := rtl/wou_pkg.sv $(filter-out rtl/wou_pkg.sv,$(wildcard rtl/*.sv)) model/macro/fakeram_256x128.sv
+BENCH_TB    := tb/wou_ref.sv tb/wou_tb.sv
+BENCH_EXE   := $(BENCH_DIR)/obj/wou_tb
+BENCH_CLOCK := +period_ns=1.111
+
+# One entry per run: its plusargs, with commas in place of " +".
+BENCH_RUNS ?= \
+  test=workload \
+  test=ordering,verilator+rand+reset+2 \
+  test=allpark \
+  test=errors,verilator+rand+reset+2 \
+  test=backpressure,verilator+rand+reset+2 \
+  test=mrst \
+  test=nrst \
+  test=prst \
+  test=reset_min,verilator+rand+reset+2 \
+  test=gates,verilator+rand+reset+2 \
+  test=apb \
+  test=directed
+
+.PHONY: bench bench-build bench-one
+
+$(BENCH_EXE): $(BENCH_RTL) $(BENCH_TB)
+	mkdir -p $(BENCH_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+	  --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module wou_tb --Mdir $(BENCH_DIR)/obj -o wou_tb \
+	  $(BENCH_RTL) $(BENCH_CELLS) $(BENCH_TB) > $(BENCH_DIR)/build.log 2>&1 \
+	  || (grep -m 5 '%Error' $(BENCH_DIR)/build.log; exit 1)
+
+bench-build: $(BENCH_EXE)
+
+# Every run, with its verdict (the bench's last line) and its time.
+bench: $(BENCH_EXE)
+	@for run in $(BENCH_RUNS); do \
+	  args="+$$(echo $$run | sed 's/,/ +/g') $(BENCH_CLOCK)"; \
+	  start=$$(date +%s.%N); \
+	  $(BENCH_EXE) +verilator+seed+1 $$args > $(BENCH_DIR)/$$run.log 2>&1; \
+	  end=$$(date +%s.%N); \
+	  verdict=$$(grep -v -E '^- |^FIGURE |^$$' $(BENCH_DIR)/$$run.log | tail -n 1); \
+	  printf '%-44s %6.1f s  %s\n' "$$run" "$$(echo "$$end - $$start" | bc)" "$$verdict"; \
+	  grep '^FIGURE ' $(BENCH_DIR)/$$run.log | sed 's/^/    /'; \
+	done
+
+# One run: make bench-one RUN=test=ordering
+bench-one: $(BENCH_EXE)
+	$(BENCH_EXE) +verilator+seed+1 +$$(echo $(RUN) | sed 's/,/ +/g') $(BENCH_CLOCK) 2>&1 | tee $(BENCH_DIR)/$(RUN).log | tail -n 40
