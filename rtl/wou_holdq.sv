@@ -416,7 +416,8 @@ module wou_holdq #(
   always_ff @(posedge clk) begin
     lines_header_q <= lines_header;
     lines_q <= header_lines[lines_header];
-    lines_count_q <= header_line_count[lines_header];
+    // A slot made in this cycle starts with no lines, whatever its last owner left
+    lines_count_q <= create_hit[lines_header] ? 3'd0 : header_line_count[lines_header];
   end
 
   assign reader_lines = header_lines[reader_header];

@@ -1,0 +1,424 @@
+// Commit barrier table: 32 entries that hold parked writes until every channel they owe has drained.
+module wou_barrier (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // zero events in the input registers, and the same events at the partition pins a cycle earlier
+  input  logic [7:0]      event_valid,
+  input  logic [7:0][5:0] event_stream,
+  input  logic [7:0]      early_valid,
+  input  logic [7:0][5:0] early_stream,
+
+  // partition pins
+  input  logic [7:0]      full_valid,
+  input  logic [7:0][4:0] full_entry,
+  input  logic [7:0]      landing_free,
+
+  // lookup of each channel's head stream for the grant decision
+  input  logic [7:0][5:0] look_stream,
+  output logic [7:0]      look_exists,   // the stream has an entry
+  output logic [7:0]      look_open,     // its youngest entry takes writes in this cycle
+  output logic [7:0]      look_here,     // and it is on the looking channel
+  output logic [7:0][4:0] look_entry,
+  output logic            new_ready,
+  output logic [4:0]      new_entry,
+
+  // entry made by the grant of the previous cycle
+  input  logic            create_valid,
+  input  logic [4:0]      create_entry,
+  input  logic [5:0]      create_stream,
+  input  logic [2:0]      create_channel,
+  input  logic            create_chained,
+  input  logic [4:0]      create_prev,
+
+  // first line of an entry's first write
+  input  logic [7:0]      capture_valid,
+  input  logic [7:0][4:0] capture_entry,
+  input  logic [7:0][6:0] capture_line,
+
+  // releases to the partitions
+  output logic [7:0]      rel_valid,
+  output logic [7:0][4:0] rel_barrier,
+  output logic [7:0]      rel_read,
+
+  // release reads to the bank controllers, in the decision cycle
+  output logic [7:0]      release_read,
+  output logic [7:0][6:0] release_line,
+
+  // releases of the previous cycle, for the live bits
+  output logic [7:0]      released_valid,
+  output logic [7:0][5:0] released_stream,
+
+  // arming reads the live set of the entry's stream
+  output logic [5:0]      arm_stream,
+  input  logic [7:0]      arm_live,
+
+  output logic [7:0]      busy
+);
+
+  localparam int CHANNELS = wou_pkg::CHANNELS;
+  localparam int ENTRIES = wou_pkg::BARRIERS;
+
+  // Arming waits this many cycles after an entry becomes the oldest of its stream. By then every zero
+  // event that left before the stream's last raise has been processed, so the match below needs no
+  // stale filter and the owe set loaded from the live bits is exact.
+  localparam logic [1:0] ARM_AGE = 2'd3;
+
+  // ENTRIES
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] released;      // released in the previous cycle, freed at the end of this one
+  logic [ENTRIES-1:0] has_prev;
+  logic [ENTRIES-1:0] has_next;
+  logic [ENTRIES-1:0] armed;
+  logic [ENTRIES-1:0] full;
+  logic [ENTRIES-1:0] may_release;   // can release in this cycle
+  logic [5:0]         stream  [ENTRIES];
+  logic [2:0]         channel [ENTRIES];
+  logic [4:0]         prev    [ENTRIES];
+  logic [7:0]         owe     [ENTRIES];
+  logic [1:0]         age     [ENTRIES];
+  logic [6:0]         line    [ENTRIES];
+
+  logic [CHANNELS-1:0] on_channel [ENTRIES];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      on_channel[e] = CHANNELS'(1) << channel[e];
+    end
+  end
+
+  // INPUT REGISTERS
+  logic [CHANNELS-1:0]      full_in_valid;
+  logic [CHANNELS-1:0][4:0] full_in_entry;
+  logic [CHANNELS-1:0]      landing_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      full_in_valid <= '0;
+      landing_in <= '0;
+    end else begin
+      full_in_valid <= full_valid;
+      landing_in <= landing_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    full_in_entry <= full_entry;
+  end
+
+  logic [ENTRIES-1:0] full_hit;
+
+  always_comb begin
+    full_hit = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [ENTRIES-1:0] decoded;
+      decoded = '0;
+      decoded[full_in_entry[c]] = full_in_valid[c];
+      full_hit = full_hit | decoded;
+    end
+  end
+
+  // ZERO-EVENT MATCH AND RELEASE SELECT
+  // This is the cycle-3 path of the acknowledgment-to-release table. The match is one flat compare of
+  // each event stream with each entry stream, the readiness of an entry is a single AND over its owe
+  // bits, and the per-channel select is a flat priority over entries of the same channel.
+  logic [7:0]         owe_left [ENTRIES];
+  logic [ENTRIES-1:0] ready;
+  logic [ENTRIES-1:0] select;
+
+  always_comb begin
+    select = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        owe_left[e][c] = owe[e][c] && !(event_valid[c] && (event_stream[c] == stream[e]));
+      end
+      ready[e] = valid[e] && !released[e] && armed[e] && full[e] && (owe_left[e] == 8'd0);
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [ENTRIES-1:0] ready_here;
+      for (int e = 0; e < ENTRIES; e++) begin
+        ready_here[e] = ready[e] && on_channel[e][c];
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (on_channel[e][c]) begin
+          select[e] = ready_here[e] && ((ready_here & ((ENTRIES'(1) << e) - ENTRIES'(1))) == '0);
+        end
+      end
+    end
+  end
+
+  logic [CHANNELS-1:0]      release_any;
+  logic [CHANNELS-1:0][4:0] release_index;
+  logic [CHANNELS-1:0]      credit;   // landing buffer of the partition is free
+
+  logic [CHANNELS-1:0][5:0] release_stream;
+
+  always_comb begin
+    release_any = '0;
+    release_index = '0;
+    release_line = '0;
+    release_stream = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (on_channel[e][c]) begin
+          release_any[c] = release_any[c] | ready[e];
+          release_index[c] = release_index[c] | (select[e] ? 5'(e) : 5'd0);
+          release_line[c] = release_line[c] | (select[e] ? line[e] : 7'd0);
+          release_stream[c] = release_stream[c] | (select[e] ? stream[e] : 6'd0);
+        end
+      end
+    end
+    release_read = release_any & credit;
+  end
+
+  // RELEASE MESSAGES AND LANDING CREDIT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rel_valid <= '0;
+      rel_read <= '0;
+      credit <= '1;
+    end else begin
+      rel_valid <= release_any;
+      rel_read <= release_read;
+      credit <= (credit & ~release_read) | landing_in;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    rel_barrier <= release_index;
+    released_stream <= release_stream;
+  end
+
+  assign released_valid = rel_valid;
+
+  // ARMING
+  // Stage one picks an entry that has waited ARM_AGE cycles as the oldest of its stream. Stage two loads
+  // its owe set from the live bits of that cycle, clears and raises of the cycle included.
+  logic [ENTRIES-1:0] oldest;
+  logic [ENTRIES-1:0] arm_candidate;
+  logic               arm_pending;
+  logic [4:0]         arm_index;
+  logic               arm_pick_valid;
+  logic [4:0]         arm_pick;
+  logic [ENTRIES-1:0] arm_now;
+
+  always_comb begin
+    oldest = valid & ~has_prev & ~released;
+    arm_now = '0;
+    arm_now[arm_index] = arm_pending;
+    for (int e = 0; e < ENTRIES; e++) begin
+      arm_candidate[e] = oldest[e] && !armed[e] && (age[e] == ARM_AGE) && !arm_now[e];
+    end
+    arm_pick_valid = |arm_candidate;
+    arm_pick = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (arm_candidate[e]) begin
+        arm_pick = 5'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_pending <= 1'b0;
+    end else begin
+      arm_pending <= arm_pick_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    arm_index <= arm_pick;
+    arm_stream <= stream[arm_pick];
+  end
+
+  // RELEASE IN THE NEXT CYCLE
+  // The events of the next cycle are at the partition pins now, so this flag is exact. The lookup uses
+  // it to keep joins and chained entries out of their target's release cycle.
+  logic [ENTRIES-1:0] may_next;
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      logic [7:0] early_hit;
+      logic       full_next;
+      for (int c = 0; c < CHANNELS; c++) begin
+        early_hit[c] = early_valid[c] && (early_stream[c] == stream[e]);
+      end
+      full_next = full[e] || full_hit[e];
+      if (arm_now[e]) begin
+        may_next[e] = full_next && ((arm_live & ~early_hit) == 8'd0);
+      end else begin
+        may_next[e] = armed[e] && full_next && ((owe_left[e] & ~early_hit) == 8'd0);
+      end
+    end
+  end
+
+  // TABLE UPDATE
+  logic [ENTRIES-1:0] capture_hit [CHANNELS];
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      capture_hit[c] = '0;
+      capture_hit[c][capture_entry[c]] = capture_valid[c];
+    end
+  end
+
+  logic [ENTRIES-1:0] create_hit;
+  logic [ENTRIES-1:0] link_hit;
+  logic [ENTRIES-1:0] prev_released;
+
+  always_comb begin
+    create_hit = '0;
+    link_hit = '0;
+    create_hit[create_entry] = create_valid;
+    link_hit[create_prev] = create_valid && create_chained;
+    for (int e = 0; e < ENTRIES; e++) begin
+      prev_released[e] = released[prev[e]];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid <= '0;
+      released <= '0;
+      has_prev <= '0;
+      has_next <= '0;
+      armed <= '0;
+      full <= '0;
+      may_release <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (create_hit[e]) begin
+          valid[e] <= 1'b1;
+          released[e] <= 1'b0;
+          // A predecessor released in the grant's own cycle is gone, so the entry is the oldest.
+          has_prev[e] <= create_chained && !released[create_prev];
+          has_next[e] <= 1'b0;
+          armed[e] <= 1'b0;
+          full[e] <= 1'b0;
+          may_release[e] <= 1'b0;
+        end else begin
+          if (released[e]) begin
+            valid[e] <= 1'b0;
+          end
+          released[e] <= select[e];
+          if (has_prev[e] && prev_released[e]) begin
+            has_prev[e] <= 1'b0;
+          end
+          if (link_hit[e]) begin
+            has_next[e] <= 1'b1;
+          end
+          if (arm_now[e]) begin
+            armed[e] <= 1'b1;
+          end else if (released[e]) begin
+            armed[e] <= 1'b0;
+          end
+          if (full_hit[e]) begin
+            full[e] <= 1'b1;
+          end
+          may_release[e] <= may_next[e];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (create_hit[e]) begin
+        stream[e] <= create_stream;
+        channel[e] <= create_channel;
+        prev[e] <= create_prev;
+        owe[e] <= '0;
+        age[e] <= '0;
+      end else begin
+        if (arm_now[e]) begin
+          owe[e] <= arm_live;
+        end else begin
+          owe[e] <= owe_left[e];
+        end
+        if (oldest[e] && !armed[e] && (age[e] != ARM_AGE)) begin
+          age[e] <= age[e] + 2'd1;
+        end
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (capture_hit[c][e]) begin
+          line[e] <= capture_line[c];
+        end
+      end
+    end
+  end
+
+  // FREE ENTRY FOR THE NEXT GRANT
+  // The index offered in a cycle is not offered again in the next one, because the grant that may
+  // take it is only known by its create a cycle later.
+  logic [ENTRIES-1:0] free_now;
+  logic [ENTRIES-1:0] offered;
+  logic [4:0]         free_pick;
+
+  always_comb begin
+    offered = '0;
+    offered[new_entry] = new_ready;
+    free_now = ~valid & ~create_hit & ~offered;
+    free_pick = '0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (free_now[e]) begin
+        free_pick = 5'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      new_ready <= 1'b0;
+      new_entry <= '0;
+    end else begin
+      new_ready <= |free_now;
+      new_entry <= free_pick;
+    end
+  end
+
+  // LOOKUP
+  always_comb begin
+    look_exists = '0;
+    look_open = '0;
+    look_here = '0;
+    look_entry = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic hit;
+        logic tail;
+        hit = valid[e] && (stream[e] == look_stream[c]);
+        tail = hit && !released[e] && !has_next[e] && !may_release[e];
+        look_exists[c] = look_exists[c] | hit;
+        look_open[c] = look_open[c] | tail;
+        look_here[c] = look_here[c] | (tail && on_channel[e][c]);
+        look_entry[c] = look_entry[c] | (tail ? 5'(e) : 5'd0);
+      end
+    end
+  end
+
+  // GATE CONTROL
+  always_comb begin
+    busy = ~credit | rel_valid | full_in_valid | landing_in;
+    for (int e = 0; e < ENTRIES; e++) begin
+      busy = busy | (valid[e] ? on_channel[e] : '0);
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      if (create_valid) begin
+        assert (!valid[create_entry]);
+      end
+      if (arm_pending) begin
+        assert (valid[arm_index] && oldest[arm_index] && !armed[arm_index]);
+      end
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (select[e]) begin
+          assert (may_release[e]);
+        end
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,497 @@
+// Admission of every channel's writes in stream order, with live bits and the stale zero-event filter.
+module wou_order (
+  input  logic            clk,
+  input  logic            rst_n,
+
+  // requests and credits at the partition pins
+  input  logic [7:0]      req_valid,
+  input  logic [7:0][5:0] req_stream,
+  input  logic [7:0][7:0] req_seq,
+  input  logic [7:0][2:0] req_beats,
+  input  logic [7:0]      req_null,
+  input  logic [7:0]      hq_free,
+
+  // grants to the partitions
+  output logic [7:0]      gnt_valid,
+  output logic [7:0]      gnt_park,
+  output logic [7:0][4:0] gnt_barrier,
+  output logic [7:0]      gnt_first,
+
+  // zero events at the partition pins, and in the input registers for the barrier table
+  input  logic [7:0]      zero_valid,
+  input  logic [7:0][5:0] zero_stream,
+  output logic [7:0]      event_valid,
+  output logic [7:0][5:0] event_stream,
+
+  // barrier table lookup of each head stream
+  output logic [7:0][5:0] look_stream,
+  input  logic [7:0]      look_exists,
+  input  logic [7:0]      look_open,
+  input  logic [7:0]      look_here,
+  input  logic [7:0][4:0] look_entry,
+  input  logic            new_ready,
+  input  logic [4:0]      new_entry,
+
+  // entry made by the grant of the previous cycle
+  output logic            create_valid,
+  output logic [4:0]      create_entry,
+  output logic [5:0]      create_stream,
+  output logic [2:0]      create_channel,
+  output logic            create_chained,
+  output logic [4:0]      create_prev,
+
+  // releases decided in the previous cycle
+  input  logic [7:0]      released_valid,
+  input  logic [7:0][5:0] released_stream,
+
+  // live set for an arming entry
+  input  logic [5:0]      arm_stream,
+  output logic [7:0]      arm_live,
+
+  // free lists
+  input  logic [7:0][7:0] lines_avail,
+  input  logic [7:0][2:0] line_records,
+  output logic [7:0]      reserve_valid,
+  output logic [7:0][2:0] reserve_lines,
+  output logic [7:0]      reserve_first,
+  output logic [7:0][4:0] reserve_entry,
+
+  output logic [7:0]      busy
+);
+
+  localparam int CHANNELS = wou_pkg::CHANNELS;
+  localparam int STREAMS = wou_pkg::STREAMS;
+  localparam int DEPTH = wou_pkg::REQUEST_CREDITS;
+  localparam int HOLD_DEPTH = wou_pkg::HOLD_DEPTH;
+  localparam int CW = $clog2(HOLD_DEPTH + 1);
+
+  // INPUT REGISTERS
+  logic [CHANNELS-1:0]      in_valid;
+  logic [CHANNELS-1:0][5:0] in_stream;
+  logic [CHANNELS-1:0][7:0] in_seq;
+  logic [CHANNELS-1:0][2:0] in_beats;
+  logic [CHANNELS-1:0]      in_null;
+  logic [CHANNELS-1:0]      hq_free_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_valid <= '0;
+      event_valid <= '0;
+      hq_free_in <= '0;
+    end else begin
+      in_valid <= req_valid;
+      event_valid <= zero_valid;
+      hq_free_in <= hq_free;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_stream <= req_stream;
+    in_seq <= req_seq;
+    in_beats <= req_beats;
+    in_null <= req_null;
+    event_stream <= zero_stream;
+  end
+
+  // REQUEST QUEUES
+  // Entry 0 is the oldest. A grant is removed one cycle after it is decided, so in that cycle entry 1
+  // is the head that competes.
+  logic [5:0]          q_stream [CHANNELS][DEPTH];
+  logic [7:0]          q_seq    [CHANNELS][DEPTH];
+  logic [2:0]          q_beats  [CHANNELS][DEPTH];
+  logic                q_null   [CHANNELS][DEPTH];
+  logic [2:0]          count    [CHANNELS];
+  logic [CHANNELS-1:0] taken;          // entry 0 was granted in the previous cycle
+
+  assign taken = gnt_valid;
+
+  logic [CHANNELS-1:0]      head_valid;
+  logic [CHANNELS-1:0][5:0] head_stream;
+  logic [CHANNELS-1:0][7:0] head_seq;
+  logic [CHANNELS-1:0][2:0] head_beats;
+  logic [CHANNELS-1:0]      head_null;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (taken[c]) begin
+        head_valid[c] = (count[c] >= 3'd2);
+        head_stream[c] = q_stream[c][1];
+        head_seq[c] = q_seq[c][1];
+        head_beats[c] = q_beats[c][1];
+        head_null[c] = q_null[c][1];
+      end else begin
+        head_valid[c] = (count[c] >= 3'd1);
+        head_stream[c] = q_stream[c][0];
+        head_seq[c] = q_seq[c][0];
+        head_beats[c] = q_beats[c][0];
+        head_null[c] = q_null[c][0];
+      end
+    end
+  end
+
+  assign look_stream = head_stream;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        count[c] <= '0;
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        count[c] <= count[c] - 3'(taken[c]) + 3'(in_valid[c]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (in_valid[c] && (3'(i) == count[c] - 3'(taken[c]))) begin
+          q_stream[c][i] <= in_stream[c];
+          q_seq[c][i] <= in_seq[c];
+          q_beats[c][i] <= in_beats[c];
+          q_null[c][i] <= in_null[c];
+        end else if (taken[c] && (i < DEPTH - 1)) begin
+          q_stream[c][i] <= q_stream[c][(i + 1) % DEPTH];
+          q_seq[c][i] <= q_seq[c][(i + 1) % DEPTH];
+          q_beats[c][i] <= q_beats[c][(i + 1) % DEPTH];
+          q_null[c][i] <= q_null[c][(i + 1) % DEPTH];
+        end
+      end
+    end
+  end
+
+  // STREAM TABLES
+  logic [7:0]          next_seq [STREAMS];
+  logic [STREAMS-1:0]  synced;
+  logic [7:0]          live     [STREAMS];
+  logic [CHANNELS-1:0] other_live [STREAMS];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        other_live[s][c] = |(live[s] & ~(8'd1 << c));
+      end
+    end
+  end
+
+  // LAST GRANT OF EACH CHANNEL
+  logic [CHANNELS-1:0]      last_new;        // made a new entry, gnt_barrier holds it
+  logic [CHANNELS-1:0]      last_bypass;
+  logic [CHANNELS-1:0]      last_chained;
+  logic [CHANNELS-1:0][4:0] last_prev;
+  logic [CHANNELS-1:0][2:0] last_lines;
+  logic [CHANNELS-1:0]      taken_park;
+  logic [CHANNELS-1:0]      taken_bypass;
+  logic [CHANNELS-1:0][5:0] taken_stream;
+  logic [CHANNELS-1:0][7:0] taken_seq;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      taken_park[c] = taken[c] && gnt_park[c];
+      taken_bypass[c] = taken[c] && last_bypass[c];
+      taken_stream[c] = q_stream[c][0];
+      taken_seq[c] = q_seq[c][0];
+    end
+  end
+
+  // GRANT DECISION
+  logic [CHANNELS-1:0]      seq_ok;
+  logic [CHANNELS-1:0]      crossed;
+  logic [CHANNELS-1:0]      forward_new;
+  logic [CHANNELS-1:0]      exists;
+  logic [CHANNELS-1:0]      open;
+  logic [CHANNELS-1:0]      here;
+  logic [CHANNELS-1:0][4:0] target;
+  logic [CHANNELS-1:0]      bypass;
+  logic [CHANNELS-1:0]      join_entry;
+  logic [CHANNELS-1:0]      fresh;
+  logic [CHANNELS-1:0]      chained;
+  logic [CHANNELS-1:0][2:0] need;
+  logic [CHANNELS-1:0]      park_ok;
+  logic [CHANNELS-1:0]      candidate;
+  logic [CHANNELS-1:0]      duplicate;
+  logic [CHANNELS-1:0]      want_new;
+  logic [CHANNELS-1:0]      new_win;
+  logic [CHANNELS-1:0]      grant;
+  logic [CW-1:0]            hq_credit [CHANNELS];
+  logic [2:0]               new_pointer;
+  logic [CHANNELS-1:0]      ahead [CHANNELS];   // channels before c in this cycle's order
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int d = 0; d < CHANNELS; d++) begin
+        ahead[c][d] = (3'(d - int'(new_pointer)) < 3'(c - int'(new_pointer)));
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic forward;
+      logic [3:0] lines_total;
+
+      // Same stream as the grant of the previous cycle on this channel: the tables do not have it yet.
+      forward = taken[c] && (q_stream[c][1] == q_stream[c][0]);
+      forward_new[c] = forward && last_new[c];
+      if (forward) begin
+        seq_ok[c] = (q_seq[c][1] == q_seq[c][0] + 8'd1);
+      end else begin
+        seq_ok[c] = !synced[head_stream[c]] || (next_seq[head_stream[c]] == head_seq[c]);
+      end
+
+      // A stream granted on another channel in the previous cycle waits one cycle.
+      crossed[c] = 1'b0;
+      for (int d = 0; d < CHANNELS; d++) begin
+        if ((d != c) && taken[d] && (taken_stream[d] == head_stream[c])) begin
+          crossed[c] = 1'b1;
+        end
+      end
+
+      exists[c] = look_exists[c] || forward_new[c];
+      open[c] = look_open[c] || forward_new[c];
+      here[c] = look_here[c] || forward_new[c];
+      target[c] = forward_new[c] ? gnt_barrier[c] : look_entry[c];
+
+      bypass[c] = !exists[c] && !other_live[head_stream[c]][c];
+      join_entry[c] = open[c] && here[c];
+      chained[c] = open[c] && !here[c];
+      fresh[c] = (!exists[c] && other_live[head_stream[c]][c]) || chained[c];
+
+      need[c] = 3'(({1'b0, head_beats[c]} + 4'd2) >> 1);
+      lines_total = {1'b0, need[c]} + (taken_park[c] ? {1'b0, last_lines[c]} : 4'd0);
+      park_ok[c] = (taken_park[c] ? (hq_credit[c] >= CW'(2)) : (hq_credit[c] >= CW'(1)))
+                   && (lines_avail[c] >= {4'd0, lines_total})
+                   && ({1'b0, line_records[c]} + 4'(taken_park[c]) < 4'd4);
+
+      candidate[c] = head_valid[c] && seq_ok[c] && !crossed[c];
+    end
+
+    // At most one grant per stream in a cycle, the lower channel first.
+    for (int c = 0; c < CHANNELS; c++) begin
+      duplicate[c] = 1'b0;
+      for (int d = 0; d < c; d++) begin
+        if (candidate[d] && (head_stream[d] == head_stream[c])) begin
+          duplicate[c] = 1'b1;
+        end
+      end
+      want_new[c] = candidate[c] && !duplicate[c] && !head_null[c] && fresh[c] && park_ok[c] && new_ready;
+    end
+
+    // One new entry per cycle. The priority turns every cycle, so it never waits for the decision.
+    for (int c = 0; c < CHANNELS; c++) begin
+      new_win[c] = want_new[c] && ((want_new & ahead[c]) == '0);
+    end
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      grant[c] = candidate[c] && !duplicate[c]
+                 && (head_null[c] || bypass[c] || (join_entry[c] && park_ok[c]) || new_win[c]);
+    end
+  end
+
+  // GRANT REGISTERS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gnt_valid <= '0;
+      last_new <= '0;
+      last_bypass <= '0;
+      new_pointer <= '0;
+    end else begin
+      gnt_valid <= grant;
+      last_new <= new_win;
+      last_bypass <= grant & ~head_null & bypass;
+      new_pointer <= new_pointer + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      gnt_park[c] <= !head_null[c] && !bypass[c];
+      gnt_first[c] <= !head_null[c] && !bypass[c] && fresh[c];
+      gnt_barrier[c] <= fresh[c] ? new_entry : target[c];
+      last_chained[c] <= chained[c];
+      last_prev[c] <= target[c];
+      last_lines[c] <= need[c];
+    end
+  end
+
+  // NEW ENTRY
+  always_comb begin
+    create_valid = |last_new;
+    create_entry = '0;
+    create_stream = '0;
+    create_channel = '0;
+    create_chained = 1'b0;
+    create_prev = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (last_new[c]) begin
+        create_entry = create_entry | gnt_barrier[c];
+        create_stream = create_stream | taken_stream[c];
+        create_channel = create_channel | 3'(c);
+        create_chained = create_chained | last_chained[c];
+        create_prev = create_prev | last_prev[c];
+      end
+    end
+  end
+
+  // FREE LISTS
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      reserve_valid[c] = taken_park[c];
+      reserve_lines[c] = last_lines[c];
+      reserve_first[c] = last_new[c];
+      reserve_entry[c] = gnt_barrier[c];
+    end
+  end
+
+  // HOLD-QUEUE CREDITS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        hq_credit[c] <= CW'(HOLD_DEPTH);
+      end
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        hq_credit[c] <= hq_credit[c] - CW'(taken_park[c]) + CW'(hq_free_in[c]);
+      end
+    end
+  end
+
+  // STALE ZERO EVENTS
+  // A raise (bypass grant or release) of stream s to channel c decided in cycle D is in the output flop
+  // at the end of D and in the partition's input flop in D+2, where the counter takes it. A zero event
+  // that leaves the partition in cycle Z is processed here in Z+2. It is stale when Z < D+2, and Z = D+2
+  // cannot happen because the raised count sends no event, so stale events are processed in D+1 to D+3.
+  // An event processed in D itself is applied, and the raise wins over its clear on the live bit
+  // because the raise reaches the live bits one cycle later. For an event processed in cycle P, the
+  // raises of P-1 are this cycle's taken grants and released entries, and those of P-2 and P-3 are
+  // kept below.
+  localparam int HISTORY = 2;
+
+  logic [CHANNELS-1:0]      hist_bypass_valid  [HISTORY];
+  logic [CHANNELS-1:0][5:0] hist_bypass_stream [HISTORY];
+  logic [CHANNELS-1:0]      hist_release_valid  [HISTORY];
+  logic [CHANNELS-1:0][5:0] hist_release_stream [HISTORY];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int k = 0; k < HISTORY; k++) begin
+        hist_bypass_valid[k] <= '0;
+        hist_release_valid[k] <= '0;
+      end
+    end else begin
+      hist_bypass_valid[0] <= taken_bypass;
+      hist_release_valid[0] <= released_valid;
+      for (int k = 1; k < HISTORY; k++) begin
+        hist_bypass_valid[k] <= hist_bypass_valid[k-1];
+        hist_release_valid[k] <= hist_release_valid[k-1];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hist_bypass_stream[0] <= taken_stream;
+    hist_release_stream[0] <= released_stream;
+    for (int k = 1; k < HISTORY; k++) begin
+      hist_bypass_stream[k] <= hist_bypass_stream[k-1];
+      hist_release_stream[k] <= hist_release_stream[k-1];
+    end
+  end
+
+  logic [CHANNELS-1:0] event_kept;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic stale;
+      stale = (taken_bypass[c] && (taken_stream[c] == event_stream[c]))
+              || (released_valid[c] && (released_stream[c] == event_stream[c]));
+      for (int k = 0; k < HISTORY; k++) begin
+        if (hist_bypass_valid[k][c] && (hist_bypass_stream[k][c] == event_stream[c])) begin
+          stale = 1'b1;
+        end
+        if (hist_release_valid[k][c] && (hist_release_stream[k][c] == event_stream[c])) begin
+          stale = 1'b1;
+        end
+      end
+      event_kept[c] = event_valid[c] && !stale;
+    end
+  end
+
+  // TABLE UPDATE
+  // Grants reach the tables one cycle after their decision, when they are the taken entries.
+  logic [7:0] live_set   [STREAMS];
+  logic [7:0] live_clear [STREAMS];
+
+  always_comb begin
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        live_set[s][c] = (taken_bypass[c] && (taken_stream[c] == 6'(s)))
+                         || (released_valid[c] && (released_stream[c] == 6'(s)));
+        live_clear[s][c] = event_kept[c] && (event_stream[c] == 6'(s));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      synced <= '0;
+      for (int s = 0; s < STREAMS; s++) begin
+        live[s] <= '0;
+      end
+    end else begin
+      for (int s = 0; s < STREAMS; s++) begin
+        live[s] <= (live[s] & ~live_clear[s]) | live_set[s];
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (taken[c] && (taken_stream[c] == 6'(s))) begin
+            synced[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (taken[c] && (taken_stream[c] == 6'(s))) begin
+          next_seq[s] <= taken_seq[c] + 8'd1;
+        end
+      end
+    end
+  end
+
+  // ARMING
+  assign arm_live = (live[arm_stream] & ~live_clear[arm_stream]) | live_set[arm_stream];
+
+  // GATE CONTROL
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      busy[c] = (count[c] != 3'd0) || in_valid[c] || gnt_valid[c] || event_valid[c] || hq_free_in[c]
+                || (hq_credit[c] != CW'(HOLD_DEPTH));
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (in_valid[c]) begin
+          assert ((count[c] - 3'(taken[c])) < 3'(DEPTH));
+        end
+        if (taken_park[c]) begin
+          assert (hq_credit[c] != '0);
+        end
+        if (hq_free_in[c]) begin
+          assert ((hq_credit[c] != CW'(HOLD_DEPTH)) || taken_park[c]);
+        end
+        for (int d = 0; d < c; d++) begin
+          if (grant[c] && grant[d]) begin
+            assert (head_stream[c] != head_stream[d]);
+          end
+        end
+      end
+      assert ((new_win & (new_win - 8'd1)) == '0);
+    end
+  end
+
+endmodule
