@@ -115,50 +115,75 @@ model or a script that covers it.
      - high
      - Sleep request and acknowledgment per partition. The gate closes only after the acknowledgment,
        with nothing pending.
-     - * bench run gates, case traffic at the idle limit
-       * message model, unexpected message
+     - bench run gates (28 writes swept over the cycles around a gate's closing, some with W leading)
    * - 15
      - A release read takes the bank slot already promised to a park beat, and the beat has nowhere to
        wait.
      - high
      - The partition keeps each sent park beat until the bank controller acknowledges its write, and
        sends displaced beats again. Only acknowledged beats count.
-     - * bench run allpark, with releases on the same channel
-       * pipeline model, data property
+     - bench runs ordering and allpark (park beats displaced by release reads on the same channel), directed
+       case ``review_two_releases``
    * - 16
      - After ``mrst_n`` alone the top and the fabric disagree on a stream's next sequence number, and
        the stream stops.
      - high
      - After ``mrst_n`` each stream's ``next_seq`` is loaded from its first request. The fabric sends a
        stream's second write only after the first one's B.
-     - bench run mrst, case streams resumed at arbitrary numbers
+     - bench run mrst, directed case ``review_mrst_resume``
    * - 17
      - A barrier index is given to a new entry while the partition still drains the headers of its
        previous owner, and the new entry's headers are drained as released.
      - high
      - Released flags on the hold-queue headers, set at the release on the headers present. The drain
        follows the flag.
-     - * message model, order property
-       * bench run directed, case index reuse during a drain
+     - message model (ownership), directed cases ``review_index_reuse`` and ``model_index_reuse``
    * - 18
      - ``nrst_n`` withdraws a write that the top has already queued as a normal request, and its
        sequence number is used twice.
      - high
      - Only AWs not yet offered become null writes. Offered ones are completed with zero-strobe beats.
-     - bench run nrst, case reset with requests in the queue
+     - bench run nrst (hold queue full, AWs not yet offered), directed case ``review_nrst_flush``
    * - 19
      - Writes that join an entry later hold back the release of its ready first line beyond 8 cycles.
      - medium
      - The release waits only for the beats of the entry's first held write (the full flag).
-     - * bench run ordering, ``FIGURE release_cycles``
-       * bench run directed, case late join
+     - bench run ordering (``FIGURE release_cycles``), directed cases ``review_joined_no_delay`` and
+       ``review_join_at_release``
    * - 20
      - With the landing read and the release tied to the first write only, a new entry's first line
        overtakes released or bypassed writes of the same stream on its own channel.
      - high
      - The owe set at arming is the full live set of the stream, the own channel included.
-     - * message model, order property
-       * bench run directed, case same-channel overtake
+     - message model (order), directed case ``review_own_channel``
+
+   * - 21
+     - Arming on the registered live set: a zero event clears channel 1's live bit in the cycle in which a
+       new entry of the stream arms, the entry owes channel 1, and no later zero event comes.
+     - high
+     - The owe set at arming is the live set after the cycle's own clears and raises.
+     - pipeline model (variant ``ARM_SEES_EVENTS`` off fails), directed case ``model_arm_same_cycle``
+   * - 22
+     - A grant decided on the registered table chains a write behind an entry that releases in the same
+       cycle, and the new entry never arms.
+     - high
+     - An entry that can release in the next cycle takes no join or chain; the grant waits a cycle.
+     - pipeline model (variant ``GRANT_SEES_RELEASE`` off fails), directed case ``model_grant_same_cycle``
+   * - 23
+     - An index freed and given to a new entry in one cycle: if the partition applies the new grant before
+       the release, the release marks the new stream's header.
+     - high
+     - A freed index waits three cycles before reuse, and the partition applies a release before a grant.
+     - pipeline model, directed case ``model_index_reuse``
+   * - 24
+     - A stale window that includes the raise's own decision cycle drops the zero event that let the entry
+       release, and a window of two cycles keeps a stale event.
+     - high
+     - The filter drops an event when a raise was decided one to three cycles before it is processed.
+     - pipeline model (variant ``WINDOW`` 2 fails), directed cases ``model_stale_window``,
+       ``model_filter_off``, ``model_filter_on_park``
+
+Cases 21 to 24 were found by the protocol models, not by reading (see Protocol models).
 
 The wire count of case 13 is now about 2,460 with the current ports, and the street takes about 1,010
 of them (see the specification, Floorplan). With case 13 came a smaller correction. The longest channel 0
@@ -188,4 +213,5 @@ The specification adds the following, which have not had the same review:
 * The mark handshake on ``nrst_n``, which keeps the FIFO contents across it, and the pointer reset
   handshake on ``mrst_n``, both four-phase and finished inside the minimum reset length.
 * The top's view of ``nrst_n``, which holds the regional gates open.
-* A W FIFO of at least 10 beats.
+* A W FIFO of 16 beats. With 8 and three-stage synchronizers the pointer loop left one bubble in nine
+  cycles, and the workload measured 204.9 GB/s.
