@@ -40,3 +40,18 @@ header costs about 180 flops and 710 cells.
 
 The depth of 24 would give 52,096 cells, which is the planned size of the sign-off limits. We keep 16
 because the requirements' figure is the nearer target.
+
+Gated-flop share
+----------------
+
+The share comes from the same synthesis at depth 16 (partition at d0ab8c0, with the W FIFO of 16 beats)
+and the top's first synthesis, read together by ``make gated-share``::
+
+    mclk flops 76673, behind a regional gate 70456, ungated 6217
+    nclk flops 42952, pclk flops 65
+    FIGURE gated_flop_share_pct 91.89
+
+The partitions' nclk flops do not count, and the top's ungated flops (stream tables, barrier table,
+free lists, bank controllers, APB copies and gate control) count against the share. 91.89% meets the
+85% of the requirements with 6.9 points to spare. The share was taken on synthesis netlists, before the
+scan swap and the clock tree, which add no flops.

@@ -1,6 +1,86 @@
 include = "signoff/wou_top.limits.toml"
 design = "designs/wou_top.json"
+patience = 3
+
+[files]
+synth = "build/top_flow/synth/wou_top.v"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/wou_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/wou_top.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["model/macro/fakeram_256x128.sv"]
+
+# Scan ports have no budget of the specification's: the chains carry nothing in func
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.2]
+output_ns = [0.0, 0.2]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Shift mode keeps the functional budgets on the functional ports, and 2 ns on the chains
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "axi*"
+modes = ["shift"]
+input_ns = [0.0, 0.450]
+output_ns = [0.0, 0.450]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ddr*"
+modes = ["shift"]
+input_ns = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Clocks, resets and test controls take the kit's port driver and load
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["mrst_n", "nrst_n", "prst_n"]
+modes = ["func"]
+reason = "raw resets of the three domains, each synchronized locally"
+
+[[crossing]]
+scheme = "other"
+from = ["mrst_n", "nrst_n", "prst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronizers pass the pins to the logic, so that scan controls the resets"

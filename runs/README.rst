@@ -1,0 +1,62 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner with 5% derates and the
+specification's uncertainty, at the stage named; hold is not judged before the clock tree. Area is the
+standard-cell area of the level, macros and partitions aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level, commit
+     - stage reached
+     - WNS mclk / nclk (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - first synthesis, depth sweep
+     - partition, 705aa00 RTL
+     - synthesis
+     - estimate only
+     -
+     -
+     -
+     -
+     - 6,814 at depth 16, 7,695 at 24
+   * - first placement
+     - partition, d4fdd77
+     - global placement
+     - +62.7 / +31.3
+     - 0
+     - not run
+     - not routed
+     - not run
+     - depth 32
+   * - placement with the W FIFO of 16
+     - partition, d3f0593
+     - global placement
+     - +22.6 / -18.8
+     - -32.8 (nclk)
+     - not run
+     - not routed
+     - not run
+     - 8,062 (synthesis), 9,098 (scan)
+   * - placement after the bench fixes
+     - partition, d0ab8c0
+     - global placement
+     - +52.2 / -13.5
+     - -24.6 (nclk)
+     - not run
+     - not routed
+     - not run
+     - 9,089 (scan)
+
+Records
+-------
+
+* ``hold_depth.rst``: the hold-queue depth from the first synthesis, with the gated-flop share.
+* ``partition_placement.rst``: the partition's first placements and what moved the slack.
+* ``bench_bringup.rst``: the faults the bench found in the first RTL and their fixes.
