@@ -127,14 +127,22 @@ $(CHAN_BUILD)/reports/layout_check.done: $(CHAN_BUILD)/keys/layout
 	grep -E "^(PASS|FAIL|CHECK)" $(CHAN_BUILD)/reports/layout_check.log
 	touch $@
 
+# ABSTRACT
+# The placed partition's abstract, for the top's floorplan and its early checks until the routed view exists
+$(CHAN_BUILD)/abstract/wou_chan.lef: $(CHAN_RESULTS)/3_3_place_gp.odb $(CHAN_FLOW)/abstract.tcl
+	mkdir -p $(dir $@)
+	CHAN_DB=$(CHAN_RESULTS)/3_3_place_gp.odb CHAN_LEF=$@ $(PNR_RUN) $(CHAN_FLOW)/abstract.tcl > $(CHAN_BUILD)/abstract/abstract.log 2>&1 \
+	  || { tail -20 $(CHAN_BUILD)/abstract/abstract.log; exit 1; }
+
 # TARGETS
-.PHONY: chan-synth chan-floorplan chan-place chan-checks chan-equivalence chan-layout-check chan-layout-check-test chan-ci
+.PHONY: chan-abstract chan-synth chan-floorplan chan-place chan-checks chan-equivalence chan-layout-check chan-layout-check-test chan-ci
 chan-synth: $(CHAN_BUILD)/synth/wou_chan.v
 chan-floorplan: $(CHAN_RESULTS)/2_floorplan.odb
 chan-place: $(CHAN_RESULTS)/3_3_place_gp.odb
 chan-checks: $(CHAN_BUILD)/reports/place_checks.done
 chan-equivalence: $(CHAN_BUILD)/equivalence.done
 chan-layout-check: $(CHAN_BUILD)/reports/layout_check.done
+chan-abstract: $(CHAN_BUILD)/abstract/wou_chan.lef
 
 # The layout check must fail on a placed design with one ddr_ pin moved to the north edge
 chan-layout-check-test: $(CHAN_RESULTS)/3_3_place_gp.odb

@@ -17,6 +17,11 @@ sdc = ["constraints/wou_top.sdc"]
 name = "fakeram_256x128"
 model = ["model/macro/fakeram_256x128.sv"]
 
+# The partition's abstract of its placed database, until the routed views exist
+[[macro]]
+name = "wou_chan"
+lef = "build/chan_flow/abstract/wou_chan.lef"
+
 # Scan ports have no budget of the specification's: the chains carry nothing in func
 [[timing.port]]
 name = "scan_*"
