@@ -10,6 +10,7 @@ SYNTH_REF_CHAN = gatesyn ref --top wou_chan --threads 6 --remove-port scan_out
 
 # PLACE AND ROUTE
 PNR_EXE := $(shell command -v laypnr)
+PNR_RUN = $(PNR_EXE) -threads 6 -no_init -exit
 # PNR_SCRIPT=FILE: the script stops at anything dropped, guessed or not found, such as a constraint that matches nothing
 PNR_STRICT = $(PNR_EXE) -threads 6 -no_init --no-guess -exit $(TOOLS_DIR)/pnr_strict.tcl
 
