@@ -365,8 +365,12 @@ module wou_holdq #(
           header_zero_from[i] <= {1'b0, strobe_beat_q};
         end
       end
-      if (line_hit[i]) begin
-        header_lines[i][7*line_target_count +: 7] <= line;
+      // Each line field is written through a constant select. A part-select write at a variable offset
+      // becomes a shift by a negative amount in the synthesized form, which simulators read differently.
+      for (int k = 0; k < 4; k++) begin
+        if (line_hit[i] && (line_target_count == 3'(k))) begin
+          header_lines[i][7*k +: 7] <= line;
+        end
       end
       if (strobe_hit[i]) begin
         if (strobe_beat_q == '0) begin
