@@ -1,0 +1,152 @@
+# MODE
+# func by default; sign-off names the mode in SIGNOFF_MODE
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+  error "wou_top.sdc: unknown mode $mode"
+}
+
+# CLOCKS
+if {$mode eq "func"} {
+  set period [dict create mclk 1111 nclk 1000 pclk 10000]
+} else {
+  set period [dict create mclk 10000 nclk 10000 pclk 10000]
+}
+dict for {clock value} $period {
+  create_clock -name $clock -period $value [get_ports $clock]
+}
+
+set_clock_uncertainty -setup 35 [get_clocks mclk]
+set_clock_uncertainty -setup 30 [get_clocks nclk]
+set_clock_uncertainty -setup 300 [get_clocks pclk]
+set_clock_uncertainty -hold 10 [get_clocks {mclk nclk pclk}]
+
+# CASE ANALYSIS
+# Test controls are static in each mode: off in func, shifting in shift
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  set_case_analysis 1 [get_ports scan_en]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The bank macros have a typical view only, so they take 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# FABRIC PORTS (nclk)
+set axi_inputs [get_ports -filter "direction == input" axi*]
+set axi_outputs [get_ports -filter "direction == output" axi*]
+
+# CONTROLLER PORTS (mclk)
+set ddr_inputs [get_ports -filter "direction == input" ddr*]
+set ddr_outputs [get_ports -filter "direction == output" ddr*]
+
+# APB PORTS (pclk)
+set apb_inputs [get_ports -filter "direction == input" apb_*]
+set apb_outputs [get_ports -filter "direction == output" apb_*]
+
+# SCAN PORTS
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+
+# PORT BUDGETS
+# Budgets count from the mean clock arrival at the port registers
+source /opt/signoff/sdc.tcl
+set nclk_mean [at_mean_arrival nclk]
+set_input_delay {*}$nclk_mean -max 450 $axi_inputs
+set_input_delay {*}$nclk_mean -min 0 $axi_inputs
+set_output_delay {*}$nclk_mean -max 450 $axi_outputs
+set_output_delay {*}$nclk_mean -min 0 $axi_outputs
+
+set mclk_mean [at_mean_arrival mclk]
+set_input_delay {*}$mclk_mean -max 440 $ddr_inputs
+set_input_delay {*}$mclk_mean -min 0 $ddr_inputs
+set_output_delay {*}$mclk_mean -max 440 $ddr_outputs
+set_output_delay {*}$mclk_mean -min 0 $ddr_outputs
+
+set pclk_mean [at_mean_arrival pclk]
+set_input_delay {*}$pclk_mean -max 5000 $apb_inputs
+set_input_delay {*}$pclk_mean -min 0 $apb_inputs
+set_output_delay {*}$pclk_mean -max 5000 $apb_outputs
+set_output_delay {*}$pclk_mean -min 0 $apb_outputs
+
+# SCAN
+if {$mode eq "shift"} {
+  # A chain may belong to any clock domain, so each scan pin is given against all three roots
+  foreach clock {mclk nclk pclk} {
+    set_input_delay -clock $clock -max 2000 -add_delay $scan_inputs
+    set_input_delay -clock $clock -min 0 -add_delay $scan_inputs
+    set_output_delay -clock $clock -max 2000 -add_delay $scan_outputs
+    set_output_delay -clock $clock -min 0 -add_delay $scan_outputs
+  }
+} else {
+  # scan_en is 0 and the chains carry nothing, so a small budget on mclk keeps the pins timed
+  set_input_delay -clock mclk -max 200 $scan_inputs
+  set_input_delay -clock mclk -min 0 $scan_inputs
+  set_output_delay -clock mclk -max 200 $scan_outputs
+  set_output_delay -clock mclk -min 0 $scan_outputs
+}
+
+# RESETS
+# Each reset is asynchronous to every clock and enters only through its own synchronizer;
+# the bound keeps the wire from the pin short, and hold has no meaning for it
+foreach {reset clock} {mrst_n mclk nrst_n nclk prst_n pclk} {
+  set_input_delay -clock $clock 0 [get_ports $reset]
+  set_max_delay 1000 -ignore_clock_latency -from [get_ports $reset]
+  set_false_path -hold -from [get_ports $reset]
+}
+
+# CROSSINGS
+# mclk, nclk and pclk are asynchronous. Every crossing lands on a synchronizer or on data that a
+# synchronized signal qualifies, so each is bounded to the faster period of its pair, without latency,
+# and has no hold check.
+set crossings {
+  pclk mclk
+  mclk pclk
+  nclk mclk
+}
+foreach {from to} $crossings {
+  set bound [expr {min([dict get $period $from], [dict get $period $to])}]
+  set_max_delay $bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
+  set_false_path -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+
+# SYNCHRONIZERS
+# The first stage of an mclk synchronizer must settle before the next stage samples it. With tau 20 ps
+# and a window of 20 ps for ASAP7 flops at SS, the stage-to-stage path is held to 300 ps less the setup
+# uncertainty, which leaves at least 811 ps of resolution: over 1e10 s per bit for data changing at
+# 500 MHz, before the third stage of the data synchronizers adds a whole period. pclk synchronizers have
+# 10 ns and need no bound.
+set mclk_registers {}
+foreach register [all_registers -clock mclk] {
+  dict set mclk_registers [get_full_name $register] 1
+}
+set first_stages {}
+set second_stages {}
+foreach {pattern list} {*.stage[0]$* first_stages *.stage[0][* first_stages *.stage0$* first_stages
+    *.stage[1]$* second_stages *.stage[1][* second_stages *.stage1$* second_stages} {
+  foreach cell [get_cells -quiet $pattern] {
+    if {[dict exists $mclk_registers [get_full_name $cell]]} {
+      lappend $list $cell
+    }
+  }
+}
+if {[llength $first_stages]} {
+  set_max_delay 300 -from $first_stages -to $second_stages
+}

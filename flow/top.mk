@@ -1,0 +1,95 @@
+TOP_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+TOP_BUILD ?= $(TOP_DIR)/build/top_flow
+TOP_THREADS ?= 4
+TOP_CONFIG = $(TOP_DIR)/flow/wou_top/config.mk
+TOP_RESULTS = $(TOP_BUILD)/results/asap7/wou_top/base
+TOP_REPORTS = $(TOP_BUILD)/reports/asap7/wou_top/base
+TOP_RTL = $(wildcard $(TOP_DIR)/rtl/*.sv)
+
+# PARTITION ABSTRACT
+# The partition flow's abstract and its slow timing view; the top is timed without the view until it exists
+CHAN_LEF ?= $(TOP_DIR)/build/chan_flow/abstract/wou_chan.lef
+CHAN_LIB ?= $(TOP_DIR)/build/chan_flow/abstract/wou_chan_slow.lib
+
+# FLOORPLAN
+STREET_UM ?= 30
+PLACED_REPAIR ?= 1
+
+# LIBRARIES
+# Slow corner, RVT first (flops and clock buffers), then LVT, macros last
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+TOP_LIB_FILES = $(foreach vt,R L,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
+  $(ASAP7_LIB)/fakeram_256x128.lib
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
+TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x128.lef $(CHAN_LEF)
+
+include $(TOP_DIR)/tools/flow_top.mk
+
+TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_CONFIG) \
+  WORK_HOME=$(TOP_BUILD) NUM_CORES=$(TOP_THREADS) STREET_UM=$(STREET_UM) \
+  CHAN_LEF=$(CHAN_LEF) CHAN_LIB=$(wildcard $(CHAN_LIB)) $(TOP_ORFS_TOOLS)
+
+.PHONY: top-synth top-floorplan top-place top-placed-report top-image top-corner-image top-power-sources \
+  check-top-layout check-top-layout-case
+
+top-synth: $(TOP_NETLIST)
+
+# The netlist and the constraints enter the flow as its synthesis results
+top-floorplan: $(TOP_NETLIST)
+	@test -f $(CHAN_LEF) || (echo "no partition abstract at $(CHAN_LEF)"; exit 1)
+	mkdir -p $(TOP_RESULTS) $(TOP_REPORTS)
+	cp $(TOP_NETLIST) $(TOP_RESULTS)/1_2_yosys.v
+	cp $(TOP_DIR)/constraints/wou_top.sdc $(TOP_RESULTS)/1_2_yosys.sdc
+	$(TOP_ORFS) do-1_synth do-floorplan
+
+top-place: top-floorplan
+	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(TOP_PLACED_REPORT)
+	cat $(TOP_REPORTS)/placed_timing.txt $(TOP_REPORTS)/placed_corner.txt
+
+# Reports again on the placed database, without placing
+top-placed-report:
+	$(TOP_PLACED_REPORT)
+
+top-image:
+	mkdir -p $(TOP_DIR)/doc/images
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen RESULTS=$(TOP_RESULTS) LEF_FILES="$(TOP_LEFS)" \
+	  IMAGE=$(TOP_DIR)/doc/images/wou_top_placed.png \
+	  openroad -no_init -exit $(TOP_DIR)/flow/wou_top/image.tcl > $(TOP_REPORTS)/image.log 2>&1
+
+# Global-route heat map of the inner corner, drawn by the open router on the placed DEF
+TOP_LAYERS = $(foreach name,MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER, \
+  $(name)=$(shell sed -n 's/^export $(name) = //p' $(TOP_CONFIG)))
+
+top-corner-image:
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen RESULTS=$(TOP_RESULTS) WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top \
+	  STREET_UM=$(STREET_UM) $(TOP_LAYERS) LEF_FILES="$(TOP_LEFS)" IMAGE=$(TOP_REPORTS)/inner_corner.png \
+	  openroad -no_init -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/corner_image.tcl \
+	  > $(TOP_REPORTS)/corner_image.log 2>&1
+
+top-power-sources:
+	cp $(TOP_RESULTS)/power_sources.toml $(TOP_DIR)/flow/wou_top/power_sources.toml
+
+# LAYOUT CHECK
+TOP_CHECK = LEF_FILES="$(TOP_LEFS)" CONFIG=$(TOP_CONFIG) openroad -no_init -exit $(TOP_DIR)/scripts/check_top_layout.tcl
+
+check-top-layout:
+	DEF=$(TOP_RESULTS)/3_3_place_gp.def $(TOP_CHECK) > $(TOP_BUILD)/check.log 2>&1 \
+	  || (grep -E "^(PASS|FAIL|ERROR)" $(TOP_BUILD)/check.log; exit 1)
+	grep -E "^(PASS|FAIL|ERROR)" $(TOP_BUILD)/check.log
+
+# The case file moves partition 5 off its slot, turns a bank macro and puts a controller pin on the
+# west edge: the check must report those misses (exit 1), not fail to read it (exit 2)
+check-top-layout-case:
+	@DEF=$(TOP_DIR)/tests/cases/top_layout_bad.def $(TOP_CHECK) > $(TOP_BUILD)/check_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|ERROR)" $(TOP_BUILD)/check_case.log; \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL" $(TOP_BUILD)/check_case.log; then \
+	    echo "check_top_layout did not fail the bad layout as it must (exit $$status)"; exit 1; \
+	  fi; \
+	  echo "check_top_layout failed the bad layout, as it must"

@@ -1,0 +1,67 @@
+source $::env(WOU_TOP_DIR)/outline.tcl
+
+set block [ord::get_db_block]
+set part [[ord::get_db] findMaster wou_chan]
+set d [outline::derive [ord::dbu_to_microns [$part getWidth]] [ord::dbu_to_microns [$part getHeight]] \
+  $::env(STREET_UM)]
+
+# NOTCH
+# The notch holds the fabric crosspoint. Global placement and global routing work on the bounding box,
+# so the notch is closed to cells and to every routing layer.
+set notch [lmap value [list [expr {[dict get $d die_w] / 2}] [dict get $d arm_h] [dict get $d die_w] [dict get $d die_h]] {
+  ord::microns_to_dbu $value
+}]
+odb::dbBlockage_create $block {*}$notch
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    odb::dbObstruction_create $block $layer {*}$notch
+  }
+}
+
+# TOP LOGIC
+# The APB registers are held at the west end, beside their pins, at the placement density. The ordering
+# units and bank controllers are left to placement: held in the band at the inner corner they closed it
+# to the channel 4 to 7 buses that turn there, and the global router overflowed into the notch.
+proc cells_of {patterns} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isCore]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend found $inst
+        break
+      }
+    }
+  }
+  if {![llength $found]} {
+    error "floorplan: no cell matches $patterns"
+  }
+  return $found
+}
+
+proc area_of {insts} {
+  set area 0.0
+  foreach inst $insts {
+    set master [$inst getMaster]
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  }
+  return $area
+}
+
+proc hold_in_region {name insts box} {
+  set block [ord::get_db_block]
+  set region [odb::dbRegion_create $block $name]
+  odb::dbBox_create $region {*}[lmap value $box { ord::microns_to_dbu $value }]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $insts {
+    $group addInst $inst
+  }
+  puts [format "floorplan: %d cells held in %s, %.1f x %.1f um" [llength $insts] $name \
+    [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
+}
+
+set band_low [expr {[dict get $d arm_h] + 1.0}]
+set apb_cells [cells_of {u_apb.*}]
+set apb_w [expr {max(20.0, [area_of $apb_cells] / $::env(PLACE_DENSITY) / 30.0)}]
+set apb_x [expr {[dict get $d inset] + 1.0}]
+hold_in_region apb_logic $apb_cells [list $apb_x $band_low [expr {$apb_x + $apb_w}] [expr {$band_low + 30.0}]]
