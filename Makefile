@@ -1,0 +1,65 @@
+SHELL := bash
+.DEFAULT_GOAL := help
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
+include tools/flow.mk
+include flow/chan.mk
+include flow/top.mk
+include tb/bench.mk
+include tools/sim.mk
+include scripts/checks.mk
+include model/model.mk
+
+SIGNOFF_JOBS ?= 8
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci ci-signoff ci-early ci-partition ci-checks lock gated-share gated-share-case
+
+help:
+	@echo "make ci          what CI runs: sign-off of design and bench, the partition flow to placement,"
+	@echo "                 equivalence, the early checks and the layout checks"
+	@echo "make model       the protocol models (outside CI)"
+	@echo "make bench       every bench run in Verilator"
+	@echo "make signoff     every level from a clean checkout through the sign-off command"
+
+# SIGN-OFF COMMAND, FUNCTION GROUP
+ci-signoff:
+	signoff lock
+	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_chan
+	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_top
+
+# EARLY CHECKS OF THE CONSTRAINTS ON EVERY LEVEL
+# The partition on its placed DEF, the top on its synthesized netlist with the partition's placed abstract
+ci-early: chan-place chan-abstract top-synth
+	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --early $(CHAN_BUILD)/placed.def --out $(SIGNOFF_OUT)/early_wou_chan
+	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_wou_top
+
+# PARTITION FLOW TO GLOBAL PLACEMENT, EQUIVALENCE AND LAYOUT CHECKS
+ci-partition: chan-ci
+
+# OWN CHECKS, EACH WITH ITS CASE THAT MUST FAIL
+ci-checks: ci-partition top-synth
+	$(MAKE) xcheck xcheck-case slvt slvt-case scan-shift scan-shift-case gated-share gated-share-case check-top-layout-case
+
+ci: ci-signoff ci-partition ci-early ci-checks
+
+# GATED-FLOP SHARE
+GATED_SHARE_LIBS = $(CHAN_SLOW_LIBS) $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x128.lib
+gated-share: $(CHAN_BUILD)/synth/wou_chan.v $(TOP_NETLIST)
+	TOP_NETLIST=$(TOP_NETLIST) CHAN_NETLIST=$(CHAN_BUILD)/synth/wou_chan.v LIBERTY='$(GATED_SHARE_LIBS)' \
+	  MIN_SHARE=0.85 sta -no_init -exit scripts/gated_share.tcl
+
+# The share must fail on a top whose partitions are port shells with no flops
+gated-share-case: $(CHAN_BUILD)/synth/wou_chan.v $(TOP_NETLIST)
+	mkdir -p build/checks
+	python3 tests/cases/gated_share_shell.py $(CHAN_BUILD)/synth/wou_chan.v build/checks/gated_share_shell.v
+	if TOP_NETLIST=$(TOP_NETLIST) CHAN_NETLIST=build/checks/gated_share_shell.v LIBERTY='$(GATED_SHARE_LIBS)' \
+	  MIN_SHARE=0.85 sta -no_init -exit scripts/gated_share.tcl > build/checks/gated_share_case.log 2>&1; then \
+	  echo "gated share passed a design with no gated flops"; exit 1; \
+	fi
+	grep "GATED_SHARE FAIL" build/checks/gated_share_case.log
+	echo "gated share failed on the bad input, as it must"
+
+lock:
+	signoff lock
