@@ -11,10 +11,10 @@ include tools/sim.mk
 include scripts/checks.mk
 include model/model.mk
 
-SIGNOFF_JOBS ?= 8
+SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-signoff ci-early ci-partition ci-checks lock gated-share gated-share-case
+.PHONY: help ci ci-signoff ci-signoff-chan ci-signoff-top ci-early ci-partition ci-checks lock gated-share gated-share-case
 
 help:
 	@echo "make ci          what CI runs: sign-off of design and bench, the partition flow to placement,"
@@ -24,9 +24,13 @@ help:
 	@echo "make signoff     every level from a clean checkout through the sign-off command"
 
 # SIGN-OFF COMMAND, FUNCTION GROUP
-ci-signoff:
-	signoff lock
+# The two levels share the bench and run side by side under make -j
+ci-signoff: ci-signoff-chan ci-signoff-top
+
+ci-signoff-chan: lock
 	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_chan
+
+ci-signoff-top: lock
 	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_top
 
 # EARLY CHECKS OF THE CONSTRAINTS ON EVERY LEVEL
