@@ -14,7 +14,7 @@ include model/model.mk
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-signoff ci-signoff-chan ci-signoff-top ci-early ci-partition ci-checks lock gated-share gated-share-case
+.PHONY: help ci ci-signoff ci-early ci-partition ci-checks lock gated-share gated-share-case
 
 help:
 	@echo "make ci          what CI runs: sign-off of design and bench, the partition flow to placement,"
@@ -24,20 +24,27 @@ help:
 	@echo "make signoff     every level from a clean checkout through the sign-off command"
 
 # SIGN-OFF COMMAND, FUNCTION GROUP
-# The two levels share the bench and run side by side under make -j
-ci-signoff: ci-signoff-chan ci-signoff-top
-
-ci-signoff-chan: lock
-	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_chan
-
-ci-signoff-top: lock
-	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_top
+# The two levels share the bench and run side by side; the recipe fails if either fails
+ci-signoff: lock
+	mkdir -p build
+	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_chan \
+	  > build/ci_wou_chan.log 2>&1 & chan=$$!; \
+	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_top \
+	  > build/ci_wou_top.log 2>&1 & top=$$!; \
+	wait $$chan; chan_status=$$?; wait $$top; top_status=$$?; \
+	cat build/ci_wou_chan.log build/ci_wou_top.log; \
+	test $$chan_status -eq 0 && test $$top_status -eq 0
 
 # EARLY CHECKS OF THE CONSTRAINTS ON EVERY LEVEL
 # The partition on its placed DEF, the top on its synthesized netlist with the partition's placed abstract
 ci-early: chan-place chan-abstract top-synth
-	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --early $(CHAN_BUILD)/placed.def --out $(SIGNOFF_OUT)/early_wou_chan
-	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_wou_top
+	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --early $(CHAN_BUILD)/placed.def --out $(SIGNOFF_OUT)/early_wou_chan \
+	  > build/early_wou_chan.log 2>&1 & chan=$$!; \
+	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_wou_top \
+	  > build/early_wou_top.log 2>&1 & top=$$!; \
+	wait $$chan; chan_status=$$?; wait $$top; top_status=$$?; \
+	cat build/early_wou_chan.log build/early_wou_top.log; \
+	test $$chan_status -eq 0 && test $$top_status -eq 0
 
 # PARTITION FLOW TO GLOBAL PLACEMENT, EQUIVALENCE AND LAYOUT CHECKS
 ci-partition: chan-ci

@@ -87,7 +87,8 @@
   "spec": "doc/specification.rst",
   "model": "tb/wou_ref.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "wou_chan"
   ],
   "platform": "asap7",
   "flow": {
