@@ -213,5 +213,12 @@ The specification adds the following, which have not had the same review:
 * The mark handshake on ``nrst_n``, which keeps the FIFO contents across it, and the pointer reset
   handshake on ``mrst_n``, both four-phase and finished inside the minimum reset length.
 * The top's view of ``nrst_n``, which holds the regional gates open.
+* The grant decision of the ordering unit retimed for the clock: per-head facts are looked up a cycle
+  ahead and the grant's own results forwarded. It can delay a grant by a cycle (a head of another
+  stream than the channel's last grant, or a stream whose youngest entry released in the cycle before),
+  park a write that could have bypassed in the cycle after a zero event, and hold off joins and chains
+  for a cycle more often, because the release flag it checks is now a safe over-estimate. Every change
+  delays a grant or turns a bypass into a park, never the reverse. The protocol models were not run
+  again on it; all bench runs, with their assertions, pass.
 * A W FIFO of 16 beats. With 8 and three-stage synchronizers the pointer loop left one bubble in nine
   cycles, and the workload measured 204.9 GB/s.

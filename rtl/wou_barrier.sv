@@ -3,11 +3,10 @@ module wou_barrier (
   input  logic            clk,
   input  logic            rst_n,
 
-  // zero events in the input registers, and the same events at the partition pins a cycle earlier
+  // zero events in the input registers, and the valid of the next ones at the partition pins
   input  logic [7:0]      event_valid,
   input  logic [7:0][5:0] event_stream,
   input  logic [7:0]      early_valid,
-  input  logic [7:0][5:0] early_stream,
 
   // partition pins
   input  logic [7:0]      full_valid,
@@ -17,7 +16,7 @@ module wou_barrier (
   // lookup of each channel's head stream for the grant decision
   input  logic [7:0][5:0] look_stream,
   output logic [7:0]      look_exists,   // the stream has an entry
-  output logic [7:0]      look_open,     // its youngest entry takes writes in this cycle
+  output logic [7:0]      look_open,     // its youngest entry can take a write in the next cycle
   output logic [7:0]      look_here,     // and it is on the looking channel
   output logic [7:0][4:0] look_entry,
   output logic            new_ready,
@@ -151,20 +150,16 @@ module wou_barrier (
   logic [CHANNELS-1:0][4:0] release_index;
   logic [CHANNELS-1:0]      credit;   // landing buffer of the partition is free
 
-  logic [CHANNELS-1:0][5:0] release_stream;
-
   always_comb begin
     release_any = '0;
     release_index = '0;
     release_line = '0;
-    release_stream = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (on_channel[e][c]) begin
           release_any[c] = release_any[c] | ready[e];
           release_index[c] = release_index[c] | (select[e] ? 5'(e) : 5'd0);
           release_line[c] = release_line[c] | (select[e] ? line[e] : 7'd0);
-          release_stream[c] = release_stream[c] | (select[e] ? stream[e] : 6'd0);
         end
       end
     end
@@ -186,10 +181,21 @@ module wou_barrier (
 
   always_ff @(posedge clk) begin
     rel_barrier <= release_index;
-    released_stream <= release_stream;
   end
 
+  // The stream of a release is read from the entry in the next cycle, to keep it off the select.
   assign released_valid = rel_valid;
+
+  always_comb begin
+    released_stream = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (released[e] && on_channel[e][c]) begin
+          released_stream[c] = released_stream[c] | stream[e];
+        end
+      end
+    end
+  end
 
   // ARMING
   // Stage one picks an entry that has waited ARM_AGE cycles as the oldest of its stream. Stage two loads
@@ -232,23 +238,15 @@ module wou_barrier (
   end
 
   // RELEASE IN THE NEXT CYCLE
-  // The events of the next cycle are at the partition pins now, so this flag is exact. The lookup uses
-  // it to keep joins and chained entries out of their target's release cycle.
+  // The flag may be set for an entry that does not release: an owed channel counts as cleared when
+  // any zero event for it is at the partition pins, and an entry that arms counts as owing nothing.
+  // It only keeps joins and chained entries away for a cycle, and it holds for every release.
   logic [ENTRIES-1:0] may_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      logic [7:0] early_hit;
-      logic       full_next;
-      for (int c = 0; c < CHANNELS; c++) begin
-        early_hit[c] = early_valid[c] && (early_stream[c] == stream[e]);
-      end
-      full_next = full[e] || full_hit[e];
-      if (arm_now[e]) begin
-        may_next[e] = full_next && ((arm_live & ~early_hit) == 8'd0);
-      end else begin
-        may_next[e] = armed[e] && full_next && ((owe_left[e] & ~early_hit) == 8'd0);
-      end
+      may_next[e] = (full[e] || full_hit[e])
+                    && (arm_now[e] || (armed[e] && ((owe_left[e] & ~early_valid) == 8'd0)));
     end
   end
 
@@ -387,7 +385,7 @@ module wou_barrier (
         logic hit;
         logic tail;
         hit = valid[e] && (stream[e] == look_stream[c]);
-        tail = hit && !released[e] && !has_next[e] && !may_release[e];
+        tail = hit && !released[e] && !has_next[e] && !may_release[e] && !may_next[e];
         look_exists[c] = look_exists[c] | hit;
         look_open[c] = look_open[c] | tail;
         look_here[c] = look_here[c] | (tail && on_channel[e][c]);

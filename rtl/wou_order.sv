@@ -94,69 +94,93 @@ module wou_order (
   end
 
   // REQUEST QUEUES
-  // Entry 0 is the oldest. A grant is removed one cycle after it is decided, so in that cycle entry 1
-  // is the head that competes.
+  // Each queue is a ring with a one-hot read pointer, so a grant only moves the pointer. The granted
+  // write is kept for one cycle in the taken registers.
   logic [5:0]          q_stream [CHANNELS][DEPTH];
   logic [7:0]          q_seq    [CHANNELS][DEPTH];
   logic [2:0]          q_beats  [CHANNELS][DEPTH];
   logic                q_null   [CHANNELS][DEPTH];
+  logic [DEPTH-1:0]    q_read   [CHANNELS];
+  logic [1:0]          q_write  [CHANNELS];
   logic [2:0]          count    [CHANNELS];
-  logic [CHANNELS-1:0] taken;          // entry 0 was granted in the previous cycle
+  logic [CHANNELS-1:0] taken;          // granted in the previous cycle
 
   assign taken = gnt_valid;
 
-  logic [CHANNELS-1:0]      head_valid;
   logic [CHANNELS-1:0][5:0] head_stream;
   logic [CHANNELS-1:0][7:0] head_seq;
   logic [CHANNELS-1:0][2:0] head_beats;
   logic [CHANNELS-1:0]      head_null;
+  logic [CHANNELS-1:0][5:0] second_stream;
+  logic [CHANNELS-1:0][7:0] second_seq;
+  logic [CHANNELS-1:0]      same;      // the entry behind the head is of its stream
+  logic [CHANNELS-1:0]      succ;      // and carries the next seq
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (taken[c]) begin
-        head_valid[c] = (count[c] >= 3'd2);
-        head_stream[c] = q_stream[c][1];
-        head_seq[c] = q_seq[c][1];
-        head_beats[c] = q_beats[c][1];
-        head_null[c] = q_null[c][1];
-      end else begin
-        head_valid[c] = (count[c] >= 3'd1);
-        head_stream[c] = q_stream[c][0];
-        head_seq[c] = q_seq[c][0];
-        head_beats[c] = q_beats[c][0];
-        head_null[c] = q_null[c][0];
+      head_beats[c] = '0;
+      head_null[c] = 1'b0;
+      second_stream[c] = '0;
+      second_seq[c] = '0;
+      for (int i = 0; i < DEPTH; i++) begin
+        if (q_read[c][i]) begin
+          head_beats[c] = head_beats[c] | q_beats[c][i];
+          head_null[c] = head_null[c] | q_null[c][i];
+        end
+        if (q_read[c][(i + DEPTH - 1) % DEPTH]) begin
+          second_stream[c] = second_stream[c] | q_stream[c][i];
+          second_seq[c] = second_seq[c] | q_seq[c][i];
+        end
       end
+      same[c] = (second_stream[c] == head_stream[c]);
+      succ[c] = same[c] && (second_seq[c] == head_seq[c] + 8'd1);
     end
   end
 
   assign look_stream = head_stream;
 
+  // The stream and seq of the head have their own registers, because every lookup fans out from them.
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (grant[c] && (count[c] >= 3'd2)) begin
+        head_stream[c] <= second_stream[c];
+        head_seq[c] <= second_seq[c];
+      end else if (grant[c] || (count[c] == 3'd0)) begin
+        head_stream[c] <= in_stream[c];
+        head_seq[c] <= in_seq[c];
+      end
+    end
+  end
+
+  logic [CHANNELS-1:0] grant;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         count[c] <= '0;
+        q_read[c] <= DEPTH'(1);
+        q_write[c] <= '0;
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        count[c] <= count[c] - 3'(taken[c]) + 3'(in_valid[c]);
+        count[c] <= count[c] - 3'(grant[c]) + 3'(in_valid[c]);
+        if (grant[c]) begin
+          q_read[c] <= {q_read[c][DEPTH-2:0], q_read[c][DEPTH-1]};
+        end
+        if (in_valid[c]) begin
+          q_write[c] <= q_write[c] + 2'd1;
+        end
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      for (int i = 0; i < DEPTH; i++) begin
-        if (in_valid[c] && (3'(i) == count[c] - 3'(taken[c]))) begin
-          q_stream[c][i] <= in_stream[c];
-          q_seq[c][i] <= in_seq[c];
-          q_beats[c][i] <= in_beats[c];
-          q_null[c][i] <= in_null[c];
-        end else if (taken[c] && (i < DEPTH - 1)) begin
-          q_stream[c][i] <= q_stream[c][(i + 1) % DEPTH];
-          q_seq[c][i] <= q_seq[c][(i + 1) % DEPTH];
-          q_beats[c][i] <= q_beats[c][(i + 1) % DEPTH];
-          q_null[c][i] <= q_null[c][(i + 1) % DEPTH];
-        end
+      if (in_valid[c]) begin
+        q_stream[c][q_write[c]] <= in_stream[c];
+        q_seq[c][q_write[c]] <= in_seq[c];
+        q_beats[c][q_write[c]] <= in_beats[c];
+        q_null[c][q_write[c]] <= in_null[c];
       end
     end
   end
@@ -186,23 +210,104 @@ module wou_order (
   logic [CHANNELS-1:0][5:0] taken_stream;
   logic [CHANNELS-1:0][7:0] taken_seq;
 
+  always_ff @(posedge clk) begin
+    taken_stream <= head_stream;
+    taken_seq <= head_seq;
+  end
+
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       taken_park[c] = taken[c] && gnt_park[c];
       taken_bypass[c] = taken[c] && last_bypass[c];
-      taken_stream[c] = q_stream[c][0];
-      taken_seq[c] = q_seq[c][0];
+    end
+  end
+
+  // HEAD LOOKUP
+  // The facts of each head are looked up one cycle ahead, on the tables and the barrier table of this
+  // cycle. What this cycle's taken grants write at its end is forwarded here. A release is seen by the
+  // lookup as an entry that still exists, and a zero event clears the live bit only for the next
+  // lookup, so both can only delay a grant or turn a bypass into a park.
+  logic [CHANNELS-1:0] match [CHANNELS];   // taken grant of the head's stream
+
+  logic [CHANNELS-1:0]      lookup_seq_ok;
+  logic [CHANNELS-1:0]      lookup_exists;
+  logic [CHANNELS-1:0]      lookup_open;
+  logic [CHANNELS-1:0]      lookup_here;
+  logic [CHANNELS-1:0][4:0] lookup_entry;
+  logic [CHANNELS-1:0]      lookup_other;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic       forward_new;
+      logic [4:0] forward_entry;
+      logic [7:0] forward_seq;
+      logic [7:0] raised;
+
+      forward_new = 1'b0;
+      forward_entry = '0;
+      forward_seq = '0;
+      raised = '0;
+      for (int d = 0; d < CHANNELS; d++) begin
+        match[c][d] = taken[d] && (taken_stream[d] == head_stream[c]);
+        if (match[c][d]) begin
+          forward_seq = forward_seq | taken_seq[d];
+          forward_new = forward_new | last_new[d];
+          forward_entry = forward_entry | (last_new[d] ? gnt_barrier[d] : 5'd0);
+          raised[d] = last_bypass[d];
+        end
+      end
+
+      if (|match[c]) begin
+        lookup_seq_ok[c] = (forward_seq == head_seq[c] - 8'd1);
+      end else begin
+        lookup_seq_ok[c] = !synced[head_stream[c]] || (next_seq[head_stream[c]] == head_seq[c]);
+      end
+      lookup_exists[c] = look_exists[c] || forward_new;
+      lookup_open[c] = look_open[c] || forward_new;
+      lookup_here[c] = forward_new ? (match[c][c] && last_new[c]) : look_here[c];
+      lookup_entry[c] = forward_new ? forward_entry : look_entry[c];
+      lookup_other[c] = other_live[head_stream[c]][c] || |(raised & ~(8'd1 << c));
+    end
+  end
+
+  // HEAD FACTS
+  // After a grant the next entry competes at once only as the next write of the same stream, with
+  // the facts of the granted head and the entry that the grant made. Any other new head waits one
+  // cycle for its lookup.
+  logic [CHANNELS-1:0]      fact_valid;
+  logic [CHANNELS-1:0]      fact_seq;
+  logic [CHANNELS-1:0]      fact_exists;
+  logic [CHANNELS-1:0]      fact_open;
+  logic [CHANNELS-1:0]      fact_here;
+  logic [CHANNELS-1:0][4:0] fact_entry;
+  logic [CHANNELS-1:0]      fact_other;
+
+  logic [CHANNELS-1:0]      new_win;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fact_valid <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        fact_valid[c] <= grant[c] ? ((count[c] >= 3'd2) && same[c]) : (count[c] != 3'd0);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      fact_seq[c] <= grant[c] ? succ[c] : lookup_seq_ok[c];
+      fact_exists[c] <= lookup_exists[c] || new_win[c];
+      fact_open[c] <= lookup_open[c] || new_win[c];
+      fact_here[c] <= lookup_here[c] || new_win[c];
+      fact_entry[c] <= new_win[c] ? new_entry : lookup_entry[c];
+      fact_other[c] <= lookup_other[c];
     end
   end
 
   // GRANT DECISION
-  logic [CHANNELS-1:0]      seq_ok;
   logic [CHANNELS-1:0]      crossed;
-  logic [CHANNELS-1:0]      forward_new;
-  logic [CHANNELS-1:0]      exists;
   logic [CHANNELS-1:0]      open;
-  logic [CHANNELS-1:0]      here;
-  logic [CHANNELS-1:0][4:0] target;
   logic [CHANNELS-1:0]      bypass;
   logic [CHANNELS-1:0]      join_entry;
   logic [CHANNELS-1:0]      fresh;
@@ -212,8 +317,6 @@ module wou_order (
   logic [CHANNELS-1:0]      candidate;
   logic [CHANNELS-1:0]      duplicate;
   logic [CHANNELS-1:0]      want_new;
-  logic [CHANNELS-1:0]      new_win;
-  logic [CHANNELS-1:0]      grant;
   logic [CW-1:0]            hq_credit [CHANNELS];
   logic [2:0]               new_pointer;
   logic [CHANNELS-1:0]      ahead [CHANNELS];   // channels before c in this cycle's order
@@ -228,35 +331,17 @@ module wou_order (
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      logic forward;
       logic [3:0] lines_total;
 
-      // Same stream as the grant of the previous cycle on this channel: the tables do not have it yet.
-      forward = taken[c] && (q_stream[c][1] == q_stream[c][0]);
-      forward_new[c] = forward && last_new[c];
-      if (forward) begin
-        seq_ok[c] = (q_seq[c][1] == q_seq[c][0] + 8'd1);
-      end else begin
-        seq_ok[c] = !synced[head_stream[c]] || (next_seq[head_stream[c]] == head_seq[c]);
-      end
-
       // A stream granted on another channel in the previous cycle waits one cycle.
-      crossed[c] = 1'b0;
-      for (int d = 0; d < CHANNELS; d++) begin
-        if ((d != c) && taken[d] && (taken_stream[d] == head_stream[c])) begin
-          crossed[c] = 1'b1;
-        end
-      end
+      crossed[c] = |(match[c] & ~(8'd1 << c));
 
-      exists[c] = look_exists[c] || forward_new[c];
-      open[c] = look_open[c] || forward_new[c];
-      here[c] = look_here[c] || forward_new[c];
-      target[c] = forward_new[c] ? gnt_barrier[c] : look_entry[c];
+      open[c] = fact_open[c];
 
-      bypass[c] = !exists[c] && !other_live[head_stream[c]][c];
-      join_entry[c] = open[c] && here[c];
-      chained[c] = open[c] && !here[c];
-      fresh[c] = (!exists[c] && other_live[head_stream[c]][c]) || chained[c];
+      bypass[c] = !fact_exists[c] && !fact_other[c];
+      join_entry[c] = open[c] && fact_here[c];
+      chained[c] = open[c] && !fact_here[c];
+      fresh[c] = (!fact_exists[c] && fact_other[c]) || chained[c];
 
       need[c] = 3'(({1'b0, head_beats[c]} + 4'd2) >> 1);
       lines_total = {1'b0, need[c]} + (taken_park[c] ? {1'b0, last_lines[c]} : 4'd0);
@@ -264,7 +349,7 @@ module wou_order (
                    && (lines_avail[c] >= {4'd0, lines_total})
                    && ({1'b0, line_records[c]} + 4'(taken_park[c]) < 4'd4);
 
-      candidate[c] = head_valid[c] && seq_ok[c] && !crossed[c];
+      candidate[c] = fact_valid[c] && fact_seq[c] && !crossed[c];
     end
 
     // At most one grant per stream in a cycle, the lower channel first.
@@ -308,9 +393,9 @@ module wou_order (
     for (int c = 0; c < CHANNELS; c++) begin
       gnt_park[c] <= !head_null[c] && !bypass[c];
       gnt_first[c] <= !head_null[c] && !bypass[c] && fresh[c];
-      gnt_barrier[c] <= fresh[c] ? new_entry : target[c];
+      gnt_barrier[c] <= fresh[c] ? new_entry : fact_entry[c];
       last_chained[c] <= chained[c];
-      last_prev[c] <= target[c];
+      last_prev[c] <= fact_entry[c];
       last_lines[c] <= need[c];
     end
   end
@@ -476,7 +561,7 @@ module wou_order (
     if (rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (in_valid[c]) begin
-          assert ((count[c] - 3'(taken[c])) < 3'(DEPTH));
+          assert (count[c] < 3'(DEPTH));
         end
         if (taken_park[c]) begin
           assert (hq_credit[c] != '0);

@@ -423,7 +423,6 @@ module wou_top (
     .event_valid     (event_valid),
     .event_stream    (event_stream),
     .early_valid     (ord_zero_valid),
-    .early_stream    (ord_zero_stream),
     .full_valid      (ord_full_valid),
     .full_entry      (ord_full_barrier),
     .landing_free    (ord_dr_free),
