@@ -64,7 +64,7 @@ proc is_sequential {inst} {
 }
 
 proc is_buffer {inst} {
-  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+  regexp {^(BUF|INV|HB|CKINV|CKBUF)} [[$inst getMaster] getName]
 }
 
 # Cells that the layout tool adds (repair and port buffers, the scan enable tree) and physical cells are no part of the netlist
