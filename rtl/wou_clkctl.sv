@@ -48,6 +48,17 @@ module wou_clkctl (
     .sync_out (wake_in)
   );
 
+  // Forced gates: registered here, because the APB copies sit at the far west end of the die
+  logic [7:0] force_in;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      force_in <= '0;
+    end else begin
+      force_in <= force_open;
+    end
+  end
+
   // IDLE LIMIT
   logic [11:0] limit;
 
@@ -66,7 +77,7 @@ module wou_clkctl (
   logic [11:0] count [CHANNELS];
   logic [7:0]  idle;
 
-  assign idle = ~busy_in & ~wake_in & ~pending & ~force_open & ~{CHANNELS{nclk_reset}};
+  assign idle = ~busy_in & ~wake_in & ~pending & ~force_in & ~{CHANNELS{nclk_reset}};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
