@@ -54,9 +54,29 @@ standard-cell area of the level, macros and partitions aside.
      - not run
      - 9,089 (scan)
 
+   * - first top placement
+     - top, 62f8ad7
+     - global placement
+     - -486 / -209 (repair estimate)
+     - -303,000 (mclk)
+     - not run
+     - 46 tracks (global route)
+     - not run
+     - 51,853 cells (synthesis)
+   * - top with the retimed grant
+     - top, 9d769be
+     - global placement
+     - -240.5 / untimed ports
+     - -45,963 (mclk)
+     - not run
+     - not read
+     - not run
+     - 50,795 cells, 28,552 (synthesis)
+
 Records
 -------
 
 * ``hold_depth.rst``: the hold-queue depth from the first synthesis, with the gated-flop share.
 * ``partition_placement.rst``: the partition's first placements and what moved the slack.
 * ``bench_bringup.rst``: the faults the bench found in the first RTL and their fixes.
+* ``top_placement.rst``: the top's outline, notch, inner corner and placement timing.
