@@ -73,6 +73,16 @@ standard-cell area of the level, macros and partitions aside.
      - not run
      - 50,795 cells, 28,552 (synthesis)
 
+   * - top with the forced gate registered
+     - top, 3c31896
+     - global placement
+     - -258.7 / untimed ports
+     - -87,087 (mclk)
+     - not run
+     - not read
+     - not run
+     - synthesis as 9d769be
+
 Records
 -------
 

@@ -53,10 +53,16 @@ Timing
      - -240.5 ps (852 endpoints); partition ports untimed
      - ``u_apb.gate_ctrl[6]`` to ``u_clkctl.count[6]``, across the die from the APB copies
 
+   * - 3c31896
+     - -258.7 ps (1,037 endpoints); partition ports untimed
+     - ``u_order.gnt_valid[4]`` to ``u_order.last_bypass[5]`` and the head-stream registers
+
 After the grant decision was retimed the worst path became the forced-gate bit, which runs from the APB
 registers at the west end to the gate controller at the inner corner and into its idle count in one
-cycle. 3c31896 registers it at the controller. The goal of this stage, mclk no worse than -56 ps, is not
-met yet.
+cycle. 3c31896 registers it at the controller, and the worst paths are back in the ordering unit: from
+a grant to the next cycle's head and bypass registers, where one grant flop fans out to every channel's
+queue. The goal of this stage, mclk no worse than -56 ps, is not met yet. The next step is to register
+the grant's effect on the other channels' heads, or to duplicate the grant flops per channel.
 
 Not run: the clock tree, hold, detailed placement and routing. The partition's timing view was not
 written yet, so its ports were not timed in the last run.
