@@ -202,24 +202,27 @@ module wou_barrier (
   // its owe set from the live bits of that cycle, clears and raises of the cycle included.
   logic [ENTRIES-1:0] oldest;
   logic [ENTRIES-1:0] arm_candidate;
+  logic [ENTRIES-1:0] arm_first;     // lowest candidate
   logic               arm_pending;
   logic [4:0]         arm_index;
   logic               arm_pick_valid;
   logic [4:0]         arm_pick;
-  logic [ENTRIES-1:0] arm_now;
+  logic [ENTRIES-1:0] arm_now;       // one-hot of arm_index while arm_pending
+  logic [5:0]         arm_pick_stream;
 
   always_comb begin
     oldest = valid & ~has_prev & ~released;
-    arm_now = '0;
-    arm_now[arm_index] = arm_pending;
     for (int e = 0; e < ENTRIES; e++) begin
       arm_candidate[e] = oldest[e] && !armed[e] && (age[e] == ARM_AGE) && !arm_now[e];
     end
+    arm_first = arm_candidate & (~arm_candidate + ENTRIES'(1));
     arm_pick_valid = |arm_candidate;
     arm_pick = '0;
-    for (int e = ENTRIES - 1; e >= 0; e--) begin
-      if (arm_candidate[e]) begin
-        arm_pick = 5'(e);
+    arm_pick_stream = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (arm_first[e]) begin
+        arm_pick = arm_pick | 5'(e);
+        arm_pick_stream = arm_pick_stream | stream[e];
       end
     end
   end
@@ -227,14 +230,16 @@ module wou_barrier (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       arm_pending <= 1'b0;
+      arm_now <= '0;
     end else begin
       arm_pending <= arm_pick_valid;
+      arm_now <= arm_first;
     end
   end
 
   always_ff @(posedge clk) begin
     arm_index <= arm_pick;
-    arm_stream <= stream[arm_pick];
+    arm_stream <= arm_pick_stream;
   end
 
   // RELEASE IN THE NEXT CYCLE
@@ -260,14 +265,16 @@ module wou_barrier (
     end
   end
 
+  // A new entry always takes the index offered in the cycle before, which is decoded from a register
+  // here, so only create_valid comes late.
   logic [ENTRIES-1:0] create_hit;
   logic [ENTRIES-1:0] link_hit;
   logic [ENTRIES-1:0] prev_released;
+  logic [ENTRIES-1:0] offered_before;
 
   always_comb begin
-    create_hit = '0;
+    create_hit = create_valid ? offered_before : '0;
     link_hit = '0;
-    create_hit[create_entry] = create_valid;
     link_hit[create_prev] = create_valid && create_chained;
     for (int e = 0; e < ENTRIES; e++) begin
       prev_released[e] = released[prev[e]];
@@ -347,19 +354,27 @@ module wou_barrier (
 
   // FREE ENTRY FOR THE NEXT GRANT
   // The index offered in a cycle is not offered again in the next one, because the grant that may
-  // take it is only known by its create a cycle later.
+  // take it is only known by its create a cycle later. Both picks are made, with and without that
+  // index, and create_valid selects one.
   logic [ENTRIES-1:0] free_now;
+  logic [ENTRIES-1:0] free_kept;      // without the index offered before
   logic [ENTRIES-1:0] offered;
   logic [4:0]         free_pick;
+  logic [4:0]         kept_pick;
 
   always_comb begin
     offered = '0;
     offered[new_entry] = new_ready;
-    free_now = ~valid & ~create_hit & ~offered;
+    free_now = ~valid & ~offered;
+    free_kept = free_now & ~offered_before;
     free_pick = '0;
+    kept_pick = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (free_now[e]) begin
         free_pick = 5'(e);
+      end
+      if (free_kept[e]) begin
+        kept_pick = 5'(e);
       end
     end
   end
@@ -368,9 +383,11 @@ module wou_barrier (
     if (!rst_n) begin
       new_ready <= 1'b0;
       new_entry <= '0;
+      offered_before <= '0;
     end else begin
-      new_ready <= |free_now;
-      new_entry <= free_pick;
+      new_ready <= create_valid ? |free_kept : |free_now;
+      new_entry <= create_valid ? kept_pick : free_pick;
+      offered_before <= offered;
     end
   end
 
@@ -407,9 +424,13 @@ module wou_barrier (
     if (rst_n) begin
       if (create_valid) begin
         assert (!valid[create_entry]);
+        assert (offered_before == (ENTRIES'(1) << create_entry));
       end
       if (arm_pending) begin
+        assert (arm_now == (ENTRIES'(1) << arm_index));
         assert (valid[arm_index] && oldest[arm_index] && !armed[arm_index]);
+      end else begin
+        assert (arm_now == '0);
       end
       for (int e = 0; e < ENTRIES; e++) begin
         if (select[e]) begin

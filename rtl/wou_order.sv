@@ -72,15 +72,19 @@ module wou_order (
   logic [CHANNELS-1:0][2:0] in_beats;
   logic [CHANNELS-1:0]      in_null;
   logic [CHANNELS-1:0]      hq_free_in;
+  logic [CHANNELS-1:0]      zero_in_valid;    // copy of the events for the filter and the live bits
+  logic [CHANNELS-1:0][5:0] zero_in_stream;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_valid <= '0;
       event_valid <= '0;
+      zero_in_valid <= '0;
       hq_free_in <= '0;
     end else begin
       in_valid <= req_valid;
       event_valid <= zero_valid;
+      zero_in_valid <= zero_valid;
       hq_free_in <= hq_free;
     end
   end
@@ -91,6 +95,7 @@ module wou_order (
     in_beats <= req_beats;
     in_null <= req_null;
     event_stream <= zero_stream;
+    zero_in_stream <= zero_stream;
   end
 
   // REQUEST QUEUES
@@ -104,55 +109,94 @@ module wou_order (
   logic [1:0]          q_write  [CHANNELS];
   logic [2:0]          count    [CHANNELS];
   logic [CHANNELS-1:0] taken;          // granted in the previous cycle
+  logic [CHANNELS-1:0] grant;
 
   assign taken = gnt_valid;
 
   logic [CHANNELS-1:0][5:0] head_stream;
   logic [CHANNELS-1:0][7:0] head_seq;
-  logic [CHANNELS-1:0][2:0] head_beats;
   logic [CHANNELS-1:0]      head_null;
+  logic [CHANNELS-1:0][2:0] head_need;   // lines of a park
+  logic [CHANNELS-1:0][3:0] need_hot;    // the same, one-hot from 1 line
+  logic [CHANNELS-1:0][6:0] pair_hot;    // lines of the head and of the write behind it, one-hot from 2
   logic [CHANNELS-1:0][5:0] second_stream;
   logic [CHANNELS-1:0][7:0] second_seq;
+  logic [CHANNELS-1:0][2:0] second_beats;
+  logic [CHANNELS-1:0]      second_null;
+  logic [CHANNELS-1:0][2:0] next_need;   // of the head after a grant
   logic [CHANNELS-1:0]      same;      // the entry behind the head is of its stream
   logic [CHANNELS-1:0]      succ;      // and carries the next seq
 
+  function automatic logic [2:0] lines_of(input logic [2:0] beats);
+    return 3'(({1'b0, beats} + 4'd2) >> 1);
+  endfunction
+
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      head_beats[c] = '0;
-      head_null[c] = 1'b0;
       second_stream[c] = '0;
       second_seq[c] = '0;
+      second_beats[c] = '0;
+      second_null[c] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (q_read[c][i]) begin
-          head_beats[c] = head_beats[c] | q_beats[c][i];
-          head_null[c] = head_null[c] | q_null[c][i];
-        end
         if (q_read[c][(i + DEPTH - 1) % DEPTH]) begin
           second_stream[c] = second_stream[c] | q_stream[c][i];
           second_seq[c] = second_seq[c] | q_seq[c][i];
+          second_beats[c] = second_beats[c] | q_beats[c][i];
+          second_null[c] = second_null[c] | q_null[c][i];
         end
       end
       same[c] = (second_stream[c] == head_stream[c]);
       succ[c] = same[c] && (second_seq[c] == head_seq[c] + 8'd1);
+      next_need[c] = lines_of((count[c] >= 3'd2) ? second_beats[c] : in_beats[c]);
     end
   end
 
-  assign look_stream = head_stream;
+  // The head has its own registers, because every lookup fans out from them and the grant needs its
+  // null flag and lines early. The stream is held three times, for the grant, the barrier lookup and
+  // the stream tables, so each copy is placed by its own loads. The tables' copy is decoded into two
+  // one-hot halves. The grant only selects between values made ready without it.
+  logic [CHANNELS-1:0][7:0] table_high;
+  logic [CHANNELS-1:0][7:0] table_low;
+  logic [CHANNELS-1:0][5:0] stream_next;
 
-  // The stream and seq of the head have their own registers, because every lookup fans out from them.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      if (grant[c] && (count[c] >= 3'd2)) begin
-        head_stream[c] <= second_stream[c];
-        head_seq[c] <= second_seq[c];
-      end else if (grant[c] || (count[c] == 3'd0)) begin
-        head_stream[c] <= in_stream[c];
-        head_seq[c] <= in_seq[c];
+      if (grant[c]) begin
+        stream_next[c] = (count[c] >= 3'd2) ? second_stream[c] : in_stream[c];
+      end else begin
+        stream_next[c] = (count[c] == 3'd0) ? in_stream[c] : head_stream[c];
       end
     end
   end
 
-  logic [CHANNELS-1:0] grant;
+  always_ff @(posedge clk) begin
+    head_stream <= stream_next;
+    look_stream <= stream_next;
+    for (int c = 0; c < CHANNELS; c++) begin
+      table_high[c] <= 8'd1 << stream_next[c][5:3];
+      table_low[c] <= 8'd1 << stream_next[c][2:0];
+      if (grant[c]) begin
+        if (count[c] >= 3'd2) begin
+          head_seq[c] <= second_seq[c];
+          head_null[c] <= second_null[c];
+          head_need[c] <= lines_of(second_beats[c]);
+          need_hot[c] <= 4'd1 << second_beats[c][2:1];
+        end else begin
+          head_seq[c] <= in_seq[c];
+          head_null[c] <= in_null[c];
+          head_need[c] <= lines_of(in_beats[c]);
+          need_hot[c] <= 4'd1 << in_beats[c][2:1];
+        end
+      end else if (count[c] == 3'd0) begin
+        head_seq[c] <= in_seq[c];
+        head_null[c] <= in_null[c];
+        head_need[c] <= lines_of(in_beats[c]);
+        need_hot[c] <= 4'd1 << in_beats[c][2:1];
+      end
+      // A park right after a grant of the same channel needs the lines of both heads
+      pair_hot[c] <= 7'd1 << (head_need[c] + next_need[c] - 3'd2);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -163,7 +207,7 @@ module wou_order (
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        count[c] <= count[c] - 3'(grant[c]) + 3'(in_valid[c]);
+        count[c] <= grant[c] ? (count[c] + 3'(in_valid[c]) - 3'd1) : (count[c] + 3'(in_valid[c]));
         if (grant[c]) begin
           q_read[c] <= {q_read[c][DEPTH-2:0], q_read[c][DEPTH-1]};
         end
@@ -242,6 +286,20 @@ module wou_order (
       logic [4:0] forward_entry;
       logic [7:0] forward_seq;
       logic [7:0] raised;
+      logic [7:0] table_seq;
+      logic       table_synced;
+      logic       table_other;
+
+      table_seq = '0;
+      table_synced = 1'b0;
+      table_other = 1'b0;
+      for (int t = 0; t < STREAMS; t++) begin
+        if (table_high[c][t / 8] && table_low[c][t % 8]) begin
+          table_seq = table_seq | next_seq[t];
+          table_synced = table_synced | synced[t];
+          table_other = table_other | other_live[t][c];
+        end
+      end
 
       forward_new = 1'b0;
       forward_entry = '0;
@@ -260,13 +318,13 @@ module wou_order (
       if (|match[c]) begin
         lookup_seq_ok[c] = (forward_seq == head_seq[c] - 8'd1);
       end else begin
-        lookup_seq_ok[c] = !synced[head_stream[c]] || (next_seq[head_stream[c]] == head_seq[c]);
+        lookup_seq_ok[c] = !table_synced || (table_seq == head_seq[c]);
       end
       lookup_exists[c] = look_exists[c] || forward_new;
       lookup_open[c] = look_open[c] || forward_new;
       lookup_here[c] = forward_new ? (match[c][c] && last_new[c]) : look_here[c];
       lookup_entry[c] = forward_new ? forward_entry : look_entry[c];
-      lookup_other[c] = other_live[head_stream[c]][c] || |(raised & ~(8'd1 << c));
+      lookup_other[c] = table_other || |(raised & ~(8'd1 << c));
     end
   end
 
@@ -312,8 +370,13 @@ module wou_order (
   logic [CHANNELS-1:0]      join_entry;
   logic [CHANNELS-1:0]      fresh;
   logic [CHANNELS-1:0]      chained;
-  logic [CHANNELS-1:0][2:0] need;
   logic [CHANNELS-1:0]      park_ok;
+  logic [CHANNELS-1:0]      park_ok_idle;
+  logic [CHANNELS-1:0]      park_ok_taken;   // after a park grant of the previous cycle
+  logic [CHANNELS-1:0]      park_unseen;     // copy of taken_park next to the grant logic
+  logic [CHANNELS-1:0]      same_head [CHANNELS];
+  localparam int PAIRS = CHANNELS * (CHANNELS - 1) / 2;
+  logic [PAIRS-1:0]         same_prev;   // same_head of the previous cycle, pair (c, d < c) at c(c-1)/2+d
   logic [CHANNELS-1:0]      candidate;
   logic [CHANNELS-1:0]      duplicate;
   logic [CHANNELS-1:0]      want_new;
@@ -331,10 +394,23 @@ module wou_order (
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      logic [3:0] lines_total;
+      for (int d = 0; d < CHANNELS; d++) begin
+        same_head[c][d] = (head_stream[c] == head_stream[d]);
+      end
+    end
+  end
 
-      // A stream granted on another channel in the previous cycle waits one cycle.
-      crossed[c] = |(match[c] & ~(8'd1 << c));
+  always_ff @(posedge clk) begin
+    for (int c = 1; c < CHANNELS; c++) begin
+      for (int d = 0; d < c; d++) begin
+        same_prev[c * (c - 1) / 2 + d] <= same_head[c][d];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic [8:1] enough;
 
       open[c] = fact_open[c];
 
@@ -343,20 +419,24 @@ module wou_order (
       chained[c] = open[c] && !fact_here[c];
       fresh[c] = (!fact_exists[c] && fact_other[c]) || chained[c];
 
-      need[c] = 3'(({1'b0, head_beats[c]} + 4'd2) >> 1);
-      lines_total = {1'b0, need[c]} + (taken_park[c] ? {1'b0, last_lines[c]} : 4'd0);
-      park_ok[c] = (taken_park[c] ? (hq_credit[c] >= CW'(2)) : (hq_credit[c] >= CW'(1)))
-                   && (lines_avail[c] >= {4'd0, lines_total})
-                   && ({1'b0, line_records[c]} + 4'(taken_park[c]) < 4'd4);
+      // The park of the previous cycle is not yet in the credits and the free list. It selects
+      // between two checks made on registers alone, because it arrives late.
+      for (int k = 1; k <= 8; k++) begin
+        enough[k] = (lines_avail[c] >= 8'(k));
+      end
+      park_ok_idle[c] = (hq_credit[c] >= CW'(1)) && |(need_hot[c] & enough[4:1]) && (line_records[c] < 3'd4);
+      park_ok_taken[c] = (hq_credit[c] >= CW'(2)) && |(pair_hot[c] & enough[8:2]) && (line_records[c] < 3'd3);
+      park_ok[c] = park_unseen[c] ? park_ok_taken[c] : park_ok_idle[c];
 
       candidate[c] = fact_valid[c] && fact_seq[c] && !crossed[c];
     end
 
-    // At most one grant per stream in a cycle, the lower channel first.
+    // At most one grant per stream in a cycle, the lower channel first. A candidate has the stream of
+    // its head in the previous cycle, so the heads are compared a cycle early.
     for (int c = 0; c < CHANNELS; c++) begin
       duplicate[c] = 1'b0;
       for (int d = 0; d < c; d++) begin
-        if (candidate[d] && (head_stream[d] == head_stream[c])) begin
+        if (candidate[d] && same_prev[c * (c - 1) / 2 + d]) begin
           duplicate[c] = 1'b1;
         end
       end
@@ -375,14 +455,29 @@ module wou_order (
   end
 
   // GRANT REGISTERS
+  // A stream granted on another channel waits one cycle, for its lookup to see that grant. Only a head
+  // that stays can be held back by it. A new head after a grant is of the granted stream, which no
+  // other channel was granted in the cycle, so the compare is made on the heads of the grant's cycle.
+  logic [CHANNELS-1:0] crossed_next;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      crossed_next[c] = |(grant & same_head[c] & ~(8'd1 << c));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gnt_valid <= '0;
+      park_unseen <= '0;
+      crossed <= '0;
       last_new <= '0;
       last_bypass <= '0;
       new_pointer <= '0;
     end else begin
       gnt_valid <= grant;
+      park_unseen <= grant & ~head_null & ~bypass;
+      crossed <= crossed_next;
       last_new <= new_win;
       last_bypass <= grant & ~head_null & bypass;
       new_pointer <= new_pointer + 3'd1;
@@ -396,7 +491,7 @@ module wou_order (
       gnt_barrier[c] <= fresh[c] ? new_entry : fact_entry[c];
       last_chained[c] <= chained[c];
       last_prev[c] <= fact_entry[c];
-      last_lines[c] <= need[c];
+      last_lines[c] <= head_need[c];
     end
   end
 
@@ -488,17 +583,17 @@ module wou_order (
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       logic stale;
-      stale = (taken_bypass[c] && (taken_stream[c] == event_stream[c]))
-              || (released_valid[c] && (released_stream[c] == event_stream[c]));
+      stale = (taken_bypass[c] && (taken_stream[c] == zero_in_stream[c]))
+              || (released_valid[c] && (released_stream[c] == zero_in_stream[c]));
       for (int k = 0; k < HISTORY; k++) begin
-        if (hist_bypass_valid[k][c] && (hist_bypass_stream[k][c] == event_stream[c])) begin
+        if (hist_bypass_valid[k][c] && (hist_bypass_stream[k][c] == zero_in_stream[c])) begin
           stale = 1'b1;
         end
-        if (hist_release_valid[k][c] && (hist_release_stream[k][c] == event_stream[c])) begin
+        if (hist_release_valid[k][c] && (hist_release_stream[k][c] == zero_in_stream[c])) begin
           stale = 1'b1;
         end
       end
-      event_kept[c] = event_valid[c] && !stale;
+      event_kept[c] = zero_in_valid[c] && !stale;
     end
   end
 
@@ -512,7 +607,7 @@ module wou_order (
       for (int c = 0; c < CHANNELS; c++) begin
         live_set[s][c] = (taken_bypass[c] && (taken_stream[c] == 6'(s)))
                          || (released_valid[c] && (released_stream[c] == 6'(s)));
-        live_clear[s][c] = event_kept[c] && (event_stream[c] == 6'(s));
+        live_clear[s][c] = event_kept[c] && (zero_in_stream[c] == 6'(s));
       end
     end
   end
@@ -546,12 +641,19 @@ module wou_order (
   end
 
   // ARMING
-  assign arm_live = (live[arm_stream] & ~live_clear[arm_stream]) | live_set[arm_stream];
+  // The same clears and raises as the table update, compared with the arming stream alone
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      arm_live[c] = (live[arm_stream][c] && !(event_kept[c] && (zero_in_stream[c] == arm_stream)))
+                    || (taken_bypass[c] && (taken_stream[c] == arm_stream))
+                    || (released_valid[c] && (released_stream[c] == arm_stream));
+    end
+  end
 
   // GATE CONTROL
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      busy[c] = (count[c] != 3'd0) || in_valid[c] || gnt_valid[c] || event_valid[c] || hq_free_in[c]
+      busy[c] = (count[c] != 3'd0) || in_valid[c] || gnt_valid[c] || zero_in_valid[c] || hq_free_in[c]
                 || (hq_credit[c] != CW'(HOLD_DEPTH));
     end
   end
@@ -565,6 +667,26 @@ module wou_order (
         end
         if (taken_park[c]) begin
           assert (hq_credit[c] != '0);
+          assert (pair_hot[c] == 7'd1 << (head_need[c] + last_lines[c] - 3'd2));
+        end
+        assert (park_unseen[c] == taken_park[c]);
+        assert (look_stream[c] == head_stream[c]);
+        assert (table_high[c] == 8'd1 << head_stream[c][5:3]);
+        assert (table_low[c] == 8'd1 << head_stream[c][2:0]);
+        assert (need_hot[c] == 4'd1 << (head_need[c] - 3'd1));
+        for (int d = 0; d < c; d++) begin
+          if (candidate[c] && candidate[d]) begin
+            assert (same_prev[c * (c - 1) / 2 + d] == same_head[c][d]);
+          end
+        end
+        if (fact_valid[c]) begin
+          assert (crossed[c] == |(match[c] & ~(8'd1 << c)));
+        end
+        for (int i = 0; i < DEPTH; i++) begin
+          if ((count[c] != 3'd0) && q_read[c][i]) begin
+            assert ((head_stream[c] == q_stream[c][i]) && (head_seq[c] == q_seq[c][i]));
+            assert ((head_null[c] == q_null[c][i]) && (head_need[c] == lines_of(q_beats[c][i])));
+          end
         end
         if (hq_free_in[c]) begin
           assert ((hq_credit[c] != CW'(HOLD_DEPTH)) || taken_park[c]);
