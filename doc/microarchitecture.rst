@@ -171,6 +171,11 @@ by that grant is never marked by it. If that channel's landing credit is free, t
 first write's first line, in the cycle after the decision and the next, and sets ``rel_read``; the data
 comes back with ``bank_rdata_rel`` = 1.
 
+An entry that may release in the next cycle takes no join or chain, and the grant waits a cycle. The
+top cannot tell that in time from the event streams, so it treats every owed channel with a zero event
+in its input register or at its pins as cleared, whatever the event's stream. A join or chain can
+therefore wait a cycle for an entry that does not release. The release itself is not delayed.
+
 Partition headers and drain
 ---------------------------
 
@@ -212,7 +217,9 @@ the synchronized ``gate_wake`` is low and the top has nothing pending for it. Wh
 outputs fall and raises ``gate_sleep_ack`` while it is still idle. The top closes the gate only while
 both ``gate_sleep`` and ``gate_sleep_ack`` are high and nothing is pending. To wake, the top opens the
 gate and lowers ``gate_sleep`` in the same cycle; the partition lowers its acknowledgment and goes on.
-Reset and ``GATE_CTRL`` keep the gate open. Scan (``test_mode``) opens every gate through its test
+Reset and ``GATE_CTRL`` keep the gate open. ``GATE_CTRL`` passes two mclk registers between its mclk
+copy in the APB block, at the far west end of the die, and the gate controller, so a change acts on
+the gates two cycles after it reaches that copy. Scan (``test_mode``) opens every gate through its test
 enable.
 
 Units

@@ -5,7 +5,7 @@ module wou_barrier (
 
   // zero events in the input registers, and the valid of the next ones at the partition pins
   input  logic [7:0]      event_valid,
-  input  logic [7:0][5:0] event_stream,
+  input  logic [1:0][7:0][5:0] event_stream,  // one copy for each half of the entries
   input  logic [7:0]      early_valid,
 
   // partition pins
@@ -129,7 +129,7 @@ module wou_barrier (
     select = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        owe_left[e][c] = owe[e][c] && !(event_valid[c] && (event_stream[c] == stream[e]));
+        owe_left[e][c] = owe[e][c] && !(event_valid[c] && (event_stream[e / 16][c] == stream[e]));
       end
       ready[e] = valid[e] && !released[e] && armed[e] && full[e] && (owe_left[e] == 8'd0);
     end
@@ -244,14 +244,16 @@ module wou_barrier (
 
   // RELEASE IN THE NEXT CYCLE
   // The flag may be set for an entry that does not release: an owed channel counts as cleared when
-  // any zero event for it is at the partition pins, and an entry that arms counts as owing nothing.
-  // It only keeps joins and chained entries away for a cycle, and it holds for every release.
+  // any zero event for it is in the input registers or at the partition pins, whatever its stream,
+  // and an entry that arms counts as owing nothing. The stream compare is left out to keep the lookup
+  // off the event match. It only keeps joins and chained entries away for a cycle, and it holds for
+  // every release.
   logic [ENTRIES-1:0] may_next;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       may_next[e] = (full[e] || full_hit[e])
-                    && (arm_now[e] || (armed[e] && ((owe_left[e] & ~early_valid) == 8'd0)));
+                    && (arm_now[e] || (armed[e] && ((owe[e] & ~event_valid & ~early_valid) == 8'd0)));
     end
   end
 

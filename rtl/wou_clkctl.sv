@@ -48,14 +48,19 @@ module wou_clkctl (
     .sync_out (wake_in)
   );
 
-  // Forced gates: registered here, because the APB copies sit at the far west end of the die
+  // FORCED GATES
+  // Two registers, because the APB copies sit at the far west end of the die and one wire across it
+  // takes most of a cycle. The setting takes effect a cycle later, which nothing waits for.
+  logic [7:0] force_far;
   logic [7:0] force_in;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      force_far <= '0;
       force_in <= '0;
     end else begin
-      force_in <= force_open;
+      force_far <= force_open;
+      force_in <= force_far;
     end
   end
 
@@ -76,8 +81,21 @@ module wou_clkctl (
   // gate_sleep rises again.
   logic [11:0] count [CHANNELS];
   logic [7:0]  idle;
+  logic [7:0]  reached;                // the count has reached the limit
+  logic [11:0] count_idle [CHANNELS];  // next count while idle
+  logic [7:0]  enable_idle;            // next enable while idle
 
   assign idle = ~busy_in & ~wake_in & ~pending & ~force_in & ~{CHANNELS{nclk_reset}};
+
+  // Everything is prepared from registers, because pending comes from across the top. Idle only
+  // selects at the end.
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      reached[c] = (count[c] >= limit);
+      count_idle[c] = (gate_sleep[c] || reached[c]) ? count[c] : count[c] + 12'd1;
+      enable_idle[c] = gate_enable[c] && !(gate_sleep[c] && ack_in[c]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -87,20 +105,10 @@ module wou_clkctl (
         count[c] <= '0;
       end
     end else begin
+      gate_enable <= ~idle | enable_idle;
+      gate_sleep <= idle & (gate_sleep | reached);
       for (int c = 0; c < CHANNELS; c++) begin
-        if (!idle[c]) begin
-          count[c] <= '0;
-          gate_sleep[c] <= 1'b0;
-          gate_enable[c] <= 1'b1;
-        end else if (!gate_sleep[c]) begin
-          if (count[c] >= limit) begin
-            gate_sleep[c] <= 1'b1;
-          end else begin
-            count[c] <= count[c] + 12'd1;
-          end
-        end else if (ack_in[c]) begin
-          gate_enable[c] <= 1'b0;
-        end
+        count[c] <= idle[c] ? count_idle[c] : 12'd0;
       end
     end
   end

@@ -44,10 +44,13 @@ module wou_freelist (
   logic             started;           // head reservation has sent a line
 
   // LOWEST FREE LINE
-  // Two-level search: a group of eight, then the line inside it.
+  // Two-level search: a group of eight, then the line inside it, both as one-hot picks. The bitmap is
+  // cleared from the picks, which are ready before the line number is encoded from them.
   logic [GROUPS-1:0] group_any;
-  logic [3:0]        group_index;
+  logic [GROUPS-1:0] group_first;      // lowest group with a free line
   logic [7:0]        group_bits;
+  logic [7:0]        bit_first;        // lowest free line in that group
+  logic [3:0]        group_index;
   logic [2:0]        bit_index;
   logic [6:0]        pick;
 
@@ -55,17 +58,24 @@ module wou_freelist (
     for (int g = 0; g < GROUPS; g++) begin
       group_any[g] = |bitmap[8*g +: 8];
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      group_first[g] = group_any[g] && ((group_any & ((GROUPS'(1) << g) - GROUPS'(1))) == '0);
+    end
+    group_bits = '0;
     group_index = '0;
-    for (int g = GROUPS - 1; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group_index = 4'(g);
+    for (int g = 0; g < GROUPS; g++) begin
+      if (group_first[g]) begin
+        group_bits = group_bits | bitmap[8*g +: 8];
+        group_index = group_index | 4'(g);
       end
     end
-    group_bits = bitmap[8*group_index +: 8];
+    for (int b = 0; b < 8; b++) begin
+      bit_first[b] = group_bits[b] && ((group_bits & ((8'd1 << b) - 8'd1)) == 8'd0);
+    end
     bit_index = '0;
-    for (int b = 7; b >= 0; b--) begin
-      if (group_bits[b]) begin
-        bit_index = 3'(b);
+    for (int b = 0; b < 8; b++) begin
+      if (bit_first[b]) begin
+        bit_index = bit_index | 3'(b);
       end
     end
     pick = {group_index, bit_index};
@@ -85,7 +95,7 @@ module wou_freelist (
       bitmap <= '1;
     end else begin
       for (int i = 0; i < LINES; i++) begin
-        if (send && (pick == 7'(i))) begin
+        if (send && group_first[i / 8] && bit_first[i % 8]) begin
           bitmap[i] <= 1'b0;
         end else if (free_valid && (free_line == 7'(i))) begin
           bitmap[i] <= 1'b1;

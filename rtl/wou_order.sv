@@ -21,7 +21,7 @@ module wou_order (
   input  logic [7:0]      zero_valid,
   input  logic [7:0][5:0] zero_stream,
   output logic [7:0]      event_valid,
-  output logic [7:0][5:0] event_stream,
+  output logic [1:0][7:0][5:0] event_stream,  // two copies, for the two halves of the barrier table
 
   // barrier table lookup of each head stream
   output logic [7:0][5:0] look_stream,
@@ -94,7 +94,8 @@ module wou_order (
     in_seq <= req_seq;
     in_beats <= req_beats;
     in_null <= req_null;
-    event_stream <= zero_stream;
+    event_stream[0] <= zero_stream;
+    event_stream[1] <= zero_stream;
     zero_in_stream <= zero_stream;
   end
 

@@ -334,7 +334,7 @@ module wou_top (
 
   // ORDERING LOGIC
   logic [CHANNELS-1:0]        event_valid;
-  logic [CHANNELS-1:0][5:0]   event_stream;
+  logic [1:0][CHANNELS-1:0][5:0] event_stream;
   logic [CHANNELS-1:0][5:0]   look_stream;
   logic [CHANNELS-1:0]        look_exists;
   logic [CHANNELS-1:0]        look_open;
