@@ -170,7 +170,8 @@ Writes
 ------
 
 A write is an AXI4 INCR burst of 1 to 8 beats of 32 bytes that does not cross a 256-byte boundary
-(``awaddr[7:5] + awlen <= 7``). Beat ``k`` of a write goes to address ``awaddr[39:5] + k``. Only the
+(``awaddr[7:5] + awlen <= 7``). Beat ``k`` of a write goes to address ``awaddr[39:5] + k``, and the strobes select its bytes, so
+``awaddr[4:0]`` is ignored. Only the
 first and the last beat may have partial strobes. A beat in between with ``wstrb`` other than all
 ones is a strobe fault. The W beats on a port follow the order of the AWs on that port, as AXI4 requires;
 a W beat may arrive before its AW.

@@ -7,6 +7,7 @@ CHAN_SDC := $(CHAN_ROOT)/constraints/wou_chan.sdc
 CHAN_RTL := $(addprefix $(CHAN_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(CHAN_ROOT)/designs/wou_chan.json))
 CHAN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHAN_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(CHAN_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
+CHAN_FAST_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(CHAN_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
 CHAN_LIB_LIST = '$(subst $(chan_space),'$(chan_comma)$(chan_space)',$(strip $(realpath $(CHAN_SLOW_LIBS))))'
 chan_comma := ,
 chan_empty :=
@@ -49,6 +50,18 @@ $(CHAN_BUILD)/keys/equivalence: $(CHAN_BUILD)/ref/wou_chan_ref.v $(CHAN_BUILD)/n
 $(CHAN_BUILD)/keys/layout: $(CHAN_RESULTS)/3_3_place_gp.odb chan-force
 	$(call chan_key,$(CHAN_BUILD)/placed.def $(CHAN_BUILD)/scan_chains.txt $(CHAN_FLOW)/config.mk $(CHAN_ROOT)/scripts/check_chan_layout.tcl,$(CHAN_LEFS))
 
+$(CHAN_BUILD)/keys/cts: $(CHAN_RESULTS)/3_3_place_gp.odb chan-force
+	$(call chan_key,$(CHAN_RESULTS)/3_3_place_gp.odb $(CHAN_SDC) $(CHAN_FLOW)/config.mk $(addprefix $(CHAN_FLOW)/,pre_cts.tcl post_cts.tcl),$(CHAN_ORFS))
+
+$(CHAN_BUILD)/keys/grt: $(CHAN_RESULTS)/4_cts.odb chan-force
+	$(call chan_key,$(CHAN_RESULTS)/4_cts.odb $(CHAN_RESULTS)/4_cts.sdc $(CHAN_FLOW)/config.mk,$(CHAN_ORFS))
+
+$(CHAN_BUILD)/keys/route: $(CHAN_RESULTS)/5_1_grt.odb chan-force
+	$(call chan_key,$(CHAN_RESULTS)/5_1_grt.odb $(CHAN_FLOW)/config.mk,$(CHAN_ORFS))
+
+$(CHAN_BUILD)/keys/final: $(CHAN_RESULTS)/5_route.odb chan-force
+	$(call chan_key,$(CHAN_RESULTS)/5_route.odb $(CHAN_RESULTS)/5_route.sdc $(CHAN_FLOW)/config.mk,$(CHAN_ORFS))
+
 $(CHAN_BUILD)/keys/reference: chan-force
 	$(call chan_key,$(CHAN_RTL),$(SYNTH_REF_CHAN))
 
@@ -79,6 +92,27 @@ $(CHAN_RESULTS)/3_3_place_gp.odb: $(CHAN_BUILD)/keys/place
 	$(CHAN_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	cp $(CHAN_RESULTS)/3_3_place_gp.def $(CHAN_BUILD)/placed.def
 	cp $(CHAN_RESULTS)/scan_chains.txt $(CHAN_BUILD)/scan_chains.txt
+
+# CLOCK TREE
+# Legal placement, both trees, then the port budgets against the built tree and repair at both corners
+$(CHAN_RESULTS)/4_cts.odb: $(CHAN_BUILD)/keys/cts
+	rm -f $(CHAN_RESULTS)/3_4_* $(CHAN_RESULTS)/3_5_* $(CHAN_RESULTS)/3_place.* $(CHAN_RESULTS)/4_*
+	$(CHAN_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc do-cts
+
+# ROUTING
+# Global route is judged on its own before the detailed route starts
+$(CHAN_RESULTS)/5_1_grt.odb: $(CHAN_BUILD)/keys/grt
+	rm -f $(CHAN_RESULTS)/5_* $(CHAN_RESULTS)/route.guide
+	$(CHAN_ORFS) do-5_1_grt
+
+$(CHAN_RESULTS)/5_route.odb: $(CHAN_BUILD)/keys/route
+	rm -f $(CHAN_RESULTS)/5_2_* $(CHAN_RESULTS)/5_3_* $(CHAN_RESULTS)/5_route.*
+	$(CHAN_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# FINISH
+$(CHAN_RESULTS)/6_final.gds: $(CHAN_BUILD)/keys/final
+	rm -f $(CHAN_RESULTS)/6_*
+	$(CHAN_ORFS) do-finish do-gds
 
 # CHECKS
 # Timing at global placement in both modes; either stops at an unconstrained endpoint, a constraint that
@@ -116,6 +150,25 @@ $(CHAN_BUILD)/equivalence.done: $(CHAN_BUILD)/keys/equivalence
 	tail -5 $(CHAN_BUILD)/eq/equivalence.log
 	touch $@
 
+# The routed netlist, in a folder of its own, under the same job: its file takes the placed one's name
+$(CHAN_BUILD)/netlist/wou_chan_final.v: $(CHAN_RESULTS)/6_final.gds
+	mkdir -p $(dir $@)
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  text = re.sub(r"(module wou_chan\s*\()([^;]*?)\);", lambda m: m.group(1) + ", ".join(p.strip() for p in m.group(2).split(",") if p.strip() != "scan_out") + ");", text, count=1); \
+	  text = re.sub(r"\boutput\s+(\[7:0\]\s*)?scan_out;", r"wire \1scan_out;", text, count=1); \
+	  open(sys.argv[2], "w").write(text)' $(CHAN_RESULTS)/6_final.v $@.tmp
+	mv $@.tmp $@
+
+$(CHAN_BUILD)/equivalence_final.done: $(CHAN_BUILD)/ref/wou_chan_ref.v $(CHAN_BUILD)/netlist/wou_chan_final.v
+	rm -rf $(CHAN_BUILD)/eq_final && mkdir -p $(CHAN_BUILD)/eq_final/in
+	cp $(CHAN_BUILD)/ref/wou_chan_ref.v $(CHAN_BUILD)/ref/wou_chan_ref.v.boxes $(CHAN_BUILD)/eq_final/in/
+	cp $(CHAN_BUILD)/netlist/wou_chan_final.v $(CHAN_BUILD)/eq_final/in/wou_chan_placed.v
+	cp -r $(CHAN_BUILD)/synth/stages $(CHAN_BUILD)/eq_final/in/stages
+	sed "s|@LIBS@|$(CHAN_LIB_LIST)|" $(EQUIV_JOB_CHAN) > $(CHAN_BUILD)/eq_final/job.yaml
+	cd $(CHAN_BUILD)/eq_final && $(EQUIV_CHAN) > equivalence.log 2>&1 || { tail -30 equivalence.log; exit 1; }
+	tail -5 $(CHAN_BUILD)/eq_final/equivalence.log
+	touch $@
+
 # LAYOUT TARGETS
 # The placed design and the flow's settings against the floorplan and scan targets
 CHAN_LAYOUT_CHECK = CHECK_DEF=$(CHAN_BUILD)/placed.def CHECK_CHAINS=$(CHAN_BUILD)/scan_chains.txt \
@@ -134,7 +187,46 @@ $(CHAN_BUILD)/abstract/wou_chan.lef: $(CHAN_RESULTS)/3_3_place_gp.odb $(CHAN_FLO
 	CHAN_DB=$(CHAN_RESULTS)/3_3_place_gp.odb CHAN_LEF=$@ $(PNR_RUN) $(CHAN_FLOW)/abstract.tcl > $(CHAN_BUILD)/abstract/abstract.log 2>&1 \
 	  || { tail -20 $(CHAN_BUILD)/abstract/abstract.log; exit 1; }
 
+# HAND-OFF VIEWS
+# The routed abstract, and one timing view per corner, each written in a session of its own from the
+# functional SDC without its input driving cell
+CHAN_VIEWS := $(CHAN_BUILD)/views
+CHAN_VIEW_LIBS_slow = $(CHAN_SLOW_LIBS)
+CHAN_VIEW_LIBS_fast = $(CHAN_FAST_LIBS)
+
+$(CHAN_VIEWS)/wou_chan_view.sdc: $(CHAN_SDC)
+	mkdir -p $(dir $@)
+	sed '/^set_driving_cell/d' $< > $@
+
+$(CHAN_VIEWS)/wou_chan_%.lib: $(CHAN_RESULTS)/6_final.gds $(CHAN_VIEWS)/wou_chan_view.sdc $(CHAN_FLOW)/views.tcl
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_SPEF=$(CHAN_RESULTS)/6_final.spef CHAN_VIEW_CORNER=$* \
+	  CHAN_VIEW_LIBS='$(CHAN_VIEW_LIBS_$*)' CHAN_VIEW_SDC=$(CHAN_VIEWS)/wou_chan_view.sdc CHAN_VIEW_LIB=$@ \
+	  $(PNR_RUN) $(CHAN_FLOW)/views.tcl > $(CHAN_VIEWS)/view_$*.log 2>&1 || { tail -20 $(CHAN_VIEWS)/view_$*.log; exit 1; }
+
+$(CHAN_VIEWS)/wou_chan.lef: $(CHAN_RESULTS)/6_final.gds $(CHAN_FLOW)/abstract.tcl
+	mkdir -p $(dir $@)
+	CHAN_DB=$(CHAN_RESULTS)/6_final.odb CHAN_LEF=$@ $(PNR_RUN) $(CHAN_FLOW)/abstract.tcl > $(CHAN_VIEWS)/lef.log 2>&1 \
+	  || { tail -20 $(CHAN_VIEWS)/lef.log; exit 1; }
+
+$(CHAN_VIEWS)/wou_chan.gds: $(CHAN_RESULTS)/6_final.gds
+	cp $< $@
+
+# PICTURE
+chan-image: $(CHAN_RESULTS)/6_final.gds
+	mkdir -p $(CHAN_ROOT)/doc/images
+	QT_QPA_PLATFORM=offscreen CHAN_DEF=$(CHAN_RESULTS)/6_final.def LEF_FILES='$(CHAN_LEFS)' \
+	  IMAGE=$(CHAN_ROOT)/doc/images/wou_chan_routed.png \
+	  openroad -no_init -exit $(CHAN_FLOW)/image.tcl > $(CHAN_BUILD)/image.log 2>&1 || { tail -20 $(CHAN_BUILD)/image.log; exit 1; }
+
 # TARGETS
+.PHONY: chan-cts chan-grt chan-route chan-final chan-views chan-image chan-equivalence-final
+chan-equivalence-final: $(CHAN_BUILD)/equivalence_final.done
+chan-views: $(addprefix $(CHAN_VIEWS)/,wou_chan.lef wou_chan.gds wou_chan_slow.lib wou_chan_fast.lib)
+chan-cts: $(CHAN_RESULTS)/4_cts.odb
+chan-grt: $(CHAN_RESULTS)/5_1_grt.odb
+chan-route: $(CHAN_RESULTS)/5_route.odb
+chan-final: $(CHAN_RESULTS)/6_final.gds
+
 .PHONY: chan-abstract chan-synth chan-floorplan chan-place chan-checks chan-equivalence chan-layout-check chan-layout-check-test chan-ci
 chan-synth: $(CHAN_BUILD)/synth/wou_chan.v
 chan-floorplan: $(CHAN_RESULTS)/2_floorplan.odb

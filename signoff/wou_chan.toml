@@ -3,7 +3,8 @@ design = "designs/wou_chan.json"
 
 [files]
 synth = "build/chan_flow/synth/wou_chan.v"
-def = "build/chan_flow/placed.def"
+def = "build/chan_flow/orfs/results/asap7/wou_chan/base/6_final.def"
+gds = "build/chan_flow/orfs/results/asap7/wou_chan/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -111,6 +112,20 @@ name = "*"
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]"]
+reason = "beats are addressed by awaddr[39:5] and the strobes select the bytes, so the interface ignores the offset within a beat"
+
+# REGISTER NAMES
+# The final netlist numbers the bits of these [39:5] registers from 5, the RTL as the check reads it
+# from 0, so each register meets another bit's; the project's equivalence step proves the final
+# netlist equal to the RTL
+[[retimed]]
+registers = ["u_ddrport.ddr_waddr*", "u_ddrport.open_addr*", "u_holdq.header_addr*"]
+reason = "bit numbering of [39:5] registers differs between the netlist and the RTL as read; proved equal by the project's own equivalence run on the final netlist"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
@@ -123,3 +138,14 @@ scheme = "other"
 from = ["mrst_n", "nrst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the pins to the logic, so that scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.m_flush", "u_ingress.n_ack", "u_ingress.n_need", "u_ingress.u_aw_fifo.read_gray", "u_ingress.u_aw_fifo.write_gray", "u_ingress.u_b_fifo.write_gray", "u_ingress.u_w_fifo.read_gray", "u_ingress.u_w_fifo.write_gray"]
+stages = 3
+reason = "FIFO pointers in Gray code and the flush request and acknowledge levels, each through three stages for the MTBF of the specification"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.u_aw_fifo.storage", "u_ingress.u_w_fifo.storage", "u_ingress.u_b_fifo.storage"]
+reason = "FIFO words, read only below the synchronized write pointer"

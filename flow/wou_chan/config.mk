@@ -45,9 +45,15 @@ export CHAN_SCAN_CHAINS = 8
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CHAN_FLOW_DIR)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL = $(CHAN_FLOW_DIR)/post_place.tcl
 
+# CLOCK TREE
+# Both trees start at the partition's own pins on the north edge
+export PRE_CTS_TCL = $(CHAN_FLOW_DIR)/pre_cts.tcl
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+
 # REPAIR
-# Hold inside the partition reads a few ps worse in flat timing than alone
-export HOLD_SLACK_MARGIN = 10
+# Hold inside the partition reads a few ps worse in flat timing than alone, and sign-off read 4.6 ps
+# at the fast corner after a repair with a margin of 10
+export HOLD_SLACK_MARGIN = 20
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAN_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1
