@@ -26,4 +26,25 @@ TOP_PLACED_REPORT = cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top RESUL
   $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/placed_report.tcl \
   > $(TOP_REPORTS)/placed_report.log 2>&1 || (tail -20 $(TOP_REPORTS)/placed_report.log; exit 1)
 
+# Timing, clocks and cells of a stage's database at both corners: $(call top_stage_report,STAGE,PARASITICS)
+top_stage_report = rm -f $(TOP_REPORTS)/$(1)_summary.txt; \
+  (cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$(TOP_RESULTS)/$(1).odb SDC=$(TOP_DIR)/constraints/wou_top.sdc \
+  PARASITICS=$(2) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 REPORT=$(TOP_REPORTS)/$(1)_summary.txt $(TOP_TRUNK_SETTINGS) \
+  SLOW_LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES) $(wildcard $(CHAN_LIB_FAST))" \
+  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/stage_report.tcl > $(TOP_REPORTS)/$(1)_summary.log 2>&1); \
+  status=$$?; cat $(TOP_REPORTS)/$(1)_summary.txt 2>/dev/null || tail -20 $(TOP_REPORTS)/$(1)_summary.log; (exit $$status)
+
+# Trunk arrivals of a stage's database at one corner, alone in its session, and an edit from a case if given:
+# $(call top_trunk_report,STAGE,PARASITICS,CORNER[,CASE,SUFFIX])
+top_trunk_name = $(TOP_REPORTS)/$(1)_trunk_$(3)$(if $(5),_$(5))
+top_trunk_report = rm -f $(call top_trunk_name,$(1),,$(3),,$(5)).txt; \
+  (cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$(TOP_RESULTS)/$(1).odb SDC=$(TOP_DIR)/constraints/wou_top.sdc \
+  PARASITICS=$(2) CORNER=$(3) CASE=$(4) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(TOP_TRUNK_SETTINGS) \
+  REPORT=$(call top_trunk_name,$(1),,$(3),,$(5)).txt \
+  LIB_FILES="$(if $(filter fast,$(3)),$(TOP_FAST_LIB_FILES) $(wildcard $(CHAN_LIB_FAST)),$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB)))" \
+  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/trunk_report.tcl \
+  > $(call top_trunk_name,$(1),,$(3),,$(5)).log 2>&1); status=$$?; \
+  cat $(call top_trunk_name,$(1),,$(3),,$(5)).txt 2>/dev/null || tail -20 $(call top_trunk_name,$(1),,$(3),,$(5)).log; \
+  (exit $$status)
+
 endif
