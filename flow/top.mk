@@ -8,8 +8,10 @@ TOP_RTL = $(wildcard $(TOP_DIR)/rtl/*.sv)
 
 # PARTITION ABSTRACT
 # The partition flow's abstract and its slow timing view; the top is timed without the view until it exists
-CHAN_LEF ?= $(TOP_DIR)/build/chan_flow/abstract/wou_chan.lef
-CHAN_LIB ?= $(TOP_DIR)/build/chan_flow/abstract/wou_chan_slow.lib
+# The routed partition's views where they exist, the placed abstract before that
+CHAN_VIEW_DIR ?= $(TOP_DIR)/build/chan_flow/views
+CHAN_LEF ?= $(firstword $(wildcard $(CHAN_VIEW_DIR)/wou_chan.lef) $(TOP_DIR)/build/chan_flow/abstract/wou_chan.lef)
+CHAN_LIB ?= $(CHAN_VIEW_DIR)/wou_chan_slow.lib
 
 # FLOORPLAN
 STREET_UM ?= 30
@@ -93,3 +95,77 @@ check-top-layout-case:
 	    echo "check_top_layout did not fail the bad layout as it must (exit $$status)"; exit 1; \
 	  fi; \
 	  echo "check_top_layout failed the bad layout, as it must"
+
+# CLOCK TREE, ROUTING AND GDS
+# Each stage starts from the database that the one before saved, so a stage can run again alone.
+# From the clock tree on the flow repairs and reports at both corners; placement stays at the slow one.
+CHAN_LIB_FAST ?= $(CHAN_VIEW_DIR)/wou_chan_fast.lib
+CHAN_GDS ?= $(CHAN_VIEW_DIR)/wou_chan.gds
+TOP_FAST_LIB_FILES = $(subst _SS_,_FF_,$(TOP_LIB_FILES))
+TOP_LATE = $(TOP_ORFS) CORNERS="slow fast" CHAN_LIB_FAST=$(CHAN_LIB_FAST) CHAN_GDS=$(CHAN_GDS)
+TOP_HOOKS = $(addprefix $(TOP_DIR)/flow/wou_top/,clocks.tcl cts_trunk.tcl post_cts.tcl fastroute.tcl)
+
+# The eight partition clock ports must lie within 30 ps of one another
+TOP_TRUNK_SETTINGS = PARTITIONS=8 TRUNK_SPREAD_PS=30 $(TOP_LAYERS) \
+  $(foreach name,CHAN_CLOCK_INSERTION_PS CHAN_CLOCK_INSERTION_FAST_PS,$(name)=$(or $($(name)),$(shell sed -n 's/^export $(name) ?*= //p' $(TOP_CONFIG))))
+
+.PHONY: top-cts top-grt top-route top-final top-cts-report top-grt-report top-route-report top-trunk-case
+
+# Repair and detailed placement, after the enable registers have moved next to their gates, and without
+# the taps that the tap step left under blockages
+$(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb $(addprefix $(TOP_DIR)/flow/wou_top/,enables.tcl taps.tcl)
+	$(TOP_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_HOOKS) $(TOP_CONFIG)
+	$(TOP_LATE) do-4_1_cts do-4_cts
+
+top-cts: $(TOP_RESULTS)/4_cts.odb top-cts-report
+
+top-cts-report:
+	$(call top_stage_report,4_cts,placement)
+	$(call top_trunk_report,4_cts,placement,slow)
+	$(call top_trunk_report,4_cts,placement,fast)
+
+top-grt:
+	$(TOP_LATE) do-5_1_grt
+	$(MAKE) --no-print-directory top-grt-report
+
+top-grt-report:
+	$(call top_stage_report,5_1_grt,global_routing)
+	$(call top_trunk_report,5_1_grt,global_routing,slow)
+	$(call top_trunk_report,5_1_grt,global_routing,fast)
+	grep -h -E "overflow|Total" $(TOP_BUILD)/logs/asap7/wou_top/base/5_1_grt.log | tail -12
+
+# Detailed routing starts only from global routes without overflow, unless TOP_ROUTE_OVERFLOW=1
+top-route:
+	@overflow=$$(grep -h "GRT-9010" $(TOP_BUILD)/logs/asap7/wou_top/base/5_1_grt.log | tail -1); \
+	  if [ -n "$$overflow" ] && [ "$(TOP_ROUTE_OVERFLOW)" != 1 ]; then \
+	    echo "top-route: global routing left overflow: $$overflow"; exit 1; \
+	  fi
+	$(TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) --no-print-directory top-route-report
+
+top-route-report:
+	$(call top_stage_report,5_route,extraction)
+	$(call top_trunk_report,5_route,extraction,slow)
+	$(call top_trunk_report,5_route,extraction,fast)
+
+top-final:
+	$(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	@test -f $(CHAN_GDS) || echo "no partition GDS at $(CHAN_GDS): the partitions are empty cells in 6_final.gds"
+
+# TRUNK CHECK
+# The cases move the tap buffer of u_chan5's gate two partition pitches west, and cut u_chan2's mclk port off
+# its gate: the check must fail on each (exit 1 with its FAIL line), not pass or fail to run
+TRUNK_CASES = trunk_tap_moved:spread trunk_port_missing:no.mclk.arrives
+
+top-trunk-case:
+	@for entry in $(TRUNK_CASES); do \
+	  case=$${entry%%:*}; expect=$$(echo $${entry#*:} | tr . ' '); \
+	  $(call top_trunk_report,4_cts,placement,slow,$(TOP_DIR)/tests/cases/$$case.tcl,$$case); status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL trunk: .*$$expect" $(TOP_REPORTS)/4_cts_trunk_slow_$$case.txt; then \
+	    echo "PASS top-trunk-case: the trunk check fails on $$case, as it must"; \
+	  else \
+	    echo "FAIL top-trunk-case: the trunk check did not fail on $$case (status $$status)"; exit 1; \
+	  fi; \
+	done

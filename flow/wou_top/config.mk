@@ -10,8 +10,8 @@ export CORNER = WC
 export SDC_FILE = $(WOU_ROOT)/constraints/wou_top.sdc
 
 # PARTITION ABSTRACT AND MACROS
-export CHAN_LEF ?= $(WOU_ROOT)/build/chan_flow/abstract/wou_chan.lef
-export CHAN_LIB ?= $(WOU_ROOT)/build/chan_flow/abstract/wou_chan_slow.lib
+export CHAN_LEF ?= $(WOU_ROOT)/build/chan_flow/views/wou_chan.lef
+export CHAN_LIB ?= $(WOU_ROOT)/build/chan_flow/views/wou_chan_slow.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHAN_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(wildcard $(CHAN_LIB))
 
@@ -31,13 +31,17 @@ export FASTROUTE_TCL = $(WOU_TOP_DIR)/fastroute.tcl
 export POWER_SOURCES = $(RESULTS_DIR)/power_sources.toml
 
 # ROUTING LAYERS
-# Partitions keep M1 to M5; the top crosses them on M6 and M7
+# Partitions keep M1 to M5; the top crosses them on M6 and M7. Clock nets above the leaves route on M6
+# and M7 too: the trunk's balance came undone where the router mixed M2 and M4 into some of its branches.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M6
 
 # PLACEMENT
-export PLACE_DENSITY = 0.55
+# The top's logic gathers at the inner corner whatever the density. After the clock tree and repair the
+# first global routes overflowed there by 10,022 tracks at 0.55, 4,582 at 0.40 and 3,866 at 0.30, and
+# after the routing stage's own repairs 0.40 kept the least.
+export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
@@ -47,3 +51,54 @@ export GPL_KEEP_OVERFLOW = 0
 
 # Cells out of the notch, and repeaters for the channel 4 to 7 buses in the channels between partitions
 export POST_GLOBAL_PLACE_TCL = $(WOU_TOP_DIR)/post_place.tcl
+
+# REPAIR AFTER PLACEMENT
+# The regional gates' enable registers move next to their gates first, so that repair buffers their new wires
+export PRE_RESIZE_TCL = $(WOU_TOP_DIR)/enables.tcl
+export PRE_DETAIL_PLACE_TCL = $(WOU_TOP_DIR)/taps.tcl
+
+# CORNERS
+# The flow takes CORNERS = slow fast from the clock tree on (flow/top.mk); placement stays at the slow corner
+export CHAN_LIB_FAST ?= $(WOU_ROOT)/build/chan_flow/views/wou_chan_fast.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(wildcard $(CHAN_LIB))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(wildcard $(CHAN_LIB_FAST))
+
+# CLOCK TREE
+# mclk and nclk trunks are built by script, and the tree builder takes only the top's own registers, the
+# bank macros and pclk. Trunk buffers are at most TRUNK_SEGMENT_UM apart: at the slow corner, 110 um gave
+# the ports 15 ps more insertion than 220, which needs no repeater in this floorplan. The top branch gets
+# delay cells until its registers meet the partitions' flops, CHAN_CLOCK_INSERTION_PS behind their ports at
+# the slow corner. The figures are the routed partition's mean register arrival from its mclk pin (175 to
+# 218 ps at the slow corner, 108 to 136 at the fast one, with its own parasitics).
+export PRE_CTS_TCL = $(WOU_TOP_DIR)/cts_trunk.tcl
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TRUNK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
+export TRUNK_SEGMENT_UM = 220
+export TRUNK_LAYER = $(MIN_CLK_ROUTING_LAYER)
+export CHAN_CLOCK_INSERTION_PS ?= 200
+export CHAN_CLOCK_INSERTION_FAST_PS ?= 125
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_MAX_SKEW_PS = 30
+
+# REPAIR AFTER THE TREE
+# SDC_FILE is unset in the later stages, so the post-tree hook reads the constraints from TOP_SDC
+export TOP_SDC = $(WOU_ROOT)/constraints/wou_top.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(WOU_TOP_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SKIP_REPORT_METRICS = 1
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/post_grt.tcl
+
+# FINAL
+# The platform leaves M8 and M9 without resistance, which stops the final report's supply analysis
+export PRE_FINAL_REPORT_TCL = $(WOU_TOP_DIR)/final_rc.tcl
+
+# The platform has no GDS of the bank macro, which stays an empty cell. The partition's GDS is merged once
+# CHAN_GDS exists, and until then the partition is left empty too.
+export CHAN_GDS ?= $(WOU_ROOT)/build/chan_flow/views/wou_chan.gds
+export ADDITIONAL_GDS = $(wildcard $(CHAN_GDS))
+export GDS_ALLOW_EMPTY = fakeram.*$(if $(wildcard $(CHAN_GDS)),,|wou_chan)
