@@ -1726,6 +1726,22 @@ module wou_tb;
     wait_settled();
     wait_mclk(64);
     expect_status(8'hFF);
+    // parked writes, releases and late acknowledgments while idle gates close after 8 cycles
+    gen_stream_low = 0;
+    gen_stream_high = 15;
+    gen_cross_pct = 60;
+    gen_partial_pct = 40;
+    aw_gap_pct = 70;
+    for (int c = 0; c < CH; c++) begin
+      ack_low[c] = 10;
+      ack_high[c] = 80;
+    end
+    ack_shuffle = 1;
+    gen_left = 240;
+    wait_settled();
+    aw_gap_pct = 0;
+    wait_mclk(64);
+    expect_status(8'hFF);
     check_config();
     finish_run();
   endtask
@@ -1984,6 +2000,7 @@ module wou_tb;
         bready_pct = eval_number(words[1]);
       end
       // write NAME CHANNEL STREAM BEATS [offset=N] [fault=K] [bad=KIND] [wdelay=N] [lead=N] [hold] [partial]
+      //       [first=HEX] [last=HEX]
       "write": begin
         int offset;
         int fault;
@@ -1991,7 +2008,15 @@ module wou_tb;
         int lead;
         bit hold;
         bit partial;
+        bit first_given;
+        bit last_given;
+        bit [31:0] first_strobe;
+        bit [31:0] last_strobe;
         malform_e malform;
+        first_given = 0;
+        last_given = 0;
+        first_strobe = '1;
+        last_strobe = '1;
         offset = -1;
         fault = -1;
         wdelay = 0;
@@ -2019,6 +2044,18 @@ module wou_tb;
             "lead": lead = eval_number(value);
             "hold": hold = 1;
             "partial": partial = 1;
+            "first": begin
+              first_given = 1;
+              if ($sscanf(value, "%h", first_strobe) != 1) begin
+                fail($sformatf("%s line %0d: bad strobe '%s'", path, line_number, value));
+              end
+            end
+            "last": begin
+              last_given = 1;
+              if ($sscanf(value, "%h", last_strobe) != 1) begin
+                fail($sformatf("%s line %0d: bad strobe '%s'", path, line_number, value));
+              end
+            end
             "bad": begin
               case (value)
                 "size": malform = MALFORM_SIZE;
@@ -2033,6 +2070,12 @@ module wou_tb;
         end
         w = make_write(eval_number(words[2]) % CH, eval_number(words[3]) % STREAMS, eval_number(words[4]), offset, fault,
                        malform, partial);
+        if (first_given) begin
+          w.strb[0] = first_strobe;
+        end
+        if (last_given) begin
+          w.strb[w.beats() - 1] = last_strobe;
+        end
         w.name = words[1];
         w.hold_ack = hold;
         w.w_delay = wdelay;
