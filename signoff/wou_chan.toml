@@ -1,10 +1,13 @@
 include = "signoff/wou_chan.limits.toml"
 design = "designs/wou_chan.json"
 
+[vars]
+chan_build = "build/chan_flow"
+
 [files]
-synth = "build/chan_flow/synth/wou_chan.v"
-def = "build/chan_flow/orfs/results/asap7/wou_chan/base/6_final.def"
-gds = "build/chan_flow/orfs/results/asap7/wou_chan/base/6_final.gds"
+synth = "$chan_build/synth/wou_chan.v"
+def = "$chan_build/orfs/results/asap7/wou_chan/base/6_final.def"
+gds = "$chan_build/orfs/results/asap7/wou_chan/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,19 +1,27 @@
 # PORT BUFFERS
-# Later repair takes a port's buffer out where that saves delay, which leaves logic on the port.
-# A port net that holds only its buffer is fixed, so that the buffer stays; a port net with several
-# loads (the root of the scan enable tree) stays free for repair.
+# Timing-driven placement and later repair replace a port's buffer with logic where that saves delay.
+# Every switching port gets a buffer of its own again where it lost it, and its net is then fixed.
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {mclk nclk}} {
     continue
   }
   set iterms [$net getITerms]
-  if {[llength $iterms] != 1} {
+  if {[llength $iterms] == 0} {
     continue
   }
-  set master [[[lindex $iterms 0] getInst] getMaster]
-  if {[string match BUF* [$master getName]]} {
-    $net setDoNotTouch 1
+  if {[llength $iterms] != 1 || ![string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R
+  }
+  $net setDoNotTouch 1
+
+  # Repair sized the buffer at the root of the scan enable tree down to a slew that extraction put 5%
+  # over the limit. A port buffer that fans out is made strong here and fixed.
+  set buffer [[lindex [$net getITerms] 0] getInst]
+  set fanout [llength [[[$buffer findITerm Y] getNet] getITerms]]
+  if {$fanout > 2} {
+    $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
+    $buffer setDoNotTouch 1
   }
 }
 
