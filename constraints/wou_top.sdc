@@ -101,6 +101,12 @@ if {$mode eq "shift"} {
   set_input_delay -clock mclk -min 0 $scan_inputs
   set_output_delay -clock mclk -max 200 $scan_outputs
   set_output_delay -clock mclk -min 0 $scan_outputs
+
+  # The partitions' timing views keep the arcs into their scan inputs, where the case analysis on scan_en
+  # cannot reach, and the nclk chains would be timed from an mclk pin with a common period of 1 ps.
+  # Nothing is shifted in func and nothing reads the scan outputs, so these paths are false.
+  set_false_path -from $scan_inputs
+  set_false_path -to $scan_outputs
 }
 
 # RESETS

@@ -14,7 +14,7 @@ CHAN_LEF ?= $(firstword $(wildcard $(CHAN_VIEW_DIR)/wou_chan.lef) $(TOP_DIR)/bui
 CHAN_LIB ?= $(CHAN_VIEW_DIR)/wou_chan_slow.lib
 
 # FLOORPLAN
-STREET_UM ?= 30
+STREET_UM ?= 60
 PLACED_REPAIR ?= 1
 
 # LIBRARIES

@@ -83,6 +83,36 @@ standard-cell area of the level, macros and partitions aside.
      - not run
      - synthesis as 9d769be
 
+   * - partition whole sign-off run
+     - partition, a4189f6
+     - GDS, abstract and views
+     - +14.6 ps over both clocks and modes
+     - 0
+     - +15.1 ps (FF)
+     - none
+     - 0 judged (18,214 markers in the rules stock blocks break)
+     - 10,687 (74,450 cells)
+
+   * - top clock tree on the routed partition's views
+     - top, c8e8a6e flow
+     - clock tree
+     - -603.4 / -718.9
+     - -378,560 (mclk)
+     - -73.6 / -151.5 ps (FF)
+     - not read
+     - not run
+     - not read
+   * - repeaters held in the channels, 60 um street, scan false paths in func
+     - top, commit of top_cts.rst
+     - global route (no repair)
+     - -252.2 / -478.8 after the tree; -580.3 / -545.1 on the routes
+     - -95,614 (mclk, after the tree)
+     - -21.1 / -15.3 ps (FF, after the tree)
+     - 5,356 tracks (all with free tracks)
+     - not run
+     - not read
+
+
 Records
 -------
 
@@ -90,3 +120,6 @@ Records
 * ``partition_placement.rst``: the partition's first placements and what moved the slack.
 * ``bench_bringup.rst``: the faults the bench found in the first RTL and their fixes.
 * ``top_placement.rst``: the top's outline, notch, inner corner and placement timing.
+* ``partition_route.rst``: the partition from the clock tree to GDS, port buffers, hold margin, the
+  whole sign-off run and the mutant survivors.
+* ``top_cts.rst``: the top's trunk, clock tree and global routes, the bank paths and the street height.

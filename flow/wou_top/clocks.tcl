@@ -233,8 +233,11 @@ namespace eval clocks {
     set ports [lmap partition [partitions] { get_pins [$partition getName]/mclk }]
     set registers {}
     set macros {}
+    set partition_names [lmap partition [partitions] { $partition getName }]
     foreach pin [all_registers -clock mclk -clock_pins] {
-      if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {[$inst getName] in $partition_names} continue
+      if {[[$inst getMaster] isBlock]} {
         lappend macros $pin
       } elseif {![[$block findNet [get_full_name [get_nets -of_objects $pin]]] isDoNotTouch]} {
         lappend registers $pin

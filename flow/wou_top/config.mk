@@ -16,9 +16,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(CHAN_LEF)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(wildcard $(CHAN_LIB))
 
 # FLOORPLAN
-# Least street height: 30 um held the inner corner in the global-route map at the first placement.
+# Least street height. With the routed partition's abstract, which closes M1 to M5 over the partitions,
+# a 30 um street overflowed global routing by 66,000 tracks at the inner corner, and 60 um by 4,900.
 # Where the partition row sets a wider die, the street takes the height that the lower arm leaves.
-export STREET_UM ?= 30
+export STREET_UM ?= 60
 export DIE_AREA = $(shell tclsh $(WOU_TOP_DIR)/outline.tcl die $(CHAN_LEF) $(STREET_UM))
 export CORE_AREA = $(shell tclsh $(WOU_TOP_DIR)/outline.tcl core $(CHAN_LEF) $(STREET_UM))
 export FOOTPRINT_TCL = $(WOU_TOP_DIR)/pins.tcl
@@ -51,6 +52,7 @@ export GPL_KEEP_OVERFLOW = 0
 
 # Cells out of the notch, and repeaters for the channel 4 to 7 buses in the channels between partitions
 export POST_GLOBAL_PLACE_TCL = $(WOU_TOP_DIR)/post_place.tcl
+export CORNER_REPEATER = BUFx6f_ASAP7_75t_L
 
 # REPAIR AFTER PLACEMENT
 # The regional gates' enable registers move next to their gates first, so that repair buffers their new wires
@@ -90,6 +92,9 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
+# Repair on the global routes did not finish its first pass of repair_design in 50 minutes at the 60 um
+# street, so global routing is judged without it until the bank paths close after the tree
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/post_grt.tcl
 

@@ -9,6 +9,9 @@ foreach pin $macro_pins {
   assign_ndr -ndr clock_trunk -net [get_full_name [get_nets -of_objects $pin]]
 }
 
+# Balanced once more with the wider last wires to the macros
+clocks::balance_branches placement
+
 # PORT BUDGETS AFTER THE TREE
 # The budgets count from the mean clock arrival at the registers, which is known only now
 set ::clock_tree_built 1

@@ -28,38 +28,139 @@ foreach c {7 6 5 4} {
   }
 }
 
-# One repeater in each channel between the partition and the inner corner, all of a net's on one lane
+# One repeater in each channel between the partition and the inner corner, all of a net's on one lane.
+# The stage at the inner corner stands in the street instead: in the channel between partitions 3 and 4
+# every net had to come down to its lane inside 12 um, and global routing overflowed there by 181%.
+# From the street each net goes down to its lane over partition 4 on M7.
 proc channel_x {d c} {
   expr {([dict get $d slot_x[expr {$c - 1}]] + [dict get $d part_w] + [dict get $d slot_x$c]) / 2}
 }
-set buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0]
+set street_low [expr {[dict get $d slot_y] + [dict get $d part_h] + 1.0}]
+set street_high [expr {[dict get $d arm_h] - 1.0}]
+set corner_x [expr {[dict get $d die_w] / 2}]
+set corner_west [expr {$corner_x - 30.0}]
+set corner_east [expr {$corner_x + 30.0}]
+# Each stage drives one partition pitch of M6, about 107 um
+set buffer_cell [lindex [get_lib_cells */$::env(CORNER_REPEATER)] 0]
 set step [expr {($band_high - $band_low) / max(1, [llength $chosen])}]
+set street_step [expr {($street_high - $street_low) / max(1, [llength $chosen])}]
 set lane 0
 set repeaters {}
+set stages {}
 foreach pick $chosen {
   lassign $pick c iterm net
   set y [expr {$band_low + ($lane + 0.5) * $step}]
+  set corner_y [expr {$street_low + ($lane + 0.5) * $street_step}]
   set pin "u_chan$c/[[$iterm getMTerm] getName]"
   if {[$iterm isOutputSignal]} {
     # From the partition: stages go in from the loads' end, each after the partition's pin
     for {set k 4} {$k <= $c} {incr k} {
+      set at [expr {$k == 4 ? [list $corner_x $corner_y] : [list [channel_x $d $k] $y]}]
       set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_pins $pin]] \
-        -location [list [channel_x $d $k] $y] -buffer_name corner_rep -net_name corner_net]
+        -location $at -buffer_name corner_rep -net_name corner_net]
       lappend repeaters $buffer
+      lappend stages [list $buffer $k [lindex $at 1]]
     }
   } else {
     # Into the partition: stages go in from the partition's end, each before the last one
     set load [get_pins $pin]
     for {set k $c} {$k >= 4} {incr k -1} {
+      set at [expr {$k == 4 ? [list $corner_x $corner_y] : [list [channel_x $d $k] $y]}]
       set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $load \
-        -location [list [channel_x $d $k] $y] -buffer_name corner_rep -net_name corner_net]
+        -location $at -buffer_name corner_rep -net_name corner_net]
       lappend repeaters $buffer
+      lappend stages [list $buffer $k [lindex $at 1]]
       set load [get_pins -of_objects $buffer -filter "direction == input"]
     }
   }
   incr lane
 }
 
+# LEGAL PLACES
+# Legalization left alone moved over half of the stages to the port strip or the street, the nearest
+# rows it chose, and their nets then ran there. Each stage gets a site in its channel (or the street at
+# the corner), in the row nearest its lane that has room, clear of the partitions' halo and of the taps,
+# and is held there.
+set halo [ord::microns_to_dbu 2.2]
+set slots {}
+for {set k 4} {$k <= 7} {incr k} {
+  if {$k == 4} {
+    set left [ord::microns_to_dbu $corner_west]
+    set right [ord::microns_to_dbu $corner_east]
+    set low [ord::microns_to_dbu $street_low]
+    set high [ord::microns_to_dbu $street_high]
+  } else {
+    set left [expr {[ord::microns_to_dbu [expr {[dict get $d slot_x[expr {$k - 1}]] + $part_w}]] + $halo}]
+    set right [expr {[ord::microns_to_dbu [dict get $d slot_x$k]] - $halo}]
+    set low [ord::microns_to_dbu $band_low]
+    set high [ord::microns_to_dbu $band_high]
+  }
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] <= $left || [$box xMin] >= $right} continue
+    set y [$box yMin]
+    if {$y < $low || $y > $high - [$box dy]} continue
+    set site [[$row getSite] getWidth]
+    set origin [lindex [$row getOrigin] 0]
+    set start [expr {$origin + int(ceil(double(max($left, [$box xMin]) - $origin) / $site)) * $site}]
+    set end [expr {min($right, [$box xMax])}]
+    lappend rows [list $y $start $end $site [$row getOrient]]
+  }
+  dict set slots $k [lsort -integer -index 0 $rows]
+}
+
+# Taps already in the channels
+set taken {}
+foreach inst [$block getInsts] {
+  if {![$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+proc free_x {taken y from end width} {
+  set x $from
+  set moved 1
+  while {$moved} {
+    set moved 0
+    if {[dict exists $taken $y]} {
+      foreach span [dict get $taken $y] {
+        lassign $span x1 x2
+        if {$x < $x2 && $x + $width > $x1} {
+          set x $x2
+          set moved 1
+        }
+      }
+    }
+  }
+  expr {$x + $width <= $end ? $x : ""}
+}
+
+set cursor {}
+foreach stage $stages {
+  lassign $stage buffer k lane_y
+  set inst [$block findInst [get_full_name [get_cells $buffer]]]
+  set width [[$inst getMaster] getWidth]
+  set target [ord::microns_to_dbu $lane_y]
+  set rows [lsort -integer -index 1 [lmap row [dict get $slots $k] { list $row [expr {abs([lindex $row 0] - $target)}] }]]
+  set placed 0
+  foreach pair $rows {
+    lassign [lindex $pair 0] y start end site orient
+    set from [expr {[dict exists $cursor $k,$y] ? [dict get $cursor $k,$y] : $start}]
+    set x [free_x $taken $y $from $end $width]
+    if {$x eq ""} continue
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict set cursor $k,$y [expr {$x + $width}]
+    set placed 1
+    break
+  }
+  if {!$placed} {
+    error "repeaters: no free site for [$inst getName] at stage $k"
+  }
+}
+
 # Later repairs keep the plan
 set_dont_touch $repeaters
-puts "repeaters: [llength $chosen] nets on $lanes lanes over the partitions, [llength $repeaters] repeaters in the channels"
+puts "repeaters: [llength $chosen] nets on $lanes lanes over the partitions, [llength $repeaters] repeaters in the street and the channels"
