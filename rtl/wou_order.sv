@@ -671,10 +671,13 @@ module wou_order (
           assert (pair_hot[c] == 7'd1 << (head_need[c] + last_lines[c] - 3'd2));
         end
         assert (park_unseen[c] == taken_park[c]);
-        assert (look_stream[c] == head_stream[c]);
-        assert (table_high[c] == 8'd1 << head_stream[c][5:3]);
-        assert (table_low[c] == 8'd1 << head_stream[c][2:0]);
-        assert (need_hot[c] == 4'd1 << (head_need[c] - 3'd1));
+        // The head copies hold an unknown until the first request arrives
+        if (count[c] != 3'd0) begin
+          assert (look_stream[c] == head_stream[c]);
+          assert (table_high[c] == 8'd1 << head_stream[c][5:3]);
+          assert (table_low[c] == 8'd1 << head_stream[c][2:0]);
+          assert (need_hot[c] == 4'd1 << (head_need[c] - 3'd1));
+        end
         for (int d = 0; d < c; d++) begin
           if (candidate[c] && candidate[d]) begin
             assert (same_prev[c * (c - 1) / 2 + d] == same_head[c][d]);
