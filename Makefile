@@ -14,7 +14,7 @@ include model/model.mk
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-signoff ci-early ci-partition ci-checks lock gated-share gated-share-case
+.PHONY: help ci ci-signoff ci-early ci-partition ci-checks lock gated-share gated-share-case signoff
 
 help:
 	@echo "make ci          what CI runs: sign-off of design and bench, the partition flow to placement,"
@@ -74,3 +74,16 @@ gated-share-case: $(CHAN_BUILD)/synth/wou_chan.v $(TOP_NETLIST)
 
 lock:
 	signoff lock
+
+# WHOLE SIGN-OFF
+# Every level from the committed files, the sign-off command on each and the own checks on the final
+# netlists. A failing step does not stop the next level, and the target fails if any step failed.
+signoff:
+	status=0; \
+	$(MAKE) chan-final chan-views chan-image chan-equivalence-final || status=1; \
+	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wou_chan || status=1; \
+	$(MAKE) scan-shift NETLIST=$(CHAN_RESULTS)/6_final.v || status=1; \
+	$(MAKE) slvt DEF=$(CHAN_RESULTS)/6_final.def || status=1; \
+	$(MAKE) top-place top-cts top-grt top-route top-final || status=1; \
+	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wou_top || status=1; \
+	exit $$status
