@@ -22,6 +22,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(wildcard
 export STREET_UM ?= 60
 export DIE_AREA = $(shell tclsh $(WOU_TOP_DIR)/outline.tcl die $(CHAN_LEF) $(STREET_UM))
 export CORE_AREA = $(shell tclsh $(WOU_TOP_DIR)/outline.tcl core $(CHAN_LEF) $(STREET_UM))
+# The bank row stands this far above the street. Right on the street, the buses of channels 4 to 7 had
+# no room to turn at the inner corner, and global routing failed there (8.1% of the die over capacity);
+# the band adds horizontal tracks where they turn without widening the die.
+export BANK_BAND_UM ?= 40
 export FOOTPRINT_TCL = $(WOU_TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(WOU_TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(WOU_TOP_DIR)/macros.tcl

@@ -19,9 +19,10 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 
 # TOP LOGIC
-# The APB registers are held at the west end, beside their pins, at the placement density. The ordering
-# units and bank controllers are left to placement: held in the band at the inner corner they closed it
-# to the channel 4 to 7 buses that turn there, and the global router overflowed into the notch.
+# The APB registers are held at the west end above the bank row, beside their pins, at the placement
+# density. The ordering units and bank controllers are left to placement: held in the band at the inner
+# corner they closed it to the channel 4 to 7 buses that turn there, and the global router overflowed
+# into the notch.
 proc cells_of {patterns} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -60,7 +61,8 @@ proc hold_in_region {name insts box} {
     [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
 }
 
-set band_low [expr {[dict get $d arm_h] + 1.0}]
+set bank [[ord::get_db] findMaster fakeram_256x128]
+set band_low [expr {[outline::bank_row_y $d] + [ord::dbu_to_microns [$bank getHeight]] + 3.0}]
 set apb_cells [cells_of {u_apb.*}]
 set apb_w [expr {max(20.0, [area_of $apb_cells] / $::env(PLACE_DENSITY) / 30.0)}]
 set apb_x [expr {[dict get $d inset] + 1.0}]

@@ -50,7 +50,11 @@ set bank_h [ord::dbu_to_microns [$bank getHeight]]
 set span [expr {[dict get $d bank_ux] - [dict get $d bank_lx] - 2 * $inset}]
 set pin_channel [outline::snap_down [expr {($span - 16 * $bank_w) / 8}] 0.054]
 set pair_pitch [expr {2 * $bank_w + $pin_channel}]
-set bank_y [outline::snap_down [expr {[dict get $d bank_uy] - $inset - $bank_h}] 0.048]
+
+# The row stands a band above the street, so each pin channel opens onto it. Along the upper edge of
+# the arm, every park and drain wire climbed another 150 um, and the drain read of channel 7 missed by
+# 580 ps.
+set bank_y [outline::bank_row_y $d]
 set found 0
 foreach inst [$block getInsts] {
   if {[$inst getMaster] ne $bank} continue

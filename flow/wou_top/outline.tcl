@@ -76,6 +76,11 @@ namespace eval outline {
       [expr {$w / 2 - $i}] [expr {$h - $i}] $i [expr {$h - $i}]
   }
 
+  # Lower edge of the bank row, a band above the street
+  proc bank_row_y {d} {
+    snap_up [expr {[dict get $d bank_ly] + [dict get $d inset] + $::env(BANK_BAND_UM)}] 0.048
+  }
+
   proc format_points {points} {
     join [lmap value $points { format %.3f $value }] " "
   }

@@ -148,9 +148,9 @@ set slots [track_slots M5 [expr {$corner + 0.8}] [expr {$corner + 2.5}] 8]
 put_group [assign_slots [list [list nclk [expr {$corner + 1}]] [list nrst_n [expr {$corner + 1.5}]]] $slots] north $arm_h
 
 # FABRIC PORTS 0 TO 3: west-facing notch edge, channel 0 nearest the inner corner.
-# M6 runs the whole edge and crosses the bank row; M4 only below it, where no macro stands.
+# M6 runs the whole edge and crosses the bank row; M4 only above it, where no macro stands.
 set bank [$db findMaster fakeram_256x128]
-set bank_bottom [expr {[dict get $d die_h] - [dict get $d inset] - [ord::dbu_to_microns [$bank getHeight]]}]
+set bank_top [expr {[outline::bank_row_y $d] + [ord::dbu_to_microns [$bank getHeight]]}]
 set low [expr {$arm_h + 0.5}]
 set high [expr {[dict get $d die_h] - [dict get $d inset]}]
 set wishes {}
@@ -167,7 +167,7 @@ for {set c 0} {$c < 4} {incr c} {
     incr count
   }
 }
-set slots [concat [track_slots M4 $low [expr {$bank_bottom - 2.0}] 2] [track_slots M6 $low $high 1]]
+set slots [concat [track_slots M4 [expr {$bank_top + 2.0}] $high 2] [track_slots M6 $low $high 1]]
 set step [expr {($high - $low) / $count}]
 set wishes [lmap pin $wishes { list [lindex $pin 0] [expr {$low + [lindex $pin 1] * $step}] }]
 put_group [assign_slots $wishes $slots] east $corner
@@ -177,7 +177,8 @@ set wishes {}
 foreach name [concat pclk prst_n [lsort -dictionary [ports apb_*]]] {
   lappend wishes $name
 }
-set low [expr {$arm_h + 2}]
+# Above the bank row, whose M4 blockage reaches the west edge
+set low [expr {$bank_top + 2}]
 set slots [concat [track_slots M4 $low [expr {$low + 30}] 2] [track_slots M6 $low [expr {$low + 30}] 2]]
 set step [expr {30.0 / [llength $wishes]}]
 set index 0
