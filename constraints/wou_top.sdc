@@ -96,17 +96,18 @@ if {$mode eq "shift"} {
     set_output_delay -clock $clock -min 0 -add_delay $scan_outputs
   }
 } else {
-  # scan_en is 0 and the chains carry nothing, so a small budget on mclk keeps the pins timed
-  set_input_delay -clock mclk -max 200 $scan_inputs
-  set_input_delay -clock mclk -min 0 $scan_inputs
-  set_output_delay -clock mclk -max 200 $scan_outputs
-  set_output_delay -clock mclk -min 0 $scan_outputs
-
-  # The partitions' timing views keep the arcs into their scan inputs, where the case analysis on scan_en
-  # cannot reach, and the nclk chains would be timed from an mclk pin with a common period of 1 ps.
-  # Nothing is shifted in func and nothing reads the scan outputs, so these paths are false.
-  set_false_path -from $scan_inputs
-  set_false_path -to $scan_outputs
+  # scan_en is 0 and the chains carry nothing, so a small budget keeps the pins timed. Each port takes
+  # the clock of the partition chain that it serves, so that no chain is timed across the clocks: the
+  # partition's scan stitch gives its mclk flops chains 0 to 4 and its nclk flops chains 5 to 7
+  # (scan_chains.txt of the partition build).
+  foreach {direction ports} [list input $scan_inputs output $scan_outputs] {
+    foreach port $ports {
+      regexp {\[(\d+)\]} [get_name $port] -> bit
+      set chain_clock [expr {$bit % 8 >= 5 ? "nclk" : "mclk"}]
+      set_${direction}_delay {*}[set ${chain_clock}_mean] -max 200 $port
+      set_${direction}_delay {*}[set ${chain_clock}_mean] -min 0 $port
+    }
+  }
 }
 
 # RESETS
@@ -121,11 +122,13 @@ foreach {reset clock} {mrst_n mclk nrst_n nclk prst_n pclk} {
 # CROSSINGS
 # mclk, nclk and pclk are asynchronous. Every crossing lands on a synchronizer or on data that a
 # synchronized signal qualifies, so each is bounded to the faster period of its pair, without latency,
-# and has no hold check.
+# and has no hold check. mclk reaches nclk at this level only in shift, where every scan port is timed
+# against all three clocks.
 set crossings {
   pclk mclk
   mclk pclk
   nclk mclk
+  mclk nclk
 }
 foreach {from to} $crossings {
   set bound [expr {min([dict get $period $from], [dict get $period $to])}]
