@@ -36,8 +36,8 @@ ci-signoff: lock
 	test $$chan_status -eq 0 && test $$top_status -eq 0
 
 # EARLY CHECKS OF THE CONSTRAINTS ON EVERY LEVEL
-# The partition on its placed DEF, the top on its synthesized netlist with the partition's placed abstract
-ci-early: chan-place chan-abstract top-synth
+# The partition on its placed DEF, the top on its synthesized netlist with the routed partition's views
+ci-early: chan-place chan-views top-synth
 	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --early $(CHAN_BUILD)/placed.def --out $(SIGNOFF_OUT)/early_wou_chan \
 	  > build/early_wou_chan.log 2>&1 & chan=$$!; \
 	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --early $(TOP_NETLIST) --out $(SIGNOFF_OUT)/early_wou_top \

@@ -8,6 +8,7 @@ CHAN_RTL := $(addprefix $(CHAN_ROOT)/,$(shell python3 -c 'import json, sys; prin
 CHAN_PLATFORM := $(FLOW_HOME)/platforms/asap7
 CHAN_SLOW_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(CHAN_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 CHAN_FAST_LIBS := $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(CHAN_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_FF_nldm_*.lib*))))
+CHAN_TYPICAL_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,$(wildcard $(CHAN_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))
 CHAN_LIB_LIST = '$(subst $(chan_space),'$(chan_comma)$(chan_space)',$(strip $(realpath $(CHAN_SLOW_LIBS))))'
 chan_comma := ,
 chan_empty :=
@@ -193,6 +194,7 @@ $(CHAN_BUILD)/abstract/wou_chan.lef: $(CHAN_RESULTS)/3_3_place_gp.odb $(CHAN_FLO
 CHAN_VIEWS := $(CHAN_BUILD)/views
 CHAN_VIEW_LIBS_slow = $(CHAN_SLOW_LIBS)
 CHAN_VIEW_LIBS_fast = $(CHAN_FAST_LIBS)
+CHAN_VIEW_LIBS_typical = $(CHAN_TYPICAL_LIBS)
 
 $(CHAN_VIEWS)/wou_chan_view.sdc: $(CHAN_SDC)
 	mkdir -p $(dir $@)
@@ -221,7 +223,7 @@ chan-image: $(CHAN_RESULTS)/6_final.gds
 # TARGETS
 .PHONY: chan-cts chan-grt chan-route chan-final chan-views chan-image chan-equivalence-final
 chan-equivalence-final: $(CHAN_BUILD)/equivalence_final.done
-chan-views: $(addprefix $(CHAN_VIEWS)/,wou_chan.lef wou_chan.gds wou_chan_slow.lib wou_chan_fast.lib)
+chan-views: $(addprefix $(CHAN_VIEWS)/,wou_chan.lef wou_chan.gds wou_chan_slow.lib wou_chan_fast.lib wou_chan_typical.lib)
 chan-cts: $(CHAN_RESULTS)/4_cts.odb
 chan-grt: $(CHAN_RESULTS)/5_1_grt.odb
 chan-route: $(CHAN_RESULTS)/5_route.odb

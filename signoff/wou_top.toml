@@ -2,8 +2,14 @@ include = "signoff/wou_top.limits.toml"
 design = "designs/wou_top.json"
 patience = 3
 
+[vars]
+top_build = "build/top_flow"
+chan_views = "build/chan_flow/views"
+
 [files]
-synth = "build/top_flow/synth/wou_top.v"
+synth = "$top_build/synth/wou_top.v"
+def = "$top_build/results/asap7/wou_top/base/6_final.def"
+gds = "$top_build/results/asap7/wou_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -17,10 +23,13 @@ sdc = ["constraints/wou_top.sdc"]
 name = "fakeram_256x128"
 model = ["model/macro/fakeram_256x128.sv"]
 
-# The partition's abstract of its placed database, until the routed views exist
+# The routed partition's views, each Liberty view written in a session of its own corner; the typical
+# one serves the power check
 [[macro]]
 name = "wou_chan"
-lef = "build/chan_flow/abstract/wou_chan.lef"
+lef = "$chan_views/wou_chan.lef"
+gds = "$chan_views/wou_chan.gds"
+lib = { slow = "$chan_views/wou_chan_slow.lib", fast = "$chan_views/wou_chan_fast.lib", typical = "$chan_views/wou_chan_typical.lib" }
 
 # Scan ports have no budget of the specification's: the chains carry nothing in func
 [[timing.port]]
