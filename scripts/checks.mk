@@ -2,6 +2,7 @@ ifndef CHECKS_MK
 CHECKS_MK := 1
 CHECKS_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 include $(CHECKS_ROOT)/tools/checks_sim.mk
+include $(CHECKS_ROOT)/tools/checks_pnr.mk
 
 CHECKS_BUILD := $(CHECKS_ROOT)/build/checks
 checks_comma := ,
@@ -19,10 +20,10 @@ CHECKS_CHAN_DEF := $(CHECKS_ROOT)/build/chan_flow/placed.def
 # VERDICTS
 # Both follow a command whose exit status is in $$status. A check passes only on status 0 with its own
 # PASS line and no FAIL line, so a missing tool or file, a crash or a time-out (status 124) fails.
-# $(call checks_verdict,NAME,LOG)
+# $(call checks_verdict,NAME,LOG[,TIMEOUT_SECONDS])
 checks_verdict = \
   if [ $$status -eq 0 ] && grep -q '^PASS $(1)' $(2) && ! grep -q 'FAIL $(1)' $(2); then exit 0; fi; \
-  if [ $$status -eq 124 ]; then echo "FAIL $(1): timed out after $(CHECKS_SIM_SECONDS) s"; \
+  if [ $$status -eq 124 ]; then echo "FAIL $(1): timed out after $(or $(3),$(CHECKS_SIM_SECONDS)) s"; \
   elif ! grep -q 'FAIL $(1)' $(2); then echo "FAIL $(1): ended with status $$status and no verdict, see $(2)"; fi; \
   exit 1
 
@@ -37,7 +38,7 @@ checks_expect_fail = \
 # PASS and FAIL lines of a simulation log, without the simulator's prefix on $$error
 checks_show = grep -h -E '(PASS|FAIL) $(1)' $(2) | sed -E 's/^ERROR: [^ ]+ //'
 
-.PHONY: xcheck xcheck-case scan-shift scan-shift-case slvt slvt-case
+.PHONY: xcheck xcheck-case scan-shift scan-shift-case slvt slvt-case flat-timing flat-timing-case flat-timing-inputs
 
 # FOUR-STATE CHECK AFTER RESET
 # The RTL by default. NETLIST=FILES puts netlists in place of the RTL modules that they define, so a
@@ -122,5 +123,60 @@ slvt-case:
 	@tclsh $(CHECKS_ROOT)/scripts/slvt_share.tcl $(SLVT_MAX_PCT) $(SLVT_CASE) > $(SLVT_DIR)/case.log 2>&1; status=$$?; \
 	  cat $(SLVT_DIR)/case.log; \
 	  $(call checks_expect_fail,slvt-case,$(SLVT_DIR)/case.log,FAIL slvt_share: SLVT is,$(notdir $(SLVT_CASE)))
+
+# FLAT TIMING
+# Both levels flat, one corner and mode a session, each session alone (about 3 GB). The inputs default to
+# the routed partition and the routed top; TOP_NETLIST names the synthesized top elsewhere, so only a value
+# given on the command line takes its place here.
+FLAT_DIR := $(CHECKS_BUILD)/flat_timing
+FLAT_TOP_RESULTS := $(CHECKS_ROOT)/build/top_flow/results/asap7/wou_top/base
+FLAT_CHAN_RESULTS := $(CHECKS_ROOT)/build/chan_flow/orfs/results/asap7/wou_chan/base
+FLAT_TOP_NETLIST = $(if $(filter command line,$(origin TOP_NETLIST)),$(TOP_NETLIST),$(FLAT_TOP_RESULTS)/6_final.v)
+TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef
+CHAN_NETLIST ?= $(FLAT_CHAN_RESULTS)/6_final.v
+CHAN_SPEF ?= $(FLAT_CHAN_RESULTS)/6_final.spef
+FLAT_SESSIONS := slow:func slow:shift fast:func fast:shift
+FLAT_CASE := $(CHECKS_ROOT)/tests/cases/flat_nclk_pin_late.tcl
+
+# Every Vt of either netlist at one corner (SS or FF), the bank macro last since its view counts in ns
+FLAT_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+flat_libs = $(filter-out %_250407.lib.gz,$(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE SEQ,\
+  $(wildcard $(FLAT_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_*.lib*)))) $(FLAT_LIB_DIR)/fakeram_256x128.lib
+
+# $(call flat_timing_run,CORNER,MODE,NAME,CASE): report NAME.txt and log NAME.log in FLAT_DIR
+flat_timing_run = rm -f $(FLAT_DIR)/$(3).txt; \
+  TOP_NETLIST='$(FLAT_TOP_NETLIST)' TOP_SPEF='$(TOP_SPEF)' CHAN_NETLIST='$(CHAN_NETLIST)' CHAN_SPEF='$(CHAN_SPEF)' \
+  LIB_FILES="$$(if [ $(1) = fast ]; then echo '$(call flat_libs,FF)'; else echo '$(call flat_libs,SS)'; fi)" \
+  SDC='$(CHECKS_ROOT)/constraints/wou_top.sdc $(CHECKS_ROOT)/constraints/wou_flat.sdc' \
+  MODE=$(2) CORNER=$(1) REPORT=$(FLAT_DIR)/$(3).txt CASE='$(4)' \
+  $(CHECKS_STA) $(CHECKS_ROOT)/scripts/flat_timing.tcl > $(FLAT_DIR)/$(3).log 2>&1
+
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@failed=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  corner=$${session%:*}; mode=$${session#*:}; \
+	  $(call flat_timing_run,$$corner,$$mode,$${corner}_$$mode); status=$$?; \
+	  grep -h -E '^(PASS|FAIL) flat_timing' $(FLAT_DIR)/$${corner}_$$mode.log; \
+	  ( $(call checks_verdict,flat_timing,$(FLAT_DIR)/$${corner}_$$mode.log,$(CHECKS_STA_SECONDS)) ) || failed=1; \
+	done; \
+	exit $$failed
+
+# The case file puts u_chan5's nclk pin behind 200 ps of extra wire: the slow session must see that partition's
+# insertion over its limit
+flat-timing-case:
+	@mkdir -p $(FLAT_DIR)
+	@$(call flat_timing_run,slow,func,case,$(FLAT_CASE)); status=$$?; \
+	  grep -h -E '^(PASS|FAIL) flat_timing' $(FLAT_DIR)/case.log; \
+	  $(call checks_expect_fail,flat-timing-case,$(FLAT_DIR)/case.log,FAIL flat_timing: u_chan5 nclk insertion,$(notdir $(FLAT_CASE)))
+
+# Until the top is routed: its netlist and estimated SPEF from a global-route database, for TOP_NETLIST and
+# TOP_SPEF (build/checks/flat_timing/inputs/wou_top.v and .spef)
+TOP_DB ?= $(FLAT_TOP_RESULTS)/5_1_grt.odb
+flat-timing-inputs:
+	@mkdir -p $(FLAT_DIR)/inputs
+	@DB=$(TOP_DB) OUT_DIR=$(FLAT_DIR)/inputs LIB_FILES='$(call flat_libs,SS)' \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(CHECKS_STA) $(CHECKS_ROOT)/scripts/flat_inputs.tcl \
+	  > $(FLAT_DIR)/inputs/inputs.log 2>&1 || (tail -20 $(FLAT_DIR)/inputs/inputs.log; exit 1)
 
 endif
