@@ -68,11 +68,28 @@ set scan_outputs [get_ports scan_out*]
 # PORT BUDGETS
 # Budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
-set nclk_mean [at_mean_arrival nclk]
-set_input_delay {*}$nclk_mean -max 450 $axi_inputs
-set_input_delay {*}$nclk_mean -min 0 $axi_inputs
-set_output_delay {*}$nclk_mean -max 450 $axi_outputs
-set_output_delay {*}$nclk_mean -min 0 $axi_outputs
+
+# The fabric ports' registers sit inside the partitions, which the mean arrival leaves out, so at this
+# level it would count from the ideal clock at the pin. Each channel's ports count from its partition's
+# nclk pin instead, behind which the routed partition's registers have a mean arrival of 157 ps at SS and
+# 96 ps at FF. An input gets the slow figure on top of its budget, and an output's hold window opens that
+# much later. An output keeps its whole setup budget from the pin, which is pessimistic by the
+# partition's insertion; the flat timing check counts both from the registers themselves.
+set partition_nclk_mean 157
+proc partition_nclk {c} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return [list -clock nclk -reference_pin [get_pins u_chan$c/nclk]]
+  }
+  return [list -clock nclk]
+}
+for {set c 0} {$c < 8} {incr c} {
+  set inputs [get_ports -filter "direction == input" axi${c}_*]
+  set outputs [get_ports -filter "direction == output" axi${c}_*]
+  set_input_delay {*}[partition_nclk $c] -max [expr {450 + $partition_nclk_mean}] $inputs
+  set_input_delay {*}[partition_nclk $c] -min 0 $inputs
+  set_output_delay {*}[partition_nclk $c] -max 450 $outputs
+  set_output_delay {*}[partition_nclk $c] -min [expr {-$partition_nclk_mean}] $outputs
+}
 
 set mclk_mean [at_mean_arrival mclk]
 set_input_delay {*}$mclk_mean -max 440 $ddr_inputs
@@ -88,34 +105,55 @@ set_output_delay {*}$pclk_mean -min 0 $apb_outputs
 
 # SCAN
 if {$mode eq "shift"} {
-  # A chain may belong to any clock domain, so each scan pin is given against all three roots
-  foreach clock {mclk nclk pclk} {
-    set_input_delay -clock $clock -max 2000 -add_delay $scan_inputs
-    set_input_delay -clock $clock -min 0 -add_delay $scan_inputs
-    set_output_delay -clock $clock -max 2000 -add_delay $scan_outputs
-    set_output_delay -clock $clock -min 0 -add_delay $scan_outputs
+  # A chain may belong to any clock domain, so each scan pin is given against all three roots, each from
+  # the mean arrival at its registers; nclk from the partition's pin, as for the fabric ports
+  foreach clock {mclk pclk} {
+    set_input_delay {*}[set ${clock}_mean] -max 2000 -add_delay $scan_inputs
+    set_input_delay {*}[set ${clock}_mean] -min 0 -add_delay $scan_inputs
+    set_output_delay {*}[set ${clock}_mean] -max 2000 -add_delay $scan_outputs
+    set_output_delay {*}[set ${clock}_mean] -min 0 -add_delay $scan_outputs
+  }
+  foreach port [concat $scan_inputs $scan_outputs] {
+    regexp {\[(\d+)\]} [get_name $port] -> bit
+    if {$bit >= 64} continue
+    set reference [partition_nclk [expr {$bit / 8}]]
+    if {[get_property $port direction] eq "input"} {
+      set_input_delay {*}$reference -max [expr {2000 + $partition_nclk_mean}] -add_delay $port
+      set_input_delay {*}$reference -min 0 -add_delay $port
+    } else {
+      set_output_delay {*}$reference -max 2000 -add_delay $port
+      set_output_delay {*}$reference -min [expr {-$partition_nclk_mean}] -add_delay $port
+    }
   }
 } else {
   # scan_en is 0 and the chains carry nothing, so a small budget keeps the pins timed. Each port takes
   # the clock of the partition chain that it serves, so that no chain is timed across the clocks: the
   # partition's scan stitch gives its mclk flops chains 0 to 4 and its nclk flops chains 5 to 7
   # (scan_chains.txt of the partition build).
-  foreach {direction ports} [list input $scan_inputs output $scan_outputs] {
-    foreach port $ports {
-      regexp {\[(\d+)\]} [get_name $port] -> bit
-      set chain_clock [expr {$bit % 8 >= 5 ? "nclk" : "mclk"}]
-      set_${direction}_delay {*}[set ${chain_clock}_mean] -max 200 $port
-      set_${direction}_delay {*}[set ${chain_clock}_mean] -min 0 $port
+  foreach port [concat $scan_inputs $scan_outputs] {
+    regexp {\[(\d+)\]} [get_name $port] -> bit
+    set direction [get_property $port direction]
+    if {$bit >= 64 || $bit % 8 < 5} {
+      set_${direction}_delay {*}$mclk_mean -max 200 $port
+      set_${direction}_delay {*}$mclk_mean -min 0 $port
+    } elseif {$direction eq "input"} {
+      set_input_delay {*}[partition_nclk [expr {$bit / 8}]] -max [expr {200 + $partition_nclk_mean}] $port
+      set_input_delay {*}[partition_nclk [expr {$bit / 8}]] -min 0 $port
+    } else {
+      set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -max 200 $port
+      set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -min [expr {-$partition_nclk_mean}] $port
     }
   }
 }
 
 # RESETS
 # Each reset is asynchronous to every clock and enters only through its own synchronizer;
-# the bound keeps the wire from the pin short, and hold has no meaning for it
+# the bound keeps the wire from the pin short, and hold has no meaning for it. In shift the
+# synchronizers pass the pins to the logic, so the bound is the shift period.
+set reset_bound [expr {$mode eq "shift" ? 10000 : 1000}]
 foreach {reset clock} {mrst_n mclk nrst_n nclk prst_n pclk} {
   set_input_delay -clock $clock 0 [get_ports $reset]
-  set_max_delay 1000 -ignore_clock_latency -from [get_ports $reset]
+  set_max_delay $reset_bound -ignore_clock_latency -from [get_ports $reset]
   set_false_path -hold -from [get_ports $reset]
 }
 
