@@ -150,8 +150,11 @@ top-route-report:
 	$(call top_trunk_report,5_route,extraction,slow)
 	$(call top_trunk_report,5_route,extraction,fast)
 
+# The GDS is written even where the final report fails, so that the layout can be judged; the target
+# still fails then
 top-final:
-	$(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	status=0; $(TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report || status=1; \
+	  $(TOP_LATE) do-gds || status=1; exit $$status
 	@test -f $(CHAN_GDS) || echo "no partition GDS at $(CHAN_GDS): the partitions are empty cells in 6_final.gds"
 
 # TRUNK CHECK

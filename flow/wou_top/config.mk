@@ -96,8 +96,8 @@ export HOLD_SLACK_MARGIN = 10
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
-# Repair on the global routes did not finish its first pass of repair_design in 50 minutes at the 60 um
-# street, so global routing is judged without it until the bank paths close after the tree
+# The flow's repair on the global routes did not finish its first pass of repair_design in 50 minutes,
+# so the post-route hook repairs timing alone
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/post_grt.tcl
