@@ -1,4 +1,4 @@
-include = "signoff/wou_top.limits.toml"
+include = ["signoff/wou_top.limits.toml", "flow/wou_top/power_sources.toml"]
 design = "designs/wou_top.json"
 patience = 3
 
@@ -86,7 +86,22 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan"
 
+# STRUCTURE
+# The widest writable field is GATE_IDLE's twelve bits, so the upper write data bits have nothing to load
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no writable register field above bit 11 (Interface of the write-ordering unit, APB registers)"
+
 # CROSSINGS
+# The partitions synchronize their raw resets themselves, which their own runs check
+[[crossing]]
+scheme = "other"
+from = ["mrst_n", "nrst_n"]
+to = ["u_chan*.mrst_n", "u_chan*.nrst_n"]
+modes = ["func"]
+reason = "raw resets passed to the partitions, each of which synchronizes them on its own clocks"
+
 [[crossing]]
 scheme = "reset"
 from = ["mrst_n", "nrst_n", "prst_n"]
@@ -98,3 +113,25 @@ scheme = "other"
 from = ["mrst_n", "nrst_n", "prst_n"]
 modes = ["shift"]
 reason = "in test mode the reset synchronizers pass the pins to the logic, so that scan controls the resets"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_chan*.gate_wake"]
+stages = 3
+reason = "the APB request level into mclk and each partition's wake level out of nclk, through three stages for the MTBF of the specification"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.ack_m"]
+stages = 2
+reason = "the acknowledgment level into pclk, whose 10 ns period leaves two stages enough resolution time"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.hold_addr", "u_apb.hold_write", "u_apb.hold_wdata"]
+reason = "address, direction and write data of an APB access, held in pclk until the acknowledgment and read in mclk only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.read_data_m", "u_apb.error_m"]
+reason = "read data and error of an access, held in mclk until the next request and taken in pclk only after the synchronized acknowledgment"
