@@ -59,10 +59,12 @@ top-place: top-floorplan
 top-placed-report:
 	$(TOP_PLACED_REPORT)
 
+# The routed layout where it exists, the placed one before that
+TOP_IMAGE_DEF = $(firstword $(wildcard $(TOP_RESULTS)/6_final.def) $(TOP_RESULTS)/3_3_place_gp.def)
 top-image:
 	mkdir -p $(TOP_DIR)/doc/images
-	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen RESULTS=$(TOP_RESULTS) LEF_FILES="$(TOP_LEFS)" \
-	  IMAGE=$(TOP_DIR)/doc/images/wou_top_placed.png \
+	cd $(TOP_BUILD) && QT_QPA_PLATFORM=offscreen DEF=$(TOP_IMAGE_DEF) LEF_FILES="$(TOP_LEFS)" \
+	  IMAGE=$(TOP_DIR)/doc/images/wou_top_$(if $(findstring 6_final,$(TOP_IMAGE_DEF)),routed,placed).png \
 	  openroad -no_init -exit $(TOP_DIR)/flow/wou_top/image.tcl > $(TOP_REPORTS)/image.log 2>&1
 
 # Global-route heat map of the inner corner, drawn by the open router on the placed DEF

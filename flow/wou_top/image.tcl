@@ -1,7 +1,7 @@
 foreach lef $::env(LEF_FILES) {
   read_lef $lef
 }
-read_def $::env(RESULTS)/3_3_place_gp.def
+read_def $::env(DEF)
 
 # Blocks, pins and the density of the placed cells: single cells and the grid would not show at this size
 save_image -width 800 \
