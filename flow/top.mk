@@ -159,6 +159,15 @@ top-final:
 	  $(TOP_LATE) do-gds || status=1; exit $$status
 	@test -f $(CHAN_GDS) || echo "no partition GDS at $(CHAN_GDS): the partitions are empty cells in 6_final.gds"
 
+# Reports on the final layout with the parasitics that the sign-off command extracted, where the flow's
+# own extraction refuses a layout with shorts
+TOP_SIGNOFF_SPEF ?= $(TOP_DIR)/build/signoff/wou_top/parasitics/SS.spef
+.PHONY: top-final-report
+top-final-report:
+	export SPEF=$(TOP_SIGNOFF_SPEF); $(call top_stage_report,6_final,spef)
+	export SPEF=$(TOP_SIGNOFF_SPEF); $(call top_trunk_report,6_final,spef,slow)
+	export SPEF=$(subst SS.spef,FF.spef,$(TOP_SIGNOFF_SPEF)); $(call top_trunk_report,6_final,spef,fast)
+
 # TRUNK CHECK
 # The cases move the tap buffer of u_chan5's gate two partition pitches west, and cut u_chan2's mclk port off
 # its gate: the check must fail on each (exit 1 with its FAIL line), not pass or fail to run

@@ -23,8 +23,11 @@ switch $::env(PARASITICS) {
   extraction {
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
+  spef {
+    read_spef $::env(SPEF)
+  }
   default {
-    error "stage_report: PARASITICS is placement, global_routing or extraction"
+    error "stage_report: PARASITICS is placement, global_routing, extraction or spef"
   }
 }
 set report $::env(REPORT)
