@@ -98,16 +98,29 @@ module wou_afifo #(
   assign read_data = storage[read_binary[DEPTH_LOG2-1:0]];
 
   // INVARIANTS
+  // The pointers are arbitrary until the first flush clears them, so each side is checked only after
+  // its first clear
+`ifndef SYNTHESIS
+  logic write_cleared = 1'b0;
+  logic read_cleared = 1'b0;
+
   always_ff @(posedge write_clk) begin
-    if (write_push && !write_clear) begin
+    if (write_clear) begin
+      write_cleared <= 1'b1;
+    end
+    if (write_cleared && write_push && !write_clear) begin
       assert (write_used < PW'(DEPTH));
     end
   end
 
   always_ff @(posedge read_clk) begin
-    if (read_pop && !read_clear) begin
+    if (read_clear) begin
+      read_cleared <= 1'b1;
+    end
+    if (read_cleared && read_pop && !read_clear) begin
       assert (read_nonempty);
     end
   end
+`endif
 
 endmodule
