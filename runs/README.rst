@@ -112,6 +112,15 @@ standard-cell area of the level, macros and partitions aside.
      - not run
      - not read
 
+   * - bank row 40 um above the street, repair on the global routes, fabric ports from the partition pins
+     - top, 9d078fa
+     - detailed route and GDS
+     - -331.7 / -281.5 routed; -751.6 / -591.8 flat
+     - -73,388 (mclk, routed)
+     - -33.0 / -5.8 ps (FF, routed)
+     - 7,448 tracks (global route)
+     - about 470 router markers, 311 shorts
+     - 50,707 cells (synthesis)
 
 Records
 -------
@@ -123,3 +132,5 @@ Records
 * ``partition_route.rst``: the partition from the clock tree to GDS, port buffers, hold margin, the
   whole sign-off run and the mutant survivors.
 * ``top_cts.rst``: the top's trunk, clock tree and global routes, the bank paths and the street height.
+* ``top_route.rst``: the bank row, the repair on the global routes, the fabric port budgets, the first
+  detailed routes of the top, its flat timing and its first whole sign-off run.
