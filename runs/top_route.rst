@@ -148,7 +148,8 @@ Whole sign-off run on the routed top
 The sign-off command ran on this layout as a whole (``--record``). Before this record was written it had
 reported::
 
-    PASS  size, design, equiv, crossings, coverage, grid, rtl, mutants, macros, power, parasitics, corners
+    PASS  size, design, equiv, crossings, coverage, grid, rtl, mutants, macros, power, parasitics, corners,
+          clocks, sdc, constrained, exceptions
     OPEN  structure (the top's own flops are not on chains), electrical, slack, ir
     FAIL  gatesim      0 of 24 items passed
           wou_afifo.sv:103: Assertion failed in wou_tb.dut.u_u_chan7.u_ingress.u_b_fifo
@@ -157,6 +158,6 @@ The FIFO's pointers have no domain reset and are arbitrary until the first flush
 top's netlist the random start state drew a push in the first mclk cycle, before reset reached the
 ingress, and the FIFO's invariant fired. The invariants are now checked only after each side's first
 clear, and the sign-off command's gate simulation of the top then passed 24 of 24 items in a run of its
-own. Routing, DRC, LVS, clocks and levels had not reported when the record was written. ``electrical``
+own. Routing, DRC, LVS and levels had not reported when the record was written. ``electrical``
 fails on ``scan_en`` into the partitions (5.75 ns slew), which repair leaves alone because case analysis
 holds it constant.
