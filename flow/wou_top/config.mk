@@ -32,6 +32,7 @@ export MACRO_PLACEMENT_TCL = $(WOU_TOP_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
 export POST_TAPCELL_TCL = $(WOU_TOP_DIR)/gates.tcl
 export PDN_TCL = $(WOU_TOP_DIR)/pdn.tcl
+export POST_PDN_TCL = $(WOU_TOP_DIR)/bumps.tcl
 export FASTROUTE_TCL = $(WOU_TOP_DIR)/fastroute.tcl
 export POWER_SOURCES = $(RESULTS_DIR)/power_sources.toml
 
