@@ -13,7 +13,10 @@ set band_high [expr {[dict get $d slot_y] + [dict get $d part_h] - 1.0}]
 set m6 [$tech findLayer M6]
 set lanes [expr {int(($band_high - $band_low) / [ord::dbu_to_microns [$m6 getPitch]] * 0.9 * 0.94 * 0.8)}]
 
-# Park and drain nets of channels 4 to 7 that turn the inner corner, farthest channel first
+# Park and drain nets of channels 4 to 7 that turn the inner corner, farthest channel first. Lanes are
+# handed out from the partitions' north edge down, where their bank pins stand, so the farthest channels
+# climb least between their lane and their pins. Bottom up, channel 7 took the lowest lanes, and its
+# drain reads ran 170 um down to the port strip and back up at partition 7 (-332 ps after global routing).
 set chosen {}
 foreach c {7 6 5 4} {
   set inst [$block findInst u_chan$c]
@@ -49,7 +52,7 @@ set repeaters {}
 set stages {}
 foreach pick $chosen {
   lassign $pick c iterm net
-  set y [expr {$band_low + ($lane + 0.5) * $step}]
+  set y [expr {$band_high - ($lane + 0.5) * $step}]
   set corner_y [expr {$street_low + ($lane + 0.5) * $street_step}]
   set pin "u_chan$c/[[$iterm getMTerm] getName]"
   if {[$iterm isOutputSignal]} {
