@@ -144,6 +144,13 @@ if {$mode eq "shift"} {
       set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -min [expr {-$partition_nclk_mean}] $port
     }
   }
+
+  # With scan_en at 0 a scan input reaches only the unselected input of its chain's first flop, and no
+  # one samples a scan output outside shift (interface note, port table). A far partition's chain ends
+  # 800 um from the west edge, more than one nclk cycle of wire, so setup is left out on these ports in
+  # func; their hold checks stay, and shift times them against the 10 ns roots.
+  set_false_path -setup -from $scan_inputs
+  set_false_path -setup -to $scan_outputs
 }
 
 # RESETS

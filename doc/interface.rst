@@ -164,7 +164,8 @@ Ports
      -
      - resets, active low, asynchronous
 
-In functional mode ``scan_en`` and ``test_mode`` are 0.
+In functional mode ``scan_en`` and ``test_mode`` are 0, and ``scan_out`` carries no function. A tester
+samples the scan outputs only in scan shift.
 
 Writes
 ------
