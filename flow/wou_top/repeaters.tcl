@@ -13,12 +13,14 @@ set band_high [expr {[dict get $d slot_y] + [dict get $d part_h] - 1.0}]
 set m6 [$tech findLayer M6]
 set lanes [expr {int(($band_high - $band_low) / [ord::dbu_to_microns [$m6 getPitch]] * 0.9 * 0.94 * 0.8)}]
 
-# Park and drain nets of channels 4 to 7 that turn the inner corner, farthest channel first. Lanes are
-# handed out from the partitions' north edge down, where their bank pins stand, so the farthest channels
-# climb least between their lane and their pins. Bottom up, channel 7 took the lowest lanes, and its
-# drain reads ran 170 um down to the port strip and back up at partition 7 (-332 ps after global routing).
+# Park and drain nets of channels 5 to 7 that turn the inner corner. Channels 6 and 7 take the lanes,
+# handed out from the partitions' north edge down, where their bank pins stand, farthest channel first.
+# Bottom up over the whole band, channel 7 took the lowest lanes and its drain reads ran 170 um down to
+# the port strip and back (-332 ps after global routing). Channel 5 stays in the street, which is nearly
+# empty east of partition 4; with its nets on the lowest lanes too, the channel between partitions 4 and
+# 5 overflowed global routing. Channel 4 turns straight down into its partition and needs no stage.
 set chosen {}
-foreach c {7 6 5 4} {
+foreach c {7 6 5} {
   set inst [$block findInst u_chan$c]
   if {$inst eq "NULL"} {
     error "repeaters: no u_chan$c"
@@ -26,57 +28,76 @@ foreach c {7 6 5 4} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || ![string match bank_* [[$iterm getMTerm] getName]]} continue
-    if {[llength $chosen] >= $lanes} break
     lappend chosen [list $c $iterm $net]
   }
+}
+set laned [llength [lsearch -all -inline -regexp $chosen {^[67] }]]
+if {$laned > $lanes} {
+  error "repeaters: $laned nets of channels 6 and 7 for $lanes lanes"
 }
 
 # One repeater in each channel between the partition and the inner corner, all of a net's on one lane.
 # The stage at the inner corner stands in the street instead: in the channel between partitions 3 and 4
 # every net had to come down to its lane inside 12 um, and global routing overflowed there by 181%.
-# From the street each net goes down to its lane over partition 4 on M7.
+# From the street each net goes down to its lane over partition 4 on M7. Channel 5's second stage stands
+# in the street above the channel between partitions 4 and 5.
 proc channel_x {d c} {
   expr {([dict get $d slot_x[expr {$c - 1}]] + [dict get $d part_w] + [dict get $d slot_x$c]) / 2}
 }
 set street_low [expr {[dict get $d slot_y] + [dict get $d part_h] + 1.0}]
 set street_high [expr {[dict get $d arm_h] - 1.0}]
 set corner_x [expr {[dict get $d die_w] / 2}]
-set corner_west [expr {$corner_x - 30.0}]
-set corner_east [expr {$corner_x + 30.0}]
+set street_x [dict create corner $corner_x street5 [channel_x $d 5]]
+
 # Each stage drives one partition pitch of M6, about 107 um
 set buffer_cell [lindex [get_lib_cells */$::env(CORNER_REPEATER)] 0]
-set step [expr {($band_high - $band_low) / max(1, [llength $chosen])}]
-set street_step [expr {($street_high - $street_low) / max(1, [llength $chosen])}]
+set step [expr {($band_high - $band_low) / $lanes}]
+set street_step [expr {($street_high - $street_low) / [llength $chosen]}]
+proc stage_place {k c lane_y street_y} {
+  upvar street_x street_x d d
+  if {$k == 4} {
+    return [list corner [dict get $street_x corner] $street_y]
+  }
+  if {$c == 5} {
+    return [list street5 [dict get $street_x street5] $street_y]
+  }
+  return [list $k [channel_x $d $k] $lane_y]
+}
+
 set lane 0
+set index 0
 set repeaters {}
 set stages {}
 foreach pick $chosen {
   lassign $pick c iterm net
   set y [expr {$band_high - ($lane + 0.5) * $step}]
-  set corner_y [expr {$street_low + ($lane + 0.5) * $street_step}]
+  set corner_y [expr {$street_low + ($index + 0.5) * $street_step}]
   set pin "u_chan$c/[[$iterm getMTerm] getName]"
   if {[$iterm isOutputSignal]} {
     # From the partition: stages go in from the loads' end, each after the partition's pin
     for {set k 4} {$k <= $c} {incr k} {
-      set at [expr {$k == 4 ? [list $corner_x $corner_y] : [list [channel_x $d $k] $y]}]
+      lassign [stage_place $k $c $y $corner_y] slot x at_y
       set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [get_pins $pin]] \
-        -location $at -buffer_name corner_rep -net_name corner_net]
+        -location [list $x $at_y] -buffer_name corner_rep -net_name corner_net]
       lappend repeaters $buffer
-      lappend stages [list $buffer $k [lindex $at 1]]
+      lappend stages [list $buffer $slot $at_y]
     }
   } else {
     # Into the partition: stages go in from the partition's end, each before the last one
     set load [get_pins $pin]
     for {set k $c} {$k >= 4} {incr k -1} {
-      set at [expr {$k == 4 ? [list $corner_x $corner_y] : [list [channel_x $d $k] $y]}]
+      lassign [stage_place $k $c $y $corner_y] slot x at_y
       set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $load \
-        -location $at -buffer_name corner_rep -net_name corner_net]
+        -location [list $x $at_y] -buffer_name corner_rep -net_name corner_net]
       lappend repeaters $buffer
-      lappend stages [list $buffer $k [lindex $at 1]]
+      lappend stages [list $buffer $slot $at_y]
       set load [get_pins -of_objects $buffer -filter "direction == input"]
     }
   }
-  incr lane
+  if {$c >= 6} {
+    incr lane
+  }
+  incr index
 }
 
 # LEGAL PLACES
@@ -86,10 +107,10 @@ foreach pick $chosen {
 # and is held there.
 set halo [ord::microns_to_dbu 2.2]
 set slots {}
-for {set k 4} {$k <= 7} {incr k} {
-  if {$k == 4} {
-    set left [ord::microns_to_dbu $corner_west]
-    set right [ord::microns_to_dbu $corner_east]
+foreach k {corner street5 5 6 7} {
+  if {[dict exists $street_x $k]} {
+    set left [ord::microns_to_dbu [expr {[dict get $street_x $k] - 30.0}]]
+    set right [ord::microns_to_dbu [expr {[dict get $street_x $k] + 30.0}]]
     set low [ord::microns_to_dbu $street_low]
     set high [ord::microns_to_dbu $street_high]
   } else {
@@ -166,4 +187,4 @@ foreach stage $stages {
 
 # Later repairs keep the plan
 set_dont_touch $repeaters
-puts "repeaters: [llength $chosen] nets on $lanes lanes over the partitions, [llength $repeaters] repeaters in the street and the channels"
+puts "repeaters: [llength $chosen] nets, $laned of them on $lanes lanes over the partitions, [llength $repeaters] repeaters in the street and the channels"
