@@ -507,6 +507,193 @@ module wou_tb;
     end
   end
 
+  // READY AFTER A RESET
+  // The flush handshake after a reset has a fixed length in edges of each clock, so the edge at which
+  // awready is first high follows from the release times. The mclk side starts its clear at the 3rd
+  // mclk edge after mrst_n's release, or at the 4th mclk edge after the nclk side's acknowledgment
+  // (the 7th nclk edge after nrst_n's release), whichever is later. The clear takes 4 mclk edges, and
+  // awready is first sampled high at the 5th nclk edge after it.
+  int      m_reset_number = 0;
+  int      n_reset_number = 0;
+  bit      ready_m_part = 1'b1;           // mrst_n takes part in the reset being followed
+  bit      ready_n_part = 1'b1;
+  realtime ready_m_clear = -1.0;          // earliest clear edge that each reset allows
+  realtime ready_n_clear = -1.0;
+  realtime ready_drop = -1.0;             // mclk edge that ends the clear
+  bit      ready_closed [CH];             // readies must stay low
+  bit      ready_known [CH];              // the edge of the rise is known
+  int      ready_edges [CH];              // nclk edges since ready_drop
+  int      ready_rise_low [string];       // figures per kind of reset: nclk edges after the last release
+  int      ready_rise_high [string];
+  bit      ready_following = 1'b0;        // both resets are released and some readies have not risen
+  string   ready_kind = "both";
+  longint  ready_release_ncycle = 0;
+  longint  mrst_rise_ncycle = 0;
+  longint  nrst_rise_ncycle = 0;
+
+  task automatic edges_after(bit on_mclk, int count);
+    realtime start;
+    start = $realtime;
+    while (count > 0) begin
+      if (on_mclk) begin
+        @(posedge mclk);
+      end else begin
+        @(posedge nclk);
+      end
+      if ($realtime > start) begin
+        count--;
+      end
+    end
+  endtask
+
+  // Resets that overlap are followed as one. A reset that falls after the release of the last one but
+  // before its readies rose is checked only for readies held low.
+  function automatic void ready_close(bit quiet [CH]);
+    for (int c = 0; c < CH; c++) begin
+      ready_known[c] = quiet[c] && !ready_following;
+      ready_closed[c] = 1'b1;
+      ready_edges[c] = 0;
+    end
+    ready_following = 1'b0;
+    ready_drop = -1.0;
+  endfunction
+
+  task automatic ready_clear_edge();
+    if (!mrst_n || !nrst_n || (ready_m_part && ready_m_clear < 0) || (ready_n_part && ready_n_clear < 0)) begin
+      return;
+    end
+    ready_kind = ready_m_part && ready_n_part ? "both" : ready_m_part ? "mrst" : "nrst";
+    ready_release_ncycle = mrst_rise_ncycle > nrst_rise_ncycle ? mrst_rise_ncycle : nrst_rise_ncycle;
+    ready_m_part = 1'b0;
+    ready_n_part = 1'b0;
+    fork
+      begin
+        int m_number;
+        int n_number;
+        m_number = m_reset_number;
+        n_number = n_reset_number;
+        edges_after(1, 4);
+        if (m_number == m_reset_number && n_number == n_reset_number) begin
+          ready_drop = $realtime;
+        end
+      end
+    join_none
+  endtask
+
+  always @(negedge mrst_n) begin
+    bit quiet [CH];
+    if (live) begin
+      m_reset_number++;
+      ready_m_part = 1'b1;
+      ready_m_clear = -1.0;
+      for (int c = 0; c < CH; c++) begin
+        quiet[c] = 1'b1;
+      end
+      ready_close(quiet);
+    end
+  end
+
+  // Only a channel with every accepted AW answered finishes its recovery within the reset.
+  always @(negedge nrst_n) begin
+    bit quiet [CH];
+    if (live) begin
+      n_reset_number++;
+      ready_n_part = 1'b1;
+      ready_n_clear = -1.0;
+      for (int c = 0; c < CH; c++) begin
+        quiet[c] = ready_m_part || model.b_queue[c].size() == 0;
+      end
+      ready_close(quiet);
+    end
+  end
+
+  always @(posedge mrst_n) begin
+    int number;
+    number = m_reset_number;
+    mrst_rise_ncycle = ncycle;
+    ready_following = nrst_n;
+    fork
+      begin
+        edges_after(1, 3);
+        if (number == m_reset_number) begin
+          ready_m_clear = $realtime;
+          ready_clear_edge();
+        end
+      end
+    join_none
+  end
+
+  always @(posedge nrst_n) begin
+    int number;
+    number = n_reset_number;
+    nrst_rise_ncycle = ncycle;
+    ready_following = mrst_n;
+    fork
+      begin
+        edges_after(0, 7);
+        edges_after(1, 4);
+        if (number == n_reset_number) begin
+          ready_n_clear = $realtime;
+          ready_clear_edge();
+        end
+      end
+    join_none
+  end
+
+  function automatic string ready_resets();
+    case (ready_kind)
+      "mrst": return "mrst_n";
+      "nrst": return "nrst_n";
+      default: return "mrst_n and nrst_n";
+    endcase
+  endfunction
+
+  // Every nclk edge: no transfer before the rise, and the rise on its edge.
+  function automatic void ready_check(int c);
+    int open;
+    int edge_number;
+    if (!ready_closed[c]) begin
+      return;
+    end
+    if (ready_drop >= 0.0 && $realtime > ready_drop) begin
+      ready_edges[c]++;
+    end
+    if (ready_edges[c] < 5) begin
+      if (mrst_n && nrst_n && (axi_awready[c] === 1'b1 || axi_wready[c] === 1'b1)) begin
+        fail($sformatf("axi%0d awready %b wready %b in nclk cycle %0d, before the flush handshake after a reset ended", c,
+                       axi_awready[c], axi_wready[c], ncycle));
+      end
+      return;
+    end
+    ready_closed[c] = 1'b0;
+    ready_following = 1'b0;
+    for (int k = 0; k < CH; k++) begin
+      ready_following |= ready_closed[k];
+    end
+    if (!ready_known[c]) begin
+      return;
+    end
+    open = 0;
+    foreach (model.b_queue[c][i]) begin
+      open += !model.b_queue[c][i].w_done;
+    end
+    edge_number = int'(ncycle - ready_release_ncycle);
+    if (model.b_queue[c].size() < 16 && axi_awready[c] !== 1'b1) begin
+      fail($sformatf("axi%0d awready %b at nclk edge %0d after the release of %s, expected high", c,
+                     axi_awready[c], edge_number, ready_resets()));
+    end
+    if (axi_wready[c] !== (open > 0)) begin
+      fail($sformatf("axi%0d wready %b at nclk edge %0d after the release of %s with %0d AWs waiting for beats",
+                     c, axi_wready[c], edge_number, ready_resets(), open));
+    end
+    if (!ready_rise_low.exists(ready_kind) || edge_number < ready_rise_low[ready_kind]) begin
+      ready_rise_low[ready_kind] = edge_number;
+    end
+    if (!ready_rise_high.exists(ready_kind) || edge_number > ready_rise_high[ready_kind]) begin
+      ready_rise_high[ready_kind] = edge_number;
+    end
+  endfunction
+
   // FABRIC SIDE, NCLK
   always @(posedge nclk) begin
     ncycle++;
@@ -565,6 +752,7 @@ module wou_tb;
   end
 
   function automatic void nclk_checks(int c);
+    ready_check(c);
     // readies stay low while the logic behind them is in reset
     if (!nrst_n && n_edges_in_nrst >= (nrst_count == 0 ? 4 : 2)) begin
       if (axi_awready[c] !== 1'b0 || axi_wready[c] !== 1'b0 || axi_bvalid[c] !== 1'b0) begin
@@ -1106,6 +1294,10 @@ module wou_tb;
     end
     check_counters();
     finishing = 1;
+    foreach (ready_rise_low[kind]) begin
+      $display("FIGURE ready_edge_%s_low %0d", kind, ready_rise_low[kind]);
+      $display("FIGURE ready_edge_%s_high %0d", kind, ready_rise_high[kind]);
+    end
     $display("%s: %0d mclk cycles, %0d writes", test_name, mcycle, model.write_count);
     if (model.errors == 0) begin
       $display("BENCH PASS");
@@ -1623,6 +1815,27 @@ module wou_tb;
       pulse_nrst(20.0);
       short_traffic(8);
     end
+
+    // releases of an idle unit swept over the phases of mclk against nclk: each reset alone, and both
+    // with either released last
+    for (int k = 0; k < 48; k++) begin
+      wait_mclk(40);
+      #(k * 0.047);
+      case (k % 4)
+        0: pulse_mrst(20.0);
+        1: pulse_nrst(20.0);
+        2: fork
+          pulse_mrst(35.0);
+          pulse_nrst(20.0);
+        join
+        default: fork
+          pulse_mrst(20.0);
+          pulse_nrst(26.0);
+        join
+      endcase
+    end
+    wait_mclk(40);
+    short_traffic(8);
 
     // prst_n alone, swept over the cycles of an APB write
     for (int k = 0; k < 6; k++) begin
@@ -2219,6 +2432,9 @@ module wou_tb;
       w_cur[c] = null;
       aw_wait[c] = 0;
       aw_wait_set[c] = 0;
+      ready_closed[c] = 1'b1;
+      ready_known[c] = 1'b1;
+      ready_edges[c] = 0;
     end
     // power-up asserts mrst_n too, so every stream starts with the resynchronization rule
     for (int s = 0; s < STREAMS; s++) begin
