@@ -51,7 +51,7 @@ ci-partition: chan-ci
 
 # OWN CHECKS, EACH WITH ITS CASE THAT MUST FAIL
 ci-checks: ci-partition top-synth
-	$(MAKE) xcheck xcheck-case slvt slvt-case scan-shift scan-shift-case gated-share gated-share-case check-top-layout-case
+	$(MAKE) bench-case xcheck xcheck-case slvt slvt-case scan-shift scan-shift-case gated-share gated-share-case check-top-layout-case
 
 ci: ci-signoff ci-partition ci-early ci-checks
 

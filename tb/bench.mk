@@ -21,7 +21,7 @@ BENCH_RUNS ?= \
   test=apb \
   test=directed
 
-.PHONY: bench bench-build bench-one
+.PHONY: bench bench-build bench-one bench-case
 
 $(BENCH_EXE): $(BENCH_RTL) $(BENCH_TB)
 	mkdir -p $(BENCH_DIR)
@@ -49,3 +49,32 @@ bench: $(BENCH_EXE)
 # One run: make bench-one RUN=test=ordering
 bench-one: $(BENCH_EXE)
 	$(BENCH_EXE) +verilator+seed+1 +$$(echo $(RUN) | sed 's/,/ +/g') $(BENCH_CLOCK) 2>&1 | tee $(BENCH_DIR)/$(RUN).log | tail -n 40
+
+# The ready check must fail on an ingress whose mclk clear is one edge short (awready rises one mclk
+# period early after every reset) and on one whose clear is one edge long
+BENCH_CASE_DIR := $(BENCH_DIR)/case
+
+# $(call bench_case,SED_FILE,EXPECTED_LINE)
+define bench_case
+	@rm -rf $(BENCH_CASE_DIR) && mkdir -p $(BENCH_CASE_DIR)/rtl
+	@sed -f $(1) rtl/wou_ingress.sv > $(BENCH_CASE_DIR)/rtl/wou_ingress.sv
+	@if cmp -s rtl/wou_ingress.sv $(BENCH_CASE_DIR)/rtl/wou_ingress.sv; then \
+	  echo "FAIL bench-case: $(notdir $(1)) changed nothing in rtl/wou_ingress.sv"; exit 1; \
+	fi
+	@verilator --binary --timing --timescale 1ns/1ps -j $(BENCH_JOBS) --build-jobs $(BENCH_JOBS) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-SPECIFYIGN \
+	  --x-initial unique --x-assign unique -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
+	  --top-module wou_tb --Mdir $(BENCH_CASE_DIR)/obj -o wou_tb \
+	  $(subst rtl/wou_ingress.sv,$(BENCH_CASE_DIR)/rtl/wou_ingress.sv,$(BENCH_RTL)) $(BENCH_CELLS) $(BENCH_TB) \
+	  > $(BENCH_CASE_DIR)/build.log 2>&1 || { echo "FAIL bench-case: the bench did not build, see $(BENCH_CASE_DIR)/build.log"; exit 1; }
+	@$(BENCH_CASE_DIR)/obj/wou_tb +verilator+seed+1 +test=mrst $(BENCH_CLOCK) > $(BENCH_CASE_DIR)/mrst.log 2>&1; \
+	  if grep -q '$(2)' $(BENCH_CASE_DIR)/mrst.log && grep -q '^BENCH FAIL' $(BENCH_CASE_DIR)/mrst.log; then \
+	    echo "PASS bench-case: the ready check fails on $(notdir $(1)), as it must"; \
+	  else \
+	    echo "FAIL bench-case: no '$(2)' on $(notdir $(1)), see $(BENCH_CASE_DIR)/mrst.log"; exit 1; \
+	  fi
+endef
+
+bench-case:
+	$(call bench_case,tests/cases/ingress_clear_short.sed,before the flush handshake)
+	$(call bench_case,tests/cases/ingress_clear_long.sed,expected high)
