@@ -210,8 +210,9 @@ Not yet reviewed
 The specification adds the following, which have not had the same review:
 
 * Three synchronizer stages into mclk and nclk, from the MTBF figures.
-* The mark handshake on ``nrst_n``, which keeps the FIFO contents across it, and the pointer reset
-  handshake on ``mrst_n``, both four-phase and finished inside the minimum reset length.
+* One four-phase flush handshake after every reset of either clock domain, which starts within the
+  reset and ends after the release, after a recovery of the accepted writes on ``nrst_n``. It sets the
+  edge at which ``awready`` rises after a reset.
 * The top's view of ``nrst_n``, which holds the regional gates open.
 * The grant decision of the ordering unit retimed for the clock: per-head facts are looked up a cycle
   ahead and the grant's own results forwarded. It can delay a grant by a cycle (a head of another
