@@ -307,24 +307,67 @@ Resets
        Every accepted AW whose B has not yet been presented is answered with SLVERR, in order, and its
        beats are taken up to ``wlast`` and dropped; as AXI requires, each such B follows the write's last
        W beat. A B that is already presented (``bvalid`` high) when the reset comes completes unchanged.
-       ``awready``, ``wready`` and ``ddr<c>_wvalid`` stay low while the mclk logic is in reset. The
-       configuration returns to its reset values.
+       ``ddr<c>_wvalid`` stays low while the mclk logic is in reset, and ``awready`` and ``wready``
+       from the fall of ``mrst_n`` until the edge given below. The configuration returns to its reset
+       values.
    * - ``nrst_n``
      - 20 ns
-     - Resets the AXI side. ``awready``, ``wready`` and ``bvalid`` stay low while it is held. An
-       accepted AW that was not yet offered for admission becomes a null write: it advances its stream
-       and is never sent. One already offered is sent, and beats that will not arrive are sent with zero
-       strobes up to ``wlast``. No B is sent for any AW accepted before the reset. The fabric keeps its
-       stream numbering across it.
+     - Resets the AXI side. ``bvalid`` stays low while it is held, and ``awready`` and ``wready``
+       until the edge given below. An accepted AW that was not yet offered for admission becomes a null
+       write: it advances its stream and is never sent. One already offered is sent, and beats that will
+       not arrive are sent with zero strobes up to ``wlast``. No B is sent for any AW accepted before the
+       reset. The fabric keeps its stream numbering across it.
    * - ``prst_n``
      - 40 ns
      - Returns the APB side to reset. An access in progress is dropped, and the mclk copies of the
        configuration keep their values until the next APB write. A reset never makes a configuration
        write.
 
-The minimum lengths cover every synchronizer and handshake that a reset must pass (see the
-specification, Resets). The first transfer after a reset ends may come in the first cycle in which the
-ready signal is high.
+The minimum lengths are derived in the specification (Resets). No port takes a transfer while the logic
+behind it is in reset. A transfer may come in the first cycle in which its ready is high.
+
+Readies after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+After ``mrst_n`` or ``nrst_n`` each partition empties its FIFOs between nclk and mclk with a handshake
+that ends after the release, and ``awready`` rises on a fixed nclk edge. We count edges of each clock
+from the release, the first edge after it being edge 1. The mclk side starts a clear on the mclk edge
+below, and the clear takes 4 mclk edges. ``awready`` rises on the 4th nclk edge after the last of them,
+and the first AW can be taken on the next nclk edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - the clear starts on
+     - first AW taken on nclk edge (1.111 and 1.000 ns)
+   * - ``mrst_n`` alone
+     - mclk edge 3 after the release
+     - 11 to 13 after the release
+   * - ``nrst_n`` alone
+     - mclk edge 4 after nclk edge 7 after the release
+     - 19 or 20 after the release
+   * - both, overlapping
+     - the later of the two, each counted from its own release
+     - as the reset that sets the clear
+
+The last column depends on the phase of mclk against nclk at the release. The rules that go with it:
+
+* ``wready`` rises on the same edge as ``awready`` where an AW accepted before ``mrst_n`` still owes
+  beats. Otherwise it stays low until an AW has been taken.
+* ``awready`` stays low while 16 AWs wait for their B.
+* After ``nrst_n`` alone, the edge holds for a channel that had presented the B of every AW it accepted
+  before the reset. A channel that still holds such writes first completes them as above, which can wait
+  on the controllers, and its ``awready`` rises later, never earlier.
+* A reset is at least its minimum length. One that comes before the readies of the last reset have
+  risen delays them, never brings them earlier.
+* The counts take a synchronizer to pass a level on the first edge after it changes, as a simulation
+  does. In silicon a level that changes close to an edge can take one edge more, at each of the two
+  crossings.
+
+``prst_n`` does not touch the AXI side. An APB access may start in the first pclk cycle after
+``prst_n``'s release, and one that starts while ``mrst_n`` holds mclk in reset waits with ``apb_pready``
+low.
 
 What the unit needs from its neighbours
 ---------------------------------------
