@@ -83,20 +83,69 @@ static IR drop within 0.8%. Own checks on the routed netlist: scan shift through
 Mutants
 -------
 
-The partition's own draw of control-logic mutants stays at 13 of 20 against a bar of 14. Every survivor
-was run against the unchanged design with all twelve bench runs and the ports compared cycle by cycle:
+The partition's own draw of control-logic mutants stood at 13 of 20 against a bar of 14. Mutant 108
+lets ``m_settle`` count in every cycle instead of only in the clear, so the mclk side's clear lasts 1 to
+8 edges, depending on how long it waited for the acknowledgment. That moves the edge at which
+``awready`` rises after ``nrst_n`` and at power-up, and the interface note gave no figure for it.
 
-* 91, 92, 94, 105, 107 and 109 give the same port values in every cycle. They sit on terms that other
-  logic already covers: the request valid is cleared one cycle late while the top is itself in reset
-  (91), an idle term that a busy count already implies (92, 94), a first-beat strobe that the last beat
-  always overwrites before a drain (105), a header that is equal in the two cycles the mutant confuses
-  (107), and pointer clears in two states where nothing moves (109).
-* 108 lets the ingress settle count run from 1 to 8 cycles instead of 4, which only moves the cycle at
-  which ``awready`` and ``wready`` rise after a reset. The interface note gives no figure for that
-  delay, so no check was added.
+The reset study behind it found the specification out of date. The RTL has one flush handshake, where
+the specification described a pointer-reset and a mark handshake, and each side's own reset holds it at
+the start, so the handshake ends after the release (after power-up the readies rose at nclk cycle 59,
+19 edges after the release). This is behaviour, not a fault: each side waits for the other, and no
+port takes a transfer while the logic behind it is in reset. The specification (Resets) now describes
+the handshake and derives the minimum lengths again, from the acknowledgment that must be up within
+``mrst_n`` (13.65 ns) and the request within ``nrst_n`` (15.09 ns, for a reset during the end of an
+earlier handshake). The 20, 20 and 40 ns minimums stand, with margins of 6.3, 4.9 and 4.5 ns. The
+interface note gives the edge at which ``awready`` rises (Readies after a reset).
 
-The same study found that the ingress finishes its flush handshake after the reset ends, not during it.
-After power-up the readies rose at nclk cycle 59, about 19 cycles after the resets were released. The
-specification's minimum reset lengths assume that the handshake completes while the reset is asserted,
-and it describes separate pointer-reset and mark handshakes, where the RTL has one flush handshake. This
-is listed as a difference between the specification and the RTL to be settled before RTL freeze.
+The bench now holds ``awready`` and ``wready`` low from every reset until that edge and requires
+``awready`` high on it, and ``wready`` too where an AW still owes beats. ``reset_min`` sweeps the release
+of an idle unit over the phases of mclk against nclk. The runs print the first edge at which an AW can
+be taken, counted in nclk edges from the last release::
+
+    test=reset_min,verilator+rand+reset+2           0.8 s  BENCH PASS
+        FIGURE ready_edge_both_low 11
+        FIGURE ready_edge_both_high 20
+        FIGURE ready_edge_mrst_low 11
+        FIGURE ready_edge_mrst_high 13
+        FIGURE ready_edge_nrst_low 19
+        FIGURE ready_edge_nrst_high 20
+
+The check fails on an ingress whose clear is one mclk edge short or long (``make bench-case``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - control logic
+     - 13 of 20
+     - 14 of 20
+     - 14
+   * - all modules
+     - 28 of 30
+     - 28 of 30
+     - 26
+
+The six that survive change no port value in any legal run:
+
+* 91, the admission's request valid left out of ``mrst_n``: it clears one edge late, while the top,
+  which shares the reset and is held in it for at least 20 ns, ignores it.
+* 92, ``ack_pending`` left out of the tracker's idle: in the cycle after an acknowledgment the zero
+  event it causes is valid, or a write of its stream is still out or on its way to the port, which
+  keeps another unit busy.
+* 94, ``land_drop`` left out of the park unit's idle: it is set on the edge that retires the first
+  landing beat, so ``land_retired`` is non-zero for as long as it is high.
+* 105, the last-beat strobe overwritten when the first beat parks: every later beat of the write
+  writes it again before a drain reads it, and a one-beat write drains with the first-beat strobe.
+* 107, the strobe header register loaded only when no beat parks: a park needs the lines looked up for
+  the same header in the cycle before, so the header is the same in every cycle between the last load
+  and the park.
+* 109, the mclk ends of the FIFOs cleared while waiting for the acknowledgment instead of after it:
+  nothing is written or read in either state, and the nclk side has cleared its ends before it
+  acknowledges.
+
+The figures come from ``signoff run signoff/wou_chan.toml --only mutants``, not yet from a whole run, so
+``runs/signoff.csv`` still holds the open one. The top's draw was run again on the new bench (below).
