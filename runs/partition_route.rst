@@ -148,4 +148,7 @@ The six that survive change no port value in any legal run:
   acknowledges.
 
 The figures come from ``signoff run signoff/wou_chan.toml --only mutants``, not yet from a whole run, so
-``runs/signoff.csv`` still holds the open one. The top's draw was run again on the new bench (below).
+``runs/signoff.csv`` still holds the open one. The top's draw, on the same bench, gives the same verdict
+for every mutant before and after (``signoff run signoff/wou_top.toml --only mutants``): 17 of 20 in
+control logic (bar 14) and 26 of 30 over all modules (bar 26). Not run: the gate-level simulation of the
+new checks, which needs the netlists, and a whole sign-off run of the partition.
