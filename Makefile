@@ -24,12 +24,13 @@ help:
 	@echo "make signoff     every level from a clean checkout through the sign-off command"
 
 # SIGN-OFF COMMAND, FUNCTION GROUP
-# The two levels share the bench and run side by side; the recipe fails if either fails
+# The two levels share the bench and run side by side; the recipe fails if either fails. Coverage
+# counts from RTL freeze on.
 ci-signoff: lock
 	mkdir -p build
-	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_chan \
+	signoff run signoff/wou_chan.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_wou_chan \
 	  > build/ci_wou_chan.log 2>&1 & chan=$$!; \
-	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_wou_top \
+	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(SIGNOFF_OUT)/ci_wou_top \
 	  > build/ci_wou_top.log 2>&1 & top=$$!; \
 	wait $$chan; chan_status=$$?; wait $$top; top_status=$$?; \
 	cat build/ci_wou_chan.log build/ci_wou_top.log; \

@@ -32,9 +32,9 @@ All views come from one signed-off run and are built by the Makefile.
      - every top pin with its side, layer, position and clock
      - routing the fabric, controller, APB, scan, clock and reset nets to the unit
 
-The outline is a 2:1 box with its upper-right quarter cut out. Its size is an estimate until RTL freeze,
-about 644 x 322 um at the plan's partition size (see the specification, Floorplan). After RTL freeze the
-outline does not change.
+The outline is a 2:1 box with its upper-right quarter cut out, fixed at RTL freeze: a bounding box of
+954.72 x 477.36 um (455,745 um2) with the notch from (477.36, 238.68) to (954.72, 477.36) um, an L of
+341,809 um2 (see the specification, Floorplan).
 
 Pins
 ----
@@ -124,7 +124,7 @@ constraints.
 Status
 ------
 
-Sign-off has not been run at this stage. No hand-off view exists yet, and every size, delay and budget in
-these notes is a plan figure or an estimate from the specification. The pin positions, the outline and
-the partition budgets are fixed from the first synthesis and top placement, and the outline at RTL
-freeze.
+Both levels are routed to GDS and the sign-off command has run on both, but the unit is not signed off;
+the README lists what is open. The RTL and the outline are frozen. The hand-off views that exist are
+the partition's LEF and its Liberty view for each corner, and the top's GDS, all built by make from the
+committed files; they are not yet from one signed-off run.

@@ -638,8 +638,8 @@ limit ``die_area_um2``.
 The first synthesis at ``HOLD_DEPTH`` 16 gave 14,176 flops and 54,600 cells per partition and a
 scan-inserted area of 9,089 um2, so the partition at 58% is 94.9 x 171.2 um. The row then sets
 W = 859.7 um, the lower arm is 214.9 um high with a street of 37.3 um, the bounding box is
-859.7 x 429.8 um (369,525 um2) and the L is 277,144 um2 (runs, top placement). These are measured,
-not yet frozen.
+859.7 x 429.8 um (369,525 um2) and the L is 277,144 um2 (runs, top placement). The street was widened
+later, and the outline below is the one fixed at RTL freeze.
 
 Bank field
 ~~~~~~~~~~
@@ -730,8 +730,21 @@ the channel between partitions 3 and 4, where every lane net had to come down to
 12 um. With the routed partition, which closes M1 to M5 over its whole area, a 30 um street overflowed
 by 66,000 tracks, and a 60 um street by 4,900 with free tracks left. The street is therefore 60 um. With the
 partition of 94.9 x 171.2 um this gives W = 954.7 um, a lower arm of 238.7 um with a street of 61.0 um,
-a bounding box of 954.7 x 477.4 um (455,744 um2) and an L of 341,808 um2. These are measured, not yet
-frozen.
+a bounding box of 954.7 x 477.4 um (455,744 um2) and an L of 341,808 um2.
+
+RTL freeze. The RTL is frozen, and with it the outline. The die is the L with the corners (0, 0),
+(954.72, 0), (954.72, 238.68), (477.36, 238.68), (477.36, 477.36) and (0, 477.36) um. Its bounding box
+is 954.72 x 477.36 um, 455,745 um2 (``die_area_um2``), and the L is 341,809 um2. The core is inset by
+1.08 um on every side. From freeze on, an RTL change needs a reason from a report, a review or a failing
+test, and is recorded in runs/.
+
+Lanes. Only the channel 6 and 7 buses take lanes, about 1,060 of the 1,787 that M6 offers over the
+partitions, and the lanes are handed out from the partitions' north edge down, channel 7 first. Their
+bank pins stand on that edge, so the farthest buses climb least between lane and pin. With all three
+buses spread over the whole band from the bottom up, channel 7's drain reads ran down to the port strip
+and back, about 340 um more wire. With channel 5 on the lowest lanes, the channel between partitions 4
+and 5 overflowed global routing. Channel 5's two stages therefore stand in the street, at the corner and
+above the channel between partitions 4 and 5, where the street is nearly empty.
 
 The channel 0 to 3 AXI buses cross the bank field from the west-facing notch edge on M6 over the macros.
 The longest, to partition 0, is at least 384 um, and the pin order on the notch edge keeps it short.
@@ -745,9 +758,12 @@ Both levels use VDD and VSS.
   whole partition.
 * Top. M6 straps over the partitions feed their M5 pins, and an M6 to M9 mesh carries the current from
   the bumps. The top's own rows have M1 and M2 rails tied up to the mesh.
-* Bumps. We model the die's bumps as feed points on M9 in a 50 um array for each rail, with VSS offset by
-  half a pitch in both directions. They are the top's voltage sources, so the top is not fed from all its
-  straps. Over the L this gives about 57 VDD and 54 VSS feed points (estimate).
+* Bumps. We model the die's bumps as 16 um pads on M9 in a 50 um array for each rail, with VSS offset by
+  half a pitch in both directions. Each pad feeds every M9 strap of its rail under it, at five points
+  along each strap. These are the top's voltage sources, so the top is not fed from all its straps.
+  Over the L there are 121 VDD and 117 VSS bumps (``flow/wou_top/power_sources.toml``, generated).
+* Mesh. M8 and M9 carry only supply, so their straps are 2 um wide, the layers' widest, at a 6 um pitch
+  for the pair. With 1.6 um straps every 10 um and one strap fed by each bump, the top dropped 3.1%.
 
 The static IR-drop limit is 3% per rail. A cell in a partition sees the drop from the bump to the
 partition pin plus the drop from the pin to the cell, so the levels share the limit: 0.8% for the
@@ -785,8 +801,8 @@ tree cancels. They apply in ``func`` only, with minimum delays of 0, ``BUFx2_ASA
 At the top the fabric ports' registers sit inside the partitions, and the sign-off command's mean
 arrival leaves hardened blocks out. The top's constraints therefore count each channel's fabric ports
 from its partition's nclk pin. An input's budget grows by the partition's mean register arrival behind
-that pin (157 ps at SS, 96 ps at FF in the routed partition, the slow figure at every corner), and an
-output's hold window opens that much later. An output keeps the whole 450 ps from the pin, which is
+that pin (166 ps at SS in the routed partition, the slow figure at every corner), and an output's hold
+window opens later by the fast figure (106 ps), which holds at both corners. An output keeps the whole 450 ps from the pin, which is
 pessimistic by the partition's insertion. The flat timing check times every port group from the mean
 arrival at its own registers, as the budgets are meant.
 
