@@ -18,18 +18,20 @@ STREET_UM ?= 60
 PLACED_REPAIR ?= 1
 
 # LIBRARIES
-# Slow corner, RVT first (flops and clock buffers), then LVT, macros last
+# Slow corner, RVT first (flops and clock buffers), then LVT and SLVT, macros last
 ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-TOP_LIB_FILES = $(foreach vt,R L,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
+TOP_LIB_FILES = $(foreach vt,R L SL,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)VT_SS_nldm_211120.lib.gz \
   $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib \
   $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz) \
   $(ASAP7_LIB)/fakeram_256x128.lib
-TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Synthesis maps to RVT and LVT; SLVT is left to the clock trunks and to repair
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/fakeram_256x128.lef $(CHAN_LEF)
+  $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(ASAP7_LEF)/fakeram_256x128.lef $(CHAN_LEF)
 
 include $(TOP_DIR)/tools/flow_top.mk
 

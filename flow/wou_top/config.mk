@@ -5,7 +5,7 @@ export WOU_TOP_DIR = $(WOU_ROOT)/flow/wou_top
 export DESIGN_NAME = wou_top
 export DESIGN_NICKNAME = wou_top
 export PLATFORM = asap7
-export ASAP7_USE_VT = RVT LVT
+export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
 export SDC_FILE = $(WOU_ROOT)/constraints/wou_top.sdc
 
@@ -78,14 +78,14 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # the slow corner. The figures are the routed partition's mean register arrival from its mclk pin (175 to
 # 218 ps at the slow corner, 108 to 136 at the fast one, with its own parasitics).
 export PRE_CTS_TCL = $(WOU_TOP_DIR)/cts_trunk.tcl
-export TRUNK_BUFFER = BUFx16f_ASAP7_75t_L
+export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TRUNK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
 export TRUNK_SEGMENT_UM = 220
 export TRUNK_LAYER = $(MIN_CLK_ROUTING_LAYER)
 export CHAN_CLOCK_INSERTION_PS ?= 200
 export CHAN_CLOCK_INSERTION_FAST_PS ?= 125
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
-export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
+export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW_PS = 30
 
 # REPAIR AFTER THE TREE
