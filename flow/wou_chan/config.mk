@@ -48,7 +48,9 @@ export POST_GLOBAL_PLACE_TCL = $(CHAN_FLOW_DIR)/post_place.tcl
 # CLOCK TREE
 # Both trees start at the partition's own pins on the north edge
 export PRE_CTS_TCL = $(CHAN_FLOW_DIR)/pre_cts.tcl
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L
+# SLVT clock buffers: with LVT ones the mclk registers sat 208 to 218 ps behind the port, and with the
+# top's trunk and regional gate in front of them flat insertion came to 631 ps against 600
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 
 # REPAIR
 # Hold inside the partition reads a few ps worse in flat timing than alone, and sign-off read 4.6 ps
