@@ -71,11 +71,13 @@ source /opt/signoff/sdc.tcl
 
 # The fabric ports' registers sit inside the partitions, which the mean arrival leaves out, so at this
 # level it would count from the ideal clock at the pin. Each channel's ports count from its partition's
-# nclk pin instead, behind which the routed partition's registers have a mean arrival of 157 ps at SS and
-# 96 ps at FF. An input gets the slow figure on top of its budget, and an output's hold window opens that
-# much later. An output keeps its whole setup budget from the pin, which is pessimistic by the
-# partition's insertion; the flat timing check counts both from the registers themselves.
-set partition_nclk_mean 157
+# nclk pin instead, behind which the routed partition's registers have a mean late arrival of 166 ps at
+# SS and 106 ps at FF. An input gets the slow figure on top of its budget, and an output's hold window
+# opens later by the fast one, which holds at both corners. An output keeps its whole setup budget from
+# the pin, which is pessimistic by the partition's insertion; the flat timing check counts both from the
+# registers themselves.
+set partition_nclk_mean 166
+set partition_nclk_mean_fast 106
 proc partition_nclk {c} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     return [list -clock nclk -reference_pin [get_pins u_chan$c/nclk]]
@@ -88,7 +90,7 @@ for {set c 0} {$c < 8} {incr c} {
   set_input_delay {*}[partition_nclk $c] -max [expr {450 + $partition_nclk_mean}] $inputs
   set_input_delay {*}[partition_nclk $c] -min 0 $inputs
   set_output_delay {*}[partition_nclk $c] -max 450 $outputs
-  set_output_delay {*}[partition_nclk $c] -min [expr {-$partition_nclk_mean}] $outputs
+  set_output_delay {*}[partition_nclk $c] -min [expr {-$partition_nclk_mean_fast}] $outputs
 }
 
 set mclk_mean [at_mean_arrival mclk]
@@ -122,7 +124,7 @@ if {$mode eq "shift"} {
       set_input_delay {*}$reference -min 0 -add_delay $port
     } else {
       set_output_delay {*}$reference -max 2000 -add_delay $port
-      set_output_delay {*}$reference -min [expr {-$partition_nclk_mean}] -add_delay $port
+      set_output_delay {*}$reference -min [expr {-$partition_nclk_mean_fast}] -add_delay $port
     }
   }
 } else {
@@ -141,7 +143,7 @@ if {$mode eq "shift"} {
       set_input_delay {*}[partition_nclk [expr {$bit / 8}]] -min 0 $port
     } else {
       set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -max 200 $port
-      set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -min [expr {-$partition_nclk_mean}] $port
+      set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -min [expr {-$partition_nclk_mean_fast}] $port
     }
   }
 

@@ -75,15 +75,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 # bank macros and pclk. Trunk buffers are at most TRUNK_SEGMENT_UM apart: at the slow corner, 110 um gave
 # the ports 15 ps more insertion than 220, which needs no repeater in this floorplan. The top branch gets
 # delay cells until its registers meet the partitions' flops, CHAN_CLOCK_INSERTION_PS behind their ports at
-# the slow corner. The figures are the routed partition's mean register arrival from its mclk pin (175 to
-# 218 ps at the slow corner, 108 to 136 at the fast one, with its own parasitics).
+# the slow corner. The figures are the routed partition's mean late register arrival from its mclk pin,
+# with its own parasitics and derates (181 to 190 ps at the slow corner, 118 to 127 at the fast one).
 export PRE_CTS_TCL = $(WOU_TOP_DIR)/cts_trunk.tcl
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TRUNK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
 export TRUNK_SEGMENT_UM = 220
 export TRUNK_LAYER = $(MIN_CLK_ROUTING_LAYER)
-export CHAN_CLOCK_INSERTION_PS ?= 200
-export CHAN_CLOCK_INSERTION_FAST_PS ?= 125
+export CHAN_CLOCK_INSERTION_PS ?= 185
+export CHAN_CLOCK_INSERTION_FAST_PS ?= 122
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL
 export CTS_ROOT_BUFFER = BUFx16f_ASAP7_75t_SL
 export CTS_MAX_SKEW_PS = 30
