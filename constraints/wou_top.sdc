@@ -106,51 +106,37 @@ set_output_delay {*}$pclk_mean -max 5000 $apb_outputs
 set_output_delay {*}$pclk_mean -min 0 $apb_outputs
 
 # SCAN
-if {$mode eq "shift"} {
-  # A chain may belong to any clock domain, so each scan pin is given against all three roots, each from
-  # the mean arrival at its registers; nclk from the partition's pin, as for the fabric ports
-  foreach clock {mclk pclk} {
-    set_input_delay {*}[set ${clock}_mean] -max 2000 -add_delay $scan_inputs
-    set_input_delay {*}[set ${clock}_mean] -min 0 -add_delay $scan_inputs
-    set_output_delay {*}[set ${clock}_mean] -max 2000 -add_delay $scan_outputs
-    set_output_delay {*}[set ${clock}_mean] -min 0 -add_delay $scan_outputs
+# Each port takes the clock of the chain that it serves, so that no chain is timed across the clocks: the
+# partition's scan stitch gives its mclk flops chains 0 to 4 and its nclk flops chains 5 to 7, and the
+# top's own stitch gives its mclk flops bits 64 to 70 and its pclk flops bit 71 (scan_chains.txt of each
+# flow). In shift the budget is 2 ns of the 10 ns roots. In func the chains carry nothing, and a small
+# budget keeps the pins timed. Shift once timed every port against all three roots, and a partition's
+# nclk chain then got a pclk launch at its scan input, a hold check across two asynchronous clocks that
+# failed by 114 ps at FF.
+set scan_budget [expr {$mode eq "shift" ? 2000 : 200}]
+foreach port [concat $scan_inputs $scan_outputs] {
+  regexp {\[(\d+)\]} [get_name $port] -> bit
+  set direction [get_property $port direction]
+  if {$bit == 71} {
+    set_${direction}_delay {*}$pclk_mean -max $scan_budget $port
+    set_${direction}_delay {*}$pclk_mean -min 0 $port
+  } elseif {$bit >= 64 || $bit % 8 < 5} {
+    set_${direction}_delay {*}$mclk_mean -max $scan_budget $port
+    set_${direction}_delay {*}$mclk_mean -min 0 $port
+  } elseif {$direction eq "input"} {
+    set_input_delay {*}[partition_nclk [expr {$bit / 8}]] -max [expr {$scan_budget + $partition_nclk_mean}] $port
+    set_input_delay {*}[partition_nclk [expr {$bit / 8}]] -min 0 $port
+  } else {
+    set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -max $scan_budget $port
+    set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -min [expr {-$partition_nclk_mean_fast}] $port
   }
-  foreach port [concat $scan_inputs $scan_outputs] {
-    regexp {\[(\d+)\]} [get_name $port] -> bit
-    if {$bit >= 64} continue
-    set reference [partition_nclk [expr {$bit / 8}]]
-    if {[get_property $port direction] eq "input"} {
-      set_input_delay {*}$reference -max [expr {2000 + $partition_nclk_mean}] -add_delay $port
-      set_input_delay {*}$reference -min 0 -add_delay $port
-    } else {
-      set_output_delay {*}$reference -max 2000 -add_delay $port
-      set_output_delay {*}$reference -min [expr {-$partition_nclk_mean_fast}] -add_delay $port
-    }
-  }
-} else {
-  # scan_en is 0 and the chains carry nothing, so a small budget keeps the pins timed. Each port takes
-  # the clock of the partition chain that it serves, so that no chain is timed across the clocks: the
-  # partition's scan stitch gives its mclk flops chains 0 to 4 and its nclk flops chains 5 to 7
-  # (scan_chains.txt of the partition build).
-  foreach port [concat $scan_inputs $scan_outputs] {
-    regexp {\[(\d+)\]} [get_name $port] -> bit
-    set direction [get_property $port direction]
-    if {$bit >= 64 || $bit % 8 < 5} {
-      set_${direction}_delay {*}$mclk_mean -max 200 $port
-      set_${direction}_delay {*}$mclk_mean -min 0 $port
-    } elseif {$direction eq "input"} {
-      set_input_delay {*}[partition_nclk [expr {$bit / 8}]] -max [expr {200 + $partition_nclk_mean}] $port
-      set_input_delay {*}[partition_nclk [expr {$bit / 8}]] -min 0 $port
-    } else {
-      set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -max 200 $port
-      set_output_delay {*}[partition_nclk [expr {$bit / 8}]] -min [expr {-$partition_nclk_mean_fast}] $port
-    }
-  }
+}
 
-  # With scan_en at 0 a scan input reaches only the unselected input of its chain's first flop, and no
-  # one samples a scan output outside shift (interface note, port table). A far partition's chain ends
-  # 800 um from the west edge, more than one nclk cycle of wire, so setup is left out on these ports in
-  # func; their hold checks stay, and shift times them against the 10 ns roots.
+# With scan_en at 0 a scan input reaches only the unselected input of its chain's first flop, and no one
+# samples a scan output outside shift (interface note, port table). A far partition's chain ends 800 um
+# from the west edge, more than one nclk cycle of wire, so setup is left out on these ports in func;
+# their hold checks stay, and shift times them against the 10 ns roots.
+if {$mode eq "func"} {
   set_false_path -setup -from $scan_inputs
   set_false_path -setup -to $scan_outputs
 }
@@ -169,8 +155,7 @@ foreach {reset clock} {mrst_n mclk nrst_n nclk prst_n pclk} {
 # CROSSINGS
 # mclk, nclk and pclk are asynchronous. Every crossing lands on a synchronizer or on data that a
 # synchronized signal qualifies, so each is bounded to the faster period of its pair, without latency,
-# and has no hold check. mclk reaches nclk at this level only in shift, where every scan port is timed
-# against all three clocks.
+# and has no hold check.
 set crossings {
   pclk mclk
   mclk pclk

@@ -93,7 +93,9 @@ export CTS_MAX_SKEW_PS = 30
 export TOP_SDC = $(WOU_ROOT)/constraints/wou_top.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(WOU_TOP_DIR)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+# Hold at the fast corner read +12.9 ps on the global routes with a margin of 10, and -50.2 ps in the
+# sign-off command's run on the detailed routes (controller acknowledgments into the partitions)
+export HOLD_SLACK_MARGIN = 60
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
