@@ -27,6 +27,7 @@ export CORE_AREA = $(shell tclsh $(WOU_TOP_DIR)/outline.tcl core $(CHAN_LEF) $(S
 # the band adds horizontal tracks where they turn without widening the die.
 export BANK_BAND_UM ?= 40
 export FOOTPRINT_TCL = $(WOU_TOP_DIR)/pins.tcl
+# The floorplan hook swaps the flops for their scan twins first (scan_swap.tcl)
 export POST_FLOORPLAN_TCL = $(WOU_TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(WOU_TOP_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
@@ -49,6 +50,12 @@ export MIN_CLK_ROUTING_LAYER = M6
 export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# The top's own chains take scan ports 64 to 71, seven on mclk and one on pclk (the top has no nclk flop),
+# stitched after a first placement. The scan_en and test_mode trees follow global placement (post_place.tcl).
+export TOP_SCAN_CHAINS = mclk 7 pclk 1
+export TOP_SCAN_FIRST = 64
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WOU_TOP_DIR)/scan_stitch.tcl
 
 # Buffers that timing-driven placement keeps stand at Steiner points, some of them in the notch;
 # the long wires are buffered by repair after placement instead

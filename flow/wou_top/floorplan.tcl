@@ -1,5 +1,9 @@
 source $::env(WOU_TOP_DIR)/outline.tcl
 
+# SCAN FLOPS
+# Before the APB cells are held in their region, so that the region takes the scan twins
+source $::env(WOU_TOP_DIR)/scan_swap.tcl
+
 set block [ord::get_db_block]
 set part [[ord::get_db] findMaster wou_chan]
 set d [outline::derive [ord::dbu_to_microns [$part getWidth]] [ord::dbu_to_microns [$part getHeight]] \
