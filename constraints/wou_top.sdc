@@ -127,13 +127,16 @@ if {$mode eq "shift"} {
   }
 } else {
   # scan_en is 0 and the chains carry nothing, so a small budget keeps the pins timed. Each port takes
-  # the clock of the partition chain that it serves, so that no chain is timed across the clocks: the
-  # partition's scan stitch gives its mclk flops chains 0 to 4 and its nclk flops chains 5 to 7
-  # (scan_chains.txt of the partition build).
+  # the clock of the chain that it serves, so that no chain is timed across the clocks: the partition's
+  # scan stitch gives its mclk flops chains 0 to 4 and its nclk flops chains 5 to 7, and the top's own
+  # stitch gives its mclk flops bits 64 to 70 and its pclk flops bit 71 (scan_chains.txt of each flow).
   foreach port [concat $scan_inputs $scan_outputs] {
     regexp {\[(\d+)\]} [get_name $port] -> bit
     set direction [get_property $port direction]
-    if {$bit >= 64 || $bit % 8 < 5} {
+    if {$bit == 71} {
+      set_${direction}_delay {*}$pclk_mean -max 200 $port
+      set_${direction}_delay {*}$pclk_mean -min 0 $port
+    } elseif {$bit >= 64 || $bit % 8 < 5} {
       set_${direction}_delay {*}$mclk_mean -max 200 $port
       set_${direction}_delay {*}$mclk_mean -min 0 $port
     } elseif {$direction eq "input"} {
