@@ -17,6 +17,11 @@ CHECKS_CHAN_NETLIST := $(CHECKS_ROOT)/build/chan_flow/orfs/results/asap7/wou_cha
 CHECKS_CHAN_CHAINS := $(CHECKS_ROOT)/build/chan_flow/scan_chains.txt
 CHECKS_CHAN_DEF := $(CHECKS_ROOT)/build/chan_flow/placed.def
 
+# The top's placed netlist after its scan stitch, and its chain list
+CHECKS_TOP_RESULTS := $(CHECKS_ROOT)/build/top_flow/results/asap7/wou_top/base
+CHECKS_TOP_NETLIST := $(CHECKS_TOP_RESULTS)/3_3_place_gp.v
+CHECKS_TOP_CHAINS := $(CHECKS_TOP_RESULTS)/scan_chains.txt
+
 # VERDICTS
 # Both follow a command whose exit status is in $$status. A check passes only on status 0 with its own
 # PASS line and no FAIL line, so a missing tool or file, a crash or a time-out (status 124) fails.
@@ -38,7 +43,7 @@ checks_expect_fail = \
 # PASS and FAIL lines of a simulation log, without the simulator's prefix on $$error
 checks_show = grep -h -E '(PASS|FAIL) $(1)' $(2) | sed -E 's/^ERROR: [^ ]+ //'
 
-.PHONY: xcheck xcheck-case scan-shift scan-shift-case slvt slvt-case flat-timing flat-timing-case flat-timing-inputs
+.PHONY: xcheck xcheck-case scan-shift scan-shift-case scan-shift-top scan-shift-top-case slvt slvt-case flat-timing flat-timing-case flat-timing-inputs
 
 # FOUR-STATE CHECK AFTER RESET
 # The RTL by default. NETLIST=FILES puts netlists in place of the RTL modules that they define, so a
@@ -82,9 +87,9 @@ SCAN_NETLIST = $(or $(NETLIST),$(CHECKS_CHAN_NETLIST))
 SCAN_CHAINS = $(or $(CHAINS),$(CHECKS_CHAN_CHAINS))
 SCAN_CASE := $(CHECKS_ROOT)/tests/cases/scan_swap_chains.sed
 
-# $(call scan_shift_run,NETLIST,OUT_DIR)
-scan_shift_run = NETLIST='$(1)' CHAINS='$(SCAN_CHAINS)' OUT=$(2) DESIGN='$(DESIGN)' SIMULATOR='$(CHECKS_SCAN_SIM)' \
-  CELLS='$(CHECKS_CELL_MODELS)' MODELS='$(CHECKS_MACRO_MODEL)' \
+# $(call scan_shift_run,NETLIST,OUT_DIR[,CHAINS,SHELLS])
+scan_shift_run = NETLIST='$(1)' CHAINS='$(or $(3),$(SCAN_CHAINS))' OUT=$(2) DESIGN='$(DESIGN)' SIMULATOR='$(CHECKS_SCAN_SIM)' \
+  CELLS='$(CHECKS_CELL_MODELS)' MODELS='$(CHECKS_MACRO_MODEL)' SHELLS='$(4)' \
   tclsh $(CHECKS_ROOT)/scripts/scan_shift.tcl > $(2)/scan_shift.log 2>&1
 
 scan-shift:
@@ -104,6 +109,33 @@ scan-shift-case:
 	@$(call scan_shift_run,$(SCAN_DIR)/case/swapped.v,$(SCAN_DIR)/case); status=$$?; \
 	  grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/case/scan_shift.log; \
 	  $(call checks_expect_fail,scan-shift-case,$(SCAN_DIR)/case/scan_shift.log,FAIL scan_shift: chain 1$(checks_comma),$(notdir $(SCAN_CASE)))
+
+# SCAN SHIFT OF THE TOP
+# The top's own chains on scan ports 64 to 71. NETLIST=FILE and CHAINS=FILE default to the top after its
+# scan stitch. No chain of the top passes through a partition, so the partitions are port shells made
+# from the partition's synthesized netlist.
+SCAN_TOP_NETLIST = $(or $(NETLIST),$(CHECKS_TOP_NETLIST))
+SCAN_TOP_CHAINS = $(or $(CHAINS),$(CHECKS_TOP_CHAINS))
+SCAN_TOP_SHELLS := $(CHECKS_ROOT)/build/chan_flow/synth/wou_chan.v
+SCAN_TOP_CASE := $(CHECKS_ROOT)/tests/cases/scan_top_swap_chains.sed
+
+scan-shift-top:
+	@rm -rf $(SCAN_DIR)/top && mkdir -p $(SCAN_DIR)/top
+	@$(call scan_shift_run,$(SCAN_TOP_NETLIST),$(SCAN_DIR)/top,$(SCAN_TOP_CHAINS),$(SCAN_TOP_SHELLS)); status=$$?; \
+	  cat $(SCAN_DIR)/top/scan_shift.log; \
+	  $(call checks_verdict,scan_shift,$(SCAN_DIR)/top/scan_shift.log)
+
+# The case netlist is the top's stitched netlist with the ends of chains 65 and 66 swapped
+scan-shift-top-case:
+	@rm -rf $(SCAN_DIR)/top_case && mkdir -p $(SCAN_DIR)/top_case
+	@[ -r "$(SCAN_TOP_NETLIST)" ] || { echo "FAIL scan-shift-top-case: cannot read $(SCAN_TOP_NETLIST)"; exit 1; }
+	@sed -f $(SCAN_TOP_CASE) $(SCAN_TOP_NETLIST) > $(SCAN_DIR)/top_case/swapped.v
+	@if cmp -s $(SCAN_TOP_NETLIST) $(SCAN_DIR)/top_case/swapped.v; then \
+	  echo "FAIL scan-shift-top-case: $(notdir $(SCAN_TOP_CASE)) changed nothing in $(SCAN_TOP_NETLIST)"; exit 1; \
+	fi
+	@$(call scan_shift_run,$(SCAN_DIR)/top_case/swapped.v,$(SCAN_DIR)/top_case,$(SCAN_TOP_CHAINS),$(SCAN_TOP_SHELLS)); status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(SCAN_DIR)/top_case/scan_shift.log; \
+	  $(call checks_expect_fail,scan-shift-top-case,$(SCAN_DIR)/top_case/scan_shift.log,FAIL scan_shift: chain 65$(checks_comma),$(notdir $(SCAN_TOP_CASE)))
 
 # SLVT SHARE
 # NETLIST=FILES or DEF=FILE, and the partition's placed DEF by default

@@ -46,7 +46,11 @@ set chains [dict size $lengths]
 if {$chains == 0} {
   fail "no chains in $::env(CHAINS)"
 }
-for {set chain 0} {$chain < $chains} {incr chain} {
+
+# The chain numbers are scan port bits. A level whose lower bits pass through blocks lists its own chains
+# only, from its first bit up.
+set first [tcl::mathfunc::min {*}[dict keys $lengths]]
+for {set chain $first} {$chain < $first + $chains} {incr chain} {
   if {![dict exists $lengths $chain]} {
     fail "chain $chain missing from $::env(CHAINS)"
   }
@@ -120,7 +124,13 @@ foreach {match direction range names} [regexp -all -inline {(?:^|;)\s*(input|out
         fail "$name of $design is not a bus from bit 0"
       }
       set width [expr {$top_bit + 1}]
-      lappend connections ".$name ($name\[$top_bit:0\])"
+      if {$first == 0} {
+        lappend connections ".$name ($name\[$top_bit:0\])"
+      } elseif {$name eq "scan_in"} {
+        lappend connections ".scan_in (\{scan_in\[[expr {$chains - 1}]:0\], $first'b0\})"
+      } else {
+        lappend connections ".scan_out (\{scan_out\[[expr {$chains - 1}]:0\], other_scan_out\})"
+      }
     } elseif {$direction ne "input"} {
       continue
     } elseif {[string match *clk $name]} {
@@ -132,34 +142,69 @@ foreach {match direction range names} [regexp -all -inline {(?:^|;)\s*(input|out
     }
   }
 }
-if {$width != $chains} {
-  fail "$design has $width scan ports and the list $chains chains"
+if {$width != $first + $chains} {
+  fail "$design has $width scan ports and the list chains $first to [expr {$first + $chains - 1}]"
 }
-if {$width > 128} {
-  fail "$width chains, the bench takes at most 128"
+if {$chains > 128} {
+  fail "$chains chains, the bench takes at most 128"
 }
 set wrapper [file join $::env(OUT) scan_shift_design.sv]
 set handle [open $wrapper w]
 puts $handle "module scan_shift_design (input logic clock, input logic \[127:0\] scan_in, output wire \[127:0\] scan_out);"
+if {$first > 0} {
+  puts $handle "  wire \[[expr {$first - 1}]:0\] other_scan_out;"
+}
 puts $handle "  $design u_design ("
 puts $handle "    [join $connections ",\n    "]"
 puts $handle "  );"
 puts $handle "endmodule"
 close $handle
 
+# SHELLS
+# Every module of the SHELLS files keeps its ports alone. These are blocks that no listed chain passes
+# through, whose own logic would only run unreset.
+set shells {}
+if {[info exists ::env(SHELLS)] && $::env(SHELLS) ne ""} {
+  set text ""
+  foreach path $::env(SHELLS) {
+    set source [read_file $path]
+    set at 0
+    while {[regexp -indices -start $at {\mmodule\s+[A-Za-z_][A-Za-z0-9_$]*\s*\([^;]*\);} $source header]} {
+      set end [string first endmodule $source [lindex $header 1]]
+      if {$end < 0} {
+        fail "a module of $path has no endmodule"
+      }
+      append text [string range $source {*}$header] \n
+      foreach declaration [regexp -all -inline -line {^\s*(?:input|output|inout)\M[^;]*;} \
+          [string range $source [lindex $header 1] $end]] {
+        append text $declaration \n
+      }
+      append text endmodule \n
+      set at [expr {$end + [string length endmodule]}]
+    }
+  }
+  if {$text eq ""} {
+    fail "no module in $::env(SHELLS)"
+  }
+  set shells [file join $::env(OUT) shells.v]
+  set handle [open $shells w]
+  puts -nonewline $handle $text
+  close $handle
+}
+
 # SIMULATION
 set longest 0
 set shortest 1e9
 set plusargs [list +chains=$chains]
 dict for {chain length} $lengths {
-  lappend plusargs +length$chain=$length
+  lappend plusargs +length[expr {$chain - $first}]=$length
   set longest [expr {max($longest, $length)}]
   set shortest [expr {min($shortest, $length)}]
 }
 lappend plusargs +spacing=[expr {$longest - $shortest + 1}]
 set log [file join $::env(OUT) simulation.log]
 set status [catch {
-  exec {*}$::env(SIMULATOR) {*}$::env(CELLS) {*}$models $netlist $wrapper $bench {*}$plusargs >& $log
+  exec {*}$::env(SIMULATOR) {*}$::env(CELLS) {*}$models {*}$shells $netlist $wrapper $bench {*}$plusargs >& $log
 } message]
 if {$status} {
   if {[file exists $log]} {
@@ -190,6 +235,7 @@ foreach line [split [read_file $log] \n] {
         $line -> chain length observed polarity mismatches unknowns first_bad]} {
     fail "unparsed line from the bench: $line"
   }
+  incr chain $first
   if {![dict exists $lengths $chain] || [dict exists $reported $chain] || $length != [dict get $lengths $chain]} {
     fail "bench line does not match the chain list: $line"
   }

@@ -28,3 +28,6 @@ puts "post_place: $moved cells moved out of the notch"
 
 source $::env(WOU_TOP_DIR)/repeaters.tcl
 source $::env(WOU_TOP_DIR)/scan_trees.tcl
+
+# Netlist for the scan shift check
+write_verilog -remove_cells {TAPCELL*} $::env(RESULTS_DIR)/3_3_place_gp.v
