@@ -53,7 +53,7 @@ top-floorplan: $(TOP_NETLIST)
 top-place: top-floorplan
 	$(TOP_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 	$(TOP_PLACED_REPORT)
-	cat $(TOP_REPORTS)/placed_timing.txt $(TOP_REPORTS)/placed_corner.txt
+	cat $(TOP_REPORTS)/placed_timing.txt $(TOP_REPORTS)/placed_corner.txt $(TOP_REPORTS)/placed_scan.txt
 
 # Reports again on the placed database, without placing
 top-placed-report:

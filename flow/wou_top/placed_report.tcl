@@ -54,6 +54,12 @@ timing_table $reports/placed_timing.txt
 file delete $reports/placed_paths.txt
 worst_paths $reports/placed_paths.txt
 
+# SCAN
+source $::env(WOU_TOP_DIR)/scan_report.tcl
+set handle [open $reports/placed_scan.txt w]
+scan_report $handle $results/scan_chains.txt {estimate_parasitics -placement}
+close $handle
+
 # INNER CORNER
 # Nets whose guides cross x = W/2 inside the lower arm, by layer and by band: strip, partitions, street
 global_route -allow_congestion -verbose -congestion_report_file $reports/placed_congestion.rpt
