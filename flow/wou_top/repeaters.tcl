@@ -35,6 +35,40 @@ foreach c {7 6 5 4} {
 proc channel_x {d c} {
   expr {([dict get $d slot_x[expr {$c - 1}]] + [dict get $d part_w] + [dict get $d slot_x$c]) / 2}
 }
+
+# Global placement leaves the inverter or buffer that drives a lane anywhere on the line from its own
+# driver to the partition pin. East of the corner stage, its wire ran out and back again
+# (u_bankctl7.read_valid to u_chan7/bank_rdata_valid, about 380 um out), so such a cell goes to the place of
+# the cell that drives it.
+proc lane_driver_home {net corner_x} {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [$driver isFixed] || ![[$driver getMaster] isCore]} {
+    return
+  }
+  set inputs {}
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] != 1 || [set source [[lindex $inputs 0] getNet]] eq "NULL"} {
+    return
+  }
+  foreach iterm [$source getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isCore]} {
+      lassign [[$iterm getInst] getLocation] x y
+      if {[lindex [$driver getLocation] 0] > max($x, $corner_x)} {
+        $driver setLocation $x $y
+      }
+    }
+  }
+}
+
 set street_low [expr {[dict get $d slot_y] + [dict get $d part_h] + 1.0}]
 set street_high [expr {[dict get $d arm_h] - 1.0}]
 set corner_x [expr {[dict get $d die_w] / 2}]
@@ -63,6 +97,7 @@ foreach pick $chosen {
     }
   } else {
     # Into the partition: stages go in from the partition's end, each before the last one
+    lane_driver_home $net [ord::microns_to_dbu $corner_x]
     set load [get_pins $pin]
     for {set k $c} {$k >= 4} {incr k -1} {
       set at [expr {$k == 4 ? [list $corner_x $corner_y] : [list [channel_x $d $k] $y]}]
