@@ -223,6 +223,34 @@ namespace eval clocks {
     set_dont_touch [concat [lmap inst $chain { $inst getName }] [lmap inst $chain { [[$inst findITerm A] getNet] getName }]]
   }
 
+  # The partitions' clock ports are to be clocked together. On the global routes the trunk's west half
+  # came 30 to 90 ps after the east half where the street is crowded, so each tap's chain of delay
+  # buffers is set until its port meets the ports' mean, within half a buffer. Set to the latest port
+  # instead, the chains crept up with every buffer added, and the ports came to 423 ps.
+  proc port_mean {} {
+    variable ports
+    mean_late $ports
+  }
+
+  proc balance_taps {parasitics} {
+    variable ports
+    set block [ord::get_db_block]
+    set ports [lmap partition [partitions] { get_pins [$partition getName]/mclk }]
+    foreach partition [partitions] {
+      set gate [gate_of $partition]
+      set tap [[driver [[$gate findITerm CLK] getNet]] getInst]
+      if {![regexp {^mclk_trunk_tap(\d+)$} [$tap getName] -> index]} {
+        error "clocks: [$gate getName] is not driven by a trunk tap"
+      }
+      set head [$tap findITerm A]
+      while {[string match mclk_trunk_tapdelay${index}_* [[set inst [[driver [$head getNet]] getInst]] getName]]} {
+        set head [$inst findITerm A]
+      }
+      balance $parasitics [$head getNet] mclk_trunk_tapdelay$index [$tap getName] \
+        [list [get_pins [$partition getName]/mclk]] {clocks::port_mean}
+    }
+  }
+
   # The top's registers are to be clocked with the partitions' flops: the mean arrival at the partition
   # ports plus the partition's own insertion. The bank macros are then clocked with the top's registers,
   # and as their chain loads the end of the top's, the top's is set once more after it.

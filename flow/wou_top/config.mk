@@ -89,6 +89,10 @@ export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TRUNK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
 export TRUNK_SEGMENT_UM = 220
 export TRUNK_LAYER = $(MIN_CLK_ROUTING_LAYER)
+# Each mclk tap starts with two delay buffers ahead of it, and the balance on the global routes sets each
+# chain until its port meets the ports' mean. The trunk's west half had come 20 to 90 ps late. With one
+# buffer the late ports could not give any back, and the spread stayed at 68 ps.
+export TRUNK_TAP_DELAYS = 2
 export CHAN_CLOCK_INSERTION_PS ?= 185
 export CHAN_CLOCK_INSERTION_FAST_PS ?= 122
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL

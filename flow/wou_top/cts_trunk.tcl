@@ -17,7 +17,9 @@ set_routing_layers -clock $::env(TRUNK_LAYER)-$top_layer
 # midway between their children, and every edge of a level gets as many repeaters as the longest one
 # needs, so each tap sees the same wire and the same buffers. A tap buffer beside each load pin keeps the
 # long wires off the nets that reach clock pins, which route on the signal layers.
-proc trunk_tree {prefix master segment line from input taps} {
+# With a delay cell given, each tap starts with TRUNK_TAP_DELAYS delay buffers on the line, a chain that
+# the balance on the global routes lengthens or shortens until its port meets the ports' mean.
+proc trunk_tree {prefix master segment line from input taps {tap_delay ""}} {
   set levels [list [lmap tap [lsort -integer -index 0 $taps] { list [lindex $tap 0] $tap }]]
   while {[llength [lindex $levels end]] > 1} {
     set nodes [lindex $levels end]
@@ -65,6 +67,11 @@ proc trunk_tree {prefix master segment line from input taps} {
       if {$level == 0} {
         lassign [lindex $child 1] x y pin
         set net [clocks::line ${name} $master $count [list [lindex $node 0] $line] [list $x $line] $net]
+        if {$tap_delay ne ""} {
+          for {set k $::env(TRUNK_TAP_DELAYS)} {$k >= 1} {incr k -1} {
+            set net [clocks::buffer ${prefix}_tapdelay${index}_$k $tap_delay $x $line $net]
+          }
+        }
         set tap [clocks::buffer ${prefix}_tap$index $master $x $y $net]
         $pin disconnect
         $pin connect $tap
@@ -116,7 +123,7 @@ set root_y [expr {$pin_y + [ord::microns_to_dbu 1.5]}]
 set mclk_root [clocks::buffer mclk_trunk_root $trunk_master $pin_x $root_y $mclk_net]
 set mclk_line [expr {$row_top + [ord::microns_to_dbu 8.0]}]
 trunk_tree mclk_trunk $trunk_master $segment $mclk_line [list $pin_x $root_y] $mclk_root \
-  $mclk_taps
+  $mclk_taps $delay_master
 
 # Top branch: the top's registers hang on a tree of the tree builder's own, which starts at the street line
 # after a chain of delay buffers up the channel. post_cts.tcl sets the chain's length.

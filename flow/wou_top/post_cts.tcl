@@ -1,6 +1,7 @@
 source $::env(WOU_TOP_DIR)/clocks.tcl
 
 # TOP BRANCH AND BANK MACROS
+clocks::balance_taps placement
 set macro_pins [clocks::balance_branches placement]
 
 # The macros' clock pins lie at the far ends of their pin channels, away from the rows, so their last
