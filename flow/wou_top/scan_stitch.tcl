@@ -27,8 +27,8 @@ foreach inst [$block getInsts] {
 
 # ORDER BY PLACE
 # Flops are taken along a Hilbert curve over the die, so that each stretch of the order stays in one
-# compact patch wherever the top's logic lies (the inner corner, the bank row, the APB block) and no
-# hop crosses the die. The curve runs on a grid of about one micron.
+# compact patch wherever the top's logic lies (the inner corner, the bank row, the APB block), and only
+# the hops from and to the ports on the west edge are long. The curve runs on a grid of about one micron.
 proc top_hilbert_index {side x y} {
   set index 0
   for {set step [expr {$side / 2}]} {$step > 0} {set step [expr {$step / 2}]} {
@@ -121,24 +121,6 @@ proc top_free_output {block name} {
   }
 }
 
-# A chain must not end on a synchronizer stage: its QN would then drive the scan output as well as the
-# next stage, which the crossing rules forbid. Such a chain is turned round, or else its last plain
-# flop is moved to the end.
-proc top_chain_end {chain} {
-  if {![top_is_synchronizer [lindex $chain end]]} {
-    return $chain
-  }
-  if {![top_is_synchronizer [lindex $chain 0]]} {
-    return [lreverse $chain]
-  }
-  for {set index [expr {[llength $chain] - 2}]} {$index >= 0} {incr index -1} {
-    if {![top_is_synchronizer [lindex $chain $index]]} {
-      return [concat [lreplace $chain $index $index] [list [lindex $chain $index]]]
-    }
-  }
-  error "scan stitch: a chain holds synchronizer stages only"
-}
-
 set order_file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $order_file "# chain\tposition\tclock\tinstance"
 set chain $::env(TOP_SCAN_FIRST)
@@ -151,7 +133,7 @@ foreach clock $clock_names {
     set last [expr {($part + 1) * $length / $count - 1}]
     set previous [top_port_net $block "scan_in\[$chain\]"]
     set position 0
-    foreach inst [top_chain_end [lrange $ordered $first $last]] {
+    foreach inst [lrange $ordered $first $last] {
       [$inst findITerm SI] connect $previous
       set previous [top_output_net $block $inst]
       puts $order_file "$chain\t$position\t$clock\t[$inst getName]"

@@ -3,7 +3,8 @@ source $::env(WOU_TOP_DIR)/scan_rules.tcl
 # SCAN SWAP
 # As in the partition, each plain flop is replaced by its scan twin under the same name. D, CLK and QN
 # keep their nets and SE goes to scan_en now; SI is joined when the chains are stitched after the first
-# global placement. The reset synchronizers have no twin and stay plain.
+# global placement. Synchronizer stages stay plain and off the chains, since a chain would give a stage
+# a second load; the reset synchronizers have no twin anyway.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
     continue
   }
   set twin [top_scan_twin [$master getName]]
-  if {$twin eq ""} {
+  if {$twin eq "" || [top_is_synchronizer $inst]} {
     incr kept
     continue
   }
