@@ -2,8 +2,8 @@
 # scan_en and test_mode are constant in both modes, so repair leaves them alone, and unbuffered they
 # reach the partitions with slews of several ns. Each gets a tree by place: loads are cut into clusters
 # of at most 32 within 40 um, each under a buffer at its centre, and those buffers again into clusters
-# of at most 8 whose reach triples at each level, up to a single root. Wires longer than the reach of a
-# repeater are then cut by repeaters on the straight line.
+# of at most 8 whose reach triples at each level, up to a single root. Wires longer than 80 um are then
+# cut by repeaters on the straight line: with 120 um the global routes gave slews up to 390 ps.
 #
 # The trees are built after global placement. Built before it, with the chains, their repeaters ended
 # up piled at one end of each wire, and the slews reached 0.9 ns on scan_en and 2.9 ns on test_mode.
@@ -28,7 +28,11 @@ proc top_split {sinks fanout span} {
     [top_split [lrange $sorted $cut end] $fanout $span]
 }
 
-proc top_pin_place {iterm} {
+proc top_pin_place {iterm moved} {
+  set name [[$iterm getInst] getName]
+  if {[dict exists $moved $name]} {
+    return [dict get $moved $name]
+  }
   lassign [$iterm getAvgXY] found x y
   if {!$found} {
     set box [[$iterm getInst] getBBox]
@@ -47,11 +51,11 @@ proc top_buffer {block master name x y input} {
   list $inst $net
 }
 
-proc top_tree {port leaf_cell upper_cell reach_um} {
+proc top_tree {port leaf_cell upper_cell reach_um moved} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set root [[$block findBTerm $port] getNet]
-  set sinks [lmap iterm [$root getITerms] { list $iterm {*}[top_pin_place $iterm] }]
+  set sinks [lmap iterm [$root getITerms] { list $iterm {*}[top_pin_place $iterm $moved] }]
 
   set level 0
   set made {}
@@ -95,13 +99,13 @@ proc top_tree {port leaf_cell upper_cell reach_um} {
     } else {
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-          set from [top_pin_place $iterm]
+          set from [top_pin_place $iterm $moved]
         }
       }
     }
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} continue
-      set to [top_pin_place $iterm]
+      set to [top_pin_place $iterm $moved]
       set distance [expr {abs([lindex $to 0] - [lindex $from 0]) + abs([lindex $to 1] - [lindex $from 1])}]
       set stages [expr {int(ceil(double($distance) / $reach)) - 1}]
       set load $iterm
@@ -126,6 +130,18 @@ proc top_tree {port leaf_cell upper_cell reach_um} {
   puts "Scan control tree of $port: [expr {[llength $made] / 2 - $index}] buffers in $level levels, $index repeaters"
 }
 
-top_tree scan_en BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R 120
-top_tree test_mode BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R 120
+# The regional gates' enable registers move next to their gates before repair (enables.tcl), so their
+# scan_en pins are taken there. Left at their placed spots, one hung on a 2.2 ns slew after the clock tree.
+source $::env(WOU_TOP_DIR)/clocks.tcl
+set moved {}
+foreach partition [clocks::partitions] {
+  set gate [clocks::gate_of $partition]
+  set box [$gate getBBox]
+  foreach inst [clocks::enable_path $gate] {
+    dict set moved [$inst getName] [list [$box xCenter] [$box yMax]]
+  }
+}
+
+top_tree scan_en BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R 80 $moved
+top_tree test_mode BUFx4f_ASAP7_75t_R BUFx8_ASAP7_75t_R 80 $moved
 global_connect
