@@ -1,6 +1,7 @@
 # Chains from the stitch's list, and the scan_en and test_mode trees with the slew at their loads.
 # Both controls are constant in each mode, which leaves their nets without parasitics or slews, so the
 # case analysis is lifted while the trees are measured. It is set again as in func, where the flow runs.
+# With parasitics from routes or extraction, estimate is empty.
 proc scan_report {handle chains_file estimate} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]

@@ -79,3 +79,15 @@ foreach group {mclk nclk pclk} {
   }
 }
 close $handle
+
+# SCAN
+# Last, since measuring the scan control trees lifts their case analysis for a while
+set chains [file join [file dirname $::env(DB)] scan_chains.txt]
+if {[file exists $chains]} {
+  source $::env(WOU_TOP_DIR)/scan_report.tcl
+  set estimate [dict get {placement {estimate_parasitics -placement} global_routing {estimate_parasitics -global_routing} \
+    extraction {} spef {}} $::env(PARASITICS)]
+  set handle [open [file rootname $report]_scan.txt w]
+  scan_report $handle $chains $estimate
+  close $handle
+}
