@@ -122,6 +122,16 @@ standard-cell area of the level, macros and partitions aside.
      - about 470 router markers, 311 shorts
      - 50,707 cells (synthesis)
 
+   * - top's own scan chains, scan_en and test_mode trees, lane drivers at their drivers
+     - top, 3a2dda3
+     - global route (repair on the routes)
+     - -178.3 / -322.9 after the tree; -400.4 / -353.3 on the routes
+     - -129,446 (mclk, on the routes)
+     - -25.5 / -0.1 ps (FF, after the tree); -3.2 / +1.4 ps on the routes
+     - 6,953 tracks (all with free tracks)
+     - not run
+     - 50,707 cells (synthesis), 7,067 of the flops scanned
+
 Records
 -------
 
@@ -134,3 +144,5 @@ Records
 * ``top_cts.rst``: the top's trunk, clock tree and global routes, the bank paths and the street height.
 * ``top_route.rst``: the bank row, the repair on the global routes, the fabric port budgets, the first
   detailed routes of the top, its flat timing and its first whole sign-off run.
+* ``top_scan.rst``: the top's own scan chains and its ``scan_en`` and ``test_mode`` trees, with timing
+  before and after.
