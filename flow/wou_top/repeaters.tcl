@@ -142,10 +142,16 @@ foreach pick $chosen {
 # and is held there.
 set halo [ord::microns_to_dbu 2.2]
 set slots {}
+# The corner window lies east of the channel between partitions 3 and 4, where the mclk trunk rises from
+# its pin to its middle node. Packed west of that node, the stages took its room on M6 and M7: on the
+# global routes the node's west wire dipped 25 um over partition 3 and back, and the trunk's west half
+# came 130 to 200 ps after the east half.
+set window [dict create corner {6.0 66.0} street5 {-30.0 30.0}]
 foreach k {corner street5 5 6 7} {
   if {[dict exists $street_x $k]} {
-    set left [ord::microns_to_dbu [expr {[dict get $street_x $k] - 30.0}]]
-    set right [ord::microns_to_dbu [expr {[dict get $street_x $k] + 30.0}]]
+    lassign [dict get $window $k] west east
+    set left [ord::microns_to_dbu [expr {[dict get $street_x $k] + $west}]]
+    set right [ord::microns_to_dbu [expr {[dict get $street_x $k] + $east}]]
     set low [ord::microns_to_dbu $street_low]
     set high [ord::microns_to_dbu $street_high]
   } else {
