@@ -903,6 +903,12 @@ and mclk and 1.111 ns between pclk and mclk. It keeps a Gray pointer's bits with
 other. The path from each synchronizer stage to the next is held to 265 ps (clock to output, wire and
 setup) by a ``set_max_delay``, which keeps the resolution time below. The reset pins are bounded at 1.0 ns to every synchronizer.
 
+The scan ports have one more exception. In func ``scan_en`` is 0, so a scan input reaches only the
+unselected input of its chain's first flop, and no one samples a scan output. Setup is left out on
+these ports in func (``set_false_path -setup``), because the chain of a far partition ends about 800 um
+from the west edge, more than one nclk cycle of wire. Their hold checks stay, and shift times every
+scan port against its own chain's clock at 10 ns.
+
 Synchronizer MTBF
 ~~~~~~~~~~~~~~~~~
 

@@ -132,6 +132,26 @@ standard-cell area of the level, macros and partitions aside.
      - not run
      - 50,707 cells (synthesis), 7,067 of the flops scanned
 
+   * - lanes for channels 6 and 7, SLVT clock trees, upper mesh 2 um (B)
+     - top, 89f2879 flow
+     - detailed route and GDS
+     - -99.1 / -225.6 on the global routes; sign-off run: -122.8 (nclk) routed
+     - -4,586 (mclk, global routes)
+     - -50.2 ps at FF (sign-off run, routed)
+     - 2,274 tracks (global route)
+     - about 80 router markers away from the notch pins, 6 shorts
+     - 50,707 cells (synthesis)
+
+   * - top scan chains, tap delay chains, M5 straps, corner stages east of the trunk (M)
+     - top, 5882182
+     - detailed route and GDS
+     - -31.7 / -146.2 routed; -31.1 / -77.2 flat
+     - -612.8 (mclk, routed)
+     - +8.8 / -0.8 ps (FF, routed)
+     - 1,378 tracks (global route)
+     - none away from the notch pins (12,168 pin-against-notch markers)
+     - 50,707 cells (synthesis), 15.27% SLVT routed
+
 Records
 -------
 
@@ -144,5 +164,7 @@ Records
 * ``top_cts.rst``: the top's trunk, clock tree and global routes, the bank paths and the street height.
 * ``top_route.rst``: the bank row, the repair on the global routes, the fabric port budgets, the first
   detailed routes of the top, its flat timing and its first whole sign-off run.
+* ``top_closure.rst``: bus lanes, SLVT clock trees, the upper mesh and M5 straps, the tap delay chains and
+  the corner stages, the routed top and its whole sign-off run.
 * ``top_scan.rst``: the top's own scan chains and its ``scan_en`` and ``test_mode`` trees, with timing
   before and after.

@@ -214,3 +214,47 @@ select into the bank controllers (-16.6 ps) and ``u_order`` into them (-10.0 ps)
 had missed by 114 ps: it has 22 logic levels in the cycle that the protocol fixes, so it moves with
 placement. The nclk misses are the fabric ports: inputs 23 to 88 ps over, outputs 99 to 172 ps (the
 outputs count their budget from the partition's nclk pin, pessimistic by the partition's 166 ps).
+
+Routed top M
+------------
+
+M was routed in detail in 97 seconds on 10 threads. The router ended with 12,168 markers, all of
+them the pin-against-notch pairs (6,084 reported as DRT-9950); none lies anywhere else, and the flow's
+extraction kept its parasitics for the first time. On the sign-off command's parasitics
+(``make top-final-report``) and flat across both levels (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - routed top of ``top_route.rst``
+     - routed top M
+   * - mclk setup at SS, top (failing endpoints)
+     - -331.7 ps (744)
+     - -31.7 ps (47), ``u_chan7`` into ``u_order``
+   * - nclk setup at SS, top
+     - -281.5 ps
+     - -146.2 ps (fabric ports)
+   * - hold at FF, top, mclk / nclk
+     - -33.0 / -5.8 ps
+     - +8.8 / -0.8 ps
+   * - mclk port spread at SS / FF
+     - 34.9 ps / not read
+     - 25.9 ps / 21.0 ps
+   * - flat mclk insertion and skew at SS
+     - 631.0 ps, 126.4 ps
+     - 563.3 ps, 70.9 ps
+   * - flat setup at SS, mclk / nclk
+     - -751.6 / -591.8 ps
+     - -31.1 / -77.2 ps
+   * - flat fabric budgets, inputs / outputs
+     - -60 to -148 ps / -66 to +170 ps
+     - -28 to -77 ps / -0.8 to +210 ps
+   * - SLVT share
+     - not measured
+     - 15.27% (top), 8.84% (partition)
+
+The flat check also reports mclk hold at -329.2 ps at SS on the controller ports' inputs into the
+partitions (``ddr*_wready``), while its own port budget table gives those ports +124 ps of hold from the
+mean arrival at their registers. This has not been traced yet. The scan shift passes through the top's
+eight chains on the routed netlist (7,067 flops, ``make scan-shift-top``).
