@@ -254,7 +254,12 @@ extraction kept its parasitics for the first time. On the sign-off command's par
      - not measured
      - 15.27% (top), 8.84% (partition)
 
-The flat check also reports mclk hold at -329.2 ps at SS on the controller ports' inputs into the
-partitions (``ddr*_wready``), while its own port budget table gives those ports +124 ps of hold from the
-mean arrival at their registers. This has not been traced yet. The scan shift passes through the top's
-eight chains on the routed netlist (7,067 flops, ``make scan-shift-top``).
+The flat check first reported mclk hold at -329.2 ps at SS. Its worst path was ``scan_in[68]`` into the
+first flop of a top chain: the check reads the constraints with the tree not built, so the scan ports
+kept the ideal clock, where the fabric, controller and APB ports are timed again from their registers.
+The check now times each scan port from the register at its end of the chain, with the constraints'
+budget for the mode. Hold then passes in all four sessions (+46.7 ps at SS, +17.3 ps at FF), and the
+fast corner and slow shift pass whole; slow func fails on setup only (mclk -31.1 ps, the fabric inputs,
+and -37.8 ps on the bound of ``mrst_n`` into partition 0's reset synchronizer). The case that must fail
+still fails. The scan shift passes through the top's eight chains on the routed netlist (7,067 flops,
+``make scan-shift-top``).

@@ -233,6 +233,47 @@ foreach {group clock budget} $budgets {
   lappend port_lines [list $group $clock $budget [llength $middles] $mean [get_full_name $reference]]
 }
 
+# SCAN PORTS
+# Each scan port is timed again from the register at its end of the chain (the first flop for an input,
+# the last for an output), with wou_top.sdc's budget for the mode. The ends are found on hold paths, since
+# func leaves setup out on these ports. Left on the ideal clock, the top's own
+# chain inputs missed hold by 330 ps in this check, against +124 ps on the controller ports beside them.
+set scan_budget [expr {$mode eq "shift" ? 2000 : 200}]
+set scan_ports 0
+foreach port [get_ports -quiet {scan_in* scan_out*}] {
+  set input [expr {[get_property $port direction] eq "input"}]
+  if {$input} {
+    set cells [far_cells [find_timing_paths -from $port -path_delay min -group_path_count 100 \
+      -endpoint_path_count 1 -slack_max 1e30] endpoint]
+  } else {
+    set cells [far_cells [find_timing_paths -to $port -path_delay min -group_path_count 100 \
+      -endpoint_path_count 100 -unique_paths_to_endpoint -slack_max 1e30] startpoint]
+  }
+  set ends [lmap cell $cells { expr {[dict exists $registers $cell] ? [dict get $registers $cell] : [continue]} }]
+  if {[llength $ends] != 1} {
+    lappend failures "scan port [get_full_name $port] reaches [llength $ends] registers, not one"
+    continue
+  }
+  lassign [lindex $ends 0] clock pin
+  foreach other {mclk nclk pclk} {
+    if {$input} {
+      unset_input_delay -clock $other $port
+    } else {
+      unset_output_delay -clock $other $port
+    }
+  }
+  if {$input} {
+    set_input_delay -clock $clock -reference_pin $pin -max $scan_budget $port
+    set_input_delay -clock $clock -reference_pin $pin -min 0 $port
+  } else {
+    set_output_delay -clock $clock -reference_pin $pin -max $scan_budget $port
+    set_output_delay -clock $clock -reference_pin $pin -min 0 $port
+  }
+  incr scan_ports
+}
+lappend lines "scan ports timed from the register at their end of the chain: $scan_ports"
+lappend lines ""
+
 # SETUP AND HOLD
 lappend lines "SETUP AND HOLD"
 lappend lines [format "%-14s %-6s %10s %12s %8s" group check WNS TNS failing]
