@@ -481,7 +481,8 @@ partitions.
      - how we meet it
    * - mclk insertion from the pin
      - at most 600 ps
-     - trunk and binary tree about 220 ps to the taps, partition tree about 200 ps more (estimates)
+     - trunk and binary tree about 220 ps to the taps, partition tree about 200 ps more (plan estimates;
+       measured below)
    * - mclk skew, flat over both levels
      - at most 100 ps
      - 30 ps spread of the partition ports, 40 ps inside a partition, top leaves within 30 ps of the
@@ -498,6 +499,15 @@ partitions.
 
 The partition is one hardened block, so its internal insertion is the same in all eight copies, and the
 flat skew is the port spread plus the partition's own skew plus the offset of the top's leaves.
+
+Equal stages alone did not hold the ports together on the routes. The street west of the trunk's middle
+node is crowded, and on the global routes the west half of the trunk came 20 to 200 ps after the east
+half, depending on what stood around the node. Two measures keep the spread. The bus stages at the
+inner corner stand east of the trunk's rise, clear of the node. Each tap has a chain of two delay buffers
+ahead of it, and after global routing each chain is lengthened or shortened until its port meets the
+ports' mean, within half a buffer. Both trees use SLVT buffers: the trunk takes 353 to 379 ps to the
+ports and the partition tree 181 to 190 ps more at SS on the routed top, so the latest mclk register
+sits at 563 ps (flat timing).
 
 Each gate's enable register is a leaf of the top's balanced tree, not a flop at the tap, so it stays
 inside the skew limit. The enable then launches late (at a leaf, about 425 ps) against the gate's early
