@@ -583,9 +583,12 @@ package wou_ref;
       mrst_active = 0;
     endfunction
 
-    // nrst_n: no B for any accepted AW; unfinished writes may or may not be sent.
-    function void nrst_fall();
+    // nrst_n: no B for any accepted AW; unfinished writes may or may not be sent. Returns the channels
+    // that owed no B.
+    function bit [CHANNELS-1:0] nrst_fall();
+      bit [CHANNELS-1:0] answered;
       for (int c = 0; c < CHANNELS; c++) begin
+        answered[c] = b_queue[c].size() == 0;
         for (int i = 0; i < b_queue[c].size(); i++) begin
           b_queue[c][i].b_expected = 0;
         end
@@ -602,6 +605,7 @@ package wou_ref;
           end
         end
       end
+      return answered;
     endfunction
 
     // A write that the fabric dropped before its AW handshake.

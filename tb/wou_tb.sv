@@ -451,6 +451,7 @@ module wou_tb;
     mrst_fall_time = $realtime;
     if (live) begin
       bit [CH-1:0] presented;
+      ready_mrst_fall();
       for (int c = 0; c < CH; c++) begin
         presented[c] = axi_bvalid[c] === 1'b1;
       end
@@ -475,8 +476,12 @@ module wou_tb;
   always @(negedge nrst_n) begin
     nrst_fall_time = $realtime;
     if (live) begin
+      bit [CH-1:0] answered;
       $display("nrst_n falls at %0.3f ns", $realtime);
-      model.nrst_fall();
+      // The ready check takes the channels that owed no B from the model's return value. Reading the
+      // queues itself raced their deletion, and the simulator may move a read past the call.
+      answered = model.nrst_fall();
+      ready_nrst_fall(answered);
       for (int c = 0; c < CH; c++) begin
         if (aw_cur[c] != null) begin
           aw_busy[aw_cur[c].stream] = 0;
@@ -548,7 +553,7 @@ module wou_tb;
 
   // Resets that overlap are followed as one. A reset that falls after the release of the last one but
   // before its readies rose is checked only for readies held low.
-  function automatic void ready_close(bit quiet [CH]);
+  function automatic void ready_close(bit [CH-1:0] quiet);
     for (int c = 0; c < CH; c++) begin
       ready_known[c] = quiet[c] && !ready_following;
       ready_closed[c] = 1'b1;
@@ -580,32 +585,20 @@ module wou_tb;
     join_none
   endtask
 
-  always @(negedge mrst_n) begin
-    bit quiet [CH];
-    if (live) begin
-      m_reset_number++;
-      ready_m_part = 1'b1;
-      ready_m_clear = -1.0;
-      for (int c = 0; c < CH; c++) begin
-        quiet[c] = 1'b1;
-      end
-      ready_close(quiet);
-    end
-  end
+  function automatic void ready_mrst_fall();
+    m_reset_number++;
+    ready_m_part = 1'b1;
+    ready_m_clear = -1.0;
+    ready_close('1);
+  endfunction
 
   // Only a channel with every accepted AW answered finishes its recovery within the reset.
-  always @(negedge nrst_n) begin
-    bit quiet [CH];
-    if (live) begin
-      n_reset_number++;
-      ready_n_part = 1'b1;
-      ready_n_clear = -1.0;
-      for (int c = 0; c < CH; c++) begin
-        quiet[c] = ready_m_part || model.b_queue[c].size() == 0;
-      end
-      ready_close(quiet);
-    end
-  end
+  function automatic void ready_nrst_fall(bit [CH-1:0] answered);
+    n_reset_number++;
+    ready_n_part = 1'b1;
+    ready_n_clear = -1.0;
+    ready_close(answered | {CH{ready_m_part}});
+  endfunction
 
   always @(posedge mrst_n) begin
     int number;
