@@ -525,6 +525,7 @@ module wou_tb;
   realtime ready_m_clear = -1.0;          // earliest clear edge that each reset allows
   realtime ready_n_clear = -1.0;
   realtime ready_drop = -1.0;             // mclk edge that ends the clear
+  realtime ready_close_time = -1.0;
   bit      ready_closed [CH];             // readies must stay low
   bit      ready_known [CH];              // the edge of the rise is known
   int      ready_edges [CH];              // nclk edges since ready_drop
@@ -552,13 +553,17 @@ module wou_tb;
   endtask
 
   // Resets that overlap are followed as one. A reset that falls after the release of the last one but
-  // before its readies rose is checked only for readies held low.
+  // before its readies rose is checked only for readies held low. Two resets that fall in the same time
+  // step close as one, in whichever order the simulator takes them.
   function automatic void ready_close(bit [CH-1:0] quiet);
+    bit again;
+    again = $realtime == ready_close_time;
     for (int c = 0; c < CH; c++) begin
-      ready_known[c] = quiet[c] && !ready_following;
+      ready_known[c] = quiet[c] && (again ? ready_known[c] : !ready_following);
       ready_closed[c] = 1'b1;
       ready_edges[c] = 0;
     end
+    ready_close_time = $realtime;
     ready_following = 1'b0;
     ready_drop = -1.0;
   endfunction
@@ -597,7 +602,7 @@ module wou_tb;
     n_reset_number++;
     ready_n_part = 1'b1;
     ready_n_clear = -1.0;
-    ready_close(answered | {CH{ready_m_part}});
+    ready_close(answered | {CH{ready_m_part || !mrst_n}});
   endfunction
 
   always @(posedge mrst_n) begin
