@@ -451,6 +451,7 @@ module wou_tb;
     mrst_fall_time = $realtime;
     if (live) begin
       bit [CH-1:0] presented;
+      ready_mrst_fall();
       for (int c = 0; c < CH; c++) begin
         presented[c] = axi_bvalid[c] === 1'b1;
       end
@@ -475,8 +476,12 @@ module wou_tb;
   always @(negedge nrst_n) begin
     nrst_fall_time = $realtime;
     if (live) begin
+      bit [CH-1:0] answered;
       $display("nrst_n falls at %0.3f ns", $realtime);
-      model.nrst_fall();
+      // The ready check takes the channels that owed no B from the model's return value. Reading the
+      // queues itself raced their deletion, and the simulator may move a read past the call.
+      answered = model.nrst_fall();
+      ready_nrst_fall(answered);
       for (int c = 0; c < CH; c++) begin
         if (aw_cur[c] != null) begin
           aw_busy[aw_cur[c].stream] = 0;
@@ -520,6 +525,7 @@ module wou_tb;
   realtime ready_m_clear = -1.0;          // earliest clear edge that each reset allows
   realtime ready_n_clear = -1.0;
   realtime ready_drop = -1.0;             // mclk edge that ends the clear
+  realtime ready_close_time = -1.0;
   bit      ready_closed [CH];             // readies must stay low
   bit      ready_known [CH];              // the edge of the rise is known
   int      ready_edges [CH];              // nclk edges since ready_drop
@@ -547,13 +553,17 @@ module wou_tb;
   endtask
 
   // Resets that overlap are followed as one. A reset that falls after the release of the last one but
-  // before its readies rose is checked only for readies held low.
-  function automatic void ready_close(bit quiet [CH]);
+  // before its readies rose is checked only for readies held low. Two resets that fall in the same time
+  // step close as one, in whichever order the simulator takes them.
+  function automatic void ready_close(bit [CH-1:0] quiet);
+    bit again;
+    again = $realtime == ready_close_time;
     for (int c = 0; c < CH; c++) begin
-      ready_known[c] = quiet[c] && !ready_following;
+      ready_known[c] = quiet[c] && (again ? ready_known[c] : !ready_following);
       ready_closed[c] = 1'b1;
       ready_edges[c] = 0;
     end
+    ready_close_time = $realtime;
     ready_following = 1'b0;
     ready_drop = -1.0;
   endfunction
@@ -580,32 +590,20 @@ module wou_tb;
     join_none
   endtask
 
-  always @(negedge mrst_n) begin
-    bit quiet [CH];
-    if (live) begin
-      m_reset_number++;
-      ready_m_part = 1'b1;
-      ready_m_clear = -1.0;
-      for (int c = 0; c < CH; c++) begin
-        quiet[c] = 1'b1;
-      end
-      ready_close(quiet);
-    end
-  end
+  function automatic void ready_mrst_fall();
+    m_reset_number++;
+    ready_m_part = 1'b1;
+    ready_m_clear = -1.0;
+    ready_close('1);
+  endfunction
 
   // Only a channel with every accepted AW answered finishes its recovery within the reset.
-  always @(negedge nrst_n) begin
-    bit quiet [CH];
-    if (live) begin
-      n_reset_number++;
-      ready_n_part = 1'b1;
-      ready_n_clear = -1.0;
-      for (int c = 0; c < CH; c++) begin
-        quiet[c] = ready_m_part || model.b_queue[c].size() == 0;
-      end
-      ready_close(quiet);
-    end
-  end
+  function automatic void ready_nrst_fall(bit [CH-1:0] answered);
+    n_reset_number++;
+    ready_n_part = 1'b1;
+    ready_n_clear = -1.0;
+    ready_close(answered | {CH{ready_m_part || !mrst_n}});
+  endfunction
 
   always @(posedge mrst_n) begin
     int number;
