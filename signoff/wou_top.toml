@@ -108,6 +108,14 @@ from = ["mrst_n", "nrst_n", "prst_n"]
 modes = ["func"]
 reason = "raw resets of the three domains, each synchronized locally"
 
+# In func the chains are still, and the constraints leave setup out on the scan ports
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["u_chan*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in func, so a scan input reaches only the unselected input of its chain's first flop inside the partition"
+
 [[crossing]]
 scheme = "other"
 from = ["mrst_n", "nrst_n", "prst_n"]
