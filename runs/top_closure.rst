@@ -263,3 +263,29 @@ fast corner and slow shift pass whole; slow func fails on setup only (mclk -31.1
 and -37.8 ps on the bound of ``mrst_n`` into partition 0's reset synchronizer). The case that must fail
 still fails. The scan shift passes through the top's eight chains on the routed netlist (7,067 flops,
 ``make scan-shift-top``).
+
+Whole sign-off run on M
+-----------------------
+
+The sign-off command ran on M as a whole (``--record``, 4 jobs). After 106 minutes it had read 137 of
+the DRC deck's 922 windows, with no check of routing, LVS or the timing audits reported, so it was
+stopped; it recorded nothing. Its lines up to then::
+
+    PASS  size, structure, design, placement, equiv, grid, rtl, bench, gatesim, macros, parasitics,
+          corners, power, mutants
+    FAIL  crossings  scan_in to u_chan*.scan_in in func, unlisted (64 crossings)
+    ERROR coverage   run test=nrst does not pass: awready 0 at nclk edge 19 after the release of nrst_n
+    OPEN  electrical slew/func/SS: 43 pins over, worst load_slew412234/A 0.400 ns (at most 0.32)
+    OPEN  slack      setup/func/SS -81.8 ps, axi1_awvalid to u_chan1 (499 of 21,628 endpoints)
+                     output_setup/func/SS -146.1 ps, u_chan1/axi_awready to axi1_awready
+                     hold/func/FF and hold/shift/FF -0.8 ps, axi5_wvalid to u_chan5 (2 endpoints)
+    FAIL  ir         only on the pending row, which no longer had a failure under it:
+                     0.93% on VDD and 0.94% on VSS (limit 2.2%)
+
+``structure`` passes with the top's own chains, and ``ir`` from 3.1% to 0.94% with the M8, M9 and M5
+straps. ``crossings`` failed because the constraints now leave setup out on the scan ports in func, so
+the check took the partitions' scan inputs for asynchronous ones; they are listed now as a crossing of
+kind ``other`` in func with that reason. ``coverage`` failed on the bench's reset check, whose model
+cleared its queues before the check read them in the coverage build; the bench was fixed after the run
+and coverage passes on both levels in runs of their own. The partition's own whole run failed coverage
+the same way, so ``levels`` fails at the top until that run is repeated.
