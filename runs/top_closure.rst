@@ -296,8 +296,8 @@ After the crossing entry and the bench fix, the remaining checks ran on M in run
     fail wells: 2504 n-wells reach no tap (fill every row): 743.796,92.07 um, 850.5,92.07 um, ...
 
 The places lie inside the partitions, whose own run passes LVS on the same GDS; this is not yet traced.
-The routing check, which runs the open router's checker afresh in tiles, had read 16 tiles when the
-session's time ran out and found 346 markers there (206 end-of-line keep-out, 45 metal spacing, 37 min
+The routing check, which runs the open router's checker afresh in tiles, had read 16 tiles when it was
+stopped, and found 346 markers there (206 end-of-line keep-out, 45 metal spacing, 37 min
 width, 37 end-of-line, 21 corner spacing; 105 on M3, 96 on M5, 64 on M4), none of which the router
 itself had reported. The timing audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``) had not
 reported either; they passed in the last whole run on the previous routed top.
