@@ -296,8 +296,9 @@ After the crossing entry and the bench fix, the remaining checks ran on M in run
     fail wells: 2504 n-wells reach no tap (fill every row): 743.796,92.07 um, 850.5,92.07 um, ...
 
 The places lie inside the partitions, whose own run passes LVS on the same GDS; this is not yet traced.
-The routing check, which runs the open router's checker afresh in tiles, had read 16 tiles when it was
-stopped, and found 346 markers there (206 end-of-line keep-out, 45 metal spacing, 37 min
-width, 37 end-of-line, 21 corner spacing; 105 on M3, 96 on M5, 64 on M4), none of which the router
-itself had reported. The timing audits (``clocks``, ``sdc``, ``constrained``, ``exceptions``) had not
-reported either; they passed in the last whole run on the previous routed top.
+``routing`` passes (5 of 5) in 48 minutes. The raw reports of its tiles hold 518 markers, none of
+which the check counts (its help says that markers at the tiles' edges are left out; we did not sort
+them), and it notes that nets with a non-default rule were held to the LEF's spacing. ``levels`` stays
+open: the partition's recorded run failed. The timing audits (``clocks``, ``sdc``, ``constrained``,
+``exceptions``) had not reported when this record was written; they passed in the last whole run on the
+previous routed top.
