@@ -64,9 +64,16 @@ set wire_ps_per_um 0.5
 set mclk_outside [at_mean_arrival mclk]
 set nclk_outside [at_mean_arrival nclk]
 
-# AXI slave: 450 ps outside the top, plus at least 384 um of top wire from the west-facing notch edge
-# to partition 0 (192 ps), rounded up
-set axi_budget 650
+# AXI slave: 450 ps outside the top, plus the top's wire and what the top's own timing of these ports
+# costs. On the routed top the longest fabric wires, to partitions 0 and 1, ran about 460 um and took up
+# to 280 ps with repair's buffers. The top's repeater chains are planned at 190 ps, taken here with 10 ps
+# of margin. An input also loses 31 ps at the top, where its delay launches on the late clock at the
+# partition's nclk pin and the register captures on the early one. An output is timed at the top from
+# that pin, so its budget also carries the partition's mean register arrival of 166 ps, less the 31 ps
+# of common clock path that the top gives back.
+set top_fabric_wire 200
+set axi_input_budget [expr {450 + $top_fabric_wire + 31}]
+set axi_output_budget [expr {450 + $top_fabric_wire + 166 - 31}]
 
 # Controller port: 440 ps outside the top, plus about 80 um from the south edge to the ddr_ pins
 set ddr_budget [expr {440 + 80 * $wire_ps_per_um}]
@@ -96,7 +103,8 @@ set nclk_scan [expr {0.4 * $nclk_period}]
 
 # Shift mode has no port budgets: every port gets the scan ports' 4 ns at the 10 ns shift clock
 if {$mode eq "shift"} {
-  set axi_budget $nclk_scan
+  set axi_input_budget $nclk_scan
+  set axi_output_budget $nclk_scan
   set ddr_budget $mclk_scan
   set mclk_split $mclk_scan
   set nclk_split $nclk_scan
@@ -105,9 +113,9 @@ if {$mode eq "shift"} {
   set read_data_budget $mclk_scan
 }
 
-set_input_delay {*}$nclk_outside -max $axi_budget $axi_inputs
+set_input_delay {*}$nclk_outside -max $axi_input_budget $axi_inputs
 set_input_delay {*}$nclk_outside -min 0 $axi_inputs
-set_output_delay {*}$nclk_outside -max $axi_budget $axi_outputs
+set_output_delay {*}$nclk_outside -max $axi_output_budget $axi_outputs
 set_output_delay {*}$nclk_outside -min 0 $axi_outputs
 
 set_input_delay {*}$mclk_outside -max $ddr_budget $ddr_inputs

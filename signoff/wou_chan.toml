@@ -48,8 +48,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "axi*"
 modes = ["func"]
-input_ns = [0.0, 0.650]
-output_ns = [0.0, 0.650]
+input_ns = [0.0, 0.681]
+output_ns = [0.0, 0.785]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
