@@ -817,7 +817,8 @@ pessimistic by the partition's insertion. The flat timing check times every port
 arrival at its own registers, as the budgets are meant.
 
 The partition's budgets follow from the top's and from the top wire to each partition pin. They stand
-in the partition's own configuration and are estimates until the first top placement.
+in the partition's own configuration. The fabric budgets were set again from the routed top
+(``runs/fabric_ports.rst``); the others are the estimates made before the first top placement.
 
 .. list-table::
    :header-rows: 1
@@ -825,9 +826,16 @@ in the partition's own configuration and are estimates until the first top place
    * - partition ports
      - outside delay (estimate)
      - basis
-   * - ``axi_``
-     - 650 ps
-     - 450 ps plus about 200 ps for the 384 um from the notch edge to partition 0
+   * - ``axi_`` inputs
+     - 681 ps
+     - 450 ps, 200 ps for the top's repeated wire from the notch edge to partitions 0 and 1 (about
+       460 um), and 31 ps of clock variation at the top, where the input delay launches on the late
+       clock at the partition's nclk pin and the register captures on the early one
+   * - ``axi_`` outputs
+     - 785 ps
+     - 450 ps and the same 200 ps of wire, plus the partition's mean register arrival of 166 ps, which
+       the top's pin-referenced timing of an output does not give back, less the 31 ps of common clock
+       path that it does
    * - ``ddr_``
      - 480 ps
      - 440 ps plus 40 ps for the 80 um from the south edge

@@ -66,10 +66,19 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(WOU_TOP_DIR)/post_place.tcl
 export CORNER_REPEATER = BUFx6f_ASAP7_75t_L
 
+# Repeater chains on the fabric wires of channels 0 to 3, a stage about every 115 um west of the inner
+# corner's logic
+export FABRIC_REPEATER = BUFx16f_ASAP7_75t_SL
+export FABRIC_SEGMENT_UM = 115
+export FABRIC_CLEAR_UM = 190
+
 # REPAIR AFTER PLACEMENT
 # The regional gates' enable registers move next to their gates first, so that repair buffers their new wires
 export PRE_RESIZE_TCL = $(WOU_TOP_DIR)/enables.tcl
 export PRE_DETAIL_PLACE_TCL = $(WOU_TOP_DIR)/taps.tcl
+# On the sign-off command's parasitics of the routed top 43 pins were over the 320 ps slew limit, up to
+# 400 ps, where the flow's estimates had passed them; repair aims 20% below the limit
+export SLEW_MARGIN = 20
 
 # CORNERS
 # The flow takes CORNERS = slow fast from the clock tree on (flow/top.mk); placement stays at the slow corner

@@ -153,18 +153,35 @@ set bank [$db findMaster fakeram_256x128]
 set bank_top [expr {[outline::bank_row_y $d] + [ord::dbu_to_microns [$bank getHeight]]}]
 set low [expr {$arm_h + 0.5}]
 set high [expr {[dict get $d die_h] - [dict get $d inset]}]
+
+# The handshakes and the write response of all four channels come first, nearest the inner corner. Their
+# paths inside the partition are the longest of the port: 270 to 380 ps from the clock to the ready and
+# B outputs, 150 to 170 ps of setup on the valids, against 45 to 135 ps on the data.
+set handshakes {axi_awvalid axi_awready axi_wvalid axi_wready axi_wlast axi_bvalid axi_bready axi_bresp* axi_bid*}
+proc handshake {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 set wishes {}
 set count 0
-for {set c 0} {$c < 4} {incr c} {
-  set group {}
-  foreach name [ports axi${c}_*] {
-    regsub "^axi${c}_" $name axi_ inner
-    lappend group [list $name [dict get $part_x $inner]]
-  }
-  # Higher on the edge for pins further west in the partition, so that the wires do not cross
-  foreach pin [lsort -real -decreasing -index 1 $group] {
-    lappend wishes [list [lindex $pin 0] $count]
-    incr count
+foreach first {1 0} {
+  for {set c 0} {$c < 4} {incr c} {
+    set group {}
+    foreach name [ports axi${c}_*] {
+      regsub "^axi${c}_" $name axi_ inner
+      if {[handshake $inner $handshakes] == $first} {
+        lappend group [list $name [dict get $part_x $inner]]
+      }
+    }
+    # Higher on the edge for pins further west in the partition, so that the wires do not cross
+    foreach pin [lsort -real -decreasing -index 1 $group] {
+      lappend wishes [list [lindex $pin 0] $count]
+      incr count
+    }
   }
 }
 set slots [concat [track_slots M4 [expr {$bank_top + 2.0}] $high 2] [track_slots M6 $low $high 1]]

@@ -27,6 +27,7 @@ foreach inst [$block getInsts] {
 puts "post_place: $moved cells moved out of the notch"
 
 source $::env(WOU_TOP_DIR)/repeaters.tcl
+source $::env(WOU_TOP_DIR)/fabric.tcl
 source $::env(WOU_TOP_DIR)/scan_trees.tcl
 
 # Netlist for the scan shift check
