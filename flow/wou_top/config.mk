@@ -70,7 +70,11 @@ export CORNER_REPEATER = BUFx6f_ASAP7_75t_L
 # corner's logic
 export FABRIC_REPEATER = BUFx16f_ASAP7_75t_SL
 export FABRIC_SEGMENT_UM = 115
-export FABRIC_CLEAR_UM = 190
+export FABRIC_CLEAR_UM = 120
+
+# The same stages on the zero events and AW error flags from the partitions to the admission logic,
+# along the street just above the partitions
+export EVENT_STREET_OFFSET_UM = 10
 
 # REPAIR AFTER PLACEMENT
 # The regional gates' enable registers move next to their gates first, so that repair buffers their new wires
@@ -124,6 +128,10 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/post_grt.tcl
+
+# DETAILED ROUTE
+# Nets of the markers between nets are routed again once
+export POST_DETAIL_ROUTE_TCL = $(WOU_TOP_DIR)/post_route.tcl
 
 # FINAL
 # The platform leaves M8 and M9 without resistance, which stops the final report's supply analysis

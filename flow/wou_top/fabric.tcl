@@ -40,6 +40,12 @@ proc port_buffer_home {net partition x y side} {
   foreach iterm [$net getITerms] {
     set buffer [$iterm getInst]
     if {$buffer eq $partition} continue
+    # The port buffer of channels 0 to 3 drives the wire across the clear region alone, so it is as
+    # strong as the stages and repair keeps it
+    if {$side eq "east"} {
+      $buffer swapMaster [[ord::get_db] findMaster $::env(FABRIC_REPEATER)]
+      set_dont_touch [get_cells [$buffer getName]]
+    }
     set master [$buffer getMaster]
     set gap [ord::microns_to_dbu 2.0]
     set x [ord::microns_to_dbu $x]

@@ -34,6 +34,15 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells wou_chan -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid partition -layers {M5 M6}
 
+# Over the partitions M6 straps come every 5.4 um, in line with the top's own. The sign-off command
+# draws each partition's 25.8 mW at one point, its centre, and at 10.8 um the top read 2.47% there,
+# against 0.16% in the channels beside it. The grid over a partition replaces the top's straps there.
+set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
+set partition_y [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_chan0] getBBox] yMin]]
+set partition_offset [expr {fmod(1.5 + $core_y - ($partition_y - 1.0) + 5.4 * 10, 5.4)}]
+add_pdn_stripe -grid partition -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset $partition_offset
+add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
+
 # BANK MACROS
 # Supply pins are M4 bars across the macro: M5 straps over it join them to the mesh
 define_pdn_grid -name bank -macro -cells fakeram_256x128 -voltage_domains CORE -halo 1.0
