@@ -1,0 +1,139 @@
+Fabric ports, order events and the partitions' supply
+=====================================================
+
+These runs start from the routed top M of ``top_closure.rst``, whose whole sign-off run failed on the
+fabric ports, the partitions' zero events into the admission logic, 43 slews and the top's static drop.
+Figures are the flow's stage reports at the slow corner with global-route parasitics and 5% derates,
+unless a line names the sign-off command. Macro paths rest on the typical-only bank view and are
+estimates.
+
+Whole sign-off run on M
+-----------------------
+
+The whole run on M finished (``--record``, 10 jobs, 2 h 28 min, DRC on all 922 windows). Its verdict
+was SIGNOFF FAIL with 23 checks passed::
+
+    FAIL  ir           2.47% on VDD, 2.43% on VSS (top share 2.2%), at the partitions' centres
+    FAIL  drc, levels  only on pending rows that no longer had a failure under them
+    OPEN  lvs          wells: 2504 n-wells reach no tap
+    OPEN  slack        setup/func/SS -81.8 ps, axi1_awvalid to u_chan1/axi_awvalid (499 endpoints)
+                       output_setup/func/SS -146.1 ps, u_chan1/axi_awready to axi1_awready
+                       hold/func/FF -0.8 ps, axi5_wvalid to u_chan5/axi_wvalid
+    OPEN  electrical   43 pins over the 320 ps slew limit, worst 400 ps at load_slew412234/A
+
+The 2,504 n-wells are the 313 row-long n-wells of each of the eight partitions. Their taps lie inside
+``wou_chan``, which the top's LVS traces to its pins only, and the partition's own run passes the same
+check on the same GDS, so the item stands as a limit of the command. The drop rose from the 0.94% of
+the earlier run because each partition now counts with the 25.78 mW of its own run.
+
+Fabric ports
+------------
+
+A fabric input meets its register inside the partition. At the top its budget is what is left of the
+period after the 450 ps outside, the partition's mean register arrival behind its nclk pin, the
+uncertainty, the partition's setup arc and the clock variation on the trunk. The old partition's
+setup arcs were 122 to 172 ps on the handshakes and 43 to 136 ps on ``wdata``, and the top's wires to
+partitions 0 and 1 run about 460 um from the west-facing notch edge. Repair buffered them with BUFx6f
+and BUFx12f every 50 to 90 um, up to 282 ps, and global placement left the port buffers up to 480 um
+from their ports.
+
+We moved 200 ps of the port paths from the partition to the top: the partition's fabric budgets became
+681 ps in and 785 ps out (the specification's partition budget table). The partition routed on them
+(P) passed its whole sign-off run, setup +4.3 ps and hold +15.8 ps, at 24.81 mW.
+
+At the top, the fabric wires of channels 0 to 3 got chains of SLVT BUFx16f every 115 um, kept through
+repair, and the handshake pins of those channels moved to the low end of the west-facing notch edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - mclk / nclk WNS at global route (ps)
+     - overflow (tracks)
+     - outcome
+   * - M
+     - none (routed top of ``top_closure.rst``)
+     - -66.5 / -171.9
+     - 1,378
+     - reference
+   * - Q
+     - partition P, new pins, no chains
+     - -237.5 / -123.7
+     - 2,637
+     - the mclk trunk's ports spread 85.5 ps (limit 30 ps); rejected
+   * - N1
+     - chains from the notch edge on
+     - -163.7 / not read
+     - about 1,540
+     - stages among the admission logic and bank controllers cost mclk; rejected
+   * - N2
+     - first stage 190 um west of the notch edge
+     - -53.7 / -70.4
+     - 2,469
+     - routed with 19 markers between nets (7 shorts) in the street below the inner corner
+   * - N3
+     - first stage at 120 um, port buffers BUFx16f and kept
+     - -50.1 / -54.1
+     - 2,448
+     - routed with 20 markers between nets, so the flow's extraction refused the layout
+
+In N3 the worst nclk path was ``axi0_bready``. The chain itself took 184 ps, but two BUFx2 hold buffers
+(66 ps at SS) stood ahead of the port buffer. The top counted the inputs' hold budget from the
+partition's nclk pin, where the partition's hold arc (46 ps at FF), the 10 ps uncertainty and 19 ps of
+trunk variation asked for about 75 ps of wire at FF. By the budgets' own rule an input's data may change
+no earlier than the mean clock arrival at its port registers, which is 101 ps behind the pin at FF in
+the routed partition P. The constraints now give the fabric inputs that minimum delay, and the means
+follow P (157 ps at SS, 101 at FF, against 166 and 106 for the earlier partition).
+
+Order events
+------------
+
+The mclk misses of N2 and N3 were the partitions' zero events into the stale-event filter of the
+admission logic (56 of 72 failing endpoints in N2), and in N3 the AW error flag of channel 6 into the
+APB error counter at the west end (-11 ps). The filter's gates stand 300 to 440 um along the street::
+
+    u_chan7/ord_zero_valid (wou_chan)            455.9  821.4   clock to output from the pin
+    load_slew457624 .. rebuffer464667 (9 x BUFx12f_SL)    1161.2
+    _18340_ (OR3x2) .. u_order.fact_entry[37] D           1573.2
+    slack                                                  -50.1
+
+The zero event cannot be registered at the top before the filter, since the release latency has no
+spare cycle. These wires now get the fabric wires' stages, up from the pin to the street, along it and
+over to the mean place of their loads (``flow/wou_top/events.tcl``).
+
+Router markers
+--------------
+
+N2 and N3 each left about 20 markers between nets in the street at x = 482 to 493 um, y = 175 to
+195 um, where 576 corner repeaters, 429 hold buffers and 245 repair buffers stand in a window of
+24 x 32 um. A second detailed route of only those nets, with every other wire kept, cleared all 20 on
+N3's routes, but only with another seed: the notch's 12,168 markers keep the count the same from one
+start to the next, and the router then only counts. The route step now does this once
+(``flow/wou_top/post_route.tcl``).
+
+The partitions' supply
+----------------------
+
+The sign-off command draws each partition's power at one point, its centre. On M the partition's
+node read 17.3 mV of drop, while the top's cells in the channel beside partition 3 read 1.1 mV
+(0.16%). Nearly all of the 2.47% is the path from the top's M6 straps through the partition's M5 pins
+to that point. We repeated the command's analysis with OpenROAD on its own database of M, with grid
+variants:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD drop
+   * - M (M6 every 10.8 um, M7 0.544 um)
+     - 2.47%
+   * - M6 every 5.4 um everywhere
+     - 1.72%
+   * - M7 1.088 um wide
+     - 2.30%
+   * - both
+     - 1.58%
+
+M6 over the street carries the buses along it, so the denser M6 stands only over the partitions, in
+the partitions' macro grid, which replaces the top's straps there.
