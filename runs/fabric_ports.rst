@@ -134,6 +134,8 @@ variants:
      - 2.30%
    * - both
      - 1.58%
+   * - M6 every 5.4 um over the partitions only
+     - 1.74%
 
 M6 over the street carries the buses along it, so the denser M6 stands only over the partitions, in
 the partitions' macro grid, which replaces the top's straps there.

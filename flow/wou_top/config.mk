@@ -72,9 +72,9 @@ export FABRIC_REPEATER = BUFx16f_ASAP7_75t_SL
 export FABRIC_SEGMENT_UM = 115
 export FABRIC_CLEAR_UM = 120
 
-# The same stages on the zero events and AW error flags from the partitions to the admission logic,
-# along the street just above the partitions
-export EVENT_STREET_OFFSET_UM = 10
+# The same stages on the zero events and AW error flags from the partitions, along the middle of the
+# street, clear of the trunk at its foot
+export EVENT_STREET_OFFSET_UM = 30
 
 # REPAIR AFTER PLACEMENT
 # The regional gates' enable registers move next to their gates first, so that repair buffers their new wires

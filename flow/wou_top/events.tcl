@@ -10,10 +10,12 @@ set d [outline::derive [ord::dbu_to_microns [$part getWidth]] [ord::dbu_to_micro
 # gates sit 300 to 440 um along the street, so these wires run up to 500 um, and 1,000 um to the
 # counter. Repair buffered them with eight or nine BUFx12f (340 ps on the zero event of channel 7),
 # which left them 50 ps short. Each gets the fabric wires' strong stages instead, up from its pin to
-# the street, along the street and over to the mean place of its loads.
+# the middle of the street, along it and over to the mean place of its loads. At 10 um into the street
+# the stages stood among the trunk's buffers, and the trunk's routes to partitions 2 and 3 came 20 ps late.
 set segment $::env(FABRIC_SEGMENT_UM)
 set buffer_cell [lindex [get_lib_cells */$::env(FABRIC_REPEATER)] 0]
 set street_y [expr {[dict get $d slot_y] + [dict get $d part_h] + $::env(EVENT_STREET_OFFSET_UM)}]
+set pin_clear 4.0
 
 # Point at distance s along the path from a partition pin up to the street, along it and to the loads
 proc event_point {path s} {
@@ -60,11 +62,12 @@ for {set c 0} {$c < 8} {incr c} {
     set length [expr {abs($street_y - $pin_y) + abs($load_x - $pin_x) + abs($load_y - $street_y)}]
     if {$length <= $segment} continue
 
-    # Each stage goes in right after the partition pin, the one nearest the loads first
-    set stages [expr {int(floor($length / $segment))}]
+    # Each stage goes in right after the partition pin, the one nearest the loads first. The first
+    # stands at the pin: the partition's output took 42 ps more when it drove the first 67 um itself.
+    set stages [expr {int(ceil(($length - $pin_clear) / $segment))}]
     set driver_pin [get_pins u_chan$c/$name]
     for {set k $stages} {$k >= 1} {incr k -1} {
-      set at [event_point $path [expr {$length * ($k - 0.5) / $stages}]]
+      set at [event_point $path [expr {$pin_clear + $segment * ($k - 1)}]]
       set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects $driver_pin] \
         -location $at -buffer_name event_rep -net_name event_net]
       lappend event_repeaters $buffer

@@ -34,9 +34,10 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 define_pdn_grid -name partition -macro -cells wou_chan -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid partition -layers {M5 M6}
 
-# Over the partitions M6 straps come every 5.4 um, in line with the top's own. The sign-off command
-# draws each partition's 25.8 mW at one point, its centre, and at 10.8 um the top read 2.47% there,
-# against 0.16% in the channels beside it. The grid over a partition replaces the top's straps there.
+# Over the partitions M6 straps come every 5.4 um, in a grid of their own that replaces the top's
+# there. The sign-off command draws each partition's 25.8 mW at one point, its centre. With the top's
+# straps every 10.8 um it read 2.47% at that point, against 0.16% in the channels beside the partition,
+# and an estimate with these read 1.74%.
 set core_y [ord::dbu_to_microns [[[ord::get_db_block] getCoreArea] yMin]]
 set partition_y [ord::dbu_to_microns [[[[ord::get_db_block] findInst u_chan0] getBBox] yMin]]
 set partition_offset [expr {fmod(1.5 + $core_y - ($partition_y - 1.0) + 5.4 * 10, 5.4)}]
