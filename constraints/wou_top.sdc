@@ -72,13 +72,11 @@ source /opt/signoff/sdc.tcl
 # The fabric ports' registers sit inside the partitions, which the mean arrival leaves out, so at this
 # level it would count from the ideal clock at the pin. Each channel's ports count from its partition's
 # nclk pin instead, behind which the routed partition's registers have a mean late arrival of 157 ps at
-# SS and 101 ps at FF. An input's window opens and closes that much later, the slow figure on its setup
-# budget and the fast one on its hold budget, which holds at both corners. Counted from the pin, the
-# fabric inputs needed about 75 ps of wire at FF (the partition's hold arc of 46 ps, the uncertainty and
-# the trunk's variation), and hold repair put up to 66 ps of slow buffers into their setup paths. An
-# output's hold window opens later by the fast figure. An output keeps its whole setup budget from the
-# pin, which is pessimistic by the partition's insertion. The flat timing check counts both from the
-# registers.
+# SS and 101 ps at FF. An input gets the slow figure on top of its budget, and an output's hold window
+# opens later by the fast one, which holds at both corners. The minimum delay of an input must stay 0
+# as written, so its hold window is pessimistic by the fast figure. An output keeps its whole setup budget
+# from the pin, which is pessimistic by the partition's insertion. The flat timing check counts both from
+# the registers themselves.
 set partition_nclk_mean 157
 set partition_nclk_mean_fast 101
 proc partition_nclk {c} {
@@ -91,7 +89,7 @@ for {set c 0} {$c < 8} {incr c} {
   set inputs [get_ports -filter "direction == input" axi${c}_*]
   set outputs [get_ports -filter "direction == output" axi${c}_*]
   set_input_delay {*}[partition_nclk $c] -max [expr {450 + $partition_nclk_mean}] $inputs
-  set_input_delay {*}[partition_nclk $c] -min $partition_nclk_mean_fast $inputs
+  set_input_delay {*}[partition_nclk $c] -min 0 $inputs
   set_output_delay {*}[partition_nclk $c] -max 450 $outputs
   set_output_delay {*}[partition_nclk $c] -min [expr {-$partition_nclk_mean_fast}] $outputs
 }

@@ -139,3 +139,15 @@ variants:
 
 M6 over the street carries the buses along it, so the denser M6 stands only over the partitions, in
 the partitions' macro grid, which replaces the top's straps there.
+
+Run R
+-----
+
+R took these together on partition P: the inputs' hold budget from the fast mean, the event stages,
+the denser M6 over the partitions and the second routing of marker nets. Its first try (R1) reached
+global route with mclk -65.3 ps (76 endpoints), nclk -47.7 ps (71 endpoints) and 2,101 tracks over,
+but the trunk check failed: the mclk ports spread 34.8 ps, partitions 2 and 3 late by 20 ps and 4 and 5
+early by 15 ps. The event stages stood 10 um into the street, at y = 187 um, among the trunk's level
+buffers (y = 186 um) between partitions 2 and 4. The worst mclk path showed a second fault: the first
+stage stood 67 um from the pin, and the partition's output took 498.5 ps against 455.9 ps in N3.
+The stages now start at the pin and run along the middle of the street, 30 um in (R2).

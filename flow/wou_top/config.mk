@@ -72,10 +72,6 @@ export FABRIC_REPEATER = BUFx16f_ASAP7_75t_SL
 export FABRIC_SEGMENT_UM = 115
 export FABRIC_CLEAR_UM = 120
 
-# The same stages on the zero events and AW error flags from the partitions, along the middle of the
-# street, clear of the trunk at its foot
-export EVENT_STREET_OFFSET_UM = 30
-
 # REPAIR AFTER PLACEMENT
 # The regional gates' enable registers move next to their gates first, so that repair buffers their new wires
 export PRE_RESIZE_TCL = $(WOU_TOP_DIR)/enables.tcl
@@ -120,6 +116,8 @@ export POST_CTS_TCL = $(WOU_TOP_DIR)/post_cts.tcl
 # Hold at the fast corner read +12.9 ps on the global routes with a margin of 10, and -50.2 ps in the
 # sign-off command's run on the detailed routes (controller acknowledgments into the partitions)
 export HOLD_SLACK_MARGIN = 60
+# The fabric inputs' own margin, on their wires alone (hold.tcl)
+export FABRIC_HOLD_MARGIN = 15
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE

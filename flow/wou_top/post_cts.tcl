@@ -19,5 +19,8 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+source $::env(WOU_TOP_DIR)/hold.tcl
+hold::hold_fabric_inputs
 repair_timing_helper
+hold::repair_fabric_inputs
 detailed_placement

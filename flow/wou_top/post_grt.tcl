@@ -13,7 +13,10 @@ clocks::balance_branches global_routing
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -skip_pin_swap -setup_margin 0
+source $::env(WOU_TOP_DIR)/hold.tcl
+hold::hold_fabric_inputs
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+hold::repair_fabric_inputs
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

@@ -28,7 +28,6 @@ puts "post_place: $moved cells moved out of the notch"
 
 source $::env(WOU_TOP_DIR)/repeaters.tcl
 source $::env(WOU_TOP_DIR)/fabric.tcl
-source $::env(WOU_TOP_DIR)/events.tcl
 source $::env(WOU_TOP_DIR)/scan_trees.tcl
 
 # Netlist for the scan shift check
