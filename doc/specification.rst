@@ -810,13 +810,14 @@ tree cancels. They apply in ``func`` only, with minimum delays of 0, ``BUFx2_ASA
 
 At the top the fabric ports' registers sit inside the partitions, and the sign-off command's mean
 arrival leaves hardened blocks out. The top's constraints therefore count each channel's fabric ports
-from its partition's nclk pin. An input's window moves by the partition's mean register arrival behind
-that pin: its setup budget grows by the slow figure (157 ps in the routed partition) and its hold budget
-by the fast one (101 ps), which holds at both corners. Counted from the pin alone, the fabric inputs
-needed about 75 ps of delay at FF on the top, and hold repair put up to 66 ps of slow buffers into their
-setup paths. An output's hold window opens later by the fast figure. An output keeps the whole 450 ps
-from the pin, which is pessimistic by the partition's insertion. The flat timing check times every port
-group from the mean arrival at its own registers, as the budgets are meant.
+from its partition's nclk pin. An input's budget grows by the partition's mean register arrival behind
+that pin (157 ps at SS in the routed partition, the slow figure at every corner), and an output's hold
+window opens later by the fast figure (101 ps), which holds at both corners. An input's minimum delay
+stays 0 as written, counted from the pin, so its hold window is pessimistic by the fast figure. The
+flow therefore repairs hold on the fabric inputs' wires with a margin of their own (15 ps) instead of
+the general 60 ps, which had put up to 66 ps of slow buffers into their setup paths. An output keeps the
+whole 450 ps from the pin, which is pessimistic by the partition's insertion. The flat timing check
+times every port group from the mean arrival at its own registers, as the budgets are meant.
 
 The partition's budgets follow from the top's and from the top wire to each partition pin. They stand
 in the partition's own configuration. The fabric budgets were set again from the routed top

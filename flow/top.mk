@@ -107,7 +107,7 @@ CHAN_LIB_FAST ?= $(CHAN_VIEW_DIR)/wou_chan_fast.lib
 CHAN_GDS ?= $(CHAN_VIEW_DIR)/wou_chan.gds
 TOP_FAST_LIB_FILES = $(subst _SS_,_FF_,$(TOP_LIB_FILES))
 TOP_LATE = $(TOP_ORFS) CORNERS="slow fast" CHAN_LIB_FAST=$(CHAN_LIB_FAST) CHAN_GDS=$(CHAN_GDS)
-TOP_HOOKS = $(addprefix $(TOP_DIR)/flow/wou_top/,clocks.tcl cts_trunk.tcl post_cts.tcl fastroute.tcl)
+TOP_HOOKS = $(addprefix $(TOP_DIR)/flow/wou_top/,clocks.tcl cts_trunk.tcl post_cts.tcl hold.tcl fastroute.tcl)
 
 # The eight partition clock ports must lie within 30 ps of one another
 TOP_TRUNK_SETTINGS = PARTITIONS=8 TRUNK_SPREAD_PS=30 $(TOP_LAYERS) \

@@ -143,11 +143,58 @@ the partitions' macro grid, which replaces the top's straps there.
 Run R
 -----
 
-R took these together on partition P: the inputs' hold budget from the fast mean, the event stages,
-the denser M6 over the partitions and the second routing of marker nets. Its first try (R1) reached
-global route with mclk -65.3 ps (76 endpoints), nclk -47.7 ps (71 endpoints) and 2,101 tracks over,
-but the trunk check failed: the mclk ports spread 34.8 ps, partitions 2 and 3 late by 20 ps and 4 and 5
-early by 15 ps. The event stages stood 10 um into the street, at y = 187 um, among the trunk's level
-buffers (y = 186 um) between partitions 2 and 4. The worst mclk path showed a second fault: the first
-stage stood 67 um from the pin, and the partition's output took 498.5 ps against 455.9 ps in N3.
-The stages now start at the pin and run along the middle of the street, 30 um in (R2).
+R took these together on partition P: the event stages, the denser M6 over the partitions, the second
+routing of marker nets, and the fabric inputs' hold budget counted from the partition's fast mean
+register arrival (a minimum input delay of 101 ps from the pin).
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - mclk / nclk WNS at global route (ps)
+     - overflow (tracks)
+     - outcome
+   * - R1
+     - event stages 10 um into the street, the first 67 um from the pin
+     - -65.3 / -47.7
+     - 2,101
+     - mclk ports spread 34.8 ps (limit 30 ps); rejected
+   * - R2
+     - event stages from the pin on, 30 um into the street
+     - -173.3 / -40.0
+     - not read
+     - mclk ports spread 31.0 ps at FF; rejected
+   * - R3
+     - no event stages, minimum input delay 0, fabric hold margin 15 ps
+     - see below
+     -
+     -
+
+In R1 the event stages stood at y = 187 um, among the trunk's level buffers (y = 186 um) between
+partitions 2 and 4; partitions 2 and 3 came 20 ps late and 4 and 5 15 ps early. The first stage stood
+67 um from the pin, and the partition's output took 498.5 ps against 455.9 ps in N3. In R2 the stages
+were fast (five of them, 242 ps for 520 um), but the zero event then fanned out from its last stage to
+35 gates of the filter spread over 140 um of the street, through four more buffers (170 ps) and
+300 ps of filter logic::
+
+    u_chan7/ord_zero_valid (wou_chan)              476.0   838.5
+    event_rep439987 .. event_rep439983 (5 x BUFx16f)       1080.3
+    load_slew463826 .. rebuffer469501 (7 buffers, OR3x1)   1363.3
+    _19913_ (OA331x1) .. u_order.fact_entry[19] D          1711.9   slack -173.3
+
+The cycle holds the partition's clock to output (456 to 498 ps from its pin), 400 um of wire and the
+filter, and the stages only moved where its fanout starts. Without them (N3) the placer keeps the
+filter's gates near the wire, and the path missed by 50 ps, so the stages were dropped. Only an RTL
+change that registers the zero event before the filter would close it, and the release latency has no
+spare cycle for that.
+
+The trunk's west half came late on the global routes in every run since N2: in R2 the west level-1
+buffer's input arrived 22 ps after the east one's (15 ps in N3) over the same length of wire, and the
+tap chains of partitions 2 and 3 could give back only one of their two delay buffers.
+
+The sign-off command's constraint check then refused the fabric inputs' minimum delay: it requires a
+minimum of at most 0 as written (``input_delay/func: [0.101, 0.607] ns as written at SS (min at most 0,
+max at least 0.45)``, seen in the early check of CI). The inputs keep 0, and the flow instead holds
+their wires through the general hold repair (margin 60 ps) and repairs them afterwards with 15 ps
+(``flow/wou_top/hold.tcl``).

@@ -159,7 +159,9 @@ namespace eval clocks {
     set chain [chain_from $start $prefix]
     set first [[[driver $start] getInst] getLocation]
     set last [[$block findInst $end] getLocation]
-    unset_dont_touch [concat [lmap inst $chain { $inst getName }] [lmap inst $chain { [[$inst findITerm A] getNet] getName }]]
+    if {[llength $chain]} {
+      unset_dont_touch [concat [lmap inst $chain { $inst getName }] [lmap inst $chain { [[$inst findITerm A] getNet] getName }]]
+    }
 
     set step 20.0
     set change 0
@@ -172,7 +174,7 @@ namespace eval clocks {
       }
       puts [format "clocks: %s at %.1f ps against %.1f ps, %d delay buffers" $prefix $mean $goal [llength $chain]]
       set change [expr {int(round(($goal - $mean) / $step))}]
-      set change [expr {max($change, 1 - [llength $chain])}]
+      set change [expr {max($change, -[llength $chain])}]
       if {$change == 0} break
       set before $mean
       if {$parasitics eq "global_routing"} {
@@ -180,7 +182,11 @@ namespace eval clocks {
       }
 
       for {set k 0} {$k < $change} {incr k} {
-        set head [[lindex $chain 0] findITerm A]
+        if {[llength $chain]} {
+          set head [[lindex $chain 0] findITerm A]
+        } else {
+          set head [[$block findInst $end] findITerm A]
+        }
         set index 1
         while {[$block findInst ${prefix}_added_$index] ne "NULL"} {
           incr index
@@ -220,12 +226,15 @@ namespace eval clocks {
         global_route -end_incremental
       }
     }
-    set_dont_touch [concat [lmap inst $chain { $inst getName }] [lmap inst $chain { [[$inst findITerm A] getNet] getName }]]
+    if {[llength $chain]} {
+      set_dont_touch [concat [lmap inst $chain { $inst getName }] [lmap inst $chain { [[$inst findITerm A] getNet] getName }]]
+    }
   }
 
   # The partitions' clock ports are to be clocked together. On the global routes the trunk's west half
   # came 30 to 90 ps after the east half where the street is crowded, so each tap's chain of delay
-  # buffers is set until its port meets the ports' mean, within half a buffer. Set to the latest port
+  # buffers is set until its port meets the ports' mean, within half a buffer. A chain may give back all
+  # of its buffers: kept at one, partition 2's port stayed 47 ps after the mean. Set to the latest port
   # instead, the chains crept up with every buffer added, and the ports came to 423 ps.
   proc port_mean {} {
     variable ports
