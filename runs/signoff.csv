@@ -7,16 +7,16 @@ wou_chan,bench_ready_edge_nrst_high,20
 wou_chan,bench_ready_edge_nrst_low,19
 wou_chan,bench_release_cycles,8
 wou_chan,bench_throughput_gbps,230.42
-wou_chan,cell_area_um2,10677.9
-wou_chan,core_area_um2,15662.1
-wou_chan,die_area_um2,16232
+wou_chan,cell_area_um2,10022.5
+wou_chan,core_area_um2,15696.2
+wou_chan,die_area_um2,16266.8
 wou_chan,excepted_endpoints,31384
 wou_chan,exceptions,12
-wou_chan,hold_slack_ns,0.013033
+wou_chan,hold_slack_ns,0.015823
 wou_chan,max_delays_ns,11.265
 wou_chan,period_ns,1.111
-wou_chan,power_mw,25.784
-wou_chan,setup_slack_ns,0.020398
-wou_chan,synth_cells,54637
+wou_chan,power_mw,24.8123
+wou_chan,setup_slack_ns,0.004302
+wou_chan,synth_cells,54532
 wou_chan,timed_endpoints,57877
-wou_chan,wire_length_um,392307
+wou_chan,wire_length_um,372399

@@ -200,6 +200,8 @@ namespace eval clocks {
         set head [lindex $chain 0]
         set output [[$head findITerm Y] getNet]
         set loads [lmap pin [$output getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+        # The last buffer's output is the tap's own input net, which the trunk holds
+        $output setDoNotTouch false
         odb::dbInst_destroy $head
         odb::dbNet_destroy $output
         foreach pin $loads {
