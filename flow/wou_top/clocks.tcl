@@ -159,6 +159,10 @@ namespace eval clocks {
     set chain [chain_from $start $prefix]
     set first [[[driver $start] getInst] getLocation]
     set last [[$block findInst $end] getLocation]
+    # The cell after the chain may be held, and its input is rewired when the chain is empty
+    set end_inst [$block findInst $end]
+    set end_held [$end_inst isDoNotTouch]
+    $end_inst setDoNotTouch false
     if {[llength $chain]} {
       unset_dont_touch [concat [lmap inst $chain { $inst getName }] [lmap inst $chain { [[$inst findITerm A] getNet] getName }]]
     }
@@ -228,6 +232,7 @@ namespace eval clocks {
         global_route -end_incremental
       }
     }
+    $end_inst setDoNotTouch $end_held
     if {[llength $chain]} {
       set_dont_touch [concat [lmap inst $chain { $inst getName }] [lmap inst $chain { [[$inst findITerm A] getNet] getName }]]
     }
