@@ -505,7 +505,9 @@ node is crowded, and on the global routes the west half of the trunk came 20 to 
 half, depending on what stood around the node. Two measures keep the spread. The bus stages at the
 inner corner stand east of the trunk's rise, clear of the node. Each tap has a chain of two delay buffers
 ahead of it, and after global routing each chain is lengthened or shortened until its port meets the
-ports' mean, within half a buffer. Both trees use SLVT buffers: the trunk takes 353 to 379 ps to the
+ports' mean, within half a buffer. A chain may give back both of its buffers, which the late west taps
+need. The balance is done at SS alone, so the spread at FF can come out wider, where the east taps'
+added buffers shrink more than the west half's wire. Both trees use SLVT buffers: the trunk takes 353 to 379 ps to the
 ports and the partition tree 181 to 190 ps more at SS on the routed top, so the latest mclk register
 sits at 563 ps (flat timing).
 
@@ -767,7 +769,10 @@ Both levels use VDD and VSS.
 * Partition. M1 and M2 rails under the rows, M3 and M5 straps, and the supply pins on M5 across the
   whole partition.
 * Top. M6 straps over the partitions feed their M5 pins, and an M6 to M9 mesh carries the current from
-  the bumps. The top's own rows have M1 and M2 rails tied up to the mesh.
+  the bumps. The top's own rows have M1 and M2 rails tied up to the mesh. Over the partitions the M6
+  straps come every 5.4 um, twice as dense as elsewhere, because the sign-off command draws each
+  partition's power at one point, its centre, and every via into the partition's pins near that point
+  counts.
 * Bumps. We model the die's bumps as 16 um pads on M9 in a 50 um array for each rail, with VSS offset by
   half a pitch in both directions. Each pad feeds every M9 strap of its rail under it, at five points
   along each strap. These are the top's voltage sources, so the top is not fed from all its straps.

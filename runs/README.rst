@@ -152,6 +152,61 @@ standard-cell area of the level, macros and partitions aside.
      - none away from the notch pins (12,168 pin-against-notch markers)
      - 50,707 cells (synthesis), 15.27% SLVT routed
 
+   * - partition on the fabric budgets of 681 and 785 ps (P)
+     - partition, 22dea3e
+     - GDS, abstract and views; whole sign-off run SIGNOFF PASS
+     - +4.3 ps over both clocks and modes
+     - 0
+     - +15.8 ps
+     - none
+     - 0 judged
+     - 10,022 (54,532 cells at synthesis)
+   * - fabric chains, first stage 190 um west of the notch edge (N2)
+     - top, f7a40ec
+     - detailed route
+     - -53.7 / -70.4 on the global routes
+     - not read
+     - not read
+     - 2,469 tracks (all with free tracks)
+     - 19 between nets, 7 shorts
+     - 50,707 cells (synthesis)
+   * - first stage at 120 um, strong port buffers (N3)
+     - top, f7a40ec with FABRIC_CLEAR_UM = 120
+     - detailed route
+     - -50.1 / -54.1 on the global routes
+     - -1,961 / -1,808
+     - +12.0 / +1.1 ps (FF, global routes)
+     - 2,448 tracks
+     - 20 between nets
+     - 50,707 cells (synthesis)
+   * - order event stages (R1, R2)
+     - top, a7d478f and c7e8e1b
+     - global route
+     - -65.3 / -47.7 (R1), -173.3 / -40.0 (R2)
+     - -2,521 / -875 (R1)
+     - not judged
+     - 2,101 tracks (R1)
+     - not routed
+     - trunk spread 34.8 and 31.0 ps; rejected
+   * - fabric hold margin, no event stages (R3)
+     - top, 5316aa0
+     - global route
+     - -58.3 / -61.8
+     - -1,207 / -4,308
+     - not judged
+     - 2,138 tracks
+     - not routed
+     - trunk spread 35.3 ps; rejected
+   * - tap chains may give back every buffer, denser M6 over the partitions (R4)
+     - top, b5b369d
+     - detailed route and GDS
+     - -44.8 / -53.9 on the global routes
+     - -930 / -4,393 (global routes)
+     - +6.3 / +3.5 ps (FF, global routes)
+     - 2,156 tracks (all with free tracks)
+     - none between nets (12,168 against the notch)
+     - 50,693 cells (synthesis)
+
 Records
 -------
 
@@ -166,5 +221,7 @@ Records
   detailed routes of the top, its flat timing and its first whole sign-off run.
 * ``top_closure.rst``: bus lanes, SLVT clock trees, the upper mesh and M5 straps, the tap delay chains and
   the corner stages, the routed top and its whole sign-off run.
+* ``fabric_ports.rst``: the whole sign-off run on M, the fabric port budgets and repeater chains, the
+  order event stages, the second routing of marker nets, the partitions' supply and the runs R1 to R4.
 * ``top_scan.rst``: the top's own scan chains and its ``scan_en`` and ``test_mode`` trees, with timing
   before and after.

@@ -167,9 +167,14 @@ register arrival (a minimum input delay of 101 ps from the pin).
      - mclk ports spread 31.0 ps at FF; rejected
    * - R3
      - no event stages, minimum input delay 0, fabric hold margin 15 ps
-     - see below
-     -
-     -
+     - -58.3 / -61.8
+     - 2,138
+     - mclk ports spread 35.3 ps, partition 2 47 ps after the mean; rejected
+   * - R4
+     - tap chains may give back all their delay buffers
+     - -44.8 / -53.9
+     - 2,156
+     - spread 28.0 ps at SS and 38.8 ps at FF on the global routes; routed
 
 In R1 the event stages stood at y = 187 um, among the trunk's level buffers (y = 186 um) between
 partitions 2 and 4; partitions 2 and 3 came 20 ps late and 4 and 5 15 ps early. The first stage stood
@@ -198,3 +203,13 @@ minimum of at most 0 as written (``input_delay/func: [0.101, 0.607] ns as writte
 max at least 0.45)``, seen in the early check of CI). The inputs keep 0, and the flow instead holds
 their wires through the general hold repair (margin 60 ps) and repairs them afterwards with 15 ps
 (``flow/wou_top/hold.tcl``).
+
+In R3 no hold buffer stood on a fabric input any more, and the worst nclk path was a chain stage on
+``axi0_awburst[1]`` that took 107.7 ps for its 115 um (26.8 fF) on the global routes. Partition 2's tap
+kept one of its two delay buffers and still came 47 ps after the ports' mean. In R4 a tap may give back
+both: partition 2's port then stood 28 ps after the mean with none, and the spread met the limit at SS
+(28.0 ps) but not at FF (38.8 ps), where the delay buffers added to the east taps shrink more than the
+west half's wire. The placement picture shows why the west half is slow: the street between partitions
+2 and 4 is the densest place of the top, with the admission logic's filter, the corner stages of the
+bus lanes and the lane drivers, and the trunk's routes there leave their layers. R4 was routed: the
+first detailed route left no marker between nets, so the second routing had nothing to do.
