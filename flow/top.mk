@@ -170,6 +170,23 @@ top-final-report:
 	export SPEF=$(TOP_SIGNOFF_SPEF); $(call top_trunk_report,6_final,spef,slow)
 	export SPEF=$(subst SS.spef,FF.spef,$(TOP_SIGNOFF_SPEF)); $(call top_trunk_report,6_final,spef,fast)
 
+# TRUNK ECO
+# The tap chains set again from the routed top's arrivals on the sign-off command's parasitics, with only
+# the nets that changed routed again (7_eco.odb, .def, .v and the flow's own extraction in 7_eco.spef)
+TOP_ECO = $(TOP_RESULTS)/7_eco
+.PHONY: top-eco-trunk
+top-eco-trunk: $(TOP_RESULTS)/6_final.odb
+	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< SPEF=$(TOP_SIGNOFF_SPEF) \
+	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
+	  TRUNK_DELAY_BUFFER=$(shell sed -n 's/^export TRUNK_DELAY_BUFFER = //p' $(TOP_CONFIG)) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_REPORTS)/7_eco_drc.rpt \
+	  ECO_DB=$(TOP_ECO).odb ECO_DEF=$(TOP_ECO).def ECO_NETLIST=$(TOP_ECO).v ECO_SPEF=$(TOP_ECO).spef \
+	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_trunk.tcl > $(TOP_REPORTS)/7_eco.log 2>&1 \
+	  || { tail -20 $(TOP_REPORTS)/7_eco.log; exit 1; }
+	grep "^eco_trunk:" $(TOP_REPORTS)/7_eco.log
+	export SPEF=$(TOP_ECO).spef; $(call top_trunk_report,7_eco,spef,slow); status=$$?; \
+	  export SPEF=$(TOP_ECO).spef; $(call top_trunk_report,7_eco,spef,fast) && exit $$status
+
 # TRUNK CHECK
 # The cases move the tap buffer of u_chan5's gate two partition pitches west, and cut u_chan2's mclk port off
 # its gate: the check must fail on each (exit 1 with its FAIL line), not pass or fail to run

@@ -213,3 +213,52 @@ west half's wire. The placement picture shows why the west half is slow: the str
 2 and 4 is the densest place of the top, with the admission logic's filter, the corner stages of the
 bus lanes and the lane drivers, and the trunk's routes there leave their layers. R4 was routed: the
 first detailed route left no marker between nets, so the second routing had nothing to do.
+
+Trunk on the detailed routes
+----------------------------
+
+On the sign-off command's parasitics of the routed R4 the trunk came out the other way round: the east
+half was late, and the ports spread 44.0 ps at SS (``make top-final-report``)::
+
+    u_chan0 344.2   u_chan1 345.3   u_chan2 358.6   u_chan3 353.8
+    u_chan4 386.5   u_chan5 382.9   u_chan6 375.3   u_chan7 388.2   spread 44.0 ps, mean 366.9 ps
+
+The global routes had priced the west half's wires 40 to 70 ps too high, and the chains had been set on
+them: partitions 0 to 3 gave back all their delay buffers and 4 to 7 took three or four. A chain is
+therefore set once more on the detailed routes, as an ECO (``make top-eco-trunk``, on 6_final.odb and
+the sign-off command's SS parasitics). From the measured delay of a delay buffer (19.3 ps) each tap got
+its change (+1 on partitions 0, 1 and 3, -1 on 4, 5 and 7), every other cell was locked, and only the
+14 nets that changed were routed again, with no marker between nets. On the flow's own extraction of
+the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - R4
+     - R4 with the trunk ECO
+   * - mclk port spread, SS
+     - 44.0 ps (sign-off parasitics)
+     - 21.9 ps
+   * - mclk port spread, FF
+     - not read
+     - 11.4 ps
+   * - latest top register, SS
+     - 573.2 ps
+     - 556.7 ps
+   * - mclk setup at SS (the flow's final report)
+     - -44.3 ps, 46 endpoints
+     - -18.8 ps, 7 endpoints
+   * - mclk / nclk hold at FF
+     - -1.4 / -3.1 ps
+     - +14.9 / -2.0 ps
+   * - nclk setup at SS
+     - -62.6 ps, 398 endpoints
+     - -60.7 ps, 423 endpoints
+
+The R4 column of the last three rows is the flow's final report on the sign-off command's parasitics;
+the ECO column is on the flow's own extraction, so small differences between the columns are not
+changes.
+
+The ECO's layout has no GDS yet and has not been through the sign-off command; the whole run below is
+on R4 as routed.

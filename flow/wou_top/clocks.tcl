@@ -149,16 +149,65 @@ namespace eval clocks {
     }
   }
 
+  # Adds change delay buffers at the head of a chain from the start net to the cell named end, or takes
+  # -change of them off, and returns the new chain
+  proc rechain {start prefix end chain change} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+    set first [[[driver $start] getInst] getLocation]
+    for {set k 0} {$k < $change} {incr k} {
+      if {[llength $chain]} {
+        set head [[lindex $chain 0] findITerm A]
+      } else {
+        set head [[$block findInst $end] findITerm A]
+      }
+      set index 1
+      while {[$block findInst ${prefix}_added_$index] ne "NULL"} {
+        incr index
+      }
+      set output [buffer ${prefix}_added_$index $master {*}$first $start]
+      $head disconnect
+      $head connect $output
+      set chain [linsert $chain 0 [$block findInst ${prefix}_added_$index]]
+    }
+    for {set k 0} {$k > $change} {incr k -1} {
+      set head [lindex $chain 0]
+      set output [[$head findITerm Y] getNet]
+      set loads [lmap pin [$output getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+      # The last buffer's output is the tap's own input net, which the trunk holds
+      $output setDoNotTouch false
+      odb::dbInst_destroy $head
+      odb::dbNet_destroy $output
+      foreach pin $loads {
+        $pin connect $start
+      }
+      set chain [lrange $chain 1 end]
+    }
+    return $chain
+  }
+
+  # The chain evenly on the line from the start net's driver to the cell named end
+  proc spread_chain {chain start end} {
+    set first [[[driver $start] getInst] getLocation]
+    set last [[[ord::get_db_block] findInst $end] getLocation]
+    set count [llength $chain]
+    set index 1
+    foreach inst $chain {
+      set share [expr {double($index) / ($count + 1)}]
+      $inst setPlacementStatus PLACED
+      $inst setLocation [expr {round([lindex $first 0] + $share * ([lindex $last 0] - [lindex $first 0]))}] \
+        [expr {round([lindex $first 1] + $share * ([lindex $last 1] - [lindex $first 1]))}]
+      incr index
+    }
+  }
+
   # Adds delay buffers at the head of a chain, or takes them off, until the mean late arrival at the
   # measured pins is within half a buffer of the target (a script). The chain then stands evenly spread
   # between the start net's driver and the cell after it, and held. On global routes each change is
   # routed before it is measured.
   proc balance {parasitics start prefix end pins target} {
     set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
     set chain [chain_from $start $prefix]
-    set first [[[driver $start] getInst] getLocation]
-    set last [[$block findInst $end] getLocation]
     # The cell after the chain may be held, and its input is rewired when the chain is empty
     set end_inst [$block findInst $end]
     set end_held [$end_inst isDoNotTouch]
@@ -185,44 +234,8 @@ namespace eval clocks {
         global_route -start_incremental
       }
 
-      for {set k 0} {$k < $change} {incr k} {
-        if {[llength $chain]} {
-          set head [[lindex $chain 0] findITerm A]
-        } else {
-          set head [[$block findInst $end] findITerm A]
-        }
-        set index 1
-        while {[$block findInst ${prefix}_added_$index] ne "NULL"} {
-          incr index
-        }
-        set output [buffer ${prefix}_added_$index $master {*}$first $start]
-        $head disconnect
-        $head connect $output
-        set chain [linsert $chain 0 [$block findInst ${prefix}_added_$index]]
-      }
-      for {set k 0} {$k > $change} {incr k -1} {
-        set head [lindex $chain 0]
-        set output [[$head findITerm Y] getNet]
-        set loads [lmap pin [$output getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
-        # The last buffer's output is the tap's own input net, which the trunk holds
-        $output setDoNotTouch false
-        odb::dbInst_destroy $head
-        odb::dbNet_destroy $output
-        foreach pin $loads {
-          $pin connect $start
-        }
-        set chain [lrange $chain 1 end]
-      }
-
-      set count [llength $chain]
-      set index 1
-      foreach inst $chain {
-        set share [expr {double($index) / ($count + 1)}]
-        $inst setPlacementStatus PLACED
-        $inst setLocation [expr {round([lindex $first 0] + $share * ([lindex $last 0] - [lindex $first 0]))}] \
-          [expr {round([lindex $first 1] + $share * ([lindex $last 1] - [lindex $first 1]))}]
-        incr index
-      }
+      set chain [rechain $start $prefix $end $chain $change]
+      spread_chain $chain $start $end
       global_connect
       detailed_placement
       foreach inst $chain {

@@ -1,0 +1,114 @@
+# TRUNK ON THE DETAILED ROUTES
+# The tap chains are set on the global routes, which put the trunk's west half 30 to 50 ps late. On the
+# detailed routes of R4 it was the east half instead, and the ports spread 44.0 ps at SS. This ECO sets
+# each tap's chain once more from the extracted arrivals of the routed top, routes the nets it touched
+# and leaves every other wire as it was.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+read_spef $::env(SPEF)
+source $::env(WOU_TOP_DIR)/clocks.tcl
+
+# CHANGES PER TAP
+# One delay buffer's delay is measured on the routed chains themselves
+set block [ord::get_db_block]
+set ports [lmap partition [clocks::partitions] { get_pins [$partition getName]/mclk }]
+set mean [clocks::mean_late $ports]
+set delays {}
+foreach inst [$block getInsts] {
+  if {![string match mclk_trunk_tapdelay* [$inst getName]]} continue
+  set name [$inst getName]
+  lappend delays [expr {[get_property [get_pins $name/Y] arrival_max_rise] - [get_property [get_pins $name/A] arrival_max_rise]}]
+}
+if {![llength $delays]} {
+  error "eco_trunk: no tap delay buffer to measure"
+}
+set step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+puts [format "eco_trunk: ports' mean %.1f ps, a delay buffer %.1f ps" $mean $step]
+
+set plan {}
+foreach partition [clocks::partitions] {
+  set gate [clocks::gate_of $partition]
+  set tap [[clocks::driver [[$gate findITerm CLK] getNet]] getInst]
+  regexp {^mclk_trunk_tap(\d+)$} [$tap getName] -> index
+  set head [$tap findITerm A]
+  while {[string match mclk_trunk_tapdelay${index}_* [[set inst [[clocks::driver [$head getNet]] getInst]] getName]]} {
+    set head [$inst findITerm A]
+  }
+  set start [$head getNet]
+  set chain [clocks::chain_from $start mclk_trunk_tapdelay$index]
+  set late [get_property [get_pins [$partition getName]/mclk] arrival_max_rise]
+  set change [expr {max(int(round(($mean - $late) / $step)), -[llength $chain])}]
+  puts [format "eco_trunk: %s at %.1f ps, %d delay buffers, change %+d" [$partition getName] $late [llength $chain] $change]
+  lappend plan [list $start $index [$tap getName] $chain $change]
+}
+
+# EDITS
+# Every placed cell is locked, so that only the chains' buffers move
+set fillers [lsort -unique [lmap inst [$block getInsts] {
+  if {![string match FILLER_* [$inst getName]]} continue
+  [$inst getMaster] getName
+}]]
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set touched {}
+set moved {}
+global_route -start_incremental
+foreach entry $plan {
+  lassign $entry start index tap chain change
+  if {$change == 0} continue
+  set tap_inst [$block findInst $tap]
+  set tap_held [$tap_inst isDoNotTouch]
+  $tap_inst setDoNotTouch false
+  set start_held [$start isDoNotTouch]
+  $start setDoNotTouch false
+  foreach inst $chain {
+    $inst setDoNotTouch false
+    [[$inst findITerm Y] getNet] setDoNotTouch false
+  }
+  set chain [clocks::rechain $start mclk_trunk_tapdelay$index $tap $chain $change]
+  $start setDoNotTouch $start_held
+  clocks::spread_chain $chain $start $tap
+  foreach inst $chain {
+    lappend moved $inst
+    lappend touched [[$inst findITerm Y] getNet]
+  }
+  lappend touched $start [[$tap_inst findITerm A] getNet]
+  $tap_inst setDoNotTouch $tap_held
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $moved {
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch true
+  [[$inst findITerm A] getNet] setDoNotTouch true
+}
+foreach net [lsort -unique $touched] {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco_trunk: [llength $moved] delay buffers placed again, [llength [lsort -unique $touched]] nets routed again"
+
+# ROUTES, FILL AND OUTPUTS
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 7
+filler_placement $fillers
+global_connect
+write_db $::env(ECO_DB)
+write_def $::env(ECO_DEF)
+write_verilog $::env(ECO_NETLIST)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
