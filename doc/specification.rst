@@ -507,7 +507,9 @@ inner corner stand east of the trunk's rise, clear of the node. Each tap has a c
 ahead of it, and after global routing each chain is lengthened or shortened until its port meets the
 ports' mean, within half a buffer. A chain may give back both of its buffers, which the late west taps
 need. The balance is done at SS alone, so the spread at FF can come out wider, where the east taps'
-added buffers shrink more than the west half's wire. Both trees use SLVT buffers: the trunk takes 353 to 379 ps to the
+added buffers shrink more than the west half's wire. The global routes priced the west half's wires 40
+to 70 ps too high on the routed top, so the chains are set once more on the detailed routes, as an ECO
+that routes only the nets it changes. Both trees use SLVT buffers: the trunk takes 353 to 379 ps to the
 ports and the partition tree 181 to 190 ps more at SS on the routed top, so the latest mclk register
 sits at 563 ps (flat timing).
 
