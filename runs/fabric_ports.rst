@@ -262,3 +262,25 @@ changes.
 
 The ECO's layout has no GDS yet and has not been through the sign-off command; the whole run below is
 on R4 as routed.
+
+Whole sign-off run on R4
+------------------------
+
+The whole run on R4 as routed (``--record``, 10 jobs, 2 h 20 min) passed 25 checks, DRC (0 markers
+judged) and routing (0 router violations) among them. It failed only on the pending row for IR, which
+no longer had a failure under it, and stayed open on three checks::
+
+    PASS  ir           1.69% on VDD, 1.74% on VSS (top share 2.2%)
+    OPEN  slack        setup/func/SS -62.5 ps, axi0_wdata[87] to u_chan0 (437 of 21,627 endpoints)
+                       output_setup/func/SS -15.0 ps, u_chan0/axi_bvalid to axi0_bvalid (2 endpoints)
+                       hold/func/FF -3.2 ps, axi7_bready to u_chan7/axi_bready (5 endpoints)
+    OPEN  electrical   slew/func/SS: 75 pins over, worst u_order.event_stream[16]$_DFF_P_/D 422 ps
+    OPEN  lvs          wells: 2512 n-wells reach no tap (314 in each partition, as on M)
+
+Against M the fabric inputs gained 19 ps and the outputs 131 ps, the drop fell from 2.47% to 1.74%,
+and DRC, routing and levels, which M had failed or not reached, pass. The worst mclk path is partition
+7's zero event into the stale-event filter (-36.4 ps). The slews rose from 43 to 75 pins although the
+flow repairs with a 20% margin; their worst lies on the admission logic's event registers, on the
+sign-off command's parasitics. Flat timing of both levels (``make flat-timing``) gives mclk -43.6 ps
+and nclk -57.8 ps at SS in func, 571.7 ps of mclk insertion and 55.2 ps of skew; the fast corner and
+slow shift pass. The scan shift passes through the top's eight chains on R4's netlist.
