@@ -199,12 +199,12 @@ standard-cell area of the level, macros and partitions aside.
      - trunk spread 35.3 ps; rejected
    * - tap chains may give back every buffer, denser M6 over the partitions (R4)
      - top, b5b369d
-     - detailed route and GDS
-     - -44.8 / -53.9 on the global routes
+     - detailed route, GDS and whole sign-off run
+     - -44.8 / -53.9 on the global routes; sign-off run -36.4 / -62.5 routed
      - -930 / -4,393 (global routes)
-     - +6.3 / +3.5 ps (FF, global routes)
+     - -3.2 ps (FF, sign-off run, five fabric inputs)
      - 2,156 tracks (all with free tracks)
-     - none between nets (12,168 against the notch)
+     - 0 judged by the sign-off command (12,168 router markers against the notch)
      - 50,693 cells (synthesis)
 
 Records
