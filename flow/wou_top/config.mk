@@ -128,8 +128,11 @@ export PRE_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/post_grt.tcl
 
 # DETAILED ROUTE
-# Nets of the markers between nets are routed again once
+# Nets of the markers between nets are routed again once, and the routed design is repaired on its own
+# extraction
 export POST_DETAIL_ROUTE_TCL = $(WOU_TOP_DIR)/post_route.tcl
+export ROUTED_REPAIR ?= 1
+export ROUTED_HOLD_MARGIN = 10
 
 # FINAL
 # The platform leaves M8 and M9 without resistance, which stops the final report's supply analysis

@@ -45,3 +45,21 @@ if {[llength $nets] > 0} {
   set iterations [expr {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] ? $::env(DETAILED_ROUTE_END_ITERATION) : 64}]
   detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1 -or_seed 7
 }
+
+# REPAIR ON THE EXTRACTED ROUTES
+# The repairs before routing time the wires on estimates. On R4 the extraction of the routed top left
+# 75 pins over the slew limit at SS (long top wires behind partition outputs and repair buffers), and the
+# fabric chains took about 1 kOhm of their 3 kOhm in vias where the routes changed layer. The routed
+# design is repaired on its own extraction, with the platform's cut resistances, and the touched nets
+# are routed again.
+if {$::env(ROUTED_REPAIR)} {
+  set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  foreach {layer ohms} $cuts {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
+    -hold_margin $::env(ROUTED_HOLD_MARGIN) -route_args [list -or_seed 7]
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+}
