@@ -5,6 +5,10 @@
 # BUFx2 (66 ps at SS) stood ahead of the port buffer of axi0_bready, whose chain alone took 184 ps. So
 # the fabric inputs' wires are held through the general hold repair and get their own afterwards, with
 # FABRIC_HOLD_MARGIN.
+# The minimum input delay of 0 counts from the partition's nclk pin, 101 ps before its registers' mean
+# at FF, so a channel 4 to 7 input needs about 65 ps more at FF. On R4 repair gave it six RVT buffers,
+# 260 ps at SS, and the inputs missed setup by up to 22 ps. Their own repair uses FABRIC_HOLD_BUFFER
+# alone, a delay cell that is 1.75 times slower at SS than at FF, where the buffers were 3 times slower.
 namespace eval hold {
   variable held {}
 
@@ -34,6 +38,10 @@ namespace eval hold {
   proc repair_fabric_inputs {} {
     variable held
     unset_dont_touch $held
+    set_dont_use [get_lib_cells {*/BUF* */HB*}]
+    unset_dont_use [get_lib_cells */$::env(FABRIC_HOLD_BUFFER)]
     repair_timing -hold -hold_margin $::env(FABRIC_HOLD_MARGIN)
+    unset_dont_use [get_lib_cells {*/BUF* */HB*}]
+    set_dont_use $::env(DONT_USE_CELLS)
   }
 }

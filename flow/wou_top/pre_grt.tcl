@@ -1,3 +1,4 @@
 # LAYERS
 # The floorplan stored the routing layers and adjustments of its day; the clock layers have moved since
 source $::env(FASTROUTE_TCL)
+source $::env(WOU_TOP_DIR)/fabric_routes.tcl
