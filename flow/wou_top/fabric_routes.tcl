@@ -2,26 +2,17 @@
 # On R4 each stage of the channel 0 to 3 chains took 74 to 102 ps at SS on 30 to 37 fF. The extracted
 # wires had about 3 kOhm each, a third of it in 40 to 80 vias where the routes changed layer, and up to
 # a quarter of their length on M4, whose resistance per micron is 1.5 times that of M6. Every chain wire
-# keeps to M6 and M7, and the wires of chains longer than FABRIC_WIDE_UM are twice as wide.
+# keeps to M6 and M7. Wider wires are no help here: the router writes a wide rule on these layers as a
+# taper of the least width, because the cuts under it would have to be as wide as the metal.
 set block [ord::get_db_block]
-create_ndr -name fabric_wide -width {M6:M7 *2}
-
-# Centre of an instance pin's cell, in um
-proc fabric_place {iterm} {
-  set box [[$iterm getInst] getBBox]
-  list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
 
 set chain_nets {}
-set wide_nets {}
 for {set c 0} {$c < 4} {incr c} {
   set partition [$block findInst u_chan$c]
   foreach iterm [$partition getITerms] {
     if {![string match axi_* [[$iterm getMTerm] getName]] || [set net [$iterm getNet]] eq "NULL"} continue
     # From the partition pin along the repeaters to the port buffer
     set nets {}
-    set length 0.0
     set from $iterm
     while {1} {
       lappend nets $net
@@ -32,9 +23,6 @@ for {set c 0} {$c < 4} {incr c} {
         }
       }
       if {$next eq "" || [llength [$net getITerms]] != 2} break
-      lassign [fabric_place $from] x0 y0
-      lassign [fabric_place $next] x1 y1
-      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
       set buffer [$next getInst]
       if {![string match fabric_rep* [$buffer getName]]} break
       set onward ""
@@ -48,9 +36,6 @@ for {set c 0} {$c < 4} {incr c} {
     }
     if {[llength $nets] < 2} continue
     lappend chain_nets {*}$nets
-    if {$length > $::env(FABRIC_WIDE_UM)} {
-      lappend wide_nets {*}$nets
-    }
   }
 }
 if {![llength $chain_nets]} {
@@ -58,7 +43,4 @@ if {![llength $chain_nets]} {
 }
 
 set_net_routing -layers M6-M7 [get_nets [lmap net $chain_nets { $net getName }]]
-foreach net $wide_nets {
-  assign_ndr -ndr fabric_wide -net [$net getName]
-}
-puts "fabric_routes: [llength $chain_nets] chain wires on M6 and M7, [llength $wide_nets] of them twice as wide"
+puts "fabric_routes: [llength $chain_nets] chain wires on M6 and M7"
