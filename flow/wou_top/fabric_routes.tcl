@@ -27,7 +27,7 @@ for {set c 0} {$c < 4} {incr c} {
       if {![string match fabric_rep* [$buffer getName]]} break
       set onward ""
       foreach pin [$buffer getITerms] {
-        if {[$pin isSignal] && $pin ne $next && [$pin getNet] ne "NULL"} {
+        if {[$pin getSigType] eq "SIGNAL" && $pin ne $next && [$pin getNet] ne "NULL"} {
           set onward $pin
         }
       }
