@@ -86,10 +86,12 @@ signoff:
 	$(MAKE) scan-shift NETLIST=$(CHAN_RESULTS)/6_final.v || status=1; \
 	$(MAKE) slvt DEF=$(CHAN_RESULTS)/6_final.def || status=1; \
 	$(MAKE) top-place top-cts top-grt top-route top-final TOP_ROUTE_OVERFLOW=1 || status=1; \
-	$(MAKE) scan-shift-top NETLIST=$(TOP_RESULTS)/6_final.v || status=1; \
-	$(MAKE) top-image || status=1; \
+	$(MAKE) top-eco-trunk top-eco-gds || status=1; \
+	$(MAKE) scan-shift-top NETLIST=$(TOP_HANDOFF)/6_final.v || status=1; \
+	$(MAKE) top-image TOP_RESULTS=$(TOP_HANDOFF) || status=1; \
 	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wou_top || status=1; \
-	$(MAKE) top-final-report TOP_SIGNOFF_SPEF=$(abspath $(SIGNOFF_OUT))/wou_top/parasitics/SS.spef || status=1; \
-	$(MAKE) flat-timing TOP_NETLIST=$(TOP_RESULTS)/6_final.v TOP_SPEF=$(abspath $(SIGNOFF_OUT))/wou_top/parasitics/SS.spef \
+	$(MAKE) top-final-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS) \
+	  TOP_SIGNOFF_SPEF=$(abspath $(SIGNOFF_OUT))/wou_top/parasitics/SS.spef || status=1; \
+	$(MAKE) flat-timing TOP_NETLIST=$(TOP_HANDOFF)/6_final.v TOP_SPEF=$(abspath $(SIGNOFF_OUT))/wou_top/parasitics/SS.spef \
 	  || status=1; \
 	exit $$status

@@ -170,22 +170,36 @@ top-final-report:
 	export SPEF=$(TOP_SIGNOFF_SPEF); $(call top_trunk_report,6_final,spef,slow)
 	export SPEF=$(subst SS.spef,FF.spef,$(TOP_SIGNOFF_SPEF)); $(call top_trunk_report,6_final,spef,fast)
 
-# TRUNK ECO
-# The tap chains set again from the routed top's arrivals on the sign-off command's parasitics, with only
-# the nets that changed routed again (7_eco.odb, .def, .v and the flow's own extraction in 7_eco.spef)
-TOP_ECO = $(TOP_RESULTS)/7_eco
-.PHONY: top-eco-trunk
+# TRUNK ECO AND HAND-OFF LAYOUT
+# The tap chains set again from the routed top's extracted arrivals, with only the nets that changed
+# routed again. Its layout is the hand-off: the flow variant "eco" holds it under the final stage's names
+# (6_final.odb, .def, .v, .sdc, and the ECO's own extraction in 6_final.spef), and its GDS is streamed
+# and merged as the final stage's is.
+TOP_HANDOFF = $(TOP_BUILD)/results/asap7/wou_top/eco
+TOP_HANDOFF_REPORTS = $(TOP_BUILD)/reports/asap7/wou_top/eco
+.PHONY: top-eco-trunk top-eco-gds
 top-eco-trunk: $(TOP_RESULTS)/6_final.odb
-	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< SPEF=$(TOP_SIGNOFF_SPEF) \
+	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_REPORTS) $(TOP_BUILD)/logs/asap7/wou_top/eco
+	cp $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/6_final.sdc
+	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< \
 	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
 	  TRUNK_DELAY_BUFFER=$(shell sed -n 's/^export TRUNK_DELAY_BUFFER = //p' $(TOP_CONFIG)) \
-	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_REPORTS)/7_eco_drc.rpt \
-	  ECO_DB=$(TOP_ECO).odb ECO_DEF=$(TOP_ECO).def ECO_NETLIST=$(TOP_ECO).v ECO_SPEF=$(TOP_ECO).spef \
-	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_trunk.tcl > $(TOP_REPORTS)/7_eco.log 2>&1 \
-	  || { tail -20 $(TOP_REPORTS)/7_eco.log; exit 1; }
-	grep "^eco_trunk:" $(TOP_REPORTS)/7_eco.log
-	export SPEF=$(TOP_ECO).spef; $(call top_trunk_report,7_eco,spef,slow); status=$$?; \
-	  export SPEF=$(TOP_ECO).spef; $(call top_trunk_report,7_eco,spef,fast) && exit $$status
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_drc.rpt \
+	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
+	  ECO_SPEF=$(TOP_HANDOFF)/6_final.spef \
+	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_trunk.tcl > $(TOP_HANDOFF_REPORTS)/eco.log 2>&1 \
+	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco.log; exit 1; }
+	grep "^eco_trunk:" $(TOP_HANDOFF_REPORTS)/eco.log
+	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
+
+.PHONY: top-eco-report
+top-eco-report:
+	export SPEF=$(TOP_RESULTS)/6_final.spef; $(call top_stage_report,6_final,spef)
+	export SPEF=$(TOP_RESULTS)/6_final.spef; $(call top_trunk_report,6_final,spef,slow); status=$$?; \
+	  export SPEF=$(TOP_RESULTS)/6_final.spef; $(call top_trunk_report,6_final,spef,fast) && exit $$status
+
+top-eco-gds: $(TOP_HANDOFF)/6_final.def
+	$(TOP_LATE) FLOW_VARIANT=eco do-gds
 
 # TRUNK CHECK
 # The cases move the tap buffer of u_chan5's gate two partition pitches west, and cut u_chan2's mclk port off

@@ -158,10 +158,10 @@ slvt-case:
 
 # FLAT TIMING
 # Both levels flat, one corner and mode a session, each session alone (about 3 GB). The inputs default to
-# the routed partition and the routed top; TOP_NETLIST names the synthesized top elsewhere, so only a value
+# the routed partition and the hand-off top (after the trunk ECO); TOP_NETLIST names the synthesized top elsewhere, so only a value
 # given on the command line takes its place here.
 FLAT_DIR := $(CHECKS_BUILD)/flat_timing
-FLAT_TOP_RESULTS := $(CHECKS_ROOT)/build/top_flow/results/asap7/wou_top/base
+FLAT_TOP_RESULTS := $(CHECKS_ROOT)/build/top_flow/results/asap7/wou_top/eco
 FLAT_CHAN_RESULTS := $(CHECKS_ROOT)/build/chan_flow/orfs/results/asap7/wou_chan/base
 FLAT_TOP_NETLIST = $(if $(filter command line,$(origin TOP_NETLIST)),$(TOP_NETLIST),$(FLAT_TOP_RESULTS)/6_final.v)
 TOP_SPEF ?= $(FLAT_TOP_RESULTS)/6_final.spef

@@ -8,8 +8,9 @@ chan_views = "build/chan_flow/views"
 
 [files]
 synth = "$top_build/synth/wou_top.v"
-def = "$top_build/results/asap7/wou_top/base/6_final.def"
-gds = "$top_build/results/asap7/wou_top/base/6_final.gds"
+# The hand-off layout: the routed top after the trunk ECO
+def = "$top_build/results/asap7/wou_top/eco/6_final.def"
+gds = "$top_build/results/asap7/wou_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"

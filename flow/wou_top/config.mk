@@ -129,6 +129,7 @@ export PRE_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(WOU_TOP_DIR)/post_grt.tcl
 
 # DETAILED ROUTE
+export PRE_DETAIL_ROUTE_TCL = $(WOU_TOP_DIR)/pre_route.tcl
 # Nets of the markers between nets are routed again once, and the routed design is repaired on its own
 # extraction
 export POST_DETAIL_ROUTE_TCL = $(WOU_TOP_DIR)/post_route.tcl

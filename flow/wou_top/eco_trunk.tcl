@@ -10,7 +10,8 @@ read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-read_spef $::env(SPEF)
+source $::env(WOU_TOP_DIR)/cuts.tcl
+extract_parasitics -ext_model_file $::env(RCX_RULES)
 source $::env(WOU_TOP_DIR)/clocks.tcl
 
 # CHANGES PER TAP

@@ -46,6 +46,34 @@ if {[llength $nets] > 0} {
   detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1 -or_seed 7
 }
 
+# Wires in the notch, whose obstructions the route stage removed
+proc notch_wires {} {
+  source $::env(WOU_TOP_DIR)/outline.tcl
+  set block [ord::get_db_block]
+  set part [[ord::get_db] findMaster wou_chan]
+  set d [outline::derive [ord::dbu_to_microns [$part getWidth]] [ord::dbu_to_microns [$part getHeight]] \
+    $::env(STREET_UM)]
+  set notch_x [ord::microns_to_dbu [expr {[dict get $d die_w] / 2}]]
+  set notch_y [ord::microns_to_dbu [dict get $d arm_h]]
+  set inside {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    while {[set op [$decoder next]] != 12} {
+      if {$op == 4 || $op == 5} {
+        lassign [$decoder getPoint] x y
+        if {$x > $notch_x && $y > $notch_y} {
+          lappend inside [$net getName]
+          break
+        }
+      }
+    }
+  }
+  return $inside
+}
+
 # REPAIR ON THE EXTRACTED ROUTES
 # The repairs before routing time the wires on estimates. On R4 the extraction of the routed top left
 # 75 pins over the slew limit at SS (long top wires behind partition outputs and repair buffers), and the
@@ -53,13 +81,16 @@ if {[llength $nets] > 0} {
 # design is repaired on its own extraction, with the platform's cut resistances, and the touched nets
 # are routed again.
 if {$::env(ROUTED_REPAIR)} {
-  set cuts {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-  foreach {layer ohms} $cuts {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-  }
+  source $::env(WOU_TOP_DIR)/cuts.tcl
   repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
     -hold_margin $::env(ROUTED_HOLD_MARGIN) -route_args [list -or_seed 7]
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
 }
+
+set inside [notch_wires]
+if {[llength $inside]} {
+  error "post_route: [llength $inside] nets have wires in the notch, the first [lindex $inside 0]"
+}
+puts "post_route: no wire in the notch"
