@@ -71,7 +71,7 @@ export CORNER_REPEATER = BUFx6f_ASAP7_75t_L
 export FABRIC_REPEATER = BUFx16f_ASAP7_75t_SL
 export FABRIC_SEGMENT_UM = 115
 export FABRIC_CLEAR_UM = 120
-export FABRIC_HOLD_BUFFER = HB4xp67_ASAP7_75t_L
+export FABRIC_HOLD_BUFFERS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # REPAIR AFTER PLACEMENT
 # The regional gates' enable registers move next to their gates first, so that repair buffers their new wires

@@ -7,28 +7,28 @@
 # FABRIC_HOLD_MARGIN.
 # The minimum input delay of 0 counts from the partition's nclk pin, 101 ps before its registers' mean
 # at FF, so a channel 4 to 7 input needs about 65 ps more at FF. On R4 repair gave it six RVT buffers,
-# 260 ps at SS, and the inputs missed setup by up to 22 ps. Their own repair uses FABRIC_HOLD_BUFFER
-# alone, a delay cell that is 1.75 times slower at SS than at FF, where the buffers were 3 times slower.
+# 260 ps at SS, and the inputs missed setup by up to 22 ps. Their own repair takes the delay cells of
+# FABRIC_HOLD_BUFFERS alone, which give more delay at FF for each picosecond at SS than small buffers.
 namespace eval hold {
   variable held {}
 
-  # Port nets of the fabric inputs, and the wire from each port buffer to its partition where no chain
-  # holds it already
+  # Every wire from a fabric input port through its buffers to the partition pin, where no chain holds
+  # it already. On R4 only the port's net and the next were held, so the general repair on the global
+  # routes put its BUFx2 after the delay cells of the clock tree stage.
   proc hold_fabric_inputs {} {
     variable held
     set held {}
+    set block [ord::get_db_block]
     foreach port [get_ports -filter "direction == input" axi*] {
-      foreach net [get_nets -quiet -of_objects $port] {
-        lappend held $net
-        foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-          set buffer [get_cells -of_objects $load]
-          foreach output [get_pins -quiet -of_objects $buffer -filter "direction == output"] {
-            set wire [get_nets -quiet -of_objects $output]
-            if {$wire ne "" && ![[[ord::get_db_block] findNet [get_full_name $wire]] isDoNotTouch]} {
-              lappend held $wire
-            }
-          }
-        }
+      set net [[$block findBTerm [get_full_name $port]] getNet]
+      while {$net ne "NULL" && ![$net isDoNotTouch]} {
+        lappend held [get_nets [$net getName]]
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} break
+        set cell [[lindex $loads 0] getInst]
+        if {![[$cell getMaster] isCore] || [llength [set outputs [lmap iterm [$cell getITerms] {
+          expr {[$iterm isOutputSignal] ? $iterm : [continue]} }]]] != 1} break
+        set net [[lindex $outputs 0] getNet]
       }
     }
     set_dont_touch $held
@@ -39,7 +39,7 @@ namespace eval hold {
     variable held
     unset_dont_touch $held
     set_dont_use [get_lib_cells {*/BUF* */HB*}]
-    unset_dont_use [get_lib_cells */$::env(FABRIC_HOLD_BUFFER)]
+    unset_dont_use [get_lib_cells [lmap cell $::env(FABRIC_HOLD_BUFFERS) { string cat */ $cell }]]
     repair_timing -hold -hold_margin $::env(FABRIC_HOLD_MARGIN)
     unset_dont_use [get_lib_cells {*/BUF* */HB*}]
     set_dont_use $::env(DONT_USE_CELLS)

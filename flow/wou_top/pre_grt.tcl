@@ -1,4 +1,3 @@
 # LAYERS
 # The floorplan stored the routing layers and adjustments of its day; the clock layers have moved since
 source $::env(FASTROUTE_TCL)
-source $::env(WOU_TOP_DIR)/fabric_routes.tcl
