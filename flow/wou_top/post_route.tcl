@@ -75,11 +75,11 @@ proc notch_wires {} {
 }
 
 # REPAIR ON THE EXTRACTED ROUTES
-# The repairs before routing time the wires on estimates. On R4 the extraction of the routed top left
-# 75 pins over the slew limit at SS (long top wires behind partition outputs and repair buffers), and the
-# fabric chains took about 1 kOhm of their 3 kOhm in vias where the routes changed layer. The routed
-# design is repaired on its own extraction, with the platform's cut resistances, and the touched nets
-# are routed again.
+# The repairs before routing time the wires on estimates, and the sign-off extraction of R4 found hold
+# misses of a few ps at FF and 75 pins over the slew limit. The routed design is repaired on its own
+# extraction, with the platform's cut resistances, and the touched nets are routed again. On R5 the
+# repair kept the two rounds that mended hold and undid the ten that buffered for setup and slews, whose
+# new cells did not route in the crowded street or cost slack elsewhere.
 if {$::env(ROUTED_REPAIR)} {
   source $::env(WOU_TOP_DIR)/cuts.tcl
   repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
