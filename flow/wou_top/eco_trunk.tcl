@@ -11,7 +11,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(WOU_TOP_DIR)/cuts.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 source $::env(WOU_TOP_DIR)/clocks.tcl
 
 # CHANGES PER TAP
@@ -111,5 +111,5 @@ global_connect
 write_db $::env(ECO_DB)
 write_def $::env(ECO_DEF)
 write_verilog $::env(ECO_NETLIST)
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)

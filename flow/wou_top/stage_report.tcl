@@ -21,7 +21,8 @@ switch $::env(PARASITICS) {
     estimate_parasitics -global_routing
   }
   extraction {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    source $::env(WOU_TOP_DIR)/cuts.tcl
+    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
   spef {
     read_spef $::env(SPEF)
