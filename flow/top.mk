@@ -178,7 +178,7 @@ top-final-report:
 # and merged as the final stage's is.
 TOP_HANDOFF = $(TOP_BUILD)/results/asap7/wou_top/eco
 TOP_HANDOFF_REPORTS = $(TOP_BUILD)/reports/asap7/wou_top/eco
-.PHONY: top-eco-trunk top-eco-gds
+.PHONY: top-eco-trunk top-eco-slew top-eco-gds
 top-eco-trunk: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_REPORTS) $(TOP_BUILD)/logs/asap7/wou_top/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/6_final.sdc
@@ -198,6 +198,20 @@ top-eco-report:
 	export SPEF=$(TOP_RESULTS)/6_final.spef; $(call top_stage_report,6_final,spef)
 	export SPEF=$(TOP_RESULTS)/6_final.spef; $(call top_trunk_report,6_final,spef,slow); status=$$?; \
 	  export SPEF=$(TOP_RESULTS)/6_final.spef; $(call top_trunk_report,6_final,spef,fast) && exit $$status
+
+# Slews on the ECO's extraction: a buffer at each partition pin and a stronger cell at each top driver
+# of a net over the limit, in place on the hand-off layout
+top-eco-slew: $(TOP_HANDOFF)/6_final.odb
+	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< \
+	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
+	  SLEW_BUFFER=$(shell sed -n 's/^export SLEW_BUFFER = //p' $(TOP_CONFIG)) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_slew_drc.rpt \
+	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
+	  ECO_SPEF=$(TOP_HANDOFF)/6_final.spef \
+	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_slew.tcl > $(TOP_HANDOFF_REPORTS)/eco_slew.log 2>&1 \
+	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_slew.log; exit 1; }
+	grep "^eco_slew:" $(TOP_HANDOFF_REPORTS)/eco_slew.log
+	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
 
 top-eco-gds: $(TOP_HANDOFF)/6_final.def
 	$(TOP_LATE) FLOW_VARIANT=eco do-gds

@@ -136,6 +136,10 @@ export POST_DETAIL_ROUTE_TCL = $(WOU_TOP_DIR)/post_route.tcl
 export ROUTED_REPAIR ?= 1
 export ROUTED_HOLD_MARGIN = 10
 
+# ECO
+# Buffer at partition pins over the slew limit on the routed top
+export SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+
 # FINAL
 # The platform leaves M8 and M9 without resistance, which stops the final report's supply analysis
 export PRE_FINAL_REPORT_TCL = $(WOU_TOP_DIR)/final_rc.tcl

@@ -1,0 +1,139 @@
+# SLEWS ON THE DETAILED ROUTES
+# On the extraction of the routed top R5, 57 nets were over the slew limit of 320 ps at SS, up to 462 ps.
+# Most start at a partition output (zero events, bank buses and requests), whose drivers inside the
+# partition see 50 to 77 um of top wire to the first buffer, which placement put beyond the crowded
+# street edge. The others are small buffers, inverters and flops driving 30 to 95 um. This ECO puts a
+# buffer at each such partition pin and sizes up each such top driver, locks every other cell, and routes
+# only the nets it touched.
+foreach lib $::env(LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(DB)
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+source $::env(WOU_TOP_DIR)/cuts.tcl
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+set block [ord::get_db_block]
+
+# NETS OVER THE LIMIT
+# Stronger cells of the same function, by name
+proc stronger {master} {
+  set sizes {
+    BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f
+    INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 SDFHx1 SDFHx3 SDFHx2 SDFHx4
+  }
+  if {![regexp {^([A-Za-z0-9]+?)_(ASAP7_75t_\w+)$} $master -> base suffix] || ![dict exists $sizes $base]} {
+    return ""
+  }
+  set name "[dict get $sizes $base]_$suffix"
+  if {[[ord::get_db] findMaster $name] eq "NULL"} {
+    return ""
+  }
+  return $name
+}
+
+with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+set nets {}
+foreach line [split $text "\n"] {
+  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+    set net [[$block findITerm $name] getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+puts "eco_slew: [dict size $nets] nets over the limits of slew or capacitance"
+
+# EDITS
+set fillers [lsort -unique [lmap inst [$block getInsts] {
+  if {![string match FILLER_* [$inst getName]]} continue
+  [$inst getMaster] getName
+}]]
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set buffer_cell [lindex [get_lib_cells */$::env(SLEW_BUFFER)] 0]
+set touched {}
+set changed {}
+set left {}
+global_route -start_incremental
+dict for {name net} $nets {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    lappend left $name
+    continue
+  }
+  set inst [$driver getInst]
+  # A held net keeps its cells and wires and gets a stronger driver only: the corner stages of the bus
+  # lanes drive 170 um each
+  if {[[$inst getMaster] getType] eq "BLOCK" && ![$net isDoNotTouch]} {
+    # A buffer 2 um outside the partition, beside its pin
+    lassign [$driver getAvgXY] ok x y
+    set box [$inst getBBox]
+    set gap [ord::microns_to_dbu 2.0]
+    if {$y >= [$box yMax] - $gap} {
+      set y [expr {[$box yMax] + $gap}]
+    } elseif {$y <= [$box yMin] + $gap} {
+      set y [expr {[$box yMin] - $gap}]
+    }
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_eco -net_name slew_eco_net]
+    set added [$block findInst [get_full_name $buffer]]
+    lappend changed $added
+    foreach iterm [$added getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  } elseif {[set master [stronger [[$inst getMaster] getName]]] ne ""} {
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch false
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $held
+    $inst setPlacementStatus PLACED
+    lappend changed $inst
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched [$iterm getNet]
+      }
+    }
+  } else {
+    lappend left $name
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach net [lsort -unique $touched] {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco_slew: [llength $changed] cells added or sized up, [llength [lsort -unique $touched]] nets routed again, left: $left"
+
+# ROUTES, FILL AND OUTPUTS
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 7
+filler_placement $fillers
+global_connect
+write_db $::env(ECO_DB)
+write_def $::env(ECO_DEF)
+write_verilog $::env(ECO_NETLIST)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+report_check_types -max_slew -max_capacitance -violators
+report_worst_slack -max
