@@ -132,7 +132,8 @@ filler_placement $fillers
 global_connect
 write_db $::env(ECO_DB)
 write_def $::env(ECO_DEF)
-write_verilog $::env(ECO_NETLIST)
+source $::env(WOU_TOP_DIR)/physical.tcl
+write_verilog -remove_cells [physical_masters] $::env(ECO_NETLIST)
 extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
 report_check_types -max_slew -max_capacitance -violators
