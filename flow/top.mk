@@ -182,7 +182,7 @@ TOP_HANDOFF_REPORTS = $(TOP_BUILD)/reports/asap7/wou_top/eco
 top-eco-trunk: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_REPORTS) $(TOP_BUILD)/logs/asap7/wou_top/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/6_final.sdc
-	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< \
+	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
 	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
 	  TRUNK_DELAY_BUFFER=$(shell sed -n 's/^export TRUNK_DELAY_BUFFER = //p' $(TOP_CONFIG)) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_drc.rpt \
@@ -202,7 +202,7 @@ top-eco-report:
 # Slews on the ECO's extraction: a buffer at each partition pin and a stronger cell at each top driver
 # of a net over the limit, in place on the hand-off layout
 top-eco-slew: $(TOP_HANDOFF)/6_final.odb
-	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< \
+	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
 	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
 	  SLEW_BUFFER=$(shell sed -n 's/^export SLEW_BUFFER = //p' $(TOP_CONFIG)) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_slew_drc.rpt \
@@ -215,6 +215,15 @@ top-eco-slew: $(TOP_HANDOFF)/6_final.odb
 
 top-eco-gds: $(TOP_HANDOFF)/6_final.def
 	$(TOP_LATE) FLOW_VARIANT=eco do-gds
+
+# NOTCH CHECK
+# The case adds a wire inside the notch to the hand-off layout: the route stage's check must find it
+.PHONY: top-notch-case
+top-notch-case:
+	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$(TOP_HANDOFF)/6_final.odb STREET_UM=$(STREET_UM) \
+	  $(TOP_PNR) -no_init -exit $(TOP_DIR)/tests/cases/notch_wire.tcl > $(TOP_HANDOFF_REPORTS)/notch_case.log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL) notch" $(TOP_HANDOFF_REPORTS)/notch_case.log || tail -5 $(TOP_HANDOFF_REPORTS)/notch_case.log; \
+	  [ $$status -eq 0 ] && grep -q "^PASS notch case" $(TOP_HANDOFF_REPORTS)/notch_case.log
 
 # TRUNK CHECK
 # The cases move the tap buffer of u_chan5's gate two partition pitches west, and cut u_chan2's mclk port off

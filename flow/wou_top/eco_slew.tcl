@@ -128,6 +128,10 @@ puts "eco_slew: [llength $changed] cells added or sized up, [llength [lsort -uni
 
 # ROUTES, FILL AND OUTPUTS
 detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 7
+source $::env(WOU_TOP_DIR)/notch.tcl
+if {[llength [set inside [notch_wires]]]} {
+  error "[llength $inside] nets have wires in the notch, the first [lindex $inside 0]"
+}
 filler_placement $fillers
 global_connect
 write_db $::env(ECO_DB)

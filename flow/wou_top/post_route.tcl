@@ -46,34 +46,6 @@ if {[llength $nets] > 0} {
   detailed_route -output_drc $report -droute_end_iter $iterations -verbose 1 -or_seed 7
 }
 
-# Wires in the notch, whose obstructions the route stage removed
-proc notch_wires {} {
-  source $::env(WOU_TOP_DIR)/outline.tcl
-  set block [ord::get_db_block]
-  set part [[ord::get_db] findMaster wou_chan]
-  set d [outline::derive [ord::dbu_to_microns [$part getWidth]] [ord::dbu_to_microns [$part getHeight]] \
-    $::env(STREET_UM)]
-  set notch_x [ord::microns_to_dbu [expr {[dict get $d die_w] / 2}]]
-  set notch_y [ord::microns_to_dbu [dict get $d arm_h]]
-  set inside {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set decoder [odb::dbWireDecoder]
-    $decoder begin $wire
-    while {[set op [$decoder next]] != 12} {
-      if {$op == 4 || $op == 5} {
-        lassign [$decoder getPoint] x y
-        if {$x > $notch_x && $y > $notch_y} {
-          lappend inside [$net getName]
-          break
-        }
-      }
-    }
-  }
-  return $inside
-}
-
 # REPAIR ON THE EXTRACTED ROUTES
 # The repairs before routing time the wires on estimates, and the sign-off extraction of R4 found hold
 # misses of a few ps at FF and 75 pins over the slew limit. The routed design is repaired on its own
@@ -89,6 +61,7 @@ if {$::env(ROUTED_REPAIR)} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+source $::env(WOU_TOP_DIR)/notch.tcl
 set inside [notch_wires]
 if {[llength $inside]} {
   error "post_route: [llength $inside] nets have wires in the notch, the first [lindex $inside 0]"
