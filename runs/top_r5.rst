@@ -1,0 +1,79 @@
+Routed top R5: fabric hold, trunk and slew ECOs
+===============================================
+
+R5 starts from R4's placement (``3_place.odb``) and changes what the whole sign-off run of R4 showed to
+be wrong after placement: the hold buffers on the fabric inputs of channels 4 to 7, the extraction that
+the flow's own reports and the trunk ECO used, the trunk's spread on the detailed routes and the slews.
+The hand-off layout is now the routed top after two ECOs (the flow variant ``eco``, ``make top-eco-trunk
+top-eco-slew top-eco-gds``), and the sign-off configuration points at it.
+
+Hold on the fabric inputs
+-------------------------
+
+On R4 the channel 4 to 7 inputs missed nclk by 15 to 22 ps at SS although their wires are only 60 to
+110 um long. Each carried six or seven hold buffers (260 ps at SS)::
+
+    axi7_awaddr[27]  input2616 BUFx2   55.4
+                     hold495350 .. hold495352 (6 x BUFx2, BUFx4 RVT)   260.9   slack -22.2
+
+The minimum input delay of 0 counts from the partition's nclk pin, not from its registers' mean
+arrival 101 ps later at FF (the sign-off command's constraint check requires 0 as written), and the
+launch and capture clocks reach the same pin with 21 ps of derate between them, which no pessimism
+removal takes back. So an input must take about 84 ps at FF from its pin. The fabric hold repair was
+meant to give it just that with a 15 ps margin, but only the port's net and the next were held through
+the general repair at 60 ps: on the global routes the general repair found the wire after the clock
+tree stage's hold cells free and put its BUFx2 there. ``flow/wou_top/hold.tcl`` now holds every wire
+from the port through its buffers to the partition pin, and the fabric repair uses the delay cells
+HB1xp67 to HB4xp67 (LVT) alone.
+
+On the global routes of R5 nclk missed by 49.9 ps with 191 endpoints (R4: 53.9 ps, 453 endpoints), and
+mclk by 11.7 ps (R4: 44.8 ps).
+
+Trials that were dropped
+------------------------
+
+* Chain wires kept to M6 and M7 (``set_net_routing -layers M6-M7`` on the 5,861 chain wires). The
+  extracted chain wires of R4 had about 3 kOhm each, a third of it in 40 to 80 vias where the route
+  changed layer, and up to a quarter of their length on M4. With the layers held, the global routes ran
+  30% longer (44.8 fF against 39.5 fF on the first stage of ``axi0_wdata[34]``) and the path came 75 ps
+  later on the global routes (-93.7 ps against -53.9 ps), so the setting was dropped before detailed
+  routing. A wider rule on M6 and M7 does not help either: the router writes it as a taper of the least
+  width, since the cuts under it would have to be as wide as the metal.
+* The repair on the extracted routes (``repair_routed_timing``). It refused R4's route outright, because
+  the router marked every port on the notch edges against the notch's obstructions (12,168 markers). The
+  obstructions now go before detailed routing (``flow/wou_top/pre_route.tcl``), the global routes keep
+  out of the notch already, and a check finds any wire inside it (``flow/wou_top/notch.tcl``, seen to
+  fail on a wire added to the notch by ``make top-notch-case``). On R5 the repair then kept two rounds,
+  which mended hold on its extraction (-4.7 to +0.9 ps), and undid the ten that buffered for setup and
+  slews, whose 10,000 new cells did not route in the crowded street or lost slack elsewhere. It stays
+  in the route stage for hold.
+
+Extraction in the flow's reports
+--------------------------------
+
+``extract_parasitics`` without ``-for_timing`` leaves the timer without wires until a SPEF is written
+and read again. The stage report on the detailed routes and the trunk ECO's new extraction both called
+it so, and the route stage's report showed setup met and hold missed by 57 ps. Both now extract for
+timing, with the platform's cut resistances (``flow/wou_top/cuts.tcl``), and on R5 the extraction gives
+-56.5 ps on nclk and +15.6 ps of hold at SS, in line with the sign-off command's figures on R4.
+
+Trunk ECO
+---------
+
+The trunk ECO now extracts the routed top itself and writes the hand-off layout under the final stage's
+names in the flow variant ``eco``, whose GDS is streamed and merged as the final stage's. On R5 it moved
+partition 0's tap by +1 delay buffer and partition 7's by -1 (a delay buffer 19.8 ps), routed 7 nets
+again, and the ports then spread 18.3 ps at SS and 19.7 ps at FF (limit 30 ps).
+
+Slew ECO
+--------
+
+On the extraction after the trunk ECO 57 nets were over the 320 ps slew limit at SS, up to 462 ps. Most
+start at a partition output (zero events, bank write data and read lines, full barriers), whose drivers
+inside the partition saw 50 to 77 um of top wire before the first buffer, which placement had put past
+the crowded edge of the street; the rest are small buffers, inverters and flops driving 30 to 95 um,
+and the corner stages of the bus lanes (BUFx6f over 170 um). ``make top-eco-slew``
+(``flow/wou_top/eco_slew.tcl``) puts a BUFx6f 2 um outside the partition beside each such pin and gives
+each such top driver the next stronger cell, locks every other cell and routes only the touched nets.
+Two passes (54 cells, then the 3 corner stages) left no net over the limit on the flow's extraction, no
+router marker and no wire in the notch, and setup unchanged (-56.5 ps nclk, -19.4 ps mclk).
