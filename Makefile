@@ -14,7 +14,7 @@ include model/model.mk
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci ci-signoff ci-early ci-partition ci-checks lock gated-share gated-share-case signoff
+.PHONY: help ci ci-signoff ci-early ci-partition ci-checks lock gated-share gated-share-final gated-share-case signoff
 
 help:
 	@echo "make ci          what CI runs: sign-off of design and bench, the partition flow to placement,"
@@ -62,6 +62,11 @@ gated-share: $(CHAN_BUILD)/synth/wou_chan.v $(TOP_NETLIST)
 	TOP_NETLIST=$(TOP_NETLIST) CHAN_NETLIST=$(CHAN_BUILD)/synth/wou_chan.v LIBERTY='$(GATED_SHARE_LIBS)' \
 	  MIN_SHARE=0.85 sta -no_init -exit scripts/gated_share.tcl
 
+# The same share on the final netlists: the routed partition and the hand-off top
+gated-share-final:
+	TOP_NETLIST=$(TOP_HANDOFF)/6_final.v CHAN_NETLIST=$(CHAN_RESULTS)/6_final.v LIBERTY='$(GATED_SHARE_LIBS)' \
+	  MIN_SHARE=0.85 sta -no_init -exit scripts/gated_share.tcl
+
 # The share must fail on a top whose partitions are port shells with no flops
 gated-share-case: $(CHAN_BUILD)/synth/wou_chan.v $(TOP_NETLIST)
 	mkdir -p build/checks
@@ -87,7 +92,7 @@ signoff:
 	$(MAKE) slvt DEF=$(CHAN_RESULTS)/6_final.def || status=1; \
 	$(MAKE) top-place top-cts top-grt top-route top-final TOP_ROUTE_OVERFLOW=1 || status=1; \
 	$(MAKE) top-eco-trunk top-eco-slew top-eco-gds || status=1; \
-	$(MAKE) scan-shift-top NETLIST=$(TOP_HANDOFF)/6_final.v || status=1; \
+	$(MAKE) scan-shift-top NETLIST=$(TOP_HANDOFF)/6_final.v gated-share-final || status=1; \
 	$(MAKE) top-image TOP_RESULTS=$(TOP_HANDOFF) || status=1; \
 	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wou_top || status=1; \
 	$(MAKE) top-final-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS) \
