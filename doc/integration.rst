@@ -126,5 +126,6 @@ Status
 
 Both levels are routed to GDS and the sign-off command has run on both, but the unit is not signed off;
 the README lists what is open. The RTL and the outline are frozen. The hand-off views that exist are
-the partition's LEF and its Liberty view for each corner, and the top's GDS, all built by make from the
-committed files; they are not yet from one signed-off run.
+the partition's LEF and its Liberty view for each corner, and the top's GDS after its trunk and slew
+ECOs (``build/top_flow/results/asap7/wou_top/eco/6_final.gds``), all built by make from the committed
+files; they are not yet from one signed-off run.
