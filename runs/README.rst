@@ -206,6 +206,15 @@ standard-cell area of the level, macros and partitions aside.
      - 2,156 tracks (all with free tracks)
      - 0 judged by the sign-off command (12,168 router markers against the notch)
      - 50,693 cells (synthesis)
+   * - fabric hold wires held whole, delay cells, routed repair, trunk and slew ECOs (R5)
+     - top, 74bb7ad
+     - detailed route, two ECOs, GDS and whole sign-off run
+     - -11.7 / -49.9 on the global routes; sign-off run -21.8 / -53.3 after the ECOs
+     - -20 / -3,168 (global routes)
+     - -4.6 ps (FF, sign-off run, ddr0_wready)
+     - 2,586 tracks on 2,445 edges (all with free tracks)
+     - DRCPLACEHOLDER
+     - 50,669 cells (synthesis)
 
 Records
 -------
@@ -223,5 +232,8 @@ Records
   the corner stages, the routed top and its whole sign-off run.
 * ``fabric_ports.rst``: the whole sign-off run on M, the fabric port budgets and repeater chains, the
   order event stages, the second routing of marker nets, the partitions' supply and the runs R1 to R4.
+* ``top_r5.rst``: R5, with the fabric inputs' hold, the dropped trials (chain wires on M6 and M7, the
+  repair on the extracted routes for setup), the extraction of the flow's reports, and the trunk and
+  slew ECOs that make the hand-off layout.
 * ``top_scan.rst``: the top's own scan chains and its ``scan_en`` and ``test_mode`` trees, with timing
   before and after.

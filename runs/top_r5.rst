@@ -77,3 +77,32 @@ and the corner stages of the bus lanes (BUFx6f over 170 um). ``make top-eco-slew
 each such top driver the next stronger cell, locks every other cell and routes only the touched nets.
 Two passes (54 cells, then the 3 corner stages) left no net over the limit on the flow's extraction, no
 router marker and no wire in the notch, and setup unchanged (-56.5 ps nclk, -19.4 ps mclk).
+
+Whole sign-off run on R5
+------------------------
+
+The whole run on the hand-off layout (``--record``, 10 jobs) gave::
+
+RUNLINES
+
+Against R4, electrical now passes (75 pins over the slew limit before), the fabric inputs gained 9 ps
+and miss on 150 endpoints of channels 0 and 1 instead of 437, the output miss is one endpoint, mclk
+gained 15 ps and ddr3_wready no longer fails, and the spread of the partition clock ports is 19.9 ps at
+SS and 16.2 ps at FF on the run's parasitics (``make top-final-report``). The flat check of both levels
+(``make flat-timing``) gives mclk -29.4 ps and nclk -48.6 ps at SS in func, with 573.3 ps of mclk
+insertion and 51.7 ps of skew, and passes the fast corner and slow shift; the scan shift passes through
+the top's eight chains on the hand-off netlist, the gated-flop share of the final netlists is 90.90%
+and SLVT is 17.81% of the top's cells.
+
+What stays open, and why:
+
+* The channel 0 and 1 fabric inputs (-53.3 ps). Their chains take 82 to 88 ps a stage over 115 um, and
+  31 ps go to the derate between the late launch and the early capture of the same partition clock
+  pin, from which the inputs count and which no pessimism removal credits. The flat check, which counts
+  from the registers, has them 44 to 49 ps over their budget.
+* The write-response handshakes of channels 5 and 6 (-37.5 ps). The repair on the extracted routes
+  mended hold with two BUFx2 on each (77 ps at SS); the flat check shows 186 to 190 ps of hold slack on
+  these inputs. Holding the fabric input wires through that repair too is the next change.
+* Partition 7's zero event into the stale-event filter (mclk -21.8 ps): the partition's clock to output
+  (452 ps from its pin), 400 um of wire in ten buffers (350 ps) and the filter's 360 ps of logic.
+* ``ddr0_wready`` misses hold by 4.6 ps at FF, and ``axi0_bvalid`` setup by 18.3 ps.

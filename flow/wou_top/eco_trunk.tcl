@@ -105,8 +105,14 @@ global_route -end_incremental
 puts "eco_trunk: [llength $moved] delay buffers placed again, [llength [lsort -unique $touched]] nets routed again"
 
 # ROUTES, FILL AND OUTPUTS
-detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 7
+# The notch is an obstruction again while the router works, which also moves the wires that the route
+# stage laid within spacing of its edges
 source $::env(WOU_TOP_DIR)/notch.tcl
+set notch [notch_obstruct]
+detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 7
+foreach obstruction $notch {
+  odb::dbObstruction_destroy $obstruction
+}
 if {[llength [set inside [notch_wires]]]} {
   error "[llength $inside] nets have wires in the notch, the first [lindex $inside 0]"
 }

@@ -25,3 +25,23 @@ proc notch_wires {} {
   }
   return $inside
 }
+
+# The notch as a routing obstruction on every layer, for the routers of the ECOs: the final stage removes
+# the floorplan's, and without them wires were laid within spacing of the notch edges
+proc notch_obstruct {} {
+  source $::env(WOU_TOP_DIR)/outline.tcl
+  set block [ord::get_db_block]
+  set part [[ord::get_db] findMaster wou_chan]
+  set d [outline::derive [ord::dbu_to_microns [$part getWidth]] [ord::dbu_to_microns [$part getHeight]] \
+    $::env(STREET_UM)]
+  set box [lmap value [list [expr {[dict get $d die_w] / 2}] [dict get $d arm_h] [dict get $d die_w] [dict get $d die_h]] {
+    ord::microns_to_dbu $value
+  }]
+  set made {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "ROUTING"} {
+      lappend made [odb::dbObstruction_create $block $layer {*}$box]
+    }
+  }
+  return $made
+}
