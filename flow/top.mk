@@ -201,16 +201,19 @@ top-eco-report:
 
 # Slews on the ECO's extraction: a buffer at each partition pin and a stronger cell at each top driver
 # of a net over the limit, in place on the hand-off layout
+# A second pass takes the few nets that the first one's new cells and routes pushed over
 top-eco-slew: $(TOP_HANDOFF)/6_final.odb
-	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
+	for pass in 1 2; do \
+	  (cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
 	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
 	  SLEW_BUFFER=$(shell sed -n 's/^export SLEW_BUFFER = //p' $(TOP_CONFIG)) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_slew_drc.rpt \
 	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
 	  ECO_SPEF=$(TOP_HANDOFF)/6_final.spef \
-	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_slew.tcl > $(TOP_HANDOFF_REPORTS)/eco_slew.log 2>&1 \
-	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_slew.log; exit 1; }
-	grep "^eco_slew:" $(TOP_HANDOFF_REPORTS)/eco_slew.log
+	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_slew.tcl > $(TOP_HANDOFF_REPORTS)/eco_slew_$$pass.log 2>&1) \
+	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_slew_$$pass.log; exit 1; }; \
+	  grep "^eco_slew:" $(TOP_HANDOFF_REPORTS)/eco_slew_$$pass.log; \
+	done
 	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
 
 top-eco-gds: $(TOP_HANDOFF)/6_final.def
