@@ -509,7 +509,8 @@ ports' mean, within half a buffer. A chain may give back both of its buffers, wh
 need. The balance is done at SS alone, so the spread at FF can come out wider, where the east taps'
 added buffers shrink more than the west half's wire. The global routes priced the west half's wires 40
 to 70 ps too high on the routed top, so the chains are set once more on the detailed routes, as an ECO
-that routes only the nets it changes. Both trees use SLVT buffers: the trunk takes 353 to 379 ps to the
+that routes only the nets it changes. A second ECO then mends the nets over the slew limit, and the
+layout after both is the hand-off. Both trees use SLVT buffers: the trunk takes 353 to 379 ps to the
 ports and the partition tree 181 to 190 ps more at SS on the routed top, so the latest mclk register
 sits at 563 ps (flat timing).
 
@@ -821,8 +822,11 @@ from its partition's nclk pin. An input's budget grows by the partition's mean r
 that pin (157 ps at SS in the routed partition, the slow figure at every corner), and an output's hold
 window opens later by the fast figure (101 ps), which holds at both corners. An input's minimum delay
 stays 0 as written, counted from the pin, so its hold window is pessimistic by the fast figure. The
-flow therefore repairs hold on the fabric inputs' wires with a margin of their own (15 ps) instead of
-the general 60 ps, which had put up to 66 ps of slow buffers into their setup paths. An output keeps the
+flow therefore holds every wire from a fabric input port to its partition pin through the general hold
+repair (60 ps) and then repairs them with a margin of their own (15 ps) and delay cells alone, since the
+general repair had put up to 260 ps of small buffers into their setup paths. The launch and the capture
+of such an input reach the same partition clock pin, and the derate between their late and early
+arrivals (31 ps at SS) is not taken back. An output keeps the
 whole 450 ps from the pin, which is pessimistic by the partition's insertion. The flat timing check
 times every port group from the mean arrival at its own registers, as the budgets are meant.
 

@@ -81,9 +81,17 @@ router marker and no wire in the notch, and setup unchanged (-56.5 ps nclk, -19.
 Whole sign-off run on R5
 ------------------------
 
-The whole run on the hand-off layout (``--record``, 10 jobs) gave::
+The whole run on the hand-off layout as it then was (``--record``, 10 jobs, 2 h 27 min, commit 74bb7ad)
+gave::
 
-RUNLINES
+    SIGNOFF FAIL wou_top: 25 passed; failed: routing, electrical; open: lvs, slack
+    FAIL  routing      51 shapes within spacing of the notch edges (y = 238.66 um, x = 477.36 um)
+    FAIL  electrical   only the pending row, which no longer had a failure under it (no slew over)
+    OPEN  slack        setup/func/SS -53.3 ps, axi0_wdata[54] to u_chan0 (172 of 21,627 endpoints)
+                       output_setup/func/SS -18.3 ps, u_chan0/axi_bvalid to axi0_bvalid (1 endpoint)
+                       hold/func/FF and hold/shift/FF -4.6 ps, ddr0_wready to u_chan0 (1 endpoint)
+    OPEN  lvs          wells: 2512 n-wells reach no tap (314 in each partition, as on R4)
+    PASS  drc, ir (1.69% VDD, 1.74% VSS), clocks, sdc, constrained, levels, power (360.2 mW) and 18 more
 
 Against R4, electrical now passes (75 pins over the slew limit before), the fabric inputs gained 9 ps
 and miss on 150 endpoints of channels 0 and 1 instead of 437, the output miss is one endpoint, mclk
@@ -106,3 +114,17 @@ What stays open, and why:
 * Partition 7's zero event into the stale-event filter (mclk -21.8 ps): the partition's clock to output
   (452 ps from its pin), 400 um of wire in ten buffers (350 ps) and the filter's 360 ps of logic.
 * ``ddr0_wready`` misses hold by 4.6 ps at FF, and ``axi0_bvalid`` setup by 18.3 ps.
+
+Wires at the notch edges
+------------------------
+
+The routing check failed on 51 shapes of 20 nets that lay within spacing of the notch edges: port nets
+of channels 4 to 7 beside their pins on the south-facing edge, corner stages and admission nets at the
+inner corner, and two fabric nets of channel 0 on the west-facing edge. With the notch's obstructions
+gone the router had taken the edges as free. The route stage keeps removing them, since the router
+otherwise marks every port pin against them, but both ECOs now route with the notch as an obstruction
+again (``notch_obstruct`` in ``flow/wou_top/notch.tcl``). On R5's routed top a detailed route with the
+obstructions back moved all of those wires in 10 s and left only the markers of the port pins against
+the notch (6,084), which the sign-off command does not count. The ECOs were run again this way, and the
+slew ECO now makes two passes, since the first one's new cells and routes put two other nets 13 to 15 ps
+over the limit.
