@@ -110,6 +110,20 @@ puts "eco_trunk: [llength $moved] delay buffers placed again, [llength [lsort -u
 source $::env(WOU_TOP_DIR)/notch.tcl
 set notch [notch_obstruct]
 detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 7
+
+# The router rests on the markers of the port pins against the notch, so nets of markers between nets
+# lose their wires and are routed once more with another seed (two shorts after R5's second slew pass)
+source $::env(WOU_TOP_DIR)/markers.tcl
+set marked [marker_nets $::env(ECO_DRC)]
+if {[llength $marked]} {
+  foreach net $marked {
+    if {[set wire [$net getWire]] ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 11
+}
+puts "eco_trunk: [llength $marked] nets of markers between nets routed again, [llength [marker_nets $::env(ECO_DRC)]] left"
 foreach obstruction $notch {
   odb::dbObstruction_destroy $obstruction
 }
