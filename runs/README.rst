@@ -213,7 +213,8 @@ standard-cell area of the level, macros and partitions aside.
      - -20 / -3,168 (global routes)
      - -4.6 ps (FF, sign-off run, ddr0_wready)
      - 2,586 tracks on 2,445 edges (all with free tracks)
-     - DRCPLACEHOLDER
+     - 0 judged by DRC; the routing check failed on 51 wires within spacing of the notch edges (ECOs
+       since routed with the notch as an obstruction)
      - 50,669 cells (synthesis)
 
 Records

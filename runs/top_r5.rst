@@ -128,3 +128,20 @@ obstructions back moved all of those wires in 10 s and left only the markers of 
 the notch (6,084), which the sign-off command does not count. The ECOs were run again this way, and the
 slew ECO now makes two passes, since the first one's new cells and routes put two other nets 13 to 15 ps
 over the limit.
+
+The second time through, the slew ECO's first pass left 24 nets of markers between nets, which the
+router had stopped on behind the notch markers, and its second pass two shorts. Both ECOs now route the
+nets of such markers once more with another seed (``flow/wou_top/markers.tcl``). The hand-off layout
+made by ``make top-eco-trunk top-eco-slew top-eco-gds`` on R5's routed top (called R5c here) has:
+
+* no marker in the router's own check (``drt::check_drc``) and no net over the slew or capacitance
+  limits on the flow's extraction;
+* mclk -20.0 ps and nclk -56.6 ps at SS, hold +0.0 ps and +0.8 ps at FF on the flow's extraction;
+* the partition clock ports within 18.3 ps at SS and 19.9 ps at FF.
+
+A run of the sign-off command on R5c limited to ``parasitics,slack,electrical,routing`` passed
+electrical (13 of 13, no slew over the limit) and parasitics, and left slack open with the same misses
+as the whole run: nclk -53.4 ps (177 endpoints, ``axi0_wdata[54]``), mclk -22.5 ps (19 endpoints),
+``axi0_bvalid`` -18.1 ps, and hold -5.2 ps at FF on two ``ddr0_wready`` endpoints. Its routing check
+had not finished when the run was stopped, so whether the notch-edge wires are gone is known from the
+router's own check alone; R5c has had no whole run.
