@@ -4,7 +4,7 @@ TOOLS_FLOW_TOP_MK := 1
 # SYNTHESIS AND PLACE AND ROUTE OF THE TOP
 TOP_SYNTH ?= gatesyn
 TOP_PNR ?= $(shell command -v laypnr)
-TOP_ORFS_TOOLS = OPENROAD_EXE=$(TOP_PNR)
+TOP_ORFS_TOOLS = OPENROAD_EXE=$(TOP_PNR) ROUTED_REPAIR_TCL=$(TOP_DIR)/tools/routed_repair.tcl
 
 TOP_NETLIST = $(TOP_BUILD)/synth/wou_top.v
 
