@@ -135,6 +135,7 @@ export PRE_DETAIL_ROUTE_TCL = $(WOU_TOP_DIR)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(WOU_TOP_DIR)/post_route.tcl
 export ROUTED_REPAIR ?= 1
 export ROUTED_HOLD_MARGIN = 10
+export ROUTED_REPAIR_TCL
 
 # ECO
 # Buffer at partition pins over the slew limit on the routed top

@@ -52,10 +52,13 @@ if {[llength $nets] > 0} {
 # extraction, with the platform's cut resistances, and the touched nets are routed again. On R5 the
 # repair kept the two rounds that mended hold and undid the ten that buffered for setup and slews, whose
 # new cells did not route in the crowded street or cost slack elsewhere.
+# The repair is the router's own command, so its call stands with the tools' files
 if {$::env(ROUTED_REPAIR)} {
+  if {![info exists ::env(ROUTED_REPAIR_TCL)] || ![file exists $::env(ROUTED_REPAIR_TCL)]} {
+    error "post_route: ROUTED_REPAIR is set, and ROUTED_REPAIR_TCL names no script"
+  }
   source $::env(WOU_TOP_DIR)/cuts.tcl
-  repair_routed_timing -extract_args [list -ext_model_file $::env(RCX_RULES)] \
-    -hold_margin $::env(ROUTED_HOLD_MARGIN) -route_args [list -or_seed 7]
+  source $::env(ROUTED_REPAIR_TCL)
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance -violators
