@@ -1866,6 +1866,25 @@ module wou_tb;
   endtask
 
   // RUN: GATES
+  // A GATE_STATUS read whose setup phase ends lead_ns after nrst_n falls. The top's view of nrst_n opens
+  // every gate within two mclk periods, and mclk takes the read only after the request's three
+  // synchronizer stages, so the read must find every gate open.
+  task automatic nrst_status_read(real lead_ns);
+    int ticket;
+    bit [31:0] status;
+    bit error;
+    bit aborted;
+    ticket = apb_post(0, REG_GATE_STATUS, '0);
+    wait (apb_psel === 1'b1 && apb_penable === 1'b0);
+    #(pclk_period - lead_ns);
+    pulse_nrst(30.0);
+    apb_collect(ticket, status, error, aborted);
+    if (aborted || error !== 1'b0 || status[7:0] !== 8'h00) begin
+      fail($sformatf("GATE_STATUS reads %h (pslverr %b) in an access whose setup phase ended %0.2f ns after nrst_n fell, expected every gate open",
+                     status, error, lead_ns));
+    end
+  endtask
+
   task automatic test_gates();
     wou_write w;
     power_up();
@@ -1937,6 +1956,12 @@ module wou_tb;
     wait_settled();
     wait_mclk(64);
     expect_status(8'hFF);
+    // nrst_n opens closed gates
+    for (int k = 0; k < 6; k++) begin
+      nrst_status_read(0.1 + k * 0.37);
+      wait_mclk(80);
+      expect_status(8'hFF);
+    end
     // parked writes, releases and late acknowledgments while idle gates close after 8 cycles
     gen_stream_low = 0;
     gen_stream_high = 15;
