@@ -222,7 +222,8 @@ Records
 
 * ``hold_depth.rst``: the hold-queue depth from the first synthesis, with the gated-flop share.
 * ``partition_placement.rst``: the partition's first placements and what moved the slack.
-* ``bench_bringup.rst``: the faults the bench found in the first RTL and their fixes.
+* ``bench_bringup.rst``: the faults the bench found in the first RTL and their fixes, and the top's
+  mutant survivors.
 * ``top_placement.rst``: the top's outline, notch, inner corner and placement timing.
 * ``partition_route.rst``: the partition from the clock tree to GDS, port buffers, hold margin, the
   whole sign-off run and the mutant survivors.

@@ -66,3 +66,112 @@ write's lines. A slot made in the cycle now reads as having no lines. After the 
      - 8
 
 What was not run: the bench on netlists, coverage, and the mutant check (started after this record).
+
+Top mutant survivors
+--------------------
+
+The sign-off command's mutant check on the top (``signoff run signoff/wou_top.toml --only
+lock,design,bench,mutants -j 3``) caught 26 of the 30 mutants drawn over all modules and 17 of the 20 in
+control logic, against bars of 26 and 14. The draw is the same in every run. We took each of the seven
+survivors to the specification and asked what a legal run could see at the ports or in ``GATE_STATUS``.
+One of them can be caught. Five change nothing that a legal run can see, and one only lets a partition
+wake sooner, which the specification does not bound.
+
+Survivor 17 ties the gate controller's view of ``nrst_n`` to 0 (``rtl/wou_top.sv:834``). A closed gate
+then opens on ``nrst_n`` only through the partition's ``gate_wake`` and its three mclk stages, about
+three mclk cycles later than the two periods that the specification allows (Minimum reset length). No
+run read ``GATE_STATUS`` in that window. The gates run now waits until every gate is closed and starts a
+``GATE_STATUS`` read six times, with ``nrst_n`` falling 0.1 to 1.95 ns before the read's setup phase ends
+and held for 30 ns. mclk takes a read only after the request has passed its three synchronizer stages,
+at least 3.33 ns after the setup phase ends, so every read must find all gates open. On the mutant, built in
+Verilator from a copy of the RTL in ``build/``, the four shortest leads fail::
+
+    BENCH FAIL at 5556.300 ns: GATE_STATUS reads 000000ff (pslverr 0) in an access whose setup phase ended 0.10 ns after nrst_n fell, expected every gate open
+    BENCH FAIL at 6156.300 ns: GATE_STATUS reads 000000ff (pslverr 0) in an access whose setup phase ended 1.21 ns after nrst_n fell, expected every gate open
+
+With the two longer leads the wake path has opened the gates in time. The lead is swept because the
+phase of mclk against pclk moves during a run.
+
+The six that remain:
+
+* 8, ``release_pending`` of the sequence tracker in ``u_chan5`` held at 0. The tracker reads it only to
+  stop an acknowledgment of the released stream, in the cycle after the release, from sending a zero
+  event. No such acknowledgment can come. An entry releases only after the zero event of its own channel,
+  which is in its owe set, so the stream has nothing outstanding there. The released writes, and a
+  bypass of the stream granted with them, must reach the port before they can be acknowledged. The
+  tracker's idle is not needed in that cycle either, because the released headers keep the hold queue
+  busy.
+* 18, the test enable of ``u_rgate7`` inverted, so in func the gate passes mclk whatever its enable.
+  ``GATE_STATUS`` shows the enable register and is unchanged. Partition 7 then runs while asleep with
+  ``gate_sleep`` high. It takes nothing from its FIFOs, keeps its valid outputs low and holds no tag, so
+  no acknowledgment can reach it. It only sees a new AW sooner after its gate has closed (in the gates
+  run the first beat reached ``ddr7`` 15 mclk cycles after the AW handshake instead of 18), and the
+  specification bounds the wake time in neither direction. The mutant costs the idle power of one
+  partition, which the bench cannot see.
+* 19, the null flag of the entry behind the head in ``wou_order`` loses what the queue places before the
+  selected one contributed. The read pointer is one-hot (one bit at reset, rotated by every grant), so
+  those places contribute 0 whenever the place is selected, and the flag is unchanged.
+* 91, the macro enable of bank pair 0 held high, so the pair also reads in idle cycles. The partition
+  takes read data only with ``bank_rdata_valid``, which follows a read that is enabled in both, and the
+  write enable has its own terms. Only the macros' power changes. The sign-off command sets such a
+  mutant aside as reads that no output uses, but not on a design of this size
+  (``note: survivors were not tried for differences that no output uses: the design is too large``).
+* 98, ``w_final`` of the ingress in ``u_chan6`` without its reset. On the first mclk edge in ``mrst_n`` it
+  can load 1 if the mclk side was in its recovery. The same edge resets the state and the admission's
+  pointers, so no granted write reads it, and the next edge loads 0 because the state is no longer the
+  recovery.
+* 108, header 12 of the hold queue in ``u_chan1`` writes its fourth line field with every line that it
+  is given. Lines reach a header in order, so the field ends with the fourth line, as it should. It is
+  read only for beats 6 and 7, which park after the fourth line has come and drain after the header is
+  full. A freed slot gets no new line until the old write's last beat has left for the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - before
+     - after
+     - bar
+   * - all modules
+     - 26 of 30
+     - 27 of 30
+     - 26
+   * - control logic
+     - 17 of 20
+     - 17 of 20
+     - 14
+   * - survivors
+     - 8, 17, 18, 19, 91, 98, 108
+     - 8, 18, 19, 91, 98, 108
+     -
+   * - bench, twelve runs in the sign-off command's Verilator
+     - 10.2 s
+     - 10.4 s
+     - 40 s
+
+Both columns come from ``signoff run signoff/wou_top.toml --only lock,design,bench,mutants -j 3``, the
+before column on main's bench (without the lock check, from a copy of the sources in ``build/``). The
+items of ``report.json`` before::
+
+    86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
+    85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    note: survivor 17 (all): rtl/wou_top.sv:834: u_clkctl.nclk_reset stuck at 0
+
+and after, where ``mutants/mutants.csv`` has survivor 17 caught by the gates run and the six notes
+above stand as before::
+
+    PASS  mutants      2 of 2 items passed, 700 s
+    90 % (at least 85), 27 of 30 caught (0 others proved equivalent)
+    85 % (at least 70), 17 of 20 caught (0 others proved equivalent)
+    17,all,caught,"test=gates,verilator+rand+reset+2",rtl/wou_top.sv:834: u_clkctl.nclk_reset stuck at 0
+    note: survivor 8 (all): rtl/wou_seqtrk.sv:59: u_chan5.u_admit.rst_n stuck at 0 in 'if (!rst_n) begin', in the logic of u_chan5.u_seqtrk.release_pending
+    note: survivor 18 (all): rtl/wou_icg.sv:9: u_chan0.u_mclk_reset.test_mode inverted at pin SE of u_rgate7.u_cell
+    note: survivor 19 (all): rtl/wou_order.sv:146: the value after 'if (q_read[c][(i + DEPTH - 1) % DEPTH]) begin' stuck at 0 in 'second_null[c] | q_null[c][i]', in the logic of u_order.second_null
+    note: survivor 91 (control): rtl/wou_bankctl.sv:207: 'slot_read || release_macro' stuck at 1 in 'slot_read || release_macro || (slot_park && park_valid)', in the logic of u_bankctl0.macro_enable
+    note: survivor 98 (control): rtl/wou_ingress.sv:369: u_chan6.u_ingress.mclk_rst_n stuck at 1 in 'if (!mclk_rst_n) begin', in the logic of u_chan6.u_ingress.w_final
+    note: survivor 108 (control): rtl/wou_holdq.sv:371: 'line_target_count == 3'(k)' stuck at 1, in the logic of u_chan1.u_holdq.header_lines
+
+Not run: the new reads on the netlists (the sign-off command's gate-level simulation), coverage, and a
+whole sign-off run. Nothing checks that a regional gate stops the clock in func (survivor 18). A check
+on the netlist that each gate's test enable is 0 under func's case analysis would, and we have not
+written one.
