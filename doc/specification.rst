@@ -1105,7 +1105,8 @@ author. It instantiates ``wou_top`` as ``dut``, and the partition uses the same 
      - each reset at its minimum length, alone and together, from a random start state, in each cycle of
        a crossing transfer and released at every phase of mclk against nclk
    * - ``gates``
-     - idle channels close their gates, wake from AXI and from the top, ``GATE_CTRL`` and ``GATE_IDLE``
+     - idle channels close their gates, wake from AXI, from the top and from ``nrst_n`` (``GATE_STATUS``
+       read across its fall), ``GATE_CTRL`` and ``GATE_IDLE``
    * - ``apb``
      - every register, unmapped offsets, read-only writes, access while ``mrst_n`` is held
    * - ``directed``
