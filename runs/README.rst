@@ -216,6 +216,15 @@ standard-cell area of the level, macros and partitions aside.
      - 0 judged by DRC; the routing check failed on 51 wires within spacing of the notch edges (ECOs
        since routed with the notch as an obstruction)
      - 50,669 cells (synthesis)
+   * - ECOs routed with the notch as an obstruction, marker nets routed again (R5c)
+     - top, 9b112a8
+     - two ECOs on R5's routes, GDS and whole sign-off run (SIGNOFF OPEN, 27 pass)
+     - sign-off run -22.5 / -53.4
+     - -2,543 (setup, all groups, sign-off run)
+     - -5.2 ps (FF, sign-off run, ddr0_wready)
+     - as R5
+     - 0 judged by DRC; routing check passes
+     - 14,877 (50,669 cells at synthesis)
 
 Records
 -------
@@ -237,5 +246,8 @@ Records
 * ``top_r5.rst``: R5, with the fabric inputs' hold, the dropped trials (chain wires on M6 and M7, the
   repair on the extracted routes for setup), the extraction of the flow's reports, and the trunk and
   slew ECOs that make the hand-off layout.
+* ``top_r5c.rst``: the hand-off top R5c, its whole sign-off run and own checks, and the trials after it
+  (chain wires on M6 and M7 once more, the routed repair's fabric hold buffers, the write-response
+  windows and sizing on mclk).
 * ``top_scan.rst``: the top's own scan chains and its ``scan_en`` and ``test_mode`` trees, with timing
   before and after.
