@@ -73,15 +73,16 @@ gave on the router's estimates -86.6 ps on channel 0 and -30.3 ps on channel 1, 
 -47.2 ps without the hold on layers. Every stage of the slowest channel 0 input took longer wires
 (31.4 to 36.0 fF on its first repeater's net, 26.1 to 35.0 fF on its second): the M6 tracks left
 free between the notch edge and partitions 0 and 1 are fewer than these wires need, and the router
-took them round over the bank row. With the trial of R5 (all chain wires of channels 0 to 3 held to M6 and M7)
-and the wide-wire rule, this is the third way round the chains' wires that missed. The stages of the
-channel 0 chains take 80 to 85 ps for 110 to 130 um, and much of that is the resistance of 70 to
-100 vias where the routes change layer and track in the crowded corner.
+took them round over the bank row. With the trial of R5 (all chain wires of channels 0 to 3 held to
+M6 and M7) and the wide-wire rule, this is the third way round the chains' wires that missed. The
+stages of the channel 0 chains take 80 to 85 ps for 110 to 130 um, and much of that is the resistance
+of 70 to 100 vias where the routes change layer and track in the crowded corner.
 
 **Fabric hold buffers of the routed repair.** The repair on the extracted routes put 491 BUFx2 and BUFx4
 on fabric input wires. Removing them (486 could go) and repairing hold once more with the delay cells
-alone put in 1,407 delay cells, and the write-response inputs of channels 5 and 6 then missed setup by
-93.6 ps (from 35.7 ps).
+alone put in 1,407 delay cells, and the write-response input of channel 5 then missed setup by 93.6 ps
+(from 35.7 ps). Sizing for setup in the same ECO changed nothing, since the worst paths were the fabric
+inputs.
 
 **Write-response inputs of channels 5 and 6.** Their window is narrow, because the partition's view asks
 for a long setup and a long hold at ``axi_bready`` (about 125 ps setup at SS and 52 ps hold at FF, from
@@ -116,9 +117,10 @@ The flat check, which counts the minimum delay from the registers' mean arrival 
 does, gives these inputs 189 to 193 ps of hold slack.
 
 **Sizing on mclk.** With the fabric port paths set aside in the session, sizing alone took the partition 7
-zero event from -20.0 ps to -12.9 ps (five cells). With buffering too the repair reached +1.3 ps on its
-estimates after 1,306 buffers and 1,159 resized cells, but timed in full it ended at -169.8 ps and was
-taken back. The zero event of partition 7 crosses 480 um of the street in ten buffers (354 ps) and fans
+zero event from -20.0 ps to -12.9 ps (five cells). With buffering as well, the repair reached +1.3 ps
+in a session of its own (1,306 buffers, 1,159 resized cells). In the ECO, which times the result in
+full, the same repair ended at -169.8 ps and was taken back, after it had removed the wires of the
+7,026 nets it touched. The zero event of partition 7 crosses 480 um of the street in ten buffers (354 ps) and fans
 out into the barrier table's owe logic, whose cells lie west of the admission logic.
 
 Routed repair in the tools' script
