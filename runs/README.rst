@@ -225,6 +225,15 @@ standard-cell area of the level, macros and partitions aside.
      - as R5
      - 0 judged by DRC; routing check passes
      - 14,877 (50,669 cells at synthesis)
+   * - bank row 65 um above the street (X65, trial)
+     - top, 540ceb9 with BANK_BAND_UM=65
+     - detailed route and the two ECOs
+     - -74.7 / -21.3 on the global routes; -116.3 / -36.5 after the ECOs (flow's extraction)
+     - -5,668 / -100 (after the ECOs)
+     - -67.1 ps (FF, ``ddr2_wready``, after the ECOs)
+     - 2,136 tracks on 1,974 edges
+     - not run; dropped
+     - synthesis as R5
 
 Records
 -------

@@ -146,3 +146,41 @@ What stays open
   as the specification does, and finds 88 to 193 ps of hold slack on these ports. A wider window needs the partition's input paths on
   these pins changed, which the frozen partition does not allow without a reason recorded here first.
 * Partition 7's zero event needs about 25 ps, which sizing alone does not give.
+
+Wider band under the bank row (X65, not the hand-off)
+-----------------------------------------------------
+
+To test whether the corridor's width limits the channel 0 and 1 chains, the top was built again from
+its floorplan with the bank row 65 um above the street instead of 40 (``BANK_BAND_UM=65``), on the same
+synthesis netlist. The outline does not change: the bank row moves into the empty part of the upper
+arm. On the router's estimates after a fresh global route (the procedure of the trials above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routes
+     - channel 0 inputs
+     - channel 1 inputs
+     - mclk (stage report)
+     - overflow
+   * - R5 (band 40 um)
+     - -53.5 ps
+     - -47.2 ps
+     - -11.7 ps
+     - 2,586 tracks on 2,445 edges
+   * - X65 (band 65 um)
+     - -13.5 ps
+     - -34.6 ps
+     - -74.7 ps
+     - 2,136 tracks on 1,974 edges
+
+The fabric chains gain 13 to 40 ps, and the overflow falls. mclk loses 63 ps on the same path as
+before, partition 7's zero event into the stale-event filter: the admission and barrier logic spread
+into the wider band, and the net from the barrier's owe logic into the admission logic now takes 63 ps
+with a slew of 101 ps. So a wider band pays only with that logic kept together at the inner corner.
+
+Routed in the same way as R5, with its trunk and slew ECOs, X65 gave on the flow's extraction nclk
+-36.5 ps (12 endpoints, against -56.6 ps on R5c), but mclk -116.3 ps (85 endpoints) and mclk hold
+-67.1 ps at FF on the controller inputs (``ddr2_wready``, 97 endpoints). The repair on the extracted
+routes kept none of its twelve rounds, since most of their cells did not route or lost elsewhere, so
+those hold misses stayed. X65 had no sign-off run and is not the hand-off.
