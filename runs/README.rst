@@ -234,6 +234,15 @@ standard-cell area of the level, macros and partitions aside.
      - 2,136 tracks on 1,974 edges
      - not run; dropped
      - synthesis as R5
+   * - as X65, with the band's upper 25 um kept free of cells (X65B, trial)
+     - top, 540ceb9 with BANK_BAND_UM=65 and a placement blockage
+     - global route
+     - -81.2 / -63.1 on the global routes
+     - -6,115 / -3,548
+     - +2.6 ps (FF, global routes)
+     - 1,905 tracks on 1,644 edges
+     - not routed; dropped
+     - synthesis as R5
 
 Records
 -------

@@ -185,3 +185,10 @@ Routed in the same way as R5, with its trunk and slew ECOs, X65 gave on the flow
 -67.1 ps at FF on the controller inputs (``ddr2_wready``, 97 endpoints). The repair on the extracted
 routes kept none of its twelve rounds, since most of their cells did not route or lost elsewhere, so
 those hold misses stayed. X65 had no sign-off run and is not the hand-off.
+
+A second trial (X65B) kept the band's upper 25 um free of cells with a placement blockage under the
+whole bank row, so that the logic would sit as it did under the 40 um band and the new tracks would
+carry wires only. On its global routes the overflow fell further (1,905 tracks on 1,644 edges), but
+timing was worse on both clocks: nclk -63.1 ps (``axi0_awaddr[6]``, 194 endpoints) and mclk -81.2 ps
+(the admission logic's event stream into the release hold of bank controller 4, 203 endpoints). The
+blockage was a setting of the trial alone and is not in the flow.
