@@ -138,8 +138,9 @@ What stays open
 * The channel 0 and 1 fabric inputs are limited by the wires between the notch edge and partitions 0
   and 1, which cross the crowded inner corner on M4 and M6 with many changes of layer and track. Three
   ways of keeping them on M6 and M7 missed, so the next change is to the floorplan. A wider band under
-  the bank row (X65 below) gave them 20 ps after routing, and needs the admission and barrier logic
-  held together at the inner corner, with hold repair that routes in the street.
+  the bank row (X65 below) gave them 20 ps after routing, but only pays with the admission and barrier
+  logic held together at the inner corner and a hold repair that routes in the street. A blockage
+  over the band's upper part (X65B) did not hold that logic together.
 * The write-response inputs of channels 5 and 6 and ``ddr0_wready`` sit in narrow windows between the
   partition view's setup and hold. At the top their minimum delay counts from a clock pin outside the
   partition (its nclk pin, or the top's registers for the controller ports), which the clock reaches
