@@ -32,17 +32,17 @@ mclk by 11.7 ps (R4: 44.8 ps).
 Trials that were dropped
 ------------------------
 
-* Chain wires kept to M6 and M7 (``set_net_routing -layers M6-M7`` on the 5,861 chain wires). The
+* Chain wires kept to M6 and M7 (a layer range of M6 to M7 on the 5,861 chain wires). The
   extracted chain wires of R4 had about 3 kOhm each, a third of it in 40 to 80 vias where the route
   changed layer, and up to a quarter of their length on M4. With the layers held, the global routes ran
   30% longer (44.8 fF against 39.5 fF on the first stage of ``axi0_wdata[34]``) and the path came 75 ps
   later on the global routes (-93.7 ps against -53.9 ps), so the setting was dropped before detailed
   routing. A wider rule on M6 and M7 does not help either: the router writes it as a taper of the least
   width, since the cuts under it would have to be as wide as the metal.
-* The repair on the extracted routes (``repair_routed_timing``). It refused R4's route outright, because
-  the router marked every port on the notch edges against the notch's obstructions (12,168 markers). The
-  obstructions now go before detailed routing (``flow/wou_top/pre_route.tcl``), the global routes keep
-  out of the notch already, and a check finds any wire inside it (``flow/wou_top/notch.tcl``, seen to
+* The repair on the extracted routes (the router's own, see ``tools/README.rst``). It refused R4's route
+  outright, because the router marked every port on the notch edges against the notch's obstructions
+  (12,168 markers). The obstructions now go before detailed routing (``flow/wou_top/pre_route.tcl``),
+  the global routes keep out of the notch already, and a check finds any wire inside it (``flow/wou_top/notch.tcl``, seen to
   fail on a wire added to the notch by ``make top-notch-case``). On R5 the repair then kept two rounds,
   which mended hold on its extraction (-4.7 to +0.9 ps), and undid the ten that buffered for setup and
   slews, whose 10,000 new cells did not route in the crowded street or lost slack elsewhere. It stays
