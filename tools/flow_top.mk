@@ -8,6 +8,9 @@ TOP_ORFS_TOOLS = OPENROAD_EXE=$(TOP_PNR) ROUTED_REPAIR_TCL=$(TOP_DIR)/tools/rout
 
 TOP_NETLIST = $(TOP_BUILD)/synth/wou_top.v
 
+# The global router's own line on gcell edges over capacity, empty where there is none
+TOP_GRT_OVERFLOW = grep -h "GRT-9010" $(TOP_BUILD)/logs/asap7/wou_top/base/5_1_grt.log | tail -1
+
 # The partition is a black box; its slow view times the paths into it where it exists
 $(TOP_NETLIST): $(TOP_DIR)/tools/synth_top.tcl $(TOP_DIR)/constraints/wou_top.sdc $(TOP_DIR)/designs/wou_top.json \
   $(TOP_RTL)
