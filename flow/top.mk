@@ -143,7 +143,7 @@ top-grt-report:
 
 # Detailed routing starts only from global routes without overflow, unless TOP_ROUTE_OVERFLOW=1
 top-route:
-	@overflow=$$(grep -h "GRT-9010" $(TOP_BUILD)/logs/asap7/wou_top/base/5_1_grt.log | tail -1); \
+	@overflow=$$($(TOP_GRT_OVERFLOW)); \
 	  if [ -n "$$overflow" ] && [ "$(TOP_ROUTE_OVERFLOW)" != 1 ]; then \
 	    echo "top-route: global routing left overflow: $$overflow"; exit 1; \
 	  fi
