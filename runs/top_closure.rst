@@ -79,7 +79,7 @@ Runs on the global routes
      - not reached
      - not reached
      - not reached
-     - failed (GRT-0116)
+     - failed in global routing
    * - B: lanes for channels 6 and 7, SLVT trees, scan setup out in func
      - -99.1, 121
      - -225.6, 543
@@ -122,7 +122,7 @@ Detailed routes of B
 --------------------
 
 B was routed in detail in 6 minutes on 8 threads. The router ended with 12,251 markers; 12,168 of them
-are the pin-against-notch pairs of ``top_route.rst`` (6,084 reported as DRT-9950), and about 80 lie in
+are the pin-against-notch pairs of ``top_route.rst`` (6,084 counted by the router), and about 80 lie in
 the street at x = 449 to 452 um, y = 212 to 218 um, end-of-line faults on M2 among the packed corner
 stages, with 6 shorts, so the flow's extraction kept no parasitics again.
 
@@ -219,7 +219,7 @@ Routed top M
 ------------
 
 M was routed in detail in 97 seconds on 10 threads. The router ended with 12,168 markers, all of
-them the pin-against-notch pairs (6,084 reported as DRT-9950); none lies anywhere else, and the flow's
+them the pin-against-notch pairs (6,084 counted by the router); none lies anywhere else, and the flow's
 extraction kept its parasitics for the first time. On the sign-off command's parasitics
 (``make top-final-report``) and flat across both levels (``make flat-timing``):
 

@@ -38,11 +38,10 @@ Global routing
 --------------
 
 With the repeaters held in the channels, all 1,789 lane nets came down to their lanes inside the 12 um
-channel between partitions 3 and 4, and global routing overflowed there::
-
-    [INFO GRT-9011] Tightest area (435.5, 168.7) (437.8, 171.0) um: 181% of what detailed routing can fill
-    [INFO GRT-1286] Routing has little room in the area from (422.9, 49.0) to (435.5, 176.7) um: 3603 nets
-    must cross its edge, and at these settings the router counts 4384 tracks across it.
+channel between partitions 3 and 4, and global routing overflowed there. Its tightest area, at
+(435.5, 168.7) to (437.8, 171.0) um, asked for 181% of what detailed routing can fill, and 3,603 nets had
+to cross the edge of the area from (422.9, 49.0) to (435.5, 176.7) um, which has 4,384 tracks
+(``tools/log_excerpts.rst``).
 
 The first stage therefore moved to the street at the inner corner, so that each net goes down to its
 lane over partition 4 on M7. The overflow then moved into the street itself: 47,000 of its 66,000

@@ -63,10 +63,8 @@ Each trial ran on a copy of R5c's database, with the flow's extraction, and none
 **Channel 0 and 1 chains on M6 and M7.** The 2,365 chain wires between cells of the channel 0 and 1
 fabric ports lost their wires and were routed again with their layers held to M6 and M7. The global
 router could not place them (an overflow of 25,096 before its passes round the congestion), and the
-detailed routes were left with 72,025 violations, 39,239 of them shorts on M6, at the top edge of the
-bank row::
-
-    293 at ( 346.87 368.90 ) - ( 372.91 369.96 ): more nets than tracks
+detailed routes were left with 72,025 violations, 39,239 of them shorts on M6, the most (293) at the top
+edge of the bank row near x = 347 to 373 um, where more nets met than there were tracks.
 
 A fresh global route of R5's design from its global-route stage, with the same nets held to M6 and M7,
 gave on the router's estimates -86.6 ps on channel 0 and -30.3 ps on channel 1, against -53.5 ps and

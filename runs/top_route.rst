@@ -12,16 +12,13 @@ Detailed routing on the old floorplan
 The global routes of the 60 um street (``top_cts.rst``) were routed in detail as they stood, to learn the
 router's time and where it fails. It took 26 minutes on 8 threads and ended with 12,557 markers. About
 11,900 of them stand on the fabric pins of the two notch edges, where the router counts the notch of the
-die as an obstruction that touches every pin::
-
-    [WARNING DRT-9950] 6084 violations lie between ports or fixed metal and a notch of the die, which
-    counts as an obstruction (first: axi0_awaddr[0]). No wire mends them.
+die as an obstruction that touches every pin: 6,084 violations between the ports and the notch, which
+no wire mends (``tools/log_excerpts.rst``).
 
 OpenROAD's own checker, which the sign-off command runs, finds none on the same pins (a window of
 30 x 15 um on the south-facing notch edge, read from the routed DEF). The other 680 lie in the street at
-the inner corner, 121 of them shorts, and the extraction then keeps no parasitics::
-
-    [ERROR RCX-0577] 121 faults of the layout; no parasitics are kept.
+the inner corner, 121 of them shorts, and the extraction then keeps no parasitics because of those 121
+faults.
 
 Bank row
 --------
@@ -60,10 +57,8 @@ street, a band of ``BANK_BAND_UM`` above it.
      - -655.8
      - 36.3 ps (fails)
 
-Right on the street, the channel 4 to 7 buses had no room to turn under pairs 6 and 7::
-
-    [INFO GRT-1286] Routing has little room in the area from (399.6, 176.7) to (470.2, 242.2) um: 8804 nets
-    must cross its edge, and at these settings the router counts 8827 tracks across it.
+Right on the street, the channel 4 to 7 buses had no room to turn under pairs 6 and 7: 8,804 nets had to
+cross the edge of the area from (399.6, 176.7) to (470.2, 242.2) um, which has 8,827 tracks.
 
 A band of 40 um gives them that room without widening the die. The APB pins and registers and the M4
 fabric pins of the west-facing notch edge moved above the row, where no macro blocks M4.
