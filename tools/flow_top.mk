@@ -1,6 +1,9 @@
 ifndef TOOLS_FLOW_TOP_MK
 TOOLS_FLOW_TOP_MK := 1
 
+# Procs for the project's scripts that hold the tool's own options
+export PNR_PROCS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pnr_procs.tcl
+
 # SYNTHESIS AND PLACE AND ROUTE OF THE TOP
 TOP_SYNTH ?= gatesyn
 TOP_PNR ?= $(shell command -v laypnr)
