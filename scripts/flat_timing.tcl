@@ -81,7 +81,8 @@ foreach library $::env(LIB_FILES) {
 }
 read_verilog $::env(CHAN_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-if {![link_design -no_black_boxes wou_top]} {
+source $::env(PNR_PROCS)
+if {![link_strict wou_top]} {
   lappend failures "the netlists do not link: a cell is in no library"
   finish
 }

@@ -8,12 +8,13 @@
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
+source $::env(PNR_PROCS)
 read_db $::env(DB)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(WOU_TOP_DIR)/cuts.tcl
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 set block [ord::get_db_block]
 
 # NETS OVER THE LIMIT
@@ -158,7 +159,7 @@ write_db $::env(ECO_DB)
 write_def $::env(ECO_DEF)
 source $::env(WOU_TOP_DIR)/physical.tcl
 write_verilog -remove_cells [physical_masters] $::env(ECO_NETLIST)
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+extract_for_timing $::env(RCX_RULES)
 write_spef $::env(ECO_SPEF)
 report_check_types -max_slew -max_capacitance -violators
 report_worst_slack -max

@@ -5,6 +5,7 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $lib
   }
 }
+source $::env(PNR_PROCS)
 read_db $::env(DB)
 # The project's constraints, as sign-off reads them; the port budgets follow the built tree
 set ::clock_tree_built 1
@@ -22,7 +23,7 @@ switch $::env(PARASITICS) {
   }
   extraction {
     source $::env(WOU_TOP_DIR)/cuts.tcl
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
   spef {
     read_spef $::env(SPEF)

@@ -5,6 +5,7 @@ source $::env(WOU_TOP_DIR)/clocks.tcl
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
+source $::env(PNR_PROCS)
 read_db $::env(DB)
 if {$::env(CASE) ne ""} {
   source $::env(CASE)
@@ -25,7 +26,7 @@ switch $::env(PARASITICS) {
   }
   extraction {
     source $::env(WOU_TOP_DIR)/cuts.tcl
-    extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    extract_for_timing $::env(PLATFORM_DIR)/rcx_patterns.rules
   }
   spef {
     read_spef $::env(SPEF)
