@@ -51,10 +51,11 @@ Trials that were dropped
 Extraction in the flow's reports
 --------------------------------
 
-``extract_parasitics`` without ``-for_timing`` leaves the timer without wires until a SPEF is written
-and read again. The stage report on the detailed routes and the trunk ECO's new extraction both called
-it so, and the route stage's report showed setup met and hold missed by 57 ps. Both now extract for
-timing, with the platform's cut resistances (``flow/wou_top/cuts.tcl``), and on R5 the extraction gives
+The router's extraction, called plainly, leaves the timer without wires until a SPEF is written and
+read again. The stage report on the detailed routes and the trunk ECO's new extraction both called it
+so, and the route stage's report showed setup met and hold missed by 57 ps. Both now extract for
+timing (``extract_for_timing``, whose option of the router's own stands in ``tools/pnr_procs.tcl``),
+with the platform's cut resistances (``flow/wou_top/cuts.tcl``), and on R5 the extraction gives
 -56.5 ps on nclk and +15.6 ps of hold at SS, in line with the sign-off command's figures on R4.
 
 Trunk ECO
