@@ -243,6 +243,15 @@ standard-cell area of the level, macros and partitions aside.
      - 1,905 tracks on 1,644 edges
      - not routed; dropped
      - synthesis as R5
+   * - bank row 52 um above the street (X52, trial)
+     - top, 540ceb9 with BANK_BAND_UM=52
+     - detailed route and the two ECOs
+     - -34.7 / -22.0 on the global routes; -57.6 / -36.7 after the ECOs (flow's extraction)
+     - -1,954 / -262 (after the ECOs)
+     - -21.7 ps (FF, after the ECOs)
+     - 3,365 tracks on 3,150 edges
+     - not run; dropped
+     - synthesis as R5
 
 Records
 -------

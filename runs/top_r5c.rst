@@ -191,3 +191,10 @@ carry wires only. On its global routes the overflow fell further (1,905 tracks o
 timing was worse on both clocks: nclk -63.1 ps (``axi0_awaddr[6]``, 194 endpoints) and mclk -81.2 ps
 (the admission logic's event stream into the release hold of bank controller 4, 203 endpoints). The
 blockage was a setting of the trial alone and is not in the flow.
+
+A third trial (X52) took the band to 52 um. On its global routes mclk missed by 34.7 ps and nclk by
+22.0 ps (the channel 0 inputs -15.8 ps and channel 1 -40.4 ps on the estimates of a fresh global
+route), with 3,365 tracks of overflow. Routed, with the routed repair and both ECOs, it gave on the
+flow's extraction mclk -57.6 ps (79 endpoints), nclk -36.7 ps (34 endpoints) and mclk hold -21.7 ps at
+FF (9 endpoints), against -20.0, -56.6 and +0.0 ps on R5c. Every band above 40 um has so far traded
+the fabric chains' gain for a larger loss on mclk.
