@@ -252,6 +252,15 @@ standard-cell area of the level, macros and partitions aside.
      - 3,365 tracks on 3,150 edges
      - not run; dropped
      - synthesis as R5
+   * - channels 0 to 3 in reverse order on the notch edge, band 40 um (XREV, trial)
+     - top, 540ceb9 with the pin order reversed
+     - global route
+     - -60.7 / -32.7 on the global routes
+     - -2,282 / -678
+     - +1.6 ps (FF, global routes)
+     - 1,202 tracks on 1,091 edges
+     - not routed
+     - synthesis as R5
 
 Records
 -------

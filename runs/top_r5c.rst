@@ -198,3 +198,16 @@ route), with 3,365 tracks of overflow. Routed, with the routed repair and both E
 flow's extraction mclk -57.6 ps (79 endpoints), nclk -36.7 ps (34 endpoints) and mclk hold -21.7 ps at
 FF (9 endpoints), against -20.0, -56.6 and +0.0 ps on R5c. Every band above 40 um has so far traded
 the fabric chains' gain for a larger loss on mclk.
+
+A fourth trial (XREV) kept the band at 40 um and put the channels on the west-facing notch edge in the
+reverse order, channel 3 nearest the inner corner and channel 0 at the top, so that the channel 0 and
+1 wires run above the bank row, where no logic stands. On the estimates of a fresh global route the
+channel 0 inputs missed by 40.5 ps, channel 1 passed with +22.7 ps and channels 2 and 3 with +18.5 and
++9.6 ps, and the overflow was the least of all (1,202 tracks on 1,091 edges). The stage report on its
+global routes gave nclk -32.7 ps but mclk -60.7 ps.
+
+In R5 and in all four trials mclk is set by the same path, partition 7's zero event into the owe and
+admission logic, and its slack moved between -11.7 and -74.7 ps with placement alone. That logic sits
+at x = 320 to 390 um, west of the inner corner (477 um), so partition 0's zero event keeps 45 ps
+while partition 7's, 480 um away, misses. Placing that logic nearer the corner would share the slack
+between the two ends, and is the change to pair with the reverse pin order.
