@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 51000
 
 [limits]
 ir_drop_pct = 2.2
@@ -78,3 +78,7 @@ min = 230.0
 [[goal]]
 figure = "bench_max_release_cycles"
 max = 8
+
+[[goal]]
+figure = "die_area_um2"
+max = 455746

@@ -20,8 +20,8 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
+# The outline is frozen in outline.tcl; the layout check holds the placed design to this utilization
 export CHAN_UTILIZATION = 58
-export CHAN_ASPECT = 124 68
 export CHAN_CORE_MARGIN = 1.08
 export PRE_FLOORPLAN_TCL = $(CHAN_FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(CHAN_FLOW_DIR)/pins.tcl
