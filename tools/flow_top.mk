@@ -7,7 +7,9 @@ export PNR_PROCS := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/pnr_procs.tcl
 # SYNTHESIS AND PLACE AND ROUTE OF THE TOP
 TOP_SYNTH ?= gatesyn
 TOP_PNR ?= $(shell command -v laypnr)
-TOP_ORFS_TOOLS = OPENROAD_EXE=$(TOP_PNR) ROUTED_REPAIR_TCL=$(TOP_DIR)/tools/routed_repair.tcl
+# Repair goes on with the ends within reach where the worst is out of it: on the first global routes with the
+# port stages it stopped at a stage input 128 ps short and left the park and drain paths at -180 ps
+TOP_ORFS_TOOLS = OPENROAD_EXE=$(TOP_PNR) ROUTED_REPAIR_TCL=$(TOP_DIR)/tools/routed_repair.tcl PNR_CLOSE_REACHABLE=1
 
 TOP_NETLIST = $(TOP_BUILD)/synth/wou_top.v
 
