@@ -150,9 +150,9 @@ Ports
      - scan shift enable; test mode (clock gates pass the clock)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 72, 72
+     - 80, 80
      - all
-     - scan chains: bits 8c to 8c+7 are partition c's, bits 64 to 71 the top's own
+     - scan chains: bits 8c to 8c+7 are partition c's, bits 64 to 79 the top's own
    * - ``mclk``, ``nclk``, ``pclk``
      - in
      - 1
@@ -190,6 +190,19 @@ B is sent once the write has been admitted by the ordering logic and its last be
 A B does not wait for the controller's acknowledgment.
 
 Every malformed AW and every strobe fault is counted in an APB register (``ERR_AW``, ``ERR_STRB``).
+``ERR_AW`` also counts the AWs that ``nrst_n`` withdraws from a port's stage (see Resets).
+
+Each port takes AWs and W beats into a buffer of two entries each and returns Bs through a third, in
+its fabric port stage. The following hold at the pins:
+
+* With ``bready`` low, a port takes AWs until 21 of them have had no B handshake, and then keeps
+  ``awready`` low until a B handshake. It takes all 21 when the beats of each write arrive and the
+  ordering logic admits the writes. ``awready`` may also fall earlier, for example while admission
+  waits.
+* ``wready`` does not wait for an AW. A port takes up to two W beats ahead of their AW, and a further
+  beat waits until that AW has been taken and passed on.
+* The stage adds one nclk cycle in each direction: an AW or beat goes on one cycle after the pin takes
+  it, and a B reaches the pin one cycle after the partition presents it.
 
 Order
 -----
@@ -277,7 +290,8 @@ read-only register is ignored and answered with ``apb_pslverr``.
      - ``ERR_AW``
      - RO
      - 0
-     - bits 15:0: malformed AWs on all ports, saturating
+     - bits 15:0: malformed AWs on all ports and AWs withdrawn from a port's stage by ``nrst_n``,
+       saturating
    * - 0x014
      - ``ERR_STRB``
      - RO
@@ -305,19 +319,23 @@ Resets
      - 20 ns
      - Drops all ordering state, hold queues, free lists and tags. Writes accepted but not yet
        acknowledged by a controller are lost, as they are in the controller, which shares this reset.
-       Every accepted AW whose B has not yet been presented is answered with SLVERR, in order, and its
-       beats are taken up to ``wlast`` and dropped; as AXI requires, each such B follows the write's last
-       W beat. A B that is already presented (``bvalid`` high) when the reset comes completes unchanged.
-       ``ddr<c>_wvalid`` stays low while the mclk logic is in reset, and ``awready`` and ``wready``
-       from the fall of ``mrst_n`` until the edge given below. The configuration returns to its reset
-       values.
+       Every accepted AW whose B has not yet been presented is answered with SLVERR, in AW order, and
+       its beats are taken up to ``wlast`` and dropped. As AXI requires, each such B follows the write's
+       last W beat. This includes an AW that the port still held in its stage, whose SLVERR comes after
+       the Bs of the AWs before it, and a B that the port held but had not presented, OKAY before the
+       reset. A B that is already presented (``bvalid`` high) when the reset reaches the port completes
+       unchanged. W beats taken ahead of an AW are kept for that AW. ``ddr<c>_wvalid`` stays low while
+       the mclk logic is in reset, and ``awready`` and ``wready`` from the fall of ``mrst_n`` until the
+       edge given below. The configuration returns to its reset values.
    * - ``nrst_n``
      - 20 ns
      - Resets the AXI side. ``bvalid`` stays low while it is held, and ``awready`` and ``wready``
        until the edge given below. An accepted AW that was not yet offered for admission becomes a null
-       write: it advances its stream and is never sent. One already offered is sent, and beats that will
-       not arrive are sent with zero strobes up to ``wlast``. No B is sent for any AW accepted before the
-       reset. The fabric keeps its stream numbering across it.
+       write: it advances its stream and is never sent. This includes an AW that the port still held in
+       its stage (at most two per port), which is also counted in ``ERR_AW``. One already offered is
+       sent, and beats that will not arrive are sent with zero strobes up to ``wlast``. No B is sent
+       for any AW accepted before the reset, and W beats taken before it are dropped, those taken ahead
+       of an AW included. The fabric keeps its stream numbering across it.
    * - ``prst_n``
      - 40 ns
      - Returns the APB side to reset. An access in progress is dropped, and the mclk copies of the
@@ -325,16 +343,23 @@ Resets
        write.
 
 The minimum lengths are derived in the specification (Resets). No port takes a transfer while the logic
-behind it is in reset. A transfer may come in the first cycle in which its ready is high.
+behind it is in reset, and a port opens again only after its partition has. A transfer may come in the
+first cycle in which its ready is high.
+
+Where both resets overlap, or one comes while the ports reopen after the other, each applies its own
+rule to the AWs accepted before it. An AW that both find in a port's stage gets no B, and its sequence
+number is given up with the ordering state, as after ``mrst_n``.
 
 Readies after a reset
 ~~~~~~~~~~~~~~~~~~~~~
 
 After ``mrst_n`` or ``nrst_n`` each partition empties its FIFOs between nclk and mclk with a handshake
-that ends after the release, and ``awready`` rises on a fixed nclk edge. We count edges of each clock
-from the release, the first edge after it being edge 1. The mclk side starts a clear on the mclk edge
-below, and the clear takes 4 mclk edges. ``awready`` rises on the 4th nclk edge after the last of them,
-and the first AW can be taken on the next nclk edge.
+that ends after the release, and its own ``awready`` rises on a fixed nclk edge. A partition takes its
+resets from its port's stage, which releases them on the 3rd nclk edge after the pin. We count edges of
+each clock from the release of the pin, the first edge after it being edge 1. The mclk side starts a
+clear on the mclk edge below, and the clear takes 4 mclk edges. The partition is ready on the 4th nclk
+edge after the last of them, the port's ``awready`` and ``wready`` rise on the 5th, and the first AW can
+be taken on the 6th.
 
 .. list-table::
    :header-rows: 1
@@ -343,25 +368,37 @@ and the first AW can be taken on the next nclk edge.
      - the clear starts on
      - first AW taken on nclk edge (1.111 and 1.000 ns)
    * - ``mrst_n`` alone
-     - mclk edge 3 after the release
-     - 11 to 13 after the release
+     - mclk edge 3 after nclk edge 3 after the release
+     - 15 or 16 after the release
    * - ``nrst_n`` alone
-     - mclk edge 4 after nclk edge 7 after the release
-     - 19 or 20 after the release
+     - mclk edge 4 after nclk edge 10 after the release
+     - 23 or 24 after the release
    * - both, overlapping
      - the later of the two, each counted from its own release
      - as the reset that sets the clear
 
 The last column depends on the phase of mclk against nclk at the release. The rules that go with it:
 
-* ``wready`` rises on the same edge as ``awready`` where an AW accepted before ``mrst_n`` still owes
-  beats. Otherwise it stays low until an AW has been taken.
-* ``awready`` stays low while 16 AWs wait for their B.
+* ``wready`` rises on the edge of the table, and ``awready`` with it, unless a case below holds.
+* ``awready`` stays low while 21 AWs wait for their B.
+* A port's stage keeps AWs only while the partition cannot take them (16 AWs waiting for their B in the
+  partition, or its AW FIFO full). An AW taken on the last edge before a reset still goes on to the
+  partition on the reset's first edge. Where the stage held two AWs when ``nrst_n`` came, ``awready``
+  rises one edge later than the table and ``wready`` two edges later. Where it held two when ``mrst_n``
+  came, ``awready`` rises on the edge after the first of them has been answered, which waits for that
+  write's last beat.
+* After ``mrst_n`` alone, where a port had taken two beats ahead of an AW that it had not yet taken,
+  ``wready`` rises only after that AW has been taken and passed on.
+* After ``mrst_n`` alone, where a port's partition held 16 AWs that still owed beats, ``wready`` rises
+  on the edge of the table and ``awready`` only after the first of their Bs. Where those 16 had all
+  their beats and wait for Bs that a port with ``bready`` low cannot take, both rise only after a B
+  handshake.
 * After ``nrst_n`` alone, the edge holds for a channel that had presented the B of every AW it accepted
-  before the reset. A channel that still holds such writes first completes them as above, which can wait
-  on the controllers, and its ``awready`` rises later, never earlier.
+  before the reset. A channel that still holds such writes first completes them, which can wait on the
+  controllers, and its readies rise later, never earlier.
 * A reset is at least its minimum length. One that comes before the readies of the last reset have
-  risen delays them, never brings them earlier.
+  risen, or while AWs from it are still held in a port's stage, delays them, never brings them earlier,
+  and applies its own rules to those AWs.
 * The counts take a synchronizer to pass a level on the first edge after it changes, as a simulation
   does. In silicon a level that changes close to an edge can take one edge more, at each of the two
   crossings.

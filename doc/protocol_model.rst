@@ -4,7 +4,9 @@ Protocol models
 The ordering logic of the top (``wou_order``, ``wou_barrier``) and the partitions' sequence trackers,
 hold queues and controller ports form one protocol, fixed in "Partition and top: messages and units".
 We checked it in two Murphi models before its RTL was written, at the smallest size at which requests
-collide: 3 channels, 2 streams, 2 barrier entries and counters of 2 bits.
+collide: 3 channels, 2 streams, 2 barrier entries and counters of 2 bits. A third model checks the
+fabric port stage that came with the closure changes, with both clock-domain resets, at one channel's
+pins.
 
 * The message model (``model/wou_messages.m``) has the partitions, the top and the controllers
   exchange the contract's messages, with any delay on each link and any interleaving. A message that
@@ -12,8 +14,11 @@ collide: 3 channels, 2 streams, 2 barrier entries and counters of 2 bits.
 * The pipeline model (``model/wou_pipeline.m``) follows the top's barrier table cycle by cycle, with the
   partitions' counters, the zero-event flops and the grant and release crossings. One rule firing is
   one mclk cycle.
+* The pin model (``model/wou_stage.m``) has the fabric, one fabric port stage and its partition as the
+  interface note and the specification state them at the partition's ``axi_`` ports, with ``nrst_n`` and
+  ``mrst_n`` falling and rising at any point. A reset that breaks the rules at the pins is an error.
 
-``make model`` builds both with rumur, compiles the generated C with ``-O2 -mcx16``, runs them on 4
+``make model`` builds all three with rumur, compiles the generated C with ``-O2 -mcx16``, runs them on 4
 threads and then runs the variants that must fail. It runs outside CI.
 
 Message model
@@ -89,6 +94,48 @@ order and not by the filter. A window of two cycles keeps a stale event (table b
 four cycles before P also passes, because no event of the same stream and channel can be processed in
 D+4, but it gains nothing.
 
+Pin model
+---------
+
+The fabric numbers one stream's writes in AW order and keeps its numbering across ``nrst_n``. It sends
+each write's 1 or 2 beats in AW order, with the beats of the next write allowed ahead of its AW, and
+takes Bs whenever it likes, which covers ``bready`` held low. The stage has the three buffers of two
+entries, the null and lost marks, the open flops of both pins and the counts of Resets in the fabric
+port stages. The partition takes AWs while fewer than ``PEND`` of them wait for a B, takes beats after
+their AW, offers each AW to admission in AW order, and answers in AW order from one output register once
+a write is admitted and has its last beat, with SLVERR for a malformed AW. Admission checks the stream's
+sequence number, and after ``mrst_n`` it loads it from the first request.
+
+Each reset falls at its pin, the stage's synchronizer then cuts the pins, and on a later step the
+stage's logic and the partition act on it together. Between those two steps the handshakes between
+stage and partition still complete, as they do on the first edge of a reset. At the release the stage
+comes out first and the partition after it, and the partition reopens later, at any time, once its
+recovery is over. ``mrst_n`` also stops admission at the top from the fall of its pin to its rise. Ghost
+state records for each write the B that the pin owes it: none after ``nrst_n``, SLVERR after
+``mrst_n`` unless it was presented when the stage saw the reset, and OKAY otherwise.
+
+The model checks the following.
+
+* Exactly one B. Every B at the pin belongs to an accepted AW that is owed one, comes after the write's
+  last beat, in AW order, with SLVERR or OKAY as owed. No B reaches the pin for an AW that ``nrst_n``
+  withdrew.
+* Sequence. Admission takes each number once and in order. At the end every accepted AW has passed
+  admission or ``mrst_n`` has given its number up, so no stream stops.
+* Data. The partition takes every beat for its own write, the null AWs' beats included, and the stage
+  drops only beats of the lost AW at its head.
+* Ownership. Every B from the partition has a forwarded AW, and a dropped B belongs to a null AW.
+* Resets. No pin takes a transfer after the stage has seen a reset before its partition has reopened.
+* Count. At most ``PEND`` + 5 AWs wait for their B at the pin, which stands for 16 + 5 = 21.
+* Deadlock. From every state, every accepted AW can still be answered or withdrawn and both pins can
+  reopen. This is a rumur liveness property.
+
+A first draft let the partition see each reset one step before or after the stage, as separate
+synchronizers of the pins would. It passed in 24 s with 3.4 million states at ``PEND`` 1, but only with
+the AW towards the partition cut at once by the stage's reset (otherwise the AW's number passed
+admission twice) and with a timing assumption that kept the partition's SLVERRs after the stage's
+view. Taking the partition's resets from the stage orders the two instead, so the specification does
+that, and the model follows it.
+
 Decisions
 ---------
 
@@ -113,11 +160,39 @@ The contract leaves the following open. We settled each as below, and the RTL mu
 * A null write is finished at its grant, and its beats are dropped without holding the W path.
 * A park grant is sent only when its link has room, which stands for the request credit.
 
+The fabric port stage's rules in the closure changes left the following open or wrong. We settled each
+as below, and the specification (Resets in the fabric port stages) states it.
+
+* The W pin reopens on the partition's ``axi_awready`` or ``axi_wready``, the AW pin on
+  ``axi_awready`` alone. With both waiting for ``axi_awready``, as the plan had it, ``mrst_n`` that
+  finds the partition's pending AWs still owing beats leaves the partition unable to take an AW until it
+  has answered one, and unable to answer until the beats come through a pin that stays closed
+  (``OPEN_ON_AWREADY``, deadlock).
+* A B that the partition had presented in its own output register when ``mrst_n`` came completes
+  unchanged there, and reaches the stage only after the release, because the stage takes no B while it
+  is in reset. The plan's rule, which turns SLVERR only the Bs held in the stage while its view is
+  asserted, then passes an OKAY for a write that the reset lost (``NO_FORCED_SLVERR``). The stage
+  therefore counts the AWs that it had passed on without a B when the view asserted, and stores each
+  of their Bs as SLVERR.
+* The partition takes its resets from the stage, as flopped copies of the stage's synchronizers, and
+  the handshakes between them on the stage's first edge in reset count on both sides. An AW that the
+  partition takes on that edge and that the stage still keeps becomes a null write as well, and its
+  number passes admission twice (``UNGATED_FORWARD``).
+* A null AW's own beat takes the place of the dropped W beats in the W buffer, one for each held AW in
+  the same order. Without it the partition takes the next write's beat for the null AW
+  (``NULL_WITHOUT_BEAT``).
+* An AW that a second reset marks both null and lost leaves without a B once its own beat has been
+  dropped. Under both resets at once the stage drops every AW and beat.
+* The stage drops a lost AW's beats and answers it whether or not its pins are open, and it takes a B
+  to be discarded even when its B buffer is full.
+* Whether a B was presented when ``mrst_n`` came is decided when the stage's synchronizer asserts.
+
 Results
 -------
 
-Produced by ``make model`` on 4 threads. The last five rows are the variants, each made by setting
-one constant of the model, and each must fail with the error shown.
+Produced by ``make model`` on 4 threads, 8 min 33 s for all the rows. The rows after the first four
+are the variants, each made by setting one constant of its model, and each must fail with the error
+shown.
 
 .. list-table::
    :header-rows: 1
@@ -132,19 +207,31 @@ one constant of the model, and each must fail with the error shown.
      - none
      - 141,849
      - 2,603,478
-     - 27 s
+     - 18 s
      - no error
    * - pipeline
      - none
      - 676,321
      - 16,623,523
-     - 167 s
+     - 104 s
+     - no error
+   * - pin
+     - none (``PEND`` 2, 2 resets)
+     - 6,536,301
+     - 18,131,254
+     - 66 s
+     - no error
+   * - pin
+     - ``PEND`` 1, ``FALLS`` 3
+     - 17,376,189
+     - 44,773,806
+     - 148 s
      - no error
    * - message
      - ``FILTER_ON_PARK``
      - 142,757
      - 2,615,456
-     - 28 s
+     - 19 s
      - liveness violated, the deadlock of design review case 1
    * - message
      - ``STALE_FILTER_OFF``
@@ -170,6 +257,66 @@ one constant of the model, and each must fail with the error shown.
      - 519,988
      - 6 s
      - stale zero event kept
+   * - pin
+     - ``NRST_DROPS_AW``
+     - 991
+     - 1,792
+     - 0 s
+     - a number is missing, so its stream stops
+   * - pin
+     - ``OPEN_AFTER_COUNT``
+     - 369
+     - 602
+     - 0 s
+     - the pin takes a transfer before its partition has left reset
+   * - pin
+     - ``OPEN_ON_AWREADY``
+     - 6,406,418
+     - 17,484,014
+     - 69 s
+     - liveness violated: the pins never reopen after ``mrst_n``
+   * - pin
+     - ``KEEP_OKAY``
+     - 15,056
+     - 35,382
+     - 0 s
+     - OKAY for a write that ``mrst_n`` lost
+   * - pin
+     - ``NO_FORCED_SLVERR``
+     - 22,943
+     - 52,788
+     - 0 s
+     - OKAY for a write that ``mrst_n`` lost
+   * - pin
+     - ``NULL_WITHOUT_BEAT``
+     - 1,209
+     - 2,098
+     - 0 s
+     - a beat of one write is taken by another
+   * - pin
+     - ``NO_DISCARD``
+     - 63,356
+     - 135,281
+     - 0 s
+     - B for an AW that ``nrst_n`` withdrew
+   * - pin
+     - ``LOST_EARLY``
+     - 8,455
+     - 18,754
+     - 0 s
+     - B out of AW order
+   * - pin
+     - ``UNGATED_FORWARD``
+     - 20,345
+     - 44,813
+     - 0 s
+     - a number passes admission twice
+   * - pin
+     - ``COUNT_PROBE``
+     - 20,607
+     - 70,574
+     - 0 s
+     - more AWs wait for their B than the interface note allows (the limit is reached)
 
 With four threads the failing runs stop at the first error that any thread finds, so their counts
 vary from run to run. A run with ``WINDOW`` 4 passed with 1,082,188 states in 291 s and is not part of
@@ -207,6 +354,35 @@ over a range of cycles.
      - new write in the release cycle of its stream's youngest entry
    * - ``tests/cases/model_index_reuse.txt``
      - index freed and taken again in one cycle, release and grant at one partition
+   * - ``tests/cases/model_stage_nrst_drops_aw.txt``
+     - 0, 1 or 2 AWs held in the stage at ``nrst_n``, the stream goes on (``NRST_DROPS_AW``)
+   * - ``tests/cases/model_stage_open_after_count.txt``
+     - partition recovery held up by a held acknowledgment, pins closed until it ends
+       (``OPEN_AFTER_COUNT``)
+   * - ``tests/cases/model_stage_open_on_awready.txt``
+     - ``mrst_n`` with 16 pending AWs owing beats, beats must pass the W pin (``OPEN_ON_AWREADY``)
+   * - ``tests/cases/model_stage_keep_okay.txt``
+     - OKAY Bs in the stage's B buffer at ``mrst_n`` (``KEEP_OKAY``)
+   * - ``tests/cases/model_stage_no_forced_slverr.txt``
+     - OKAY B in the partition's output register at ``mrst_n``, and the reset swept over a B's way to
+       the pin (``NO_FORCED_SLVERR``)
+   * - ``tests/cases/model_stage_null_without_beat.txt``
+     - null AWs followed by a write whose beats lead its AW (``NULL_WITHOUT_BEAT``)
+   * - ``tests/cases/model_stage_no_discard.txt``
+     - null AWs' SLVERRs meet the next writes' Bs at half-rate ``bready`` (``NO_DISCARD``)
+   * - ``tests/cases/model_stage_lost_early.txt``
+     - two lost AWs behind 17 Bs that the partition owes (``LOST_EARLY``)
+   * - ``tests/cases/model_stage_ungated_forward.txt``
+     - reset swept over the edges after an AW handshake (``UNGATED_FORWARD``)
+   * - ``tests/cases/model_stage_count_probe.txt``
+     - 21 AWs without a B on every channel, beats ahead of their AWs (``COUNT_PROBE``)
+   * - ``tests/cases/model_stage_second_reset.txt``
+     - a second reset swept over the reopening after ``nrst_n``, ``mrst_n`` and both (``FALLS`` 3)
+
+The pin model has no cycles, so the stage's cases reach its states by filling the partition with
+``bready`` held low (``bhold``) and by sweeping a reset over nclk edges (``nuntil``, ``nwait``). The case
+``model_stage_open_after_count`` also needs ``closed CHANNEL``, which fails unless the channel's
+``awready`` and ``wready`` are both low on the next nclk edge.
 
 What the models leave out
 -------------------------
@@ -224,3 +400,15 @@ deep had not finished after 15 minutes and 12 million states, so we cut it down.
   at most 2 writes outstanding or held per channel. Two acknowledgments in one cycle on different
   channels are therefore not covered there. ``ord_full`` may come in any cycle after an entry is made.
 * Neither model has resets, sleep, the bank port's arbitration or sequence numbers that wrap.
+* The pin model has one channel and one stream, 4 writes of 1 or 2 beats, ``PEND`` 2 for the
+  partition's 16 and at most two reset falls. The second run has ``PEND`` 1 and three falls, so that
+  both resets can be followed by a third during the reopening. With ``PEND`` 2 and three falls it took
+  270 s and 31 million states, too close to the limit to keep. A W beat leads its AW by at most the
+  next write.
+* The pin model abstracts the partition as its contract at the ``axi_`` ports: it has no FIFOs between
+  the clocks, no flush handshake (the partition reopens at any time after its release and recovery), no
+  controllers and no other channel. The readies' edges after a reset are therefore not checked there;
+  the bench checks them against the interface note. Admission is one stream in AW order, so the fabric
+  rule after ``mrst_n`` (a stream's second write only after the first one's B) does not arise.
+* We did not add the stage to the message model. The pin model of one channel alone has 6.5 million
+  states, and the message model has three channels without resets.

@@ -28,18 +28,93 @@ orientation R0.
    * - partition
      - ``wou_chan``
      - ``u_chan0`` to ``u_chan7``
-     - 26,000 each
+     - 52,000 each
      - ingress FIFOs, sequence tracker, hold queue, controller port, park and drain port
    * - top
      - ``wou_top``
      - one
-     - 17,000 own
-     - admission, barrier table, free lists, bank control, APB, clock control, 16 macros
+     - 51,000 own
+     - admission, barrier table, free lists, bank control, APB, clock control, fabric port stages,
+       16 macros
 
-The placed total is 8 x 26,000 + 17,000 = 225,000 cells and 16 macros, which is the size in the
-requirements. The top also holds the eight regional clock gates ``u_rgate0`` to ``u_rgate7``, eight
-``wou_freelist`` and eight ``wou_bankctl`` instances, and the macros ``u_bank<c>_lo`` and
-``u_bank<c>_hi``. The cell counts are estimates until the first synthesis.
+The requirements estimate 26,000 cells for the partition and 17,000 for the top, 225,000 placed cells
+in all. The first synthesis measured 54,532 for the partition at ``HOLD_DEPTH`` 16, the smallest
+accepted depth, and 50,669 for the top, and the planned sizes were corrected to these counts. Neither
+level is padded or cut to meet an estimate. The top also holds the eight regional clock gates
+``u_rgate0`` to ``u_rgate7``, eight ``wou_freelist`` and eight ``wou_bankctl`` instances, and the macros
+``u_bank<c>_lo`` and ``u_bank<c>_hi``.
+
+The cells go to the units as below. The top's synthesis groups every cell into its unit, and its count
+is that of the netlist that the top's flow places, with the fabric port stages. The partition's flow
+synthesizes it flat, so its units are counted in a synthesis of the same sources that keeps the units
+as groups (57,404 cells against the flow's 54,532). The ingress's own count leaves out its three
+asynchronous FIFOs, which are listed apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - unit
+     - cells
+   * - partition
+     - ``wou_holdq`` (16 headers)
+     - 12,939
+   * - partition
+     - ``wou_park``
+     - 11,694
+   * - partition
+     - W FIFO (``wou_afifo``, 16 beats)
+     - 16,528
+   * - partition
+     - AW and B FIFOs (``wou_afifo``)
+     - 2,081
+   * - partition
+     - ``wou_seqtrk``
+     - 5,876
+   * - partition
+     - ``wou_ddrport``
+     - 4,056
+   * - partition
+     - ``wou_admit``
+     - 3,078
+   * - partition
+     - ``wou_ingress`` without its FIFOs, with the synchronizers and the partition's own cells
+     - 1,152
+   * - top
+     - ``wou_order``
+     - 21,899
+   * - top
+     - ``wou_fabric_stage``, 8 instances
+     - 19,805
+   * - top
+     - ``wou_barrier``
+     - 8,762
+   * - top
+     - ``wou_freelist``, 8 instances
+     - 8,269
+   * - top
+     - ``wou_bankctl``, 8 instances
+     - 3,305
+   * - top
+     - ``wou_clkctl`` and the regional gates
+     - 927
+   * - top
+     - ``wou_apb``
+     - 591
+   * - top
+     - the top's own cells (buffers and selects between the units) and its reset synchronizers
+     - 10,673
+
+The top measures 74,231 own cells with the stages (74,255 with its macros and partitions), within the
+1.5 bar of its planned 51,000. The stages
+take 19,805 cells, about twice the 9,000 to 10,000 of the plan, because an ASAP7 flop has no enable and
+each of the 780 flops per stage needs a select in front of it to hold its value.
+
+The top also holds a fabric port stage for each channel, ``u_fabric0`` to ``u_fabric7``
+(``wou_fabric_stage``), between the ``axi<c>_`` pins and ``u_chan<c>``. It came with the closure
+changes after the first whole sign-off runs, so that every fabric port begins or ends at a flop of
+the top and the wire to the partition has a cycle of its own. The partition does not change. The
+stages add 780 nclk flops per channel, 6,240 in all (see Fabric port stages).
 
 The hold-queue depth ``HOLD_DEPTH`` of ``wou_chan`` is the sizing parameter. It is planned at 32
 headers, and 16 to 48 are accepted. Bandwidth does not depend on it, because a parked write needs a
@@ -69,7 +144,8 @@ Clocks and modes
      - fabric PLL, pin on a notch edge next to the inner corner
      - 1.000 ns (1.0 GHz)
      - 30 / 10 ps
-     - the AXI side of each partition (AW and W FIFO write sides, B FIFO read side)
+     - the fabric port stages at the top, and the AXI side of each partition (AW and W FIFO write
+       sides, B FIFO read side)
    * - ``pclk``
      - pin on the west edge
      - 10.0 ns (100 MHz)
@@ -88,6 +164,86 @@ There are two modes:
   reset pins straight to the logic.
 
 Only ``func`` has port budgets. ``shift`` is timed for setup and hold on every flop at 10 ns.
+
+Fabric port stages
+------------------
+
+``u_fabric<c>`` stands between the ``axi<c>_`` pins and the ``axi_`` ports of ``u_chan<c>`` and runs
+on nclk. Every ``axi<c>_`` input goes straight into a flop, with at most a select in front of it, and
+every ``axi<c>_`` output comes from a flop through at most the reset gating of Resets in the fabric
+port stages. The signals towards the partition (``axi_awvalid``, ``axi_aw*``, ``axi_wvalid``,
+``axi_w*``, ``axi_bready``) also come from flops, through at most an AND with a flop, because the
+wire to the partition takes most of a cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - buffer
+     - fields of an entry
+     - bits
+     - entries
+   * - AW
+     - ``awid``, ``awaddr``, ``awlen``, ``awsize``, ``awburst``, ``awuser``, null and lost marks
+     - 77
+     - 2
+   * - W
+     - ``wdata``, ``wstrb``, ``wlast``
+     - 289
+     - 2
+   * - B
+     - ``bid``, ``bresp``
+     - 10
+     - 2
+
+Each buffer is a two-entry skid buffer with a registered ready. The second entry takes the transfer of
+the edge on which the ready falls, so a full stage passes one transfer per nclk cycle in each
+direction. Each direction gains one nclk cycle of latency. The buffers and the registers below come to
+about 760 flops per stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - holds
+     - cleared by
+   * - AW open, W open
+     - the pin may take AWs, or beats, again after a reset
+     - either reset
+   * - forwarded without B
+     - AWs passed to the partition whose B it has not returned (0 to 17)
+     - ``nrst_n``
+   * - forwarded without ``wlast``
+     - AWs passed to the partition whose last beat has not been passed on (0 to 16)
+     - ``nrst_n``
+   * - Bs to discard
+     - Bs of null AWs still to come from the partition (0 to 2)
+     - ``nrst_n``
+   * - Bs to make SLVERR
+     - Bs still to come from the partition for AWs passed on before the mrst_n view asserted (0 to 17)
+     - ``nrst_n``, and loaded from forwarded without B while the view is asserted
+   * - lost AW done
+     - the lost AW at the head of the AW buffer has had its ``wlast``
+     - either reset
+
+In normal operation the stage works as follows.
+
+* The pin ``awready`` is a flop loaded with AW open and room in the AW buffer after the edge, and the
+  pin ``wready`` likewise with W open and room in the W buffer. Neither waits for the other, so the pin
+  takes up to two W beats before their AW.
+* The head AW is passed on while the partition's ``axi_awready`` is high. A W beat is passed on only
+  while an AW that was passed on still owes beats, which the stage knows from forwarded without
+  ``wlast``. The partition therefore still sees every beat after its AW.
+* The partition's Bs pass the B buffer in order. ``axi_bready`` is a flop loaded with room in the B
+  buffer.
+
+The counts at the pin follow from the partition and the three buffers. The partition's nclk side
+takes an AW only while fewer than ``PEND_DEPTH`` = 16 AWs are without a B in ``wou_ingress`` (after the
+AW it takes, ``pend_count`` is at most 16), and one more B waits for ``axi_bready`` in its output
+register ``b_valid_q``. With ``bready`` held low at the pin, the B buffer fills with 2 Bs, then the
+partition's output register, then its 16 pending AWs, and the AW buffer with 2 more. A pin therefore
+takes at most 16 + 1 + 2 + 2 = 21 AWs that have had no B handshake, and takes exactly 21 when each
+write's beats arrive and admission keeps up. The pin model checks the bound, and a probe that claims
+one AW fewer fails (Protocol models).
 
 Resets
 ------
@@ -123,6 +279,14 @@ the other domain's reset pin, clocked by the viewing domain:
      - nclk
      - each partition
      - ``awready`` and ``wready`` low, SLVERR for pending AWs
+   * - ``nrst_n``
+     - nclk
+     - each fabric port stage
+     - the stage, the pins' readies and ``bvalid``
+   * - view of ``mrst_n``
+     - nclk
+     - each fabric port stage
+     - the pins' readies, lost AWs, SLVERR for Bs held or to come
    * - view of ``nrst_n``
      - mclk
      - top
@@ -148,6 +312,9 @@ What each reset does alone at the ports is in the interface note (Resets). Insid
   admission has taken every such AW and its beats, the mclk side starts the flush handshake, which also
   drops any B entry that was already in the B FIFO. The top's view of ``nrst_n`` holds the partition's
   gate open, because the mclk side must take part.
+* In each fabric port stage both resets act on what the stage holds, as Resets in the fabric port
+  stages describes. The partition takes ``nrst_n`` and ``mrst_n`` from its stage, as flopped copies of
+  the stage's synchronizer outputs, and sees only the AWs, beats and Bs that the stage passes on.
 * ``prst_n`` clears the APB side. The request to mclk is a level, which mclk acts on only at its rising
   edge. While the mclk view of ``prst_n`` is asserted, mclk lowers its acknowledgment normally but
   starts no access, so a reset never makes a configuration write. The mclk copies of the configuration
@@ -188,6 +355,162 @@ two starts the clear, which ends 4 mclk edges later, and ``awready`` rises at th
 that. These counts take each synchronizer to pass a level on the first edge after it changes, as a
 simulation does. In silicon a level that changes close to an edge can take one edge more.
 
+With the fabric port stages these counts start at the partition's own release, which comes on the 3rd
+nclk edge after the pin's (Resets in the fabric port stages). The stage then opens its pins on the edge
+after the one on which the partition's ``axi_awready`` rises, so the first AW at a pin is taken on the
+6th nclk edge after the end of the clear. The interface note gives the edges counted from the pin
+(Readies after a reset).
+
+Resets in the fabric port stages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage has two ``wou_rstsync`` of its own, with ``test_mode``: ``nrst_n`` on nclk and a view of
+``mrst_n`` on nclk. Both assert at once and release after two nclk edges. The partition's ``nrst_n``
+and ``mrst_n`` inputs are not the pins but flopped copies of these two outputs (``chan_nrst_n`` and
+``chan_mrst_n``, the pins themselves while ``test_mode`` is 1). A stage therefore always sees a reset
+first. Its logic and the partition's both act on it at the first nclk edge after the stage's
+synchronizer asserts, and the registered handshakes between them complete normally on that edge. At the
+release the partition's inputs rise one nclk edge after the stage's synchronizers, on the 3rd nclk edge
+after the pin. The partition's own synchronizers follow from there, on nclk and on mclk, so each
+partition sees a reset that starts at most 2.0 ns after the pin and ends 2.0 to 4.0 ns after it. The
+top's own mclk logic takes ``mrst_n`` from the pin.
+
+The synchronizers cut these signals at once, because a flopped ready or valid stays high until the
+next edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - ANDed with
+   * - pin ``awready`` and ``wready``
+     - the stage's ``nrst_n`` and its view of ``mrst_n``
+   * - pin ``bvalid``
+     - the stage's ``nrst_n``
+
+The valids and ``axi_bready`` towards the partition are flops that are loaded low on the edge on which
+the stage's logic acts on a reset. The handshakes of that edge count on both sides. An AW that the
+partition takes on that edge is the partition's, and the stage removes it from its buffer as on any
+other edge. If the stage kept it instead, it would also become a null write and its sequence number
+would pass admission twice.
+
+Reopening uses two flops, one for each pin ready, both cleared by either reset. The AW flop is set on
+the first nclk edge on which both of the stage's synchronizers are released and the partition's
+``axi_awready`` is high. The W flop is set on the first such edge on which ``axi_awready`` or
+``axi_wready`` is high. The pin's readies are loaded from their next values, so they rise on that edge.
+There is no fixed count, because the partition's reopening after ``nrst_n`` waits on its recovery,
+which can wait on the controllers. The W pin must not wait for ``axi_awready``. After ``mrst_n`` alone,
+a partition whose 16 pending AWs still owe beats keeps ``axi_awready`` low after its flush, and those
+AWs are answered only once their beats have come through the pin, so neither pin would ever open. Its
+``axi_wready`` rises on the edge that ends the flush. Both readies are cut at once by the partition's
+own synchronizers, and their flops are low when the partition leaves reset, so neither can open a pin
+on a level from before the reset.
+
+Under the stage's ``nrst_n``, with or without the view of ``mrst_n``:
+
+* The B buffer is emptied. The W buffer's beats are dropped, and in their place the stage puts one beat
+  of its own for each AW in the AW buffer, with ``wstrb`` 0 and ``wlast`` 1, in the same order. The
+  fabric's master is reset with the same pin, and the partition finishes the writes it holds with
+  zero-strobe beats and sends no B for an AW it took before the reset.
+* Every AW in the AW buffer is marked null and stays. The counts forwarded without B, forwarded without
+  ``wlast``, Bs to discard and Bs to make SLVERR are cleared.
+* After the reopening each null AW is passed on in turn with ``awsize`` 0 and ``awlen`` 0 and its other
+  fields unchanged, so that ``awuser`` still carries its stream and sequence number. The partition takes
+  it as a malformed AW and counts it in ``ERR_AW``. Admission takes it as a null write, which advances
+  its stream, and the partition takes its one beat, which is the head of the W buffer. The stage adds
+  one to Bs to discard, and while that count is above zero the next B from the partition (a SLVERR) is
+  dropped, even when the B buffer is full. The null AWs are the oldest that the partition takes after
+  the reset, so their Bs come first.
+
+Under the stage's view of ``mrst_n`` alone:
+
+* Every AW in the AW buffer is marked lost and is never passed on. Once the beats of every AW passed on
+  have gone (forwarded without ``wlast`` is zero), the stage drops the head lost AW's beats from the W
+  buffer up to ``wlast``, during the reset or after it. Beats that the fabric has not yet sent come
+  through the pin after the reopening. When the lost AW has had its ``wlast``, forwarded without B is
+  zero and the B buffer has room, the stage puts a SLVERR with its ``awid`` into the B buffer and
+  removes the AW. Its B therefore follows the partition's B of every earlier AW and its own last beat.
+* Beats of AWs that were passed on stay in the W buffer and go to the partition after the release. The
+  partition takes and drops them up to ``wlast`` once it has reopened. Beats taken ahead of their AW
+  stay for the AW that the fabric sends after the reopening.
+* A B in the B buffer that is not presented at the pin (anything but the head with ``bvalid`` high)
+  becomes SLVERR, also on the edge that moves it to the head. The presented B completes unchanged.
+* Bs to make SLVERR is loaded from forwarded without B while the view is asserted. Each B taken from
+  the partition while the view is asserted or the count is above zero is stored as SLVERR, and lowers
+  the count. The stage takes no B from the partition while it is in reset, so the B that the partition
+  had presented in its own output register reaches the stage only after the release. That B completes
+  unchanged at the partition, and without the count the pin would answer OKAY for a write that the
+  reset lost.
+* Whether a B was presented when the reset came is decided when the stage's synchronizer asserts, and
+  in simulation at the fall of the pin.
+
+Under both, every AW in the AW buffer and every beat in the W buffer is dropped without a B: ``mrst_n``
+gives the AWs' numbers up with the ordering state, and ``nrst_n`` says that no B is sent for them. The
+nrst_n rules empty the B buffer, so the mrst_n rules on Bs find nothing. At power-up all resets are
+asserted, the stage is empty, and it opens as after both.
+
+A reset that comes after a release, before the pins have reopened or while null or lost AWs are still
+in the stage, applies the same rules to what the stage then holds. Under ``mrst_n`` a null AW is marked
+lost as well, and it leaves without a B once its own beat has been dropped. Under ``nrst_n`` a lost AW
+is marked null as well and gets its own beat, and it leaves in the same way. A null AW that was already
+passed on belongs to the partition: under ``nrst_n`` the partition sends no B for it, which matches the
+cleared Bs to discard, and under ``mrst_n`` it answers it with SLVERR, which the stage still drops.
+
+The outcome of an AW follows from where it was when the reset came.
+
+.. list-table::
+   :header-rows: 1
+
+   * - where the AW or its B was
+     - ``nrst_n`` alone
+     - ``mrst_n`` alone
+     - both
+   * - in the stage's AW buffer
+     - null write, no B, counted in ``ERR_AW``
+     - SLVERR from the stage after the partition's Bs and its own ``wlast``
+     - dropped, no B
+   * - in the partition, not yet offered
+     - null write, no B
+     - SLVERR after its ``wlast``
+     - no B
+   * - offered or admitted in the partition
+     - completed with zero strobes, no B
+     - SLVERR after its ``wlast``
+     - no B
+   * - B in the partition's output register
+     - dropped
+     - SLVERR at the pin
+     - dropped
+   * - B in the stage, not presented
+     - dropped
+     - SLVERR
+     - dropped
+   * - B presented at the pin
+     - withdrawn, ``bvalid`` low
+     - completes unchanged
+     - withdrawn
+
+So every AW accepted at a pin gets exactly one B, except those for which ``nrst_n`` says that no B is
+sent, and its sequence number is accounted for: it passes admission once, as a write or as a null
+write, or ``mrst_n`` gives it up with the ordering state and the stream resynchronizes on its next
+write.
+
+The edges at which the pins reopen follow from the partition's (Flush handshake). The pin's readies
+rise one nclk edge after the partition's ``axi_awready`` first rises. What the stage holds changes this
+only where a buffer is full:
+
+* With two null AWs, the first is passed on at the edge after the pins' flops are set, and
+  ``awready`` rises on that edge, one edge later. Their two beats fill the W buffer, and ``wready``
+  rises on the edge after the first of them has gone, two edges later. With one null AW or none both
+  rise on the first edge.
+* With two lost AWs, ``awready`` rises on the edge after the stage answers the first of them, which
+  waits for that write's ``wlast`` at the pin and for the partition's Bs.
+* After ``mrst_n`` alone, with two beats in the W buffer that were taken ahead of an AW not yet
+  accepted, ``wready`` rises only after that AW has been passed on.
+* After ``mrst_n`` alone, where the partition's 16 pending AWs still owe beats, ``wready`` rises on the
+  first edge and ``awready`` once the partition has answered one of them. Where all 16 have their beats
+  and wait for Bs that the full B buffer cannot take, both rise after a B handshake at the pin.
+
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -205,14 +528,19 @@ assumptions:
 
 * A reset reaches all its synchronizers within 1.0 ns of each other (a ``set_max_delay`` on the reset
   pins, see Constraints and crossings).
+* A partition sees ``mrst_n`` and ``nrst_n`` through its fabric port stage. Its inputs fall on the
+  first nclk edge after the stage's synchronizer asserts, at most 1.0 + 1.000 = 2.00 ns after the pin,
+  and rise on the 3rd nclk edge after the pin's release, at least 2.00 ns after it. The chains below are
+  counted from the fall of the pin, and a chain of length C needs a pin low for C - 2.00 ns.
 * A level change is at the output of an n-stage synchronizer at most n destination periods plus the
   metastability window (50 ps) after it happens, and a flop that responds to it changes one period later.
 * A regional gate opens on the first mclk edge after the reset reaches the top, in its enable register,
   and passes the next edge, so a closed partition gets its first edge at most 2 mclk periods
   (2.22 ns) after the reset reaches the top.
-* A gate stays open for at least ``GATE_IDLE`` cycles (8 or more) after the top's reset ends, which is
-  longer than the two-flop release inside the partition. The partition does not report idle before its
-  handshake has ended.
+* A gate stays open for at least ``GATE_IDLE`` cycles (8 or more, 8.9 ns) after the top's reset ends.
+  The partition's mclk logic leaves reset at most 4.0 + 2 x 1.111 = 6.22 ns after the pin's release,
+  and the top's at least 1.11 ns after it, so the partition is out of reset 3.8 ns before the gate may
+  close. The partition does not report idle before its handshake has ended.
 
 ``mrst_n`` (acknowledgment up within the reset, periods 1.111 and 1.000 ns):
 
@@ -222,30 +550,31 @@ assumptions:
    * - step
      - worst time
      - at
-   * - gate open, request up at the partition's first mclk edge
-     - 2 x 1.111
-     - 2.22 ns
+   * - partition's reset through its stage, request up at its first mclk edge after that (the gate is
+       open from 2.22 ns)
+     - 2.00 + 1.111
+     - 3.11 ns
    * - nclk sees it (3 stages), clear starts
      - 4 x 1.000 + 0.05
-     - 6.27 ns
+     - 7.16 ns
    * - acknowledgment up 4 edges later
      - 4 x 1.000
-     - 10.27 ns
+     - 11.16 ns
    * - mclk sees it (3 stages)
      - 3 x 1.111 + 0.05
-     - 13.65 ns
+     - 14.54 ns
 
 A reset that comes in step 4 of the handshake before finds the acknowledgment still up. Either the
 nclk side missed the short low of the request and is still clearing, so its acknowledgment holds for
 the new handshake, or it lowered the acknowledgment at most 4 x 1.000 + 0.05 = 4.05 ns after the
 request fell, which was before the reset came. The mclk side sees that by 4.05 + 3 x 1.111 + 0.05 = 7.43 ns,
-before the new acknowledgment at 13.65 ns.
+before the new acknowledgment at 14.54 ns.
 
 ``nrst_n`` (request up within the reset, for a channel that has sent the B of every AW it accepted, so
 that the recovery takes its shortest time). The worst case is a reset that comes as the mclk side starts
 the clear of an earlier handshake. The old request then stays up for the clear, and the new one rises
-after the recovery. An asleep partition gets its first edge at 2.22 ns from the top's view and sees the
-need by 4.44 ns, earlier than below.
+after the recovery. An asleep partition gets its first mclk edge at 2.22 ns from the top's view of
+``nrst_n``, before the need is up.
 
 .. list-table::
    :header-rows: 1
@@ -253,29 +582,29 @@ need by 4.44 ns, earlier than below.
    * - step
      - worst time
      - at
-   * - need up and old acknowledgment down at the first nclk edge after the reset arrives
-     - 1.0 + 1.000
-     - 2.00 ns
+   * - partition's reset through its stage, need up and old acknowledgment down at its next nclk edge
+     - 2.00 + 1.000
+     - 3.00 ns
    * - old request down after its clear
      - 4 x 1.111
      - 4.44 ns
    * - mclk sees the acknowledgment fall (3 stages), back to normal operation
-     - 2.00 + 4 x 1.111 + 0.05
-     - 6.49 ns
+     - 3.00 + 4 x 1.111 + 0.05
+     - 7.49 ns
    * - recovery starts on the need
      - 1.111
-     - 7.60 ns
+     - 8.60 ns
    * - write pointers final, request up 4 edges later
      - 4 x 1.111
-     - 12.04 ns
+     - 13.04 ns
    * - nclk sees it (3 stages)
      - 3 x 1.000 + 0.05
-     - 15.09 ns
+     - 16.09 ns
 
 The old request has left the nclk synchronizer by 4.44 + 3 x 1.000 + 0.05 = 7.49 ns, so an nclk side
-released between 7.49 and 15.09 ns waits for the new one, and the minimum below keeps it from leaving
-reset earlier. Without an earlier handshake the recovery starts at 6.49 ns, and the request is through
-at 13.98 ns.
+released between 7.49 and 16.09 ns waits for the new one, and the minimum below keeps it from leaving
+reset earlier. Without an earlier handshake the recovery starts at 7.49 ns, and the request is through
+at 14.98 ns.
 
 ``prst_n`` (APB request and acknowledgment). The pclk side waits for a left-over acknowledgment by
 itself, so the length only lets the first access after the release take its normal time. The mclk view
@@ -298,10 +627,22 @@ of ``prst_n`` must also stay asserted until a request that rose just before the 
      - 2 x 10.0 + 0.05
      - 35.54 ns
 
-The chains take 13.7, 15.1 and 35.5 ns. We round each up to the next 10 ns, the pclk period, and keep
-the minimum low times of the interface note: 20 ns for ``mrst_n`` and ``nrst_n`` and 40 ns for
-``prst_n``. The margins are 6.3, 4.9 and 4.5 ns. A change to the handshake, its settle counts or the
-stage counts must redo these tables.
+The fabric port stages need less than the partitions. A stage's logic acts on a reset on the first nclk
+edge after it reaches the stage's synchronizer, at most 1.0 + 1.000 = 2.00 ns after the pin, and the
+synchronizer holds the reset for two edges after the release, so the stage's own clearing, the clearing
+of its open flops and the flopped copies for the partition need no length. The open flops must not be
+set again by a partition ready from before the reset. Those readies are cut at once by the partition's
+synchronizers, and their flops are low before the partition can leave reset: under ``nrst_n`` they
+reset on its first edge in reset (3.00 ns), and under ``mrst_n`` alone they fall when the nclk side
+takes the flush request (7.16 ns), both within the chains above. The stage's synchronizers release on
+the 2nd nclk edge after the pin's release, and the partition's ``axi_awready`` rises on the 13th at the
+earliest, so reopening never waits for the stage's own release.
+
+The chains take 14.5, 16.1 and 35.5 ns, so the pin must be low for 12.5, 14.1 and 35.5 ns, and the
+stages add no chain of their own. We round each up to the next 10 ns, the pclk period, and keep the
+minimum low times of the interface note: 20 ns for ``mrst_n`` and ``nrst_n`` and 40 ns for ``prst_n``.
+The margins are 7.5, 5.9 and 4.5 ns. A change to the handshake, its settle counts, the stage counts or
+the way the partitions take their resets from the stages must redo these tables.
 
 Ordering
 --------
@@ -409,6 +750,9 @@ Each channel moves one 32-byte beat per mclk cycle in and out, so the unit carri
 reads it back later through the same single port, so it reaches one beat every two cycles, 14.4 GB/s, half
 its rate. The pipelines in front of the port must keep up with one beat per cycle:
 
+* The fabric port stage passes one AW, one beat and one B per nclk cycle, so it does not lower the rate.
+  It adds one nclk cycle to each direction: an AW or a beat reaches the partition one cycle after the
+  pin takes it, and a B reaches the pin one cycle after the partition presents it.
 * The ingress takes one beat per nclk cycle (32 GB/s per channel), 11% more than mclk can remove.
 * The W FIFO must cover the pointer round trip. A beat written on nclk is usable by mclk after at most
   1 + 4 x 1.111 = 5.44 ns, and the freed place is usable by nclk 1.111 + 4 x 1.000 = 5.11 ns after it
@@ -761,8 +1105,12 @@ and back, about 340 um more wire. With channel 5 on the lowest lanes, the channe
 and 5 overflowed global routing. Channel 5's two stages therefore stand in the street, at the corner and
 above the channel between partitions 4 and 5, where the street is nearly empty.
 
-The channel 0 to 3 AXI buses cross the bank field from the west-facing notch edge on M6 over the macros.
-The longest, to partition 0, is at least 384 um, and the pin order on the notch edge keeps it short.
+The fabric pins and port stages of channels 0 to 3 stand on the west-facing notch edge above the bank row,
+one band each, channel 0 lowest, where no other logic stands. From each stage the wires run west on M6
+above the row and down on M7 over the macros to the partition, in chains of SLVT BUFx16f about every
+115 um, the first beside the stage for wires into the partition and the last beside the partition pin for
+wires out of it. Channel 0's are about 520 um long. The stages of channels 4 to 7 stand at the top of the
+street above their partitions.
 
 Power
 -----
@@ -816,19 +1164,16 @@ tree cancels. They apply in ``func`` only, with minimum delays of 0, ``BUFx2_ASA
      - 5 ns
      - 10,000 - 300 - 5,000 = 4,700 ps
 
-At the top the fabric ports' registers sit inside the partitions, and the sign-off command's mean
-arrival leaves hardened blocks out. The top's constraints therefore count each channel's fabric ports
-from its partition's nclk pin. An input's budget grows by the partition's mean register arrival behind
-that pin (157 ps at SS in the routed partition, the slow figure at every corner), and an output's hold
-window opens later by the fast figure (101 ps), which holds at both corners. An input's minimum delay
-stays 0 as written, counted from the pin, so its hold window is pessimistic by the fast figure. The
-flow therefore holds every wire from a fabric input port to its partition pin through the general hold
-repair (60 ps) and then repairs them with a margin of their own (15 ps) and delay cells alone, since the
-general repair had put up to 260 ps of small buffers into their setup paths. The launch and the capture
-of such an input reach the same partition clock pin, and the derate between their late and early
-arrivals (31 ps at SS) is not taken back. An output keeps the
-whole 450 ps from the pin, which is pessimistic by the partition's insertion. The flat timing check
-times every port group from the mean arrival at its own registers, as the budgets are meant.
+Every fabric port begins or ends at a register of its channel's port stage, a few um inside the notch
+edge, so the top's constraints count the fabric budgets from the mean nclk arrival at the top's own
+registers, as they do for the other ports. The flow holds the wires from each fabric input port through
+its port buffers out of the general hold repair (60 ps, for the controller acknowledgments) and repairs
+them afterwards with a margin of their own (5 ps) and delay cells alone, because small buffers there
+cost setup that the port does not have to spare. The wire from a stage to its partition gets a whole
+nclk cycle, less the partition's own input path, which its view limits to 289 ps, and the return paths
+from the partition's clock pin to ``axi_awready``, ``axi_wready`` and ``axi_bvalid`` get the cycle less
+the stage's select logic. The flat timing check times every port group from the mean arrival at its own
+registers.
 
 The partition's budgets follow from the top's and from the top wire to each partition pin. They stand
 in the partition's own configuration. The fabric budgets were set again from the routed top
@@ -1025,7 +1370,7 @@ third stage adds a second such interval.
      - 9.1e18 s
      - same (2 stages)
    * - reset synchronizers and views into nclk
-     - 16
+     - 32
      - 4.1e16 s
      - same (2 stages)
    * - reset synchronizer into pclk
@@ -1039,10 +1384,11 @@ about every 21 days, dominated by the 24 pointers into nclk. The numbers therefo
 every synchronizer into mclk or nclk. Two stages remain into pclk, and in the reset synchronizers, whose
 inputs change about once per second at most.
 
-With the chosen stages the unit's MTBF is 1 / (sum of count / MTBF) = 2.5e15 s, about 8.0e7 years. The
-16 nclk reset synchronizers dominate it. The die's three units give 8.4e14 s, about 2.7e7 years. At
-tau = 15 ps the unit reaches 1e13 years, and at tau = 10 ps two stages everywhere would reach 1e14 years,
-so the third stage is the price of not having a measured tau.
+With the chosen stages the unit's MTBF is 1 / (sum of count / MTBF) = 1.3e15 s, about 4.1e7 years. The
+32 nclk reset synchronizers dominate it, 16 in the partitions and 16 in the fabric port stages. The
+die's three units give 4.3e14 s, about 1.4e7 years. At tau = 15 ps the unit reaches 5e12 years, and at
+tau = 10 ps two stages everywhere would reach 1e14 years, so the third stage is the price of not having
+a measured tau.
 
 Scan
 ----
@@ -1053,9 +1399,10 @@ which the crossing structure does not allow, and no chain may end on a first sta
 
 * Each partition has 8 chains, split between mclk and nclk in proportion to their flops (five and three
   at the synthesis count). The top passes them to ``scan_in`` and ``scan_out`` bits 8c to 8c+7.
-* The top has 8 chains of its own on bits 64 to 71: seven of equal length on mclk and one on pclk (the
-  top has no nclk flop). Scan ports are on the west edge. The flops are taken along a Hilbert curve
-  over the die, so that each chain covers one compact patch of the top's logic.
+* The top has 16 chains of its own on bits 64 to 79: seven of equal length on mclk (bits 64 to 70), one
+  on pclk (bit 71) and eight on nclk (bits 72 to 79), one for the flops of each fabric port stage. The
+  stages' reset synchronizers stay off the chains. Scan ports are on the west edge. The flops are taken
+  along a Hilbert curve over the die, so that each chain covers one compact patch of the top's logic.
 * Flops are swapped to ``SDFH*`` by a database script after the floorplan and stitched by location after
   the first global placement, because the flow's own scan replacement fails on ASAP7. In the RTL the
   ``scan_out`` ports are tied low.
@@ -1074,8 +1421,10 @@ Verification and sign-off
 The protocol models come first: a message model of the partition and top contract and a pipeline model
 of the top's table, at the smallest size at which requests collide (3 channels, 2 streams, 2 barrier
 entries, counters of 2 bits). They check ownership of lines, data, order and freedom from deadlock, run
-with ``make model``, and each counterexample becomes a directed bench case. A SystemVerilog reference
-model of the interface note comes next, and the RTL after it.
+with ``make model``, and each counterexample becomes a directed bench case. A third model, of one
+channel's pins, has the fabric, the fabric port stage and the partition's contract at its ``axi_``
+ports, with both resets at any point, and checks the rules of Resets in the fabric port stages. A
+SystemVerilog reference model of the interface note comes next, and the RTL after it.
 
 The self-checking top-level testbench is written from the interface note by someone other than the RTL's
 author. It instantiates ``wou_top`` as ``dut``, and the partition uses the same bench as ``dut.u_chan0``.
@@ -1094,7 +1443,8 @@ author. It instantiates ``wou_top`` as ``dut``, and the partition uses the same 
    * - ``errors``
      - malformed AWs and strobe faults on bypassed and parked writes, APB error counters
    * - ``backpressure``
-     - random ``wready``, ``bready`` and AXI valid gaps, long drains with releases on the same channel
+     - random ``wready``, ``bready`` and AXI valid gaps, long drains with releases on the same channel,
+       21 AWs without a B at a pin and W beats ahead of their AW
    * - ``mrst``
      - ``mrst_n`` alone in mid-traffic, one B per accepted AW, access in the first cycle after
    * - ``nrst``
@@ -1103,7 +1453,9 @@ author. It instantiates ``wou_top`` as ``dut``, and the partition uses the same 
      - ``prst_n`` alone during and after an APB write, mclk configuration unchanged
    * - ``reset_min``
      - each reset at its minimum length, alone and together, from a random start state, in each cycle of
-       a crossing transfer and released at every phase of mclk against nclk
+       a crossing transfer and released at every phase of mclk against nclk, with AWs, beats and Bs held
+       in the fabric port stage at each cycle of the reset's start and end, and a second reset during
+       the reopening
    * - ``gates``
      - idle channels close their gates, wake from AXI, from the top and from ``nrst_n`` (``GATE_STATUS``
        read across its fall), ``GATE_CTRL`` and ``GATE_IDLE``
