@@ -49,6 +49,7 @@
       "rtl/wou_bankctl.sv",
       "rtl/wou_apb.sv",
       "rtl/wou_clkctl.sv",
+      "rtl/wou_fabric_stage.sv",
       "rtl/wou_top.sv",
       "tb/wou_ref.sv",
       "tb/wou_tb.sv"

@@ -20,6 +20,7 @@
     "rtl/wou_bankctl.sv",
     "rtl/wou_apb.sv",
     "rtl/wou_clkctl.sv",
+    "rtl/wou_fabric_stage.sv",
     "rtl/wou_top.sv"
   ],
   "inc": [],
