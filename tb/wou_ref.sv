@@ -8,6 +8,11 @@ package wou_ref;
   localparam bit [1:0] OKAY = 2'd0;
   localparam bit [1:0] SLVERR = 2'd2;
 
+  // FABRIC PORT STAGE
+  localparam int STAGE_AW = 2;          // AWs that the stage at each pin holds
+  localparam int STAGE_W = 2;           // W beats that the pin takes before their AW
+  localparam int PIN_AW_LIMIT = 21;     // AWs accepted at a pin without a B handshake
+
   typedef enum int {
     DELIVER_YES,        // must reach its controller exactly once
     DELIVER_NEVER,      // malformed, lost by mrst_n, or never accepted
@@ -102,10 +107,13 @@ package wou_ref;
     bit [1:0]    b_resp;
     bit          b_done;
     bit          abandoned;       // dropped by the fabric's own reset before its AW handshake
+    int          lead_taken;      // W beats taken at the pin before the AW handshake
+    bit          withdrawn;       // held in a port stage by nrst_n, so a null write
 
     // controller side
     deliver_e    deliver;
     int          nrst_cut;        // beats from this one on never arrived (nrst_n)
+    int          nrst_soft;       // beats from this one on may be replaced by zero strobes (nrst_n)
     bit          zero_seen;
     bit          appeared;
     longint      first_mcycle;
@@ -147,8 +155,11 @@ package wou_ref;
       b_resp = OKAY;
       b_done = 0;
       abandoned = 0;
+      lead_taken = 0;
+      withdrawn = 0;
       deliver = DELIVER_YES;
       nrst_cut = 1 << 30;
+      nrst_soft = 1 << 30;
       zero_seen = 0;
       appeared = 0;
       first_mcycle = 0;
@@ -268,6 +279,7 @@ package wou_ref;
       trace(w, $sformatf("AW accepted in mclk cycle %0d", mcycle));
       w.aw_done = 1;
       w.aw_ncycle = ncycle;
+      w.lead_taken = w.w_sent;
       w.aw_mcycle = mcycle;
       if (w.malform != MALFORM_NONE) begin
         malformed_seen++;
@@ -395,7 +407,8 @@ package wou_ref;
           fail($sformatf("%s appeared a second time on ddr%0d in cycle %0d", w.describe(), c, now));
         end else if (w.deliver == DELIVER_NEVER) begin
           fail($sformatf("%s appeared on ddr%0d in cycle %0d but must never reach a controller%s", w.describe(), c, now,
-                         w.malform != MALFORM_NONE ? " (malformed)" : (w.aw_done ? " (lost by mrst_n)" : " (never accepted)")));
+                         w.malform != MALFORM_NONE ? " (malformed)" : w.withdrawn ? " (held in the port stage by nrst_n, a null write)"
+                         : (w.aw_done ? " (lost by mrst_n)" : " (never accepted)")));
         end else if (w.deliver == DELIVER_FORBIDDEN) begin
           fail($sformatf("%s appeared on ddr%0d in cycle %0d after a later write of its stream had shown it to be a null write",
                          w.describe(), c, now));
@@ -452,7 +465,7 @@ package wou_ref;
         if (strb !== '0) begin
           fail($sformatf("ddr%0d beat %0d of %s never arrived before nrst_n but has strobes %h", c, beat, w.describe(), strb));
         end
-      end else if (w.nrst_cut < w.beats() && (strb === '0 || w.zero_seen)) begin
+      end else if (beat >= w.nrst_soft && (strb === '0 || w.zero_seen)) begin
         // a beat that arrived before nrst_n may still be replaced by zero strobes, but only from here on
         if (strb !== '0) begin
           fail($sformatf("ddr%0d beat %0d of %s carries strobes after an earlier beat was zeroed by nrst_n", c, beat,
@@ -583,14 +596,21 @@ package wou_ref;
       mrst_active = 0;
     endfunction
 
-    // nrst_n: no B for any accepted AW; unfinished writes may or may not be sent. Returns the channels
-    // that owed no B.
-    function bit [CHANNELS-1:0] nrst_fall();
+    // nrst_n: no B for any accepted AW; unfinished writes may or may not be sent. A write that lost
+    // beats may have any of its beats replaced by zero strobes from some beat on, and so may the last
+    // beats that each pin took ('staged'), which the port stage drops. The partition holds at most
+    // PIN_AW_LIMIT - STAGE_AW of the AWs without a B, so the youngest beyond that are still in the stage
+    // and become null writes. Returns the channels that owed no B, or only one that was presented
+    // before the last edge.
+    function bit [CHANNELS-1:0] nrst_fall(wou_write staged [$], int staged_beat [$]);
       bit [CHANNELS-1:0] answered;
       for (int c = 0; c < CHANNELS; c++) begin
-        answered[c] = b_queue[c].size() == 0;
+        answered[c] = b_queue[c].size() == 0 || (b_queue[c].size() == 1 && b_pending[c]);
         for (int i = 0; i < b_queue[c].size(); i++) begin
           b_queue[c][i].b_expected = 0;
+          if (i >= PIN_AW_LIMIT - STAGE_AW) begin
+            withdraw(b_queue[c][i]);
+          end
         end
         b_queue[c].delete();
         b_pending[c] = 0;
@@ -600,12 +620,30 @@ package wou_ref;
         w = live_writes[i];
         if (w.aw_done && !w.done && w.deliver == DELIVER_YES) begin
           w.nrst_cut = w.w_sent;
+          if (w.w_sent < w.beats()) begin
+            w.nrst_soft = 0;
+          end
           if (!w.appeared) begin
             w.deliver = DELIVER_MAYBE;
           end
         end
       end
+      foreach (staged[i]) begin
+        if (staged[i].aw_done && !staged[i].done && staged_beat[i] < staged[i].nrst_soft) begin
+          staged[i].nrst_soft = staged_beat[i];
+        end
+      end
       return answered;
+    endfunction
+
+    // An AW that nrst_n found in a port stage: a null write, never sent to a controller.
+    function void withdraw(wou_write w);
+      if (w.appeared) begin
+        fail($sformatf("%s reached its controller port although the port stage still held its AW when nrst_n fell",
+                       w.describe()));
+      end
+      w.withdrawn = 1;
+      w.deliver = DELIVER_NEVER;
     endfunction
 
     // A write that the fabric dropped before its AW handshake.

@@ -66,7 +66,7 @@ module wou_tb;
   logic [31:0]  apb_prdata;
   logic         apb_pready;
   logic         apb_pslverr;
-  logic [71:0]  scan_out;
+  logic [79:0]  scan_out;
 
   // BENCH-DRIVEN REGISTERS
   // Valids and readies of the bench fall with the bench's own reset of that domain at once.
@@ -134,7 +134,7 @@ module wou_tb;
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
     .test_mode   (1'b0),
-    .scan_in     (72'd0),
+    .scan_in     (80'd0),
     .scan_out    (scan_out),
     .mclk        (mclk),
     .nclk        (nclk),
@@ -189,6 +189,11 @@ module wou_tb;
   int         resync [STREAMS];         // 0 free, 1 first write after mrst_n may go, 2 waiting for its B
   wou_write   resync_write [STREAMS];
 
+  // pin state of each port stage
+  int         lead_beats [CH];          // W beats taken before their AW
+  wou_write   recent_write [CH][$];     // the last beats taken, which the W buffer may still hold
+  int         recent_beat [CH][$];
+
   // knobs
   int         wready_pct [CH];
   int         wready_stall_pct;         // chance per cycle to start a long stall
@@ -196,6 +201,7 @@ module wou_tb;
   int         bready_pct;
   int         bready_stall_pct;         // chance per cycle to start a long bready stall
   int         bready_stall [CH];
+  bit         bready_hold [CH];         // bready low on this channel
   int         ack_low [CH];
   int         ack_high [CH];
   bit         ack_hold_all [CH];
@@ -256,6 +262,7 @@ module wou_tb;
     bready_stall_pct = 0;
     for (int c = 0; c < CH; c++) begin
       bready_stall[c] = 0;
+      bready_hold[c] = 0;
     end
     ack_shuffle = 0;
     aw_gap_pct = 0;
@@ -477,10 +484,20 @@ module wou_tb;
     nrst_fall_time = $realtime;
     if (live) begin
       bit [CH-1:0] answered;
+      wou_write staged [$];
+      int staged_beat [$];
       $display("nrst_n falls at %0.3f ns", $realtime);
+      for (int c = 0; c < CH; c++) begin
+        foreach (recent_write[c][i]) begin
+          staged.push_back(recent_write[c][i]);
+          staged_beat.push_back(recent_beat[c][i]);
+        end
+        recent_write[c].delete();
+        recent_beat[c].delete();
+      end
       // The ready check takes the channels that owed no B from the model's return value. Reading the
       // queues itself raced their deletion, and the simulator may move a read past the call.
-      answered = model.nrst_fall();
+      answered = model.nrst_fall(staged, staged_beat);
       ready_nrst_fall(answered);
       for (int c = 0; c < CH; c++) begin
         if (aw_cur[c] != null) begin
@@ -495,6 +512,7 @@ module wou_tb;
         wq[c].delete();
         w_cur[c] = null;
         aw_wait_set[c] = 0;
+        lead_beats[c] = 0;
       end
       for (int s = 0; s < STREAMS; s++) begin
         // a stream that waited for the B of its first write after mrst_n will never get it
@@ -514,10 +532,15 @@ module wou_tb;
 
   // READY AFTER A RESET
   // The flush handshake after a reset has a fixed length in edges of each clock, so the edge at which
-  // awready is first high follows from the release times. The mclk side starts its clear at the 3rd
-  // mclk edge after mrst_n's release, or at the 4th mclk edge after the nclk side's acknowledgment
-  // (the 7th nclk edge after nrst_n's release), whichever is later. The clear takes 4 mclk edges, and
-  // awready is first sampled high at the 5th nclk edge after it.
+  // awready is first high follows from the release times. The partition takes its resets from its
+  // port stage, which releases them on the 3rd nclk edge after the pin. The partition's mclk side
+  // starts its clear at the 3rd mclk edge after that, or at the 4th mclk edge after the nclk side's
+  // acknowledgment (the 7th nclk edge after the partition's release), whichever is later. The clear
+  // takes 4 mclk edges. The partition's awready is first sampled high at the 5th nclk edge after it,
+  // and the stage opens its pins on that edge, so that the pin's awready is first sampled high on the
+  // 6th.
+  localparam int CHAN_RELEASE = 3;        // nclk edges from a pin's release to the partition's
+  localparam int STAGE_OPEN = 1;          // nclk edges from the partition's awready to the pin's
   int      m_reset_number = 0;
   int      n_reset_number = 0;
   bit      ready_m_part = 1'b1;           // mrst_n takes part in the reset being followed
@@ -532,6 +555,12 @@ module wou_tb;
   int      ready_rise_low [string];       // figures per kind of reset: nclk edges after the last release
   int      ready_rise_high [string];
   bit      ready_following = 1'b0;        // both resets are released and some readies have not risen
+  logic    table_awready [CH];            // the readies on the edge of the interface note's table
+  logic    table_wready [CH];
+  bit      first_aw_wait [CH];            // no edge with awready high since the last reset fell
+  bit      first_aw_taken [CH];           // an AW was presented on that edge
+  bit      first_w_wait [CH];
+  bit      first_w_taken [CH];
   string   ready_kind = "both";
   longint  ready_release_ncycle = 0;
   longint  mrst_rise_ncycle = 0;
@@ -562,6 +591,8 @@ module wou_tb;
       ready_known[c] = quiet[c] && (again ? ready_known[c] : !ready_following);
       ready_closed[c] = 1'b1;
       ready_edges[c] = 0;
+      first_aw_wait[c] = 1'b1;
+      first_w_wait[c] = 1'b1;
     end
     ready_close_time = $realtime;
     ready_following = 1'b0;
@@ -590,11 +621,16 @@ module wou_tb;
     join_none
   endtask
 
+  // A channel whose stage may hold an AW that mrst_n makes lost can reopen its AW pin later.
   function automatic void ready_mrst_fall();
+    bit [CH-1:0] quiet;
+    for (int c = 0; c < CH; c++) begin
+      quiet[c] = !nrst_n || model.b_queue[c].size() == 0;
+    end
     m_reset_number++;
     ready_m_part = 1'b1;
     ready_m_clear = -1.0;
-    ready_close('1);
+    ready_close(quiet);
   endfunction
 
   // Only a channel with every accepted AW answered finishes its recovery within the reset.
@@ -612,6 +648,7 @@ module wou_tb;
     ready_following = nrst_n;
     fork
       begin
+        edges_after(0, CHAN_RELEASE);
         edges_after(1, 3);
         if (number == m_reset_number) begin
           ready_m_clear = $realtime;
@@ -628,7 +665,7 @@ module wou_tb;
     ready_following = mrst_n;
     fork
       begin
-        edges_after(0, 7);
+        edges_after(0, CHAN_RELEASE + 7);
         edges_after(1, 4);
         if (number == n_reset_number) begin
           ready_n_clear = $realtime;
@@ -648,7 +685,6 @@ module wou_tb;
 
   // Every nclk edge: no transfer before the rise, and the rise on its edge.
   function automatic void ready_check(int c);
-    int open;
     int edge_number;
     if (!ready_closed[c]) begin
       return;
@@ -656,7 +692,7 @@ module wou_tb;
     if (ready_drop >= 0.0 && $realtime > ready_drop) begin
       ready_edges[c]++;
     end
-    if (ready_edges[c] < 5) begin
+    if (ready_edges[c] < 5 + STAGE_OPEN) begin
       if (mrst_n && nrst_n && (axi_awready[c] === 1'b1 || axi_wready[c] === 1'b1)) begin
         fail($sformatf("axi%0d awready %b wready %b in nclk cycle %0d, before the flush handshake after a reset ended", c,
                        axi_awready[c], axi_wready[c], ncycle));
@@ -668,21 +704,19 @@ module wou_tb;
     for (int k = 0; k < CH; k++) begin
       ready_following |= ready_closed[k];
     end
+    table_awready[c] = axi_awready[c];
+    table_wready[c] = axi_wready[c];
     if (!ready_known[c]) begin
       return;
     end
-    open = 0;
-    foreach (model.b_queue[c][i]) begin
-      open += !model.b_queue[c][i].w_done;
-    end
     edge_number = int'(ncycle - ready_release_ncycle);
-    if (model.b_queue[c].size() < 16 && axi_awready[c] !== 1'b1) begin
+    if (model.b_queue[c].size() < PIN_AW_LIMIT && axi_awready[c] !== 1'b1) begin
       fail($sformatf("axi%0d awready %b at nclk edge %0d after the release of %s, expected high", c,
                      axi_awready[c], edge_number, ready_resets()));
     end
-    if (axi_wready[c] !== (open > 0)) begin
-      fail($sformatf("axi%0d wready %b at nclk edge %0d after the release of %s with %0d AWs waiting for beats",
-                     c, axi_wready[c], edge_number, ready_resets(), open));
+    if (axi_wready[c] !== (lead_beats[c] < STAGE_W)) begin
+      fail($sformatf("axi%0d wready %b at nclk edge %0d after the release of %s with %0d beats taken ahead of their AW",
+                     c, axi_wready[c], edge_number, ready_resets(), lead_beats[c]));
     end
     if (!ready_rise_low.exists(ready_kind) || edge_number < ready_rise_low[ready_kind]) begin
       ready_rise_low[ready_kind] = edge_number;
@@ -713,7 +747,9 @@ module wou_tb;
     for (int c = 0; c < CH; c++) begin
       aw_valid_q[c] <= live && nrst_n && aw_cur[c] != null;
       w_valid_q[c] <= live && nrst_n && w_cur[c] != null;
-      if (bready_stall[c] > 0) begin
+      if (bready_hold[c]) begin
+        b_ready_q[c] <= 1'b0;
+      end else if (bready_stall[c] > 0) begin
         bready_stall[c]--;
         b_ready_q[c] <= 1'b0;
       end else if (bready_stall_pct > 0 && noise.chance(bready_stall_pct)) begin
@@ -751,16 +787,18 @@ module wou_tb;
 
   function automatic void nclk_checks(int c);
     ready_check(c);
-    // readies stay low while the logic behind them is in reset
-    if (!nrst_n && n_edges_in_nrst >= (nrst_count == 0 ? 4 : 2)) begin
+    // The stage cuts its pin readies and bvalid as its reset asserts, so no edge inside a reset
+    // may see them high, the first one included.
+    if (!nrst_n && $realtime > nrst_fall_time) begin
       if (axi_awready[c] !== 1'b0 || axi_wready[c] !== 1'b0 || axi_bvalid[c] !== 1'b0) begin
-        fail($sformatf("axi%0d awready %b wready %b bvalid %b while nrst_n is held", c, axi_awready[c], axi_wready[c],
-                       axi_bvalid[c]));
+        fail($sformatf("axi%0d awready %b wready %b bvalid %b at nclk edge %0d of nrst_n", c, axi_awready[c],
+                       axi_wready[c], axi_bvalid[c], n_edges_in_nrst));
       end
     end
-    if (!mrst_n && n_edges_in_mrst >= (mrst_count == 0 ? 4 : 2)) begin
+    if (!mrst_n && $realtime > mrst_fall_time) begin
       if (axi_awready[c] !== 1'b0 || axi_wready[c] !== 1'b0) begin
-        fail($sformatf("axi%0d awready %b wready %b while mrst_n is held", c, axi_awready[c], axi_wready[c]));
+        fail($sformatf("axi%0d awready %b wready %b at nclk edge %0d of mrst_n", c, axi_awready[c], axi_wready[c],
+                       n_edges_in_mrst));
       end
     end
     if (mrst_n && mrst_count > 0 && $realtime < mrst_rise_time + 2.0 * mclk_period) begin
@@ -768,6 +806,14 @@ module wou_tb;
         fail($sformatf("axi%0d awready %b wready %b %0.3f ns after mrst_n rose, before mclk could leave reset", c,
                        axi_awready[c], axi_wready[c], $realtime - mrst_rise_time));
       end
+    end
+    if (mrst_n && nrst_n && first_aw_wait[c] && axi_awready[c] === 1'b1) begin
+      first_aw_wait[c] = 1'b0;
+      first_aw_taken[c] = axi_awvalid[c] === 1'b1;
+    end
+    if (mrst_n && nrst_n && first_w_wait[c] && axi_wready[c] === 1'b1) begin
+      first_w_wait[c] = 1'b0;
+      first_w_taken[c] = axi_wvalid[c] === 1'b1;
     end
     if (nrst_n && n_edges_in_mrst == 0 && ($isunknown(axi_awready[c]) || $isunknown(axi_wready[c]))) begin
       fail($sformatf("axi%0d awready or wready unknown in nclk cycle %0d", c, ncycle));
@@ -792,6 +838,11 @@ module wou_tb;
     // AW
     if (aw_cur[c] != null && axi_awvalid[c] === 1'b1 && axi_awready[c] === 1'b1) begin
       w = aw_cur[c];
+      if (model.b_queue[c].size() >= PIN_AW_LIMIT) begin
+        fail($sformatf("axi%0d accepted %s in nclk cycle %0d with %0d AWs already waiting for their B, the limit is %0d",
+                       c, w.describe(), ncycle, model.b_queue[c].size(), PIN_AW_LIMIT));
+      end
+      lead_beats[c] -= w.w_sent;
       model.aw_handshake(w, ncycle, mcycle);
       aw_busy[w.stream] = 0;
       next_seq[w.stream] = (next_seq[w.stream] + 1) % 256;
@@ -812,6 +863,19 @@ module wou_tb;
     // W
     if (w_cur[c] != null && axi_wvalid[c] === 1'b1 && axi_wready[c] === 1'b1) begin
       w = w_cur[c];
+      if (!w.aw_done) begin
+        lead_beats[c]++;
+        if (lead_beats[c] > STAGE_W) begin
+          fail($sformatf("axi%0d took W beat %0d of %s ahead of its AW in nclk cycle %0d, %0d beats ahead in all, the limit is %0d",
+                         c, w.w_sent, w.describe(), ncycle, lead_beats[c], STAGE_W));
+        end
+      end
+      recent_write[c].push_back(w);
+      recent_beat[c].push_back(w.w_sent);
+      if (recent_write[c].size() > STAGE_W) begin
+        void'(recent_write[c].pop_front());
+        void'(recent_beat[c].pop_front());
+      end
       model.w_beat(w, ncycle);
       if (w.w_done) begin
         void'(wq[c].pop_front());
@@ -1217,6 +1281,20 @@ module wou_tb;
     endcase
   endfunction
 
+  task automatic wait_event_nclk(wou_write w, string name, int limit = 3000);
+    longint start;
+    start = ncycle;
+    while (event_time(w, name) < 0) begin
+      // just after the edge, so that the fabric process has recorded it
+      @(posedge nclk);
+      #(0.01);
+      if (ncycle - start > limit) begin
+        fail($sformatf("%s: no '%s' event within %0d nclk cycles", w.describe(), name, limit));
+        return;
+      end
+    end
+  endtask
+
   task automatic wait_event(wou_write w, string name, int limit = 3000);
     longint start;
     start = mcycle;
@@ -1230,6 +1308,10 @@ module wou_tb;
   endtask
 
   // RESET PULSES
+  localparam real MRST_MIN_NS = 20.0;
+  localparam real NRST_MIN_NS = 20.0;
+  localparam real PRST_MIN_NS = 40.0;
+
   // The fall time is noted before the fall, so that a clock process in the same time step
   // does not count that step's edge as one inside the reset.
   task automatic pulse_mrst(real length_ns);
@@ -1604,8 +1686,16 @@ module wou_tb;
       ack_high[c] = 60;
     end
     ack_shuffle = 1;
+    gen_lead_pct = 30;
     gen_left = 1000;
-    wait_mclk(700);
+    wait_mclk(600);
+    // Bs, AWs and beats held in the stages of channels 0 to 2, and leaving channel 1's as the reset comes
+    for (int c = 0; c < 3; c++) begin
+      bready_hold[c] = 1;
+    end
+    wait_mclk(100);
+    bready_hold[1] = 0;
+    wait_mclk(3);
     // an APB access waits while mclk is in reset
     fork
       pulse_mrst(50.0);
@@ -1619,10 +1709,16 @@ module wou_tb;
       end
     join
     check_config();
+    bready_hold[0] = 0;
+    bready_hold[2] = 0;
     wait_mclk(900);
     apb_write(REG_GATE_CTRL, 32'h0000_0011);
+    bready_hold[5] = 1;
+    bready_hold[6] = 1;
     wait_mclk(300 + rng.range(0, 20));
+    bready_hold[6] = 0;
     pulse_mrst(24.3);
+    bready_hold[5] = 0;
     wait_mclk(600);
     gen_left = 0;
     wait_settled();
@@ -1660,8 +1756,15 @@ module wou_tb;
       end
       queue_write(w);
     end
-    wait_mclk(400);
+    wait_mclk(300);
+    // Bs, AWs and beats held in the stages of channels 2 and 3, and leaving channel 3's as the reset comes
+    bready_hold[2] = 1;
+    bready_hold[3] = 1;
+    wait_mclk(100);
+    bready_hold[3] = 0;
+    wait_mclk(2);
     pulse_nrst(30.0);
+    bready_hold[2] = 0;
     wait_mclk(20);
     held.ack_now = 1;
     for (int k = 0; k < 6; k++) begin
@@ -1669,7 +1772,8 @@ module wou_tb;
       queue_write(w);
     end
     wait_mclk(500);
-    // a second reset in mid-burst of ordinary traffic
+    // a second reset in mid-burst of ordinary traffic, with beats ahead of their AWs
+    gen_lead_pct = 30;
     gen_left = 400;
     wait_mclk(300 + rng.range(0, 15));
     pulse_nrst(21.7);
@@ -1778,8 +1882,135 @@ module wou_tb;
     wait_settled(6000);
   endtask
 
+  // PORT STAGE SWEEPS
+  // bready held low on channel c until the pin has taken its limit of AWs, so that the stage holds two
+  // AWs, the two W beats behind them and two Bs. One more AW stays presented.
+  task automatic fill_stage(int c, int stream);
+    wou_write w;
+    longint start;
+    // after mrst_n a stream's second write waits for the B of its first
+    for (int k = 0; k < 2; k++) begin
+      if (resync[stream + 8 * k] != 0) begin
+        w = make_write(c, stream + 8 * k, 1);
+        queue_write(w);
+        wait_event(w, "b");
+      end
+    end
+    bready_hold[c] = 1;
+    for (int k = 0; k <= PIN_AW_LIMIT; k++) begin
+      w = make_write(c, stream + 8 * (k % 2), 1 + k % 2);
+      // the last one's beats go ahead of its AW, so that a beat is ready for the W pin's reopening
+      w.w_after_aw = k < PIN_AW_LIMIT;
+      queue_write(w);
+    end
+    start = ncycle;
+    while (model.b_queue[c].size() < PIN_AW_LIMIT && ncycle - start < 800) begin
+      @(posedge nclk);
+    end
+    repeat (24) @(posedge nclk);
+    #(0.01);
+    if (model.b_queue[c].size() != PIN_AW_LIMIT || axi_awvalid[c] !== 1'b1 || axi_awready[c] !== 1'b0) begin
+      fail($sformatf("axi%0d with bready low took %0d AWs without a B (awvalid %b awready %b), expected %0d", c,
+                     model.b_queue[c].size(), axi_awvalid[c], axi_awready[c], PIN_AW_LIMIT));
+    end
+  endtask
+
+  // A write whose beats are presented at once and whose AW follows 'delay' nclk cycles later.
+  function automatic wou_write lead_write(int c, int stream, int beats, int delay);
+    wou_write w;
+    w = make_write(c, stream, beats);
+    w.w_after_aw = 0;
+    w.aw_delay = delay;
+    queue_write(w);
+    return w;
+  endfunction
+
+  // Kind 0 is mrst_n alone and 1 nrst_n alone. Kinds 2 and 3 fall together, with mrst_n or nrst_n the
+  // longer by 'extra_ns'. In kinds 4 and 5 mrst_n or nrst_n falls first, and the other falls 7.3 ns later
+  // inside it.
+  task automatic pulse_kind(int kind, real extra_ns);
+    case (kind)
+      0: pulse_mrst(MRST_MIN_NS + extra_ns);
+      1: pulse_nrst(NRST_MIN_NS + extra_ns);
+      2, 3: fork
+        pulse_mrst(MRST_MIN_NS + (kind == 2 ? extra_ns : 0.0));
+        pulse_nrst(NRST_MIN_NS + (kind == 3 ? extra_ns : 0.0));
+      join
+      4: fork
+        pulse_mrst(MRST_MIN_NS + extra_ns);
+        begin
+          #(7.3);
+          pulse_nrst(NRST_MIN_NS);
+        end
+      join
+      default: fork
+        pulse_nrst(NRST_MIN_NS + extra_ns);
+        begin
+          #(7.3);
+          pulse_mrst(MRST_MIN_NS);
+        end
+      join
+    endcase
+  endtask
+
+  // One reset in mid-traffic on the stages of channels a and b. Channel a's stage holds AWs, W beats and
+  // Bs; b's stage holds two beats ahead of their AW, which is presented three cycles after a's bready
+  // returns. The reset starts 'offset' nclk cycles after that return, at a phase that moves with k, so
+  // that the sweep sees transfers enter and leave both stages. Writes are presented throughout the reset
+  // on every channel, so that each takes one in the first cycle in which its ready is high. A second
+  // reset may follow 'again' nclk cycles after the release of the first, during the reopening.
+  task automatic stage_reset(int k, int kind, int offset, real extra_ns, int second = -1, int again = 0);
+    int a;
+    int b;
+    a = k % CH;
+    b = (k + 1) % CH;
+    $display("stage reset step %0d: kind %0d, %0d cycles after the return of bready on channel %0d, %0.1f ns longer%s",
+             k, kind, offset, a, extra_ns, second < 0 ? "" : $sformatf(", then kind %0d %0d cycles after the release", second,
+                                                                      again));
+    fill_stage(a, 8 + a);
+    void'(lead_write((k + 2) % CH, 24 + (k + 2) % CH, 8, 0));
+    void'(lead_write((k + 3) % CH, 32 + (k + 3) % CH, 4, 2));
+    @(posedge nclk);
+    #(0.05 + 0.9 * real'(k % 11) / 11.0);
+    bready_hold[a] = 1'b0;
+    void'(lead_write(b, 40 + b, 4, 3));
+    #(real'(offset) * nclk_period);
+    fork
+      pulse_kind(kind, extra_ns);
+      begin
+        #(kind >= 4 ? 8.3 : 1.0);
+        for (int c = 0; c < CH; c++) begin
+          void'(lead_write(c, 48 + c, 1 + (c + k) % 3, 0));
+        end
+      end
+    join
+    if (second >= 0) begin
+      repeat (again) @(posedge nclk);
+      #(0.05 + 0.9 * real'(k % 7) / 7.0);
+      fork
+        pulse_kind(second, 0.0);
+        begin
+          #(second >= 4 ? 8.3 : 1.0);
+          for (int c = 0; c < CH; c++) begin
+            void'(lead_write(c, 56 + c, 1 + c % 2, 0));
+          end
+        end
+      join
+    end
+    wait_settled(8000);
+    for (int c = 0; c < CH; c++) begin
+      if (!first_aw_taken[c]) begin
+        fail($sformatf("axi%0d: no AW presented at the first edge with awready high after the reset of step %0d", c, k));
+      end
+      if (!first_w_taken[c]) begin
+        fail($sformatf("axi%0d: no W beat presented at the first edge with wready high after the reset of step %0d", c, k));
+      end
+    end
+  endtask
+
   task automatic test_reset_min();
     wou_write w;
+    int step;
     bit [31:0] rdata;
     bit error;
     bit aborted;
@@ -1833,6 +2064,32 @@ module wou_tb;
       endcase
     end
     wait_mclk(40);
+    short_traffic(8);
+
+    // Resets at the port stages, each kind with its start swept over the window in which transfers
+    // enter and leave the stages, then its end swept at one start, then a second reset swept over the
+    // reopening
+    step = 0;
+    for (int kind = 0; kind < 6; kind++) begin
+      for (int offset = 0; offset < 10; offset++) begin
+        stage_reset(step, kind, offset, 0.0);
+        step++;
+      end
+    end
+    for (int kind = 0; kind < 4; kind++) begin
+      for (int extra = 1; extra <= 5; extra += 2) begin
+        stage_reset(step, kind, 4, real'(extra) * nclk_period);
+        step++;
+      end
+    end
+    // the second reset of the other kind at every third edge of the reopening, of the same kind at
+    // every sixth
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int again = 0; again <= 24; again += pair % 2 == pair / 2 ? 6 : 3) begin
+        stage_reset(step, pair % 2, 3 + again % 5, 0.0, pair / 2, again);
+        step++;
+      end
+    end
     short_traffic(8);
 
     // prst_n alone, swept over the cycles of an APB write
@@ -2235,6 +2492,93 @@ module wou_tb;
       "bready": begin
         bready_pct = eval_number(words[1]);
       end
+      // bhold CHANNEL|all on|off: bready held low on the channel
+      "bhold": begin
+        channel_range(words[1], low, high);
+        for (int c = low; c <= high; c++) begin
+          bready_hold[c] = words[2] == "on";
+        end
+      end
+      // pending CHANNEL N: exactly N AWs of the channel wait for their B at the pin
+      "pending": begin
+        low = eval_number(words[1]) % CH;
+        if (model.b_queue[low].size() != eval_number(words[2])) begin
+          fail($sformatf("%s line %0d: axi%0d has %0d AWs waiting for their B, expected %0d", path, line_number, low,
+                         model.b_queue[low].size(), eval_number(words[2])));
+        end
+      end
+      // lead NAME N: exactly N beats of the write were taken at the pin before its AW
+      "lead": begin
+        w = named(words[1]);
+        if (w != null) begin
+          wait_event(w, "aw");
+          if (w.lead_taken != eval_number(words[2])) begin
+            fail($sformatf("%s line %0d: %s had %0d W beats taken before its AW, expected %0d", path, line_number,
+                           w.describe(), w.lead_taken, eval_number(words[2])));
+          end
+        end
+      end
+      // errors AW STRB: ERR_AW and ERR_STRB read these counts. The null AWs that a reset left in the
+      // port stages go on only after the pins have reopened, so the read waits for that.
+      "errors": begin
+        longint start;
+        start = mcycle;
+        while (ready_following && mcycle - start < 2000) begin
+          @(posedge mclk);
+        end
+        wait_mclk(100);
+        apb_expect(REG_ERR_AW, 32'(eval_number(words[1])));
+        apb_expect(REG_ERR_STRB, 32'(eval_number(words[2])));
+      end
+      "clear": begin
+        apb_write(REG_ERR_CLEAR, 32'h0000_0001);
+        model.malformed_seen = 0;
+        model.faults_seen = 0;
+      end
+      // closed CHANNEL: the channel's awready and wready are low
+      "closed": begin
+        low = eval_number(words[1]) % CH;
+        if (axi_awready[low] !== 1'b0 || axi_wready[low] !== 1'b0) begin
+          fail($sformatf("%s line %0d: axi%0d awready %b wready %b, expected both low", path, line_number, low,
+                         axi_awready[low], axi_wready[low]));
+        end
+      end
+      // reopen CHANNEL AW W: awready and wready (0 or 1) on the edge of the table after the last reset
+      "reopen": begin
+        longint start;
+        low = eval_number(words[1]) % CH;
+        start = ncycle;
+        while (ready_closed[low] && ncycle - start < 200) begin
+          @(posedge nclk);
+          #(0.01);
+        end
+        if (ready_closed[low] || table_awready[low] !== 1'(eval_number(words[2]))
+            || table_wready[low] !== 1'(eval_number(words[3]))) begin
+          fail($sformatf("%s line %0d: axi%0d awready %b wready %b on the edge of the table, expected %s %s", path,
+                         line_number, low, table_awready[low], table_wready[low], words[2], words[3]));
+        end
+      end
+      // ready CHANNEL AW W: awready and wready (0 or 1) now
+      "ready": begin
+        low = eval_number(words[1]) % CH;
+        if (axi_awready[low] !== 1'(eval_number(words[2])) || axi_wready[low] !== 1'(eval_number(words[3]))) begin
+          fail($sformatf("%s line %0d: axi%0d awready %b wready %b, expected %s %s", path, line_number, low,
+                         axi_awready[low], axi_wready[low], words[2], words[3]));
+        end
+      end
+      // nwait N: N nclk edges, resuming just after the last, so that a reset that follows does not fall
+      // on the edge itself
+      "nwait": begin
+        repeat (eval_number(words[1])) @(posedge nclk);
+        #(0.01);
+      end
+      // nuntil NAME EVENT: the event, to the nclk edge
+      "nuntil": begin
+        w = named(words[1]);
+        if (w != null) begin
+          wait_event_nclk(w, words[2], words.size() > 3 ? eval_number(words[3]) : 3000);
+        end
+      end
       // write NAME CHANNEL STREAM BEATS [offset=N] [fault=K] [bad=KIND] [wdelay=N] [lead=N] [hold] [partial]
       //       [first=HEX] [last=HEX]
       "write": begin
@@ -2372,6 +2716,14 @@ module wou_tb;
         pulse_nrst(real'(eval_number(words[1])));
       end
       "prst": pulse_prst(real'(eval_number(words[1])));
+      // both MRST_NS NRST_NS: the two resets fall together, each released after its own length
+      "both": begin
+        counters_known = 0;
+        fork
+          pulse_mrst(real'(eval_number(words[1])));
+          pulse_nrst(real'(eval_number(words[words.size() > 2 ? 2 : 1])));
+        join
+      end
       default: begin
         fail($sformatf("%s line %0d: unknown command '%s'", path, line_number, words[0]));
       end
@@ -2458,6 +2810,12 @@ module wou_tb;
       ready_closed[c] = 1'b1;
       ready_known[c] = 1'b1;
       ready_edges[c] = 0;
+      first_aw_wait[c] = 1'b1;
+      first_aw_taken[c] = 1'b0;
+      first_w_wait[c] = 1'b1;
+      first_w_taken[c] = 1'b0;
+      lead_beats[c] = 0;
+      bready_hold[c] = 0;
     end
     // power-up asserts mrst_n too, so every stream starts with the resynchronization rule
     for (int s = 0; s < STREAMS; s++) begin
@@ -2511,7 +2869,7 @@ module wou_tb;
       "gates": test_gates();
       "apb": test_apb();
       "directed": begin
-        cycle_limit = 60000;
+        cycle_limit = 90000;
         test_directed();
       end
       default: begin
