@@ -204,6 +204,134 @@ Cases 14 to 20 changed the partition and top contract as follows:
 * The owe set includes the own channel, and ``ord_rel_read`` with the landing buffer replaced the
   partition's own request for the first line (cases 10 and 20).
 
+Closure changes
+---------------
+
+The closure changes after the first whole sign-off runs (fabric port stages, zero events at the inner
+corner, controller inputs, one tap master, sizes and outline) had a review of their own, against the
+requirements and the changed plan, in two readings: one that covered ordinary operation, resets and
+mode changes and budgets, and an independent one that got only the requirements and the changed plan.
+The cases C1 to C5 come from the first, N1 to N11 from the second.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Channel 0 at full rate. The stage takes AW (5,40), and ``nrst_n`` falls before the next edge. The
+       ingress no longer writes its FIFOs, so (5,40) is in none of them. Dropped, stream 5 stops; kept,
+       it takes the next write's beats. Under ``mrst_n`` a held OKAY B is lost or sent for a lost write.
+       Flopped readies complete a transfer on the reset's first edge. A fixed reopening count opens the
+       pins before the partition.
+     - high
+     - Pin handshakes gated by the stage's synchronized resets at once. Under ``nrst_n`` a held AW goes
+       on as a null write (a malformed AW with one zero-strobe beat, its SLVERR dropped); under
+       ``mrst_n`` it is answered with SLVERR after the partition's Bs, and held Bs become SLVERR. The
+       pins reopen only after the partition's readies have been seen.
+     - * pin model, variants ``NRST_DROPS_AW``, ``OPEN_AFTER_COUNT``, ``KEEP_OKAY``,
+         ``NULL_WITHOUT_BEAT``, ``NO_DISCARD``, ``LOST_EARLY``
+       * bench runs mrst, nrst and reset_min, directed cases ``model_stage_*``
+   * - C2
+     - The zero-event pins stand near x = 63 and 810 um, midpoint about 436 um. Centred on W/2 (477 um)
+       partition 0's route grows by 122 um and misses by 5 to 46 ps.
+     - high
+     - Centre on the midpoint of the two end partitions' zero-event pins, found by query, keeping the
+       channel 4 to 7 bus lanes free, judged at global route.
+     - open: not yet done (see runs, R6)
+   * - C3
+     - A hold margin on the flow's extraction for ``ddr0_wready`` costs about 18 ps of setup on inputs
+       that the flat check already fails.
+     - medium
+     - The last hold round runs on the sign-off command's own parasitics (``make top-eco-hold``).
+     - routed sign-off hold and setup on the ``ddr`` inputs; flat timing check
+   * - C4
+     - Stages of channels 0 to 3 below the bank row would crowd the strip of the release select, which
+       lost 50 to 140 ps once before to buffers placed there.
+     - medium
+     - Channel 0 to 3 pins and stages above the bank row, one band each.
+     - placed and global-routed mclk and nclk reports (runs, R6)
+   * - C5
+     - The stage changes rules that the bench checks: with ``bready`` low the pin takes more AWs than
+       16, and it takes W beats before their AW.
+     - low
+     - The interface note restates the counts (21 AWs, 2 beats ahead) and the bench checks them.
+     - pin model invariant (``COUNT_PROBE`` fails at 20); bench runs backpressure and directed
+   * - N1
+     - The partition gates its handshakes with its own reset, about 600 um from the stage. A reset that
+       falls just before an edge can be seen at that edge by one end and not by the other, so the stage
+       pops an AW that the partition refused (lost, its stream stops) or the reverse.
+     - high
+     - The stage drives the partition's ``nrst_n`` and ``mrst_n`` from flops of its own synchronized
+       resets, so that both ends see a reset at the same nclk edge, and its valids and ``bready`` to the
+       partition fall on that edge.
+     - pin model variant ``UNGATED_FORWARD``; bench reset sweeps at each phase
+   * - N2
+     - 16 AWs in the partition still owe beats when ``mrst_n`` comes. Their SLVERR Bs wait for the beats,
+       which wait for a W pin that opens only on the partition's ``awready``: deadlock.
+     - high
+     - The W pin reopens on the partition's ``awready`` or ``wready``, the AW pin on ``awready`` alone.
+     - pin model variant ``OPEN_ON_AWREADY`` (liveness); directed case ``model_stage_open_on_awready``
+   * - N3
+     - Without an nclk view of ``mrst_n`` in the stage, its pins keep accepting during ``mrst_n``.
+     - medium
+     - Each stage has its own synchronizer of ``mrst_n`` on nclk, which gates the pins; the MTBF is
+       counted again with it.
+     - bench run mrst; the sign-off crossing check
+   * - N4
+     - Changing or withdrawing a B that the pin already presents breaks AXI.
+     - medium
+     - A presented B never changes; only a held one becomes SLVERR.
+     - pin model (response); bench run mrst
+   * - N5
+     - The plan's count of 18 AWs without a B at the pin leaves out the stage's B entries.
+     - medium
+     - 21: 16 in the partition, 1 in its B register, 2 Bs and 2 AWs in the stage.
+     - pin model invariant; bench run backpressure
+   * - N6
+     - Exactly one B per AW cannot hold under ``nrst_n``, whose fabric master is reset with it.
+     - medium
+     - The rule holds under ``mrst_n`` alone; under ``nrst_n`` no B is sent for any AW taken before it.
+     - pin model; bench run nrst
+   * - N7
+     - The unchanged partition has no null marker at its AW port.
+     - medium
+     - A held AW goes on as a malformed AW with one zero-strobe beat; ``ERR_AW`` counts it, as the
+       interface note says.
+     - pin model variant ``NULL_WITHOUT_BEAT``; bench run nrst
+   * - N8
+     - At power-up the held AWs' valid flags are unknown, since ``nrst_n`` alone must keep them.
+     - medium
+     - Both resets together clear the stage.
+     - four-state check after reset
+   * - N9
+     - W beats taken ahead of their AW could be lost under ``mrst_n``.
+     - medium
+     - A beat is passed on only after its AW; beats ahead of an AW stay for it.
+     - pin model (data); bench run mrst
+   * - N10
+     - The planned sizes are corrected to the measured counts, 2.1 and 3.0 times the requirements'
+       estimates.
+     - medium
+     - None: the measured sizes stand, with a table of cells by unit in the specification, and nothing
+       is padded or cut.
+     - the sign-off size check
+   * - N11
+     - Delay added for hold on ``ddr0_wready`` lengthens an input path that fails setup in the flat check.
+     - low
+     - The hold ECO keeps setup, and the flat controller-input misses are a class of their own.
+     - flat timing check
+
+The pin model found one more case, on the first draft of the stage. A B that the partition had
+presented in its own output register when ``mrst_n`` came completes unchanged there, and since the stage
+takes no B while the partition is in reset, it reaches the pin OKAY after the release, for a write that
+the reset may have lost (variant ``NO_FORCED_SLVERR``). The stage now counts the
+AWs it had forwarded without a B when the reset came, and makes their Bs SLVERR.
+
 Not yet reviewed
 ----------------
 
