@@ -373,7 +373,9 @@ synchronizer asserts, and the registered handshakes between them complete normal
 release the partition's inputs rise one nclk edge after the stage's synchronizers, on the 3rd nclk edge
 after the pin. The partition's own synchronizers follow from there, on nclk and on mclk, so each
 partition sees a reset that starts at most 2.0 ns after the pin and ends 2.0 to 4.0 ns after it. The
-top's own mclk logic takes ``mrst_n`` from the pin.
+top's own mclk logic takes ``mrst_n`` from the pin. While both of the stage's synchronizers are asserted,
+as at power-up, the copies clear at once, without waiting for an edge: the stage then drops all it
+holds, so no handshake needs to be counted at that edge.
 
 The synchronizers cut these signals at once, because a flopped ready or valid stays high until the
 next edge:
