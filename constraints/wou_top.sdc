@@ -69,30 +69,13 @@ set scan_outputs [get_ports scan_out*]
 # Budgets count from the mean clock arrival at the port registers
 source /opt/signoff/sdc.tcl
 
-# The fabric ports' registers sit inside the partitions, which the mean arrival leaves out, so at this
-# level it would count from the ideal clock at the pin. Each channel's ports count from its partition's
-# nclk pin instead, behind which the routed partition's registers have a mean late arrival of 157 ps at
-# SS and 101 ps at FF. An input gets the slow figure on top of its budget, and an output's hold window
-# opens later by the fast one, which holds at both corners. The minimum delay of an input must stay 0
-# as written, so its hold window is pessimistic by the fast figure. An output keeps its whole setup budget
-# from the pin, which is pessimistic by the partition's insertion. The flat timing check counts both from
-# the registers themselves.
-set partition_nclk_mean 157
-set partition_nclk_mean_fast 101
-proc partition_nclk {c} {
-  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    return [list -clock nclk -reference_pin [get_pins u_chan$c/nclk]]
-  }
-  return [list -clock nclk]
-}
-for {set c 0} {$c < 8} {incr c} {
-  set inputs [get_ports -filter "direction == input" axi${c}_*]
-  set outputs [get_ports -filter "direction == output" axi${c}_*]
-  set_input_delay {*}[partition_nclk $c] -max [expr {450 + $partition_nclk_mean}] $inputs
-  set_input_delay {*}[partition_nclk $c] -min 0 $inputs
-  set_output_delay {*}[partition_nclk $c] -max 450 $outputs
-  set_output_delay {*}[partition_nclk $c] -min [expr {-$partition_nclk_mean_fast}] $outputs
-}
+# Every fabric port ends in a register of its channel's port stage, a few um inside the edge, so the
+# fabric budgets count from the mean nclk arrival at the top's own registers like the others
+set nclk_mean [at_mean_arrival nclk]
+set_input_delay {*}$nclk_mean -max 450 $axi_inputs
+set_input_delay {*}$nclk_mean -min 0 $axi_inputs
+set_output_delay {*}$nclk_mean -max 450 $axi_outputs
+set_output_delay {*}$nclk_mean -min 0 $axi_outputs
 
 set mclk_mean [at_mean_arrival mclk]
 set_input_delay {*}$mclk_mean -max 440 $ddr_inputs
@@ -109,11 +92,22 @@ set_output_delay {*}$pclk_mean -min 0 $apb_outputs
 # SCAN
 # Each port takes the clock of the chain that it serves, so that no chain is timed across the clocks: the
 # partition's scan stitch gives its mclk flops chains 0 to 4 and its nclk flops chains 5 to 7, and the
-# top's own stitch gives its mclk flops bits 64 to 70 and its pclk flops bit 71 (scan_chains.txt of each
-# flow). In shift the budget is 2 ns of the 10 ns roots. In func the chains carry nothing, and a small
-# budget keeps the pins timed. Shift once timed every port against all three roots, and a partition's
-# nclk chain then got a pclk launch at its scan input, a hold check across two asynchronous clocks that
-# failed by 114 ps at FF.
+# top's own stitch gives its mclk flops bits 64 to 70, its pclk flops bit 71 and the port stages' nclk
+# flops bits 72 to 79 (scan_chains.txt of each flow). In shift the budget is 2 ns of the 10 ns roots. In
+# func the chains carry nothing, and a small budget keeps the pins timed. Shift once timed every port
+# against all three roots, and a partition's nclk chain then got a pclk launch at its scan input, a hold
+# check across two asynchronous clocks that failed by 114 ps at FF.
+# A partition's nclk chain counts from its nclk pin, behind which the routed partition's registers have a
+# mean late arrival of 157 ps at SS and 101 ps at FF: an input gets the slow figure on top of its budget,
+# and an output's hold window opens later by the fast one.
+set partition_nclk_mean 157
+set partition_nclk_mean_fast 101
+proc partition_nclk {c} {
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    return [list -clock nclk -reference_pin [get_pins u_chan$c/nclk]]
+  }
+  return [list -clock nclk]
+}
 set scan_budget [expr {$mode eq "shift" ? 2000 : 200}]
 foreach port [concat $scan_inputs $scan_outputs] {
   regexp {\[(\d+)\]} [get_name $port] -> bit
@@ -121,6 +115,9 @@ foreach port [concat $scan_inputs $scan_outputs] {
   if {$bit == 71} {
     set_${direction}_delay {*}$pclk_mean -max $scan_budget $port
     set_${direction}_delay {*}$pclk_mean -min 0 $port
+  } elseif {$bit >= 72} {
+    set_${direction}_delay {*}$nclk_mean -max $scan_budget $port
+    set_${direction}_delay {*}$nclk_mean -min 0 $port
   } elseif {$bit >= 64 || $bit % 8 < 5} {
     set_${direction}_delay {*}$mclk_mean -max $scan_budget $port
     set_${direction}_delay {*}$mclk_mean -min 0 $port

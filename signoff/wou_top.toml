@@ -95,13 +95,14 @@ names = ["apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]",
 reason = "no writable register field above bit 11 (Interface of the write-ordering unit, APB registers)"
 
 # CROSSINGS
-# The partitions synchronize their raw resets themselves, which their own runs check
+# Each port stage passes registered copies of its synchronized resets to its partition, which
+# synchronizes them again on its own clocks, as its own runs check
 [[crossing]]
 scheme = "other"
-from = ["mrst_n", "nrst_n"]
+from = ["u_fabric*.chan_mrst_q", "u_fabric*.chan_nrst_q"]
 to = ["u_chan*.mrst_n", "u_chan*.nrst_n"]
 modes = ["func"]
-reason = "raw resets passed to the partitions, each of which synchronizes them on its own clocks"
+reason = "registered copies of a port stage's synchronized resets, each of which its partition synchronizes again on its own clocks"
 
 [[crossing]]
 scheme = "reset"

@@ -31,6 +31,9 @@ export FOOTPRINT_TCL = $(WOU_TOP_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(WOU_TOP_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(WOU_TOP_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 2 2
+# The partition's tap cell, so that one tap master serves both levels: the sign-off LVS knows the taps of
+# the partitions' rows by the masters that the top instantiates
+export TAP_CELL_NAME = TAPCELL_ASAP7_75t_L
 export POST_TAPCELL_TCL = $(WOU_TOP_DIR)/gates.tcl
 export PDN_TCL = $(WOU_TOP_DIR)/pdn.tcl
 export POST_PDN_TCL = $(WOU_TOP_DIR)/bumps.tcl
@@ -52,9 +55,10 @@ export PLACE_DENSITY = 0.40
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# The top's own chains take scan ports 64 to 71, seven on mclk and one on pclk (the top has no nclk flop),
-# stitched after a first placement. The scan_en and test_mode trees follow global placement (post_place.tcl).
-export TOP_SCAN_CHAINS = mclk 7 pclk 1
+# The top's own chains take scan ports 64 to 79, seven on mclk, one on pclk and eight on nclk for the fabric
+# port stages, stitched after a first placement. The scan_en and test_mode trees follow global placement
+# (post_place.tcl).
+export TOP_SCAN_CHAINS = mclk 7 pclk 1 nclk 8
 export TOP_SCAN_FIRST = 64
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(WOU_TOP_DIR)/scan_stitch.tcl
 
@@ -66,11 +70,14 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(WOU_TOP_DIR)/post_place.tcl
 export CORNER_REPEATER = BUFx6f_ASAP7_75t_L
 
-# Repeater chains on the fabric wires of channels 0 to 3, a stage about every 115 um west of the inner
-# corner's logic
+# Repeater chains on the wires from the port stages of channels 0 to 3 to their partitions, a stage about
+# every 115 um
 export FABRIC_REPEATER = BUFx16f_ASAP7_75t_SL
 export FABRIC_SEGMENT_UM = 115
-export FABRIC_CLEAR_UM = 120
+# Density inside each port stage's region (floorplan.tcl). Repair's own cells stay out of the regions, and
+# at 0.70 the hold cells of the stages' inputs found no room in the rows beside them: 684 nclk ends missed
+# hold at FF on the global routes, against none at 0.40.
+export FABRIC_STAGE_DENSITY = 0.40
 export FABRIC_HOLD_BUFFERS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # REPAIR AFTER PLACEMENT
@@ -117,8 +124,10 @@ export POST_CTS_TCL = $(WOU_TOP_DIR)/post_cts.tcl
 # Hold at the fast corner read +12.9 ps on the global routes with a margin of 10, and -50.2 ps in the
 # sign-off command's run on the detailed routes (controller acknowledgments into the partitions)
 export HOLD_SLACK_MARGIN = 60
-# The fabric inputs' own margin, on their wires alone (hold.tcl)
-export FABRIC_HOLD_MARGIN = 15
+# The fabric inputs' own margin, from the ports to the port stages' first registers (hold.tcl). At 15 ps the
+# delay cells on a W input took 291 ps at SS, and it missed setup by 41.5 ps on the first global routes with
+# the stages; the hold ECO on the sign-off command's parasitics mends what is left.
+export FABRIC_HOLD_MARGIN = 5
 export SKIP_REPORT_METRICS = 1
 
 # GLOBAL ROUTE
@@ -140,6 +149,8 @@ export ROUTED_REPAIR_TCL
 # ECO
 # Buffer at partition pins over the slew limit on the routed top
 export SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+# Hold aimed at on the sign-off command's own parasitics (eco_hold.tcl)
+export ECO_HOLD_MARGIN = 2
 
 # FINAL
 # The platform leaves M8 and M9 without resistance, which stops the final report's supply analysis

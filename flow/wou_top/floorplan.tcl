@@ -71,3 +71,28 @@ set apb_cells [cells_of {u_apb.*}]
 set apb_w [expr {max(20.0, [area_of $apb_cells] / $::env(PLACE_DENSITY) / 30.0)}]
 set apb_x [expr {[dict get $d inset] + 1.0}]
 hold_in_region apb_logic $apb_cells [list $apb_x $band_low [expr {$apb_x + $apb_w}] [expr {$band_low + 30.0}]]
+
+# FABRIC PORT STAGES
+# Each stage stands beside its pins, so that the fabric budget ends in a register a few um inside the
+# edge and the long wire to the partition has a whole nclk cycle. Channels 4 to 7 take the top of the
+# street above their partitions. Channels 0 to 3 take their bands of the west-facing notch edge above
+# the bank row, where no other logic stands; at street height they would crowd the release select.
+# A gap of 3 um beside the edge is left for the port buffers.
+set bank_height [ord::dbu_to_microns [$bank getHeight]]
+set corner [expr {[dict get $d die_w] / 2}]
+set inset [dict get $d inset]
+for {set c 0} {$c < 8} {incr c} {
+  set cells [cells_of [list u_fabric$c.*]]
+  set area [expr {[area_of $cells] / $::env(FABRIC_STAGE_DENSITY)}]
+  if {$c < 4} {
+    lassign [outline::fabric_band $d $c $bank_height] low high
+    set width [expr {$area / ($high - $low)}]
+    set box [list [expr {$corner - $inset - 3.0 - $width}] $low [expr {$corner - $inset - 3.0}] $high]
+  } else {
+    set left [expr {max([dict get $d slot_x$c], $corner + 1.0)}]
+    set right [expr {[dict get $d slot_x$c] + [dict get $d part_w]}]
+    set top [expr {[dict get $d arm_h] - $inset - 3.0}]
+    set box [list $left [expr {$top - max(4.0, $area / ($right - $left))}] $right $top]
+  }
+  hold_in_region fabric_stage$c $cells $box
+}

@@ -1,20 +1,17 @@
 # FABRIC INPUT HOLD
 # The hold margin of 60 ps answers the sign-off command's reading of the controller acknowledgments into
-# the partitions, 63 ps below the flow's. On the fabric inputs it cost setup: each input counts from its
-# partition's nclk pin with a minimum delay of 0, the partition's hold arc is 46 ps at FF, and on N3 two
-# BUFx2 (66 ps at SS) stood ahead of the port buffer of axi0_bready, whose chain alone took 184 ps. So
-# the fabric inputs' wires are held through the general hold repair and get their own afterwards, with
-# FABRIC_HOLD_MARGIN.
-# The minimum input delay of 0 counts from the partition's nclk pin, 101 ps before its registers' mean
-# at FF, so a channel 4 to 7 input needs about 65 ps more at FF. On R4 repair gave it six RVT buffers,
-# 260 ps at SS, and the inputs missed setup by up to 22 ps. Their own repair takes the delay cells of
-# FABRIC_HOLD_BUFFERS alone, which give more delay at FF for each picosecond at SS than small buffers.
+# the partitions, 63 ps below the flow's. On the fabric inputs it cost setup, so the fabric inputs' wires
+# are held through the general hold repair and get their own afterwards, with FABRIC_HOLD_MARGIN and the
+# delay cells of FABRIC_HOLD_BUFFERS alone, which give more delay at FF for each picosecond at SS than small
+# buffers. Each input now ends in a register of its port stage a few um inside the edge. Holding every net
+# up to those registers as well kept the general repair off them, but it then spent 17,915 hold cells
+# elsewhere, found no room in the rows, and left 2,214 stage endpoints at -16 ps of hold at FF, so only the
+# port's own chain of buffers is held.
 namespace eval hold {
   variable held {}
 
-  # Every wire from a fabric input port through its buffers to the partition pin, where no chain holds
-  # it already. On R4 only the port's net and the next were held, so the general repair on the global
-  # routes put its BUFx2 after the delay cells of the clock tree stage.
+  # Every wire from a fabric input port through its buffers, up to the first cell with more than one load
+  # or output
   proc hold_fabric_inputs {} {
     variable held
     set held {}

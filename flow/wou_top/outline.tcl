@@ -81,6 +81,15 @@ namespace eval outline {
     snap_up [expr {[dict get $d bank_ly] + [dict get $d inset] + $::env(BANK_BAND_UM)}] 0.048
   }
 
+  # Band of the west-facing notch edge that holds channel c's fabric pins and port stage, above the bank
+  # row, channel 0 lowest
+  proc fabric_band {d c bank_height} {
+    set low [expr {[bank_row_y $d] + $bank_height + 2.0}]
+    set high [expr {[dict get $d die_h] - [dict get $d inset] - 0.5}]
+    set band [expr {($high - $low) / 4.0}]
+    list [expr {$low + $c * $band}] [expr {$low + ($c + 1) * $band}]
+  }
+
   proc format_points {points} {
     join [lmap value $points { format %.3f $value }] " "
   }

@@ -147,47 +147,29 @@ set corner [expr {$die_w / 2}]
 set slots [track_slots M5 [expr {$corner + 0.8}] [expr {$corner + 2.5}] 8]
 put_group [assign_slots [list [list nclk [expr {$corner + 1}]] [list nrst_n [expr {$corner + 1.5}]]] $slots] north $arm_h
 
-# FABRIC PORTS 0 TO 3: west-facing notch edge, channel 0 nearest the inner corner.
-# M6 runs the whole edge and crosses the bank row; M4 only above it, where no macro stands.
+# FABRIC PORTS 0 TO 3: west-facing notch edge, above the bank row, channel 0 lowest.
+# Each channel's pins stand in its own band of the edge, beside its port stage (floorplan.tcl). Channel 0,
+# whose partition is furthest away, takes the band nearest the bank row, which keeps its stage-to-partition
+# wires at about 520 um; they run west on M6 and down on M7, so the channels' wires cross without meeting.
 set bank [$db findMaster fakeram_256x128]
-set bank_top [expr {[outline::bank_row_y $d] + [ord::dbu_to_microns [$bank getHeight]]}]
-set low [expr {$arm_h + 0.5}]
-set high [expr {[dict get $d die_h] - [dict get $d inset]}]
-
-# The handshakes and the write response of all four channels come first, nearest the inner corner. Their
-# paths inside the partition are the longest of the port: 270 to 380 ps from the clock to the ready and
-# B outputs, 150 to 170 ps of setup on the valids, against 45 to 135 ps on the data.
-set handshakes {axi_awvalid axi_awready axi_wvalid axi_wready axi_wlast axi_bvalid axi_bready axi_bresp* axi_bid*}
-proc handshake {name patterns} {
-  foreach pattern $patterns {
-    if {[string match $pattern $name]} {
-      return 1
-    }
+set bank_height [ord::dbu_to_microns [$bank getHeight]]
+set bank_top [expr {[outline::bank_row_y $d] + $bank_height}]
+for {set c 0} {$c < 4} {incr c} {
+  lassign [outline::fabric_band $d $c $bank_height] low high
+  set wishes {}
+  foreach name [ports axi${c}_*] {
+    regsub "^axi${c}_" $name axi_ inner
+    lappend wishes [list $name [dict get $part_x $inner]]
   }
-  return 0
+  # Higher on the edge for pins further west in the partition
+  set wishes [lsort -real -decreasing -index 1 $wishes]
+  set slots [concat [track_slots M4 [expr {$low + 0.5}] [expr {$high - 0.5}] 2] \
+    [track_slots M6 [expr {$low + 0.5}] [expr {$high - 0.5}] 1]]
+  set step [expr {($high - $low - 1.0) / [llength $wishes]}]
+  set index 0
+  set wishes [lmap pin $wishes { list [lindex $pin 0] [expr {$low + 0.5 + [incr index] * $step}] }]
+  put_group [assign_slots $wishes $slots] east $corner
 }
-set wishes {}
-set count 0
-foreach first {1 0} {
-  for {set c 0} {$c < 4} {incr c} {
-    set group {}
-    foreach name [ports axi${c}_*] {
-      regsub "^axi${c}_" $name axi_ inner
-      if {[handshake $inner $handshakes] == $first} {
-        lappend group [list $name [dict get $part_x $inner]]
-      }
-    }
-    # Higher on the edge for pins further west in the partition, so that the wires do not cross
-    foreach pin [lsort -real -decreasing -index 1 $group] {
-      lappend wishes [list [lindex $pin 0] $count]
-      incr count
-    }
-  }
-}
-set slots [concat [track_slots M4 [expr {$bank_top + 2.0}] $high 2] [track_slots M6 $low $high 1]]
-set step [expr {($high - $low) / $count}]
-set wishes [lmap pin $wishes { list [lindex $pin 0] [expr {$low + [lindex $pin 1] * $step}] }]
-put_group [assign_slots $wishes $slots] east $corner
 
 # APB, TEST AND SCAN: west edge
 set wishes {}
@@ -203,7 +185,7 @@ set wishes [lmap name $wishes { list $name [expr {$low + [incr index] * $step}] 
 put_group [assign_slots $wishes $slots] west 0
 
 set wishes [list scan_en test_mode]
-for {set bit 0} {$bit < 72} {incr bit} {
+for {set bit 0} {$bit < [llength [ports scan_in*]]} {incr bit} {
   lappend wishes "scan_in\[$bit\]" "scan_out\[$bit\]"
 }
 set high [expr {$arm_h - 2}]
