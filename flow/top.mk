@@ -28,6 +28,8 @@ TOP_LIB_FILES = $(foreach vt,R L SL,$(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)VT_SS_nldm_
   $(ASAP7_LIB)/fakeram_256x128.lib
 # Synthesis maps to RVT and LVT; SLVT is left to the clock trunks and to repair
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
+# The flow's own list, which the ECOs keep
+TOP_ECO_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
 ASAP7_LEF = $(FLOW_HOME)/platforms/asap7/lef
 TOP_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef \
   $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
@@ -178,7 +180,7 @@ top-final-report:
 # and merged as the final stage's is.
 TOP_HANDOFF = $(TOP_BUILD)/results/asap7/wou_top/eco
 TOP_HANDOFF_REPORTS = $(TOP_BUILD)/reports/asap7/wou_top/eco
-.PHONY: top-eco-trunk top-eco-slew top-eco-gds
+.PHONY: top-eco-trunk top-eco-slew top-eco-hold top-eco-gds
 top-eco-trunk: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_REPORTS) $(TOP_BUILD)/logs/asap7/wou_top/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/6_final.sdc
@@ -207,6 +209,7 @@ top-eco-slew: $(TOP_HANDOFF)/6_final.odb
 	  (cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
 	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
 	  SLEW_BUFFER=$(shell sed -n 's/^export SLEW_BUFFER = //p' $(TOP_CONFIG)) \
+	  SLEW_MARGIN=$(shell sed -n 's/^export SLEW_MARGIN = //p' $(TOP_CONFIG)) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_slew_drc.rpt \
 	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
 	  ECO_SPEF=$(TOP_HANDOFF)/6_final.spef \
@@ -214,6 +217,28 @@ top-eco-slew: $(TOP_HANDOFF)/6_final.odb
 	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_slew_$$pass.log; exit 1; }; \
 	  grep "^eco_slew:" $(TOP_HANDOFF_REPORTS)/eco_slew_$$pass.log; \
 	done
+	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
+
+# Hold on the sign-off command's own extraction of the hand-off layout: its parasitics check writes the
+# SPEF, and one repair round on it mends hold with delay cells, setup kept, routing only what it changed
+TOP_ECO_HOLD_SPEF = $(TOP_DIR)/build/signoff/eco_hold_parasitics/parasitics
+top-eco-hold: $(TOP_HANDOFF)/6_final.odb
+	cd $(TOP_DIR) && signoff run signoff/wou_top.toml -j 4 --only parasitics --out build/signoff/eco_hold_parasitics \
+	  > $(TOP_HANDOFF_REPORTS)/eco_hold_parasitics.log 2>&1 || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_hold_parasitics.log; exit 1; }
+	test -s $(TOP_ECO_HOLD_SPEF)/SS.spef && test -s $(TOP_ECO_HOLD_SPEF)/FF.spef
+	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
+	  SDC=$(TOP_DIR)/constraints/wou_top.sdc PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  SLOW_LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES) $(wildcard $(CHAN_LIB_FAST))" \
+	  SIGNOFF_SPEF_SLOW=$(TOP_ECO_HOLD_SPEF)/SS.spef SIGNOFF_SPEF_FAST=$(TOP_ECO_HOLD_SPEF)/FF.spef \
+	  FABRIC_HOLD_BUFFERS="$(shell sed -n 's/^export FABRIC_HOLD_BUFFERS = //p' $(TOP_CONFIG))" \
+	  ECO_HOLD_MARGIN=$(shell sed -n 's/^export ECO_HOLD_MARGIN = //p' $(TOP_CONFIG)) \
+	  DONT_USE_CELLS="$(TOP_ECO_DONT_USE)" \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_hold_drc.rpt \
+	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
+	  ECO_SPEF=$(TOP_HANDOFF)/6_final.spef \
+	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_hold.tcl > $(TOP_HANDOFF_REPORTS)/eco_hold.log 2>&1 \
+	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_hold.log; exit 1; }
+	grep -A2 "^eco_hold:" $(TOP_HANDOFF_REPORTS)/eco_hold.log
 	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
 
 top-eco-gds: $(TOP_HANDOFF)/6_final.def
