@@ -76,9 +76,10 @@ module wou_fabric_stage (
   // The partition's resets are registered copies of the stage's, so that both ends of every handshake
   // between them see a reset at the same nclk edge. Test mode passes the pins, as wou_rstsync does.
   // With both resets asserted (power-up among them) the stage drops everything it holds, so no handshake
-  // needs that edge, and the copies clear at once. A simulation starts them high, so that the partition's
-  // synchronizers see the reset fall before their first clock edge, as their clear acts on the level in
-  // silicon; a copy that started low gave no fall, and the partition ran its first edge unreset.
+  // needs that edge, and the copies clear at once. Synthesis builds no start value; the simulator starts
+  // them high, so that the partition's synchronizers see the reset fall before their first clock edge, as
+  // their clear acts on the level in silicon. A copy that started low gave no fall, and the partition ran
+  // its first edge unreset.
   logic chan_nrst_q;
   logic chan_mrst_q;
   logic any_released_n;
@@ -95,12 +96,10 @@ module wou_fabric_stage (
     end
   end
 
-`ifndef SYNTHESIS
   initial begin
     chan_nrst_q = 1'b1;
     chan_mrst_q = 1'b1;
   end
-`endif
 
   assign chan_nrst_n = chan_nrst_q | (test_mode & nrst_n);
   assign chan_mrst_n = chan_mrst_q | (test_mode & mrst_n);
