@@ -64,8 +64,22 @@ if {$::env(ROUTED_REPAIR)} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+# The repair routes its nets again without the notch's obstructions, and on R7 it laid wires of 7 nets
+# inside the notch. Those nets lose their wires and are routed once more with the notch obstructed.
 source $::env(WOU_TOP_DIR)/notch.tcl
 set inside [notch_wires]
+if {[llength $inside]} {
+  puts "post_route: [llength $inside] nets have wires in the notch and are routed again, the first [lindex $inside 0]"
+  foreach name $inside {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  set notch [notch_obstruct]
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 -or_seed 7
+  foreach obstruction $notch {
+    odb::dbObstruction_destroy $obstruction
+  }
+  set inside [notch_wires]
+}
 if {[llength $inside]} {
   error "post_route: [llength $inside] nets have wires in the notch, the first [lindex $inside 0]"
 }
