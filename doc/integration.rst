@@ -85,7 +85,10 @@ The ``ddr<c>_`` budgets (440 ps in and out) count from the mean mclk arrival at 
 registers. The mclk insertion from the pin to those registers is at most 600 ps (about 425 ps planned,
 an estimate), and the signed-off run reports the measured mean with the hand-off. The die's clock
 to the controllers must be balanced to that arrival, or the controllers' side of the budget shrinks by
-the difference. The same holds for nclk and the ``axi<c>_`` budgets (450 ps) on the fabric side.
+the difference. The same holds for nclk and the ``axi<c>_`` budgets (450 ps) on the fabric side, which
+count from the mean nclk arrival at the fabric port stages' registers at the top. Each stage adds one
+nclk cycle in each direction, and the counts at the pins (21 AWs without a B handshake, 2 W beats ahead
+of their AW) are given in the interface note.
 
 Neighbours
 ----------
@@ -111,8 +114,9 @@ and M1 to M5 inside the partitions.
 Scan
 ----
 
-The unit has 72 scan chains on ``scan_in[71:0]`` and ``scan_out[71:0]``. Bits 8c to 8c+7 belong to
-partition c and bits 64 to 71 to the top's own flops. Every chain stays within one clock domain. The
+The unit has 80 scan chains on ``scan_in[79:0]`` and ``scan_out[79:0]``. Bits 8c to 8c+7 belong to
+partition c, bits 64 to 70 to the top's own mclk flops, bit 71 to its pclk flops and bits 72 to 79 to
+the nclk flops of the fabric port stages. Every chain stays within one clock domain. The
 chains are made of ``SDFH*`` flops, which have only an inverted output, so data inverts once per flop
 along a chain. The chain lengths come with the pin map from the signed-off netlist. In ``test_mode``
 every regional clock gate passes the clock and the reset synchronizers pass the reset pins straight to
