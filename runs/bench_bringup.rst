@@ -175,3 +175,17 @@ Not run: the new reads on the netlists (the sign-off command's gate-level simula
 whole sign-off run. Nothing checks that a regional gate stops the clock in func (survivor 18). A check
 on the netlist that each gate's test enable is 0 under func's case analysis would, and we have not
 written one.
+
+Mutants with the fabric port stages
+-----------------------------------
+
+With the stages in the RTL the draw changed, since the command numbers its mutants over the new design.
+``signoff run signoff/wou_top.toml --only lock,design,bench,mutants,coverage -j 3`` on the stage's RTL
+(before its power-up change, which touched two flops of the stage) caught 27 of 30 over all modules and
+18 of 20 in control logic. Four mutants fell in ``wou_fabric_stage`` and all four were caught. A new
+survivor, the stream bit 4 of barrier entry 26 inverted on a release to channel 4
+(``rtl/wou_barrier.sv:194``), is now caught by the directed case ``barrier_entry_release``, which fails
+on that mutant and passes without it. The five that survive are those of the list above under new
+numbers: 9 (the old 8), 19 (18), 20 (19), 91 and 98. Coverage was 99.89% of lines and 99.47% of
+branches; the misses are two default case items of ``wou_ingress`` and two saturation arms of the APB
+counters.
