@@ -186,6 +186,6 @@ With the stages in the RTL the draw changed, since the command numbers its mutan
 survivor, the stream bit 4 of barrier entry 26 inverted on a release to channel 4
 (``rtl/wou_barrier.sv:194``), is now caught by the directed case ``barrier_entry_release``, which fails
 on that mutant and passes without it. The five that survive are those of the list above under new
-numbers: 9 (the old 8), 19 (18), 20 (19), 91 and 98. Coverage was 99.89% of lines and 99.47% of
-branches; the misses are two default case items of ``wou_ingress`` and two saturation arms of the APB
-counters.
+numbers: 9 (the old 8), 19 (18), 20 (19), 91 and 98. In the same run coverage was 100% of lines
+(1,815) and 99.73% of branches (750 of 752); the two branches missed are saturation arms of the APB
+error counters (``rtl/wou_apb.sv:245`` and ``246``).
