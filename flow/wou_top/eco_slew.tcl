@@ -113,32 +113,6 @@ dict for {name net} $nets {
     lappend left $name
   }
 }
-# Nets that neither mends go to repair, which buffers them. On R6 these were the reset synchronizers'
-# test-mode terms, which synthesis shares between the eight port stages: one NAND2x1 and one INVx4 drove
-# nets of 5 and 26 loads spread over up to 450 x 238 um, at up to 1.4 ns of slew.
-if {[llength $left]} {
-  set known [dict create]
-  foreach inst [$block getInsts] {
-    dict set known [$inst getName] [[$inst getMaster] getName]
-  }
-  repair_design -slew_margin $::env(SLEW_MARGIN)
-  set buffered 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $known $name] && [dict get $known $name] eq [[$inst getMaster] getName]} continue
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-    lappend changed $inst
-    incr buffered
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend touched [$iterm getNet]
-      }
-    }
-  }
-  puts "eco_slew: repair added or resized $buffered cells for the [llength $left] nets left"
-}
 detailed_placement
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
