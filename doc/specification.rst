@@ -82,32 +82,32 @@ asynchronous FIFOs, which are listed apart.
      - 1,152
    * - top
      - ``wou_order``
-     - 21,899
+     - 21,902
    * - top
      - ``wou_fabric_stage``, 8 instances
-     - 19,805
+     - 19,882
    * - top
      - ``wou_barrier``
-     - 8,762
+     - 8,480
    * - top
      - ``wou_freelist``, 8 instances
-     - 8,269
+     - 8,188
    * - top
      - ``wou_bankctl``, 8 instances
-     - 3,305
+     - 3,365
    * - top
      - ``wou_clkctl`` and the regional gates
-     - 927
+     - 940
    * - top
      - ``wou_apb``
-     - 591
+     - 601
    * - top
      - the top's own cells (buffers and selects between the units) and its reset synchronizers
-     - 10,673
+     - 11,037
 
-The top measures 74,231 own cells with the stages (74,255 with its macros and partitions), within the
+The top measures 74,395 own cells with the stages (74,419 with its macros and partitions), within the
 1.5 bar of its planned 51,000. The stages
-take 19,805 cells, about twice the 9,000 to 10,000 of the plan, because an ASAP7 flop has no enable and
+take 19,882 cells, about twice the 9,000 to 10,000 of the plan, because an ASAP7 flop has no enable and
 each of the 780 flops per stage needs a select in front of it to hold its value.
 
 The top also holds a fabric port stage for each channel, ``u_fabric0`` to ``u_fabric7``

@@ -261,6 +261,51 @@ standard-cell area of the level, macros and partitions aside.
      - 1,202 tracks on 1,091 edges
      - not routed
      - synthesis as R5
+   * - fabric port stages, regions at 0.70, hold held to the registers (S3, trial)
+     - top, an uncommitted first stage RTL
+     - global route
+     - -256.9 / -31.7 on the global routes
+     - -12,903 / -89
+     - -19.7 ps (FF, 2,144 nclk ends)
+     - 4,020 tracks
+     - not routed; dropped
+     - synthesis 73,999 cells
+   * - as S3 with only the ports' chains held (S4, trial)
+     - top, as S3
+     - global route
+     - -180.1 / -123.0 on the global routes
+     - -5,751 / -340
+     - -52.2 ps (FF, 684 nclk ends)
+     - 3,916 tracks on 3,386 edges
+     - not routed; dropped
+     - as S3
+   * - regions at 0.40, repair closes the ends within reach (S5, trial)
+     - top, as S3
+     - global route
+     - -3.4 / +10.3 on the global routes
+     - -4.9 / 0
+     - +15.7 ps (FF)
+     - 2,553 tracks on 2,306 edges
+     - not routed
+     - as S3
+   * - the stage with the count of Bs to make SLVERR (R6)
+     - top, the RTL of 0c515ee without the power-up change of the reset copies (uncommitted)
+     - detailed route and the three ECOs
+     - -30.2 / -9.5 on the global routes; +0.8 / -3.2 after the route stage (flow's extraction)
+     - -200 / -34 (global routes)
+     - -6.1 ps (FF, after the route stage)
+     - 2,108 tracks on 1,941 edges
+     - not judged; 8 nets over the slew limit after the ECOs
+     - synthesis 74,255 cells
+   * - the hand-off with the stages (R7)
+     - top, the RTL of 0c515ee with the flow of cbda1cf
+     - detailed route, the three ECOs and GDS
+     - -93.7 / +16.5 on the global routes; -63.1 / -5.7 after the ECOs (flow's extraction)
+     - -456 / -7 (after the ECOs)
+     - +4.5 ps (FF, flow's extraction); -7.4 ps on the sign-off command's parasitics in a session of ours
+     - 3,328 tracks on 2,639 edges
+     - not judged; 63 nets with markers between nets after the ECOs
+     - synthesis 74,419 cells
 
 Records
 -------
@@ -285,5 +330,6 @@ Records
 * ``top_r5c.rst``: the hand-off top R5c, its whole sign-off run and own checks, and the trials after it
   (chain wires on M6 and M7 once more, the routed repair's fabric hold buffers, the write-response
   windows and sizing on mclk).
+* ``top_r7.rst``: the fabric port stages at the top, the trials S1 to S5, R6 and the hand-off R7.
 * ``top_scan.rst``: the top's own scan chains and its ``scan_en`` and ``test_mode`` trees, with timing
   before and after.

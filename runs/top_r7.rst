@@ -111,4 +111,67 @@ because the bench then found the partitions unreset on their first clock edge fr
 R7
 --
 
-To be completed from the run.
+R7 is the top that ``make`` builds from the committed files: the stage whose reset copies clear at once
+under both resets, routed, then ``make top-eco-trunk top-eco-slew top-eco-hold top-eco-gds``. It is the
+layout that ``signoff/wou_top.toml`` now reads. The sign-off command's whole run has not been made on
+it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - mclk / nclk setup (ps)
+     - hold at FF (ps)
+     - notes
+   * - global routes
+     - -93.7 (15 ends) / +16.5
+     - +18.4 / +15.2
+     - one drain path, bank 6 to partition 6, at -93.7; 3,328 tracks of overflow on 2,639 edges
+   * - route stage, the routed repair's extraction
+     - -29.9 (all groups)
+     - +2.3
+     - the repair laid wires of 7 nets in the notch; they were routed again with the notch obstructed
+   * - route stage report, the flow's extraction
+     - -30.3 (53 ends) / +0.4
+     - +1.0 / +1.0
+     - mclk port spread 23.6 ps at SS; the final stage's own extraction refused the layout for 27
+       shorts between nets
+   * - after the trunk and slew ECOs, the sign-off command's parasitics in a session of ours
+     - -39.8 (all groups)
+     - -23.2
+     - 34, then 40 nets of markers between nets left after the ECOs' second routing
+   * - after the hold ECO (the hand-off), the flow's extraction
+     - -63.1 (28 ends) / -5.7 (2 ends)
+     - +13.3 / +4.5
+     - mclk port spread 11.3 ps at SS and 7.5 ps at FF (pass); 63 nets of markers between nets left
+
+The hold ECO found 128 endpoints under its margin on the sign-off command's parasitics, added 1,248
+delay cells, routed 2,244 nets again and left -7.4 ps at ``u_chan4/ddr_wready`` on those parasitics. Its
+cells cost setup on the controller inputs: the worst mclk path of the hand-off is ``ddr6_wready`` into
+``u_chan6`` through two of its delay cells (HB2 and HB3, 114 ps at SS), -63.1 ps. This is the trade of
+the design review's C3 and N11, which the ECO was meant to avoid by needing only the 5.2 ps that R5c
+missed; on R7 the miss before the ECO was -23.2 ps, not 5.2. The repair protects setup on the parasitics
+it reads, but the routing of its cells moved the wires.
+
+The slew ECO left the nets of the stages' shared reset test-mode terms over the limit, up to 1,230 ps of
+slew, and two held lane nets.
+
+R7 is not closed. Against R5c the fabric port classes are gone on the flow's figures (nclk -5.7 ps on 2
+ends, against -53.4 ps on 177 in R5c's whole run), and the open items are now on mclk and the
+controller inputs (the hold ECO), the shared reset terms (slews) and the routes (markers between nets).
+
+What was not run on R7: the sign-off command's whole run (and so its LVS with the partition's tap
+master), the flat timing check, and the scan shift on the hand-off netlist. The sign-off command's
+function checks (bench, mutants, coverage), the early checks, equivalence of the partition and the
+layout cases ran in CI on the committed RTL.
+
+Next
+----
+
+* Synthesize the top with ``wou_rstsync`` kept whole, so that each stage has its own test-mode terms,
+  and build R8 from synthesis.
+* The hold ECO: keep its cells off the controller inputs' setup, or take the hold that the route stage
+  leaves on the sign-off parasitics at its source (the controller inputs' wires).
+* The routes: the markers between nets that the ECOs' second routing leaves.
+* The zero event of partition 7 (design review C2), now at -11 to -18 ps on the global routes, not yet
+  centred.
