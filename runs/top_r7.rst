@@ -66,7 +66,7 @@ All on global routes except where said, each after the flow's clock tree and rep
      - -180.1 / -123.0
      - -52.2 (684 ends)
      - 3,916
-     - repair stopped at a stage input it took to be out of reach ("fewer steps were taken") and left
+     - repair judged a stage input out of reach, took fewer steps on the whole design, and left
        the park and drain paths at up to -180 ps
    * - S5
      - stage regions at 0.40; repair closes the ends within reach (``tools/flow_top.mk``)
