@@ -6,6 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 include tools/flow.mk
 include flow/chan.mk
 include flow/top.mk
+include flow/handoff.mk
 include tb/bench.mk
 include tools/sim.mk
 include scripts/checks.mk
@@ -22,6 +23,7 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make bench       every bench run in Verilator"
 	@echo "make signoff     every level from a clean checkout through the sign-off command"
+	@echo "make handoff     the hand-off views from the sign-off runs and their manifest"
 
 # SIGN-OFF COMMAND, FUNCTION GROUP
 # The two levels share the bench and run side by side; the recipe fails if either fails. Coverage
