@@ -23,7 +23,7 @@ help:
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make bench       every bench run in Verilator"
 	@echo "make signoff     every level from a clean checkout through the sign-off command"
-	@echo "make handoff     the hand-off views from the sign-off runs and their manifest"
+	@echo "make handoff     the hand-off views from the sign-off runs, their manifest and its check"
 
 # SIGN-OFF COMMAND, FUNCTION GROUP
 # The two levels share the bench and run side by side; the recipe fails if either fails. Coverage

@@ -37,7 +37,7 @@ handoff_top_libs_typical = $(subst _SS_,_TT_,$(TOP_LIB_FILES)) $(handoff_chan)/w
 # A session writes its log, and the log's tail is shown if it fails: $(call handoff_session,LOG)
 handoff_session = > $(1) 2>&1 || { tail -20 $(1); exit 1; }
 
-.PHONY: handoff handoff-views handoff-manifest pin-map
+.PHONY: handoff handoff-views handoff-manifest handoff-check handoff-check-case pin-map
 
 # TOP LAYOUT, NETLIST AND PARASITICS
 # The merged GDS of the layout and the netlist and parasitics that the run wrote from it
@@ -127,7 +127,7 @@ $(handoff_chan)/wou_chan_%.sdc: $(handoff_chan_db) $(HANDOFF_ROOT)/constraints/w
 	  SIGNOFF_MODE=$* HANDOFF_SDC_OUT=$@ \
 	  $(handoff_pnr) $(HANDOFF_ROOT)/flow/handoff_sdc.tcl $(call handoff_session,$(handoff_work)/wou_chan_$*_sdc.log)
 
-# VIEWS AND MANIFEST
+# VIEWS, MANIFEST AND CHECK
 handoff-views: $(addprefix $(handoff_top)/,wou_top.gds wou_top.lef wou_top.v wou_top_pins.csv \
   $(foreach corner,$(HANDOFF_CORNERS),wou_top_$(corner).lib) $(foreach rc,$(HANDOFF_RC),wou_top_$(rc).spef) \
   $(foreach mode,$(HANDOFF_MODES),wou_top_$(mode).sdc)) \
@@ -141,4 +141,35 @@ handoff-manifest: handoff-views
 	  --design chan=wou_chan --run chan=$(handoff_chan_run) --config chan=signoff/wou_chan.toml \
 	  --database chan=$(basename $(handoff_chan_db)).def
 
+handoff-check:
+	cd $(HANDOFF_ROOT) && python3 scripts/check_handoff.py $(handoff_dir)
+
 handoff: handoff-manifest
+	$(MAKE) --no-print-directory handoff-check
+
+# CHECK CASE
+# The check must fail on a hand-off in which one view comes from elsewhere: by default a copy of the
+# top GDS with one byte changed, or HANDOFF_CASE_FILE, such as the GDS of another run. The case
+# folder links to every other view and keeps the manifest, so the view differs from the manifest and,
+# where the run's record names it, from what sign-off judged.
+HANDOFF_CASE_VIEW ?= wou_top/wou_top.gds
+HANDOFF_CASE_FILE ?=
+handoff_case := $(handoff_work)/case
+
+handoff-check-case:
+	rm -rf $(handoff_case) && mkdir -p $(handoff_case)
+	cp -rs $(handoff_dir)/. $(handoff_case)/
+	rm $(handoff_case)/$(HANDOFF_CASE_VIEW)
+	if [ -n "$(HANDOFF_CASE_FILE)" ]; then \
+	  ln -s $(abspath $(HANDOFF_CASE_FILE)) $(handoff_case)/$(HANDOFF_CASE_VIEW); \
+	else \
+	  cp $(handoff_dir)/$(HANDOFF_CASE_VIEW) $(handoff_case)/$(HANDOFF_CASE_VIEW); \
+	  printf 'X' | dd of=$(handoff_case)/$(HANDOFF_CASE_VIEW) bs=1 seek=4096 conv=notrunc status=none; \
+	fi
+	cd $(HANDOFF_ROOT) && python3 scripts/check_handoff.py $(handoff_case) > $(handoff_work)/case.log 2>&1; \
+	  status=$$?; grep -F "$(HANDOFF_CASE_VIEW)" $(handoff_work)/case.log; \
+	  if [ $$status -ne 0 ] && grep -q "^FAIL handoff: .*$(HANDOFF_CASE_VIEW) has sha256" $(handoff_work)/case.log; then \
+	    echo "PASS handoff-check-case: the check fails on $(HANDOFF_CASE_VIEW), as it must"; \
+	  else \
+	    echo "FAIL handoff-check-case: the check did not fail on $(HANDOFF_CASE_VIEW) (status $$status)"; exit 1; \
+	  fi
