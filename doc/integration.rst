@@ -10,7 +10,9 @@ integration must provide and what it gets.
 Hand-off views
 --------------
 
-All views come from one signed-off run and are built by the Makefile.
+All views come from one sign-off run of each level. ``make handoff`` builds them into one folder
+(``build/handoff``) from the layouts that the runs judged and from the runs' own netlists and
+parasitics, and ``HANDOFF_TOP_RUN`` and ``HANDOFF_CHAN_RUN`` name the runs.
 
 .. list-table::
    :header-rows: 1
@@ -21,16 +23,32 @@ All views come from one signed-off run and are built by the Makefile.
    * - top GDS
      - ``wou_top`` with the eight partitions and the sixteen macros merged
      - placing the unit in the die, DRC and LVS of the die
+   * - top abstract
+     - LEF of ``wou_top`` and its Liberty for each sign-off corner (slow, fast, typical)
+     - placing the unit and timing the die against it
+   * - netlists and parasitics
+     - the final Verilog netlist and the SPEF per corner (SS, FF, TT) of both levels, as the sign-off
+       command wrote them from the layouts that it judged
+     - flat timing of the die, power
    * - partition abstract
-     - LEF of ``wou_chan`` (outline, pins, M5 supply pins, blockages on M1 to M5) and its Liberty for
-       each sign-off corner
+     - LEF of ``wou_chan`` (outline, pins, M5 supply pins, blockages on M1 to M5), its Liberty for each
+       sign-off corner and its GDS
      - timing and checking the top against the partition without its layout
    * - SDC
-     - one file for ``func`` and one for ``shift``
+     - one file for ``func`` and one for ``shift`` at each level, written by the timer from the
+       committed constraints in a session of that mode
      - the clocks, uncertainties, port budgets and crossing bounds that the unit was closed to
    * - pin map
-     - every top pin with its side, layer, position and clock
+     - every top pin with its side, layer, position, clock and budget (see "Pin map")
      - routing the fabric, controller, APB, scan, clock and reset nets to the unit
+   * - manifest
+     - the sha256 of every view, the commit and each run's folder, record checksum and verdict
+     - checking a delivery
+
+Each timing view is written in a session of its own corner, from the functional SDC without its input
+driving cell, on the run's parasitics of that corner. ``make handoff`` ends with a check that compares
+the GDS, the layouts that the views come from, the netlists and the SPEF with what the runs judged, by
+sha256, and fails on a mismatch or on a missing file or record.
 
 The outline is a 2:1 box with its upper-right quarter cut out, fixed at RTL freeze: a bounding box of
 954.72 x 477.36 um (455,745 um2) with the notch from (477.36, 238.68) to (954.72, 477.36) um, an L of
@@ -118,7 +136,7 @@ The unit has 80 scan chains on ``scan_in[79:0]`` and ``scan_out[79:0]``. Bits 8c
 partition c, bits 64 to 70 to the top's own mclk flops, bit 71 to its pclk flops and bits 72 to 79 to
 the nclk flops of the fabric port stages. Every chain stays within one clock domain. The
 chains are made of ``SDFH*`` flops, which have only an inverted output, so data inverts once per flop
-along a chain. The chain lengths come with the pin map from the signed-off netlist. In ``test_mode``
+along a chain. The chain lengths are not yet part of the hand-off. In ``test_mode``
 every regional clock gate passes the clock and the reset synchronizers pass the reset pins straight to
 the logic, so the resets can be driven from the tester.
 
@@ -129,7 +147,6 @@ Status
 ------
 
 Both levels are routed to GDS and the sign-off command has run on both, but the unit is not signed off;
-the README lists what is open. The RTL and the outline are frozen. The hand-off views that exist are
-the partition's LEF and its Liberty view for each corner, and the top's GDS after its trunk and slew
-ECOs (``build/top_flow/results/asap7/wou_top/eco/6_final.gds``), all built by make from the committed
-files; they are not yet from one signed-off run.
+the README lists what is open. The RTL and the outline are frozen. ``make handoff`` builds every view,
+but the partition alone has a whole sign-off run that matches its layout. The top's hand-off layout R7
+has none yet, so its views are not from a signed-off run and the hand-off check fails on the top.
