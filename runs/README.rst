@@ -333,3 +333,5 @@ Records
 * ``top_r7.rst``: the fabric port stages at the top, the trials S1 to S5, R6 and the hand-off R7.
 * ``top_scan.rst``: the top's own scan chains and its ``scan_en`` and ``test_mode`` trees, with timing
   before and after.
+* ``handoff.rst``: the first build of the hand-off views, its check on R7 and on R5c, and the check
+  failing on views from elsewhere.
