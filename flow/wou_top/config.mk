@@ -96,15 +96,18 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 
 # CLOCK TREE
 # mclk and nclk trunks are built by script, and the tree builder takes only the top's own registers, the
-# bank macros and pclk. Trunk buffers are at most TRUNK_SEGMENT_UM apart: at the slow corner, 110 um gave
-# the ports 15 ps more insertion than 220, which needs no repeater in this floorplan. The top branch gets
+# bank macros and pclk. Trunk buffers are at most TRUNK_SEGMENT_UM apart. At 220 um half the trunk's delay
+# was wire, slower on the detailed routes than on the estimates that set the top branch, and the partitions'
+# flops came 52.5 ps (SS) and 62.0 ps (FF) after the top's registers. The controller inputs, whose budget
+# counts from the top's mean, then had no window between hold at FF and setup at SS. At 110 um the gap is
+# 2.6 and 13.6 ps on the detailed routes. The top branch gets
 # delay cells until its registers meet the partitions' flops, CHAN_CLOCK_INSERTION_PS behind their ports at
 # the slow corner. The figures are the routed partition's mean late register arrival from its mclk pin,
 # with its own parasitics and derates (181 to 190 ps at the slow corner, 118 to 127 at the fast one).
 export PRE_CTS_TCL = $(WOU_TOP_DIR)/cts_trunk.tcl
 export TRUNK_BUFFER = BUFx16f_ASAP7_75t_SL
 export TRUNK_DELAY_BUFFER = BUFx12f_ASAP7_75t_L
-export TRUNK_SEGMENT_UM = 220
+export TRUNK_SEGMENT_UM = 110
 export TRUNK_LAYER = $(MIN_CLK_ROUTING_LAYER)
 # Each mclk tap starts with two delay buffers ahead of it, and the balance on the global routes sets each
 # chain until its port meets the ports' mean. The trunk's west half had come 20 to 90 ps late. With one
