@@ -29,6 +29,10 @@ set files [lmap file $files { file join $root $file }]
 # Logic is optimised across the units but each cell keeps its unit's name, which the floorplan's regions
 # go by; registers keep their names for the equivalence and rtl checks
 set_keep_hierarchy -all -across
+
+# Synchronizers keep their borders: merged across the eight fabric stages, their test-mode terms
+# became single nets spread over the whole top
+set_keep_hierarchy -ports wou_sync wou_rstsync
 set_register_policy keep
 set_keep_registers
 
