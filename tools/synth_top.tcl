@@ -27,12 +27,10 @@ set root [file dirname [file dirname [file normalize $design]]]
 set files [lmap file $files { file join $root $file }]
 
 # Logic is optimised across the units but each cell keeps its unit's name, which the floorplan's regions
-# go by; registers keep their names for the equivalence and rtl checks
-set_keep_hierarchy -all -across
-
-# Synchronizers keep their borders: merged across the eight fabric stages, their test-mode terms
-# became single nets spread over the whole top
-set_keep_hierarchy -ports wou_sync wou_rstsync
+# go by; registers keep their names for the equivalence and rtl checks. The synchronizers keep their
+# borders: merged across the eight fabric stages, their test-mode terms became nets over the whole top.
+# Named in a call of their own they would take every module's borders with them.
+set_keep_hierarchy -all -across wou_sync wou_rstsync
 set_register_policy keep
 set_keep_registers
 
