@@ -209,6 +209,8 @@ top-eco-slew: $(TOP_HANDOFF)/6_final.odb
 	  (cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
 	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
 	  SLEW_BUFFER=$(shell sed -n 's/^export SLEW_BUFFER = //p' $(TOP_CONFIG)) \
+	  SLEW_WIRE_BUFFER=$(shell sed -n 's/^export SLEW_WIRE_BUFFER = //p' $(TOP_CONFIG)) \
+	  SLEW_WIRE_UM=$(shell sed -n 's/^export SLEW_WIRE_UM = //p' $(TOP_CONFIG)) \
 	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_slew_drc.rpt \
 	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
 	  ECO_SPEF=$(TOP_HANDOFF)/6_final.spef \

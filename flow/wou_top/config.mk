@@ -150,8 +150,13 @@ export ROUTED_HOLD_MARGIN = 10
 export ROUTED_REPAIR_TCL
 
 # ECO
-# Buffer at partition pins over the slew limit on the routed top
+# Buffer at partition pins over the slew limit on the routed top, and on the other nets that no larger
+# driver mends
 export SLEW_BUFFER = BUFx6f_ASAP7_75t_L
+export SLEW_WIRE_BUFFER = BUFx12f_ASAP7_75t_L
+# Nets whose farthest load lies beyond this get buffers on their wire instead of a larger driver: R8's
+# routes left BUFx12f and BUFx16f drivers at 390 to 607 ps over 240 to 430 um
+export SLEW_WIRE_UM = 200
 # Hold aimed at on the sign-off command's own parasitics (eco_hold.tcl)
 export ECO_HOLD_MARGIN = 2
 

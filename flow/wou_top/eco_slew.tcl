@@ -3,8 +3,8 @@
 # Most start at a partition output (zero events, bank buses and requests), whose drivers inside the
 # partition see 50 to 77 um of top wire to the first buffer, which placement put beyond the crowded
 # street edge. The others are small buffers, inverters and flops driving 30 to 95 um. This ECO puts a
-# buffer at each such partition pin and sizes up each such top driver, locks every other cell, and routes
-# only the nets it touched.
+# buffer at each such partition pin, sizes up each such top driver or else buffers its wire, locks every
+# other cell, and routes only the nets it touched.
 foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 proc stronger {master} {
   set sizes {
     BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f
-    INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 SDFHx1 SDFHx3 SDFHx2 SDFHx4
+    BUFx12f BUFx16f INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 SDFHx1 SDFHx3 SDFHx2 SDFHx4
   }
   if {![regexp {^([A-Za-z0-9]+?)_(ASAP7_75t_\w+)$} $master -> base suffix] || ![dict exists $sizes $base]} {
     return ""
@@ -46,6 +46,55 @@ foreach line [split $text "\n"] {
 }
 puts "eco_slew: [dict size $nets] nets over the limits of slew or capacitance"
 
+# Loads of a net whose farthest load lies over SLEW_WIRE_UM from its driver, as groups of x y (um) and
+# load pins where a buffer is to drive them: a single load from midway, more loads in two halves along
+# the wire's longer side, each from its middle
+proc wire_groups {driver net} {
+  lassign [$driver getAvgXY] ok driver_x driver_y
+  set loads {}
+  set far 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] ok x y
+    lappend loads [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [get_pins [$iterm getName]]]
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {[llength [$net getBTerms]] || ![llength $loads] || [ord::dbu_to_microns $far] < $::env(SLEW_WIRE_UM)} {
+    return ""
+  }
+  set parts [list $loads]
+  if {[llength $loads] > 1} {
+    set xs [lmap load $loads { lindex $load 0 }]
+    set ys [lmap load $loads { lindex $load 1 }]
+    set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set tall [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set loads [lsort -real -index [expr {$wide >= $tall ? 0 : 1}] $loads]
+    set half [expr {[llength $loads] / 2}]
+    set parts [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+  }
+  set groups {}
+  foreach part $parts {
+    set x [expr {[tcl::mathop::+ {*}[lmap load $part { lindex $load 0 }]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $part { lindex $load 1 }]] / [llength $part]}]
+    if {[llength $part] == 1} {
+      set x [expr {($x + [ord::dbu_to_microns $driver_x]) / 2}]
+      set y [expr {($y + [ord::dbu_to_microns $driver_y]) / 2}]
+    }
+    lappend groups [list $x $y [lmap load $part { lindex $load 2 }]]
+  }
+  return $groups
+}
+
+proc add_changed {inst} {
+  upvar changed changed touched touched
+  lappend changed $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+
 # EDITS
 set fillers [lsort -unique [lmap inst [$block getInsts] {
   if {![string match FILLER_* [$inst getName]]} continue
@@ -60,6 +109,7 @@ foreach inst [$block getInsts] {
   }
 }
 set buffer_cell [lindex [get_lib_cells */$::env(SLEW_BUFFER)] 0]
+set wire_buffer_cell [lindex [get_lib_cells */$::env(SLEW_WIRE_BUFFER)] 0]
 set touched {}
 set changed {}
 set left {}
@@ -76,8 +126,8 @@ dict for {name net} $nets {
     continue
   }
   set inst [$driver getInst]
-  # A held net keeps its cells and wires and gets a stronger driver only: the corner stages of the bus
-  # lanes drive 170 um each
+  # A held net keeps its cells and wires and gets a stronger driver only, unless its wire is long: the
+  # corner stages of the bus lanes drive 170 um each
   if {[[$inst getMaster] getType] eq "BLOCK" && ![$net isDoNotTouch]} {
     # A buffer 2 um outside the partition, beside its pin
     lassign [$driver getAvgXY] ok x y
@@ -97,18 +147,46 @@ dict for {name net} $nets {
         lappend touched [$iterm getNet]
       }
     }
+  } elseif {[set groups [wire_groups $driver $net]] ne ""} {
+    # Long wires get buffers, since a larger driver does not shorten them. A held net stays held in
+    # both its parts (a fabric chain's hop of 240 um to a partition pin).
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch false
+    set held_loads {}
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getInst] isDoNotTouch]} {
+        lappend held_loads [$iterm getInst]
+        [$iterm getInst] setDoNotTouch false
+      }
+    }
+    foreach group $groups {
+      lassign $group x y pins
+      set buffer [insert_buffer -buffer_cell $wire_buffer_cell -load_pins $pins -location [list $x $y] \
+        -buffer_name slew_eco -net_name slew_eco_net]
+      set added [$block findInst [get_full_name $buffer]]
+      add_changed $added
+      if {$held} {
+        $added setDoNotTouch true
+        [[$added findITerm Y] getNet] setDoNotTouch true
+      }
+    }
+    $net setDoNotTouch $held
+    foreach inst $held_loads {
+      $inst setDoNotTouch true
+    }
   } elseif {[set master [stronger [[$inst getMaster] getName]]] ne ""} {
     set held [$inst isDoNotTouch]
     $inst setDoNotTouch false
     $inst swapMaster [[ord::get_db] findMaster $master]
     $inst setDoNotTouch $held
     $inst setPlacementStatus PLACED
-    lappend changed $inst
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend touched [$iterm getNet]
-      }
-    }
+    add_changed $inst
+  } elseif {![$net isDoNotTouch]} {
+    # A buffer beside a driver that no larger cell replaces
+    lassign [$driver getAvgXY] ok x y
+    set buffer [insert_buffer -buffer_cell $wire_buffer_cell -net [get_nets $name] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name slew_eco -net_name slew_eco_net]
+    add_changed [$block findInst [get_full_name $buffer]]
   } else {
     lappend left $name
   }
