@@ -180,7 +180,7 @@ top-final-report:
 # and merged as the final stage's is.
 TOP_HANDOFF = $(TOP_BUILD)/results/asap7/wou_top/eco
 TOP_HANDOFF_REPORTS = $(TOP_BUILD)/reports/asap7/wou_top/eco
-.PHONY: top-eco-trunk top-eco-slew top-eco-hold top-eco-gds
+.PHONY: top-eco-trunk top-eco-slew top-eco-hold top-eco-setup top-eco-gds
 top-eco-trunk: $(TOP_RESULTS)/6_final.odb
 	mkdir -p $(TOP_HANDOFF) $(TOP_HANDOFF_REPORTS) $(TOP_BUILD)/logs/asap7/wou_top/eco
 	cp $(TOP_RESULTS)/6_final.sdc $(TOP_HANDOFF)/6_final.sdc
@@ -240,6 +240,19 @@ top-eco-hold: $(TOP_HANDOFF)/6_final.odb
 	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_hold.tcl > $(TOP_HANDOFF_REPORTS)/eco_hold.log 2>&1 \
 	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_hold.log; exit 1; }
 	grep -A2 "^eco_hold:" $(TOP_HANDOFF_REPORTS)/eco_hold.log
+	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
+
+# Setup that the hold ECO's cells took, won back by threshold swaps on the flow's extraction, hold kept
+top-eco-setup: $(TOP_HANDOFF)/6_final.odb
+	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
+	  SDC=$(TOP_DIR)/constraints/wou_top.sdc SPEF=$(TOP_HANDOFF)/6_final.spef \
+	  SLOW_LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES) $(wildcard $(CHAN_LIB_FAST))" \
+	  ECO_SETUP_MARGIN=$(shell sed -n 's/^export ECO_SETUP_MARGIN = //p' $(TOP_CONFIG)) \
+	  ECO_SETUP_HOLD_MARGIN=$(shell sed -n 's/^export ECO_SETUP_HOLD_MARGIN = //p' $(TOP_CONFIG)) \
+	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
+	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_setup.tcl > $(TOP_HANDOFF_REPORTS)/eco_setup.log 2>&1 \
+	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_setup.log; exit 1; }
+	grep -A2 "^eco_setup:" $(TOP_HANDOFF_REPORTS)/eco_setup.log
 	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
 
 top-eco-gds: $(TOP_HANDOFF)/6_final.def

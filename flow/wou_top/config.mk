@@ -159,6 +159,11 @@ export SLEW_WIRE_BUFFER = BUFx12f_ASAP7_75t_L
 export SLEW_WIRE_UM = 200
 # Hold aimed at on the sign-off command's own parasitics (eco_hold.tcl)
 export ECO_HOLD_MARGIN = 2
+# Threshold swaps after the hold ECO aim at this setup slack on the flow's extraction, and keep this hold
+# slack at FF on it: on R5c and R8 the sign-off command's extraction read hold 7.5 ps and setup about 9 ps
+# harsher than the flow's
+export ECO_SETUP_MARGIN = 10
+export ECO_SETUP_HOLD_MARGIN = 10
 
 # FINAL
 # The platform leaves M8 and M9 without resistance, which stops the final report's supply analysis
