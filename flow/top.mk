@@ -242,10 +242,13 @@ top-eco-hold: $(TOP_HANDOFF)/6_final.odb
 	grep -A2 "^eco_hold:" $(TOP_HANDOFF_REPORTS)/eco_hold.log
 	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
 
-# Setup that the hold ECO's cells took, won back by threshold swaps on the flow's extraction, hold kept
+# Setup that the hold ECO's cells took, won back by threshold swaps and sizes on the flow's extraction, hold
+# kept, routing only the nets of resized cells
 top-eco-setup: $(TOP_HANDOFF)/6_final.odb
 	cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
-	  SDC=$(TOP_DIR)/constraints/wou_top.sdc SPEF=$(TOP_HANDOFF)/6_final.spef \
+	  SDC=$(TOP_DIR)/constraints/wou_top.sdc SPEF=$(TOP_HANDOFF)/6_final.spef PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_setup_drc.rpt \
+	  ECO_SPEF=$(TOP_HANDOFF)/6_final.spef \
 	  SLOW_LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES) $(wildcard $(CHAN_LIB_FAST))" \
 	  ECO_SETUP_MARGIN=$(shell sed -n 's/^export ECO_SETUP_MARGIN = //p' $(TOP_CONFIG)) \
 	  ECO_SETUP_HOLD_MARGIN=$(shell sed -n 's/^export ECO_SETUP_HOLD_MARGIN = //p' $(TOP_CONFIG)) \

@@ -1,9 +1,11 @@
-# SETUP BY THRESHOLD SWAPS
+# SETUP BY THRESHOLD SWAPS AND SIZES
 # The hold ECO's cells on the controller inputs cost setup (ddr5_wready -7.5 ps on R8), and the window
 # between hold at FF and setup at SS there is about 125 ps of cells at SS. A lower threshold voltage speeds
 # a cell more at the slow corner's 0.63 V than at the fast corner, so each failing path's cells go to SLVT
-# one by one, from its end backwards, as long as their hold at FF keeps ECO_SETUP_HOLD_MARGIN. The cells
-# keep their footprint, so no wire changes.
+# one by one, from its end backwards, as long as their hold at FF keeps ECO_SETUP_HOLD_MARGIN. Paths whose
+# cells are all SLVT already then get the next larger size of a cell where that gains slack, and only the
+# nets of resized cells are routed again. On R8's whole run partition 7's zero event into u_order missed
+# by 1.1 ps through cells that were all SLVT.
 define_corners slow fast
 foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $lib
@@ -17,6 +19,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 source $::env(WOU_TOP_DIR)/cuts.tcl
+source $::env(PLATFORM_DIR)/setRC.tcl
 read_spef -corner slow $::env(SPEF)
 read_spef -corner fast $::env(SPEF)
 set block [ord::get_db_block]
@@ -38,6 +41,24 @@ proc faster {master} {
   return $name
 }
 
+# Next drive strength of the same function and threshold, by name (OR4x1 to OR4x2)
+proc larger {master} {
+  if {![regexp {^([A-Z0-9]+?)x(\d+)(f?)_(ASAP7_75t_\w+)$} $master -> base drive flat suffix]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach lib_cell [get_lib_cells */${base}x*_$suffix] {
+    set name [get_name $lib_cell]
+    if {![regexp "^${base}x(\\d+)f?_$suffix\$" $name -> other] || $other <= $drive} continue
+    if {$best eq "" || $other < $best_drive} {
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
 proc hold_slack {inst} {
   set worst 1e9
   foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
@@ -49,22 +70,26 @@ proc hold_slack {inst} {
   return $worst
 }
 
-# SWAPS
-set swapped 0
-set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
-foreach path $paths {
-  set end [get_property $path endpoint]
+proc path_cells {path} {
   set insts {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
     if {[catch {get_full_name [get_property $pin instance]} name]} continue
-    set inst [$block findInst $name]
+    set inst [[ord::get_db_block] findInst $name]
     if {$inst eq "NULL" || [$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} continue
     if {$inst ni $insts} {
       set insts [linsert $insts 0 $inst]
     }
   }
-  foreach inst $insts {
+  return $insts
+}
+
+# SWAPS
+set swapped 0
+set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
+foreach path $paths {
+  set end [get_property $path endpoint]
+  foreach inst [path_cells $path] {
     if {[get_property $end slack_max] >= $setup_margin} break
     set from [[$inst getMaster] getName]
     if {[set to [faster $from]] eq ""} continue
@@ -77,13 +102,94 @@ foreach path $paths {
   }
 }
 puts "eco_setup: $swapped cells swapped to SLVT"
-puts "eco_setup: after"
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -max_slew -max_capacitance -violators
 
-# OUTPUTS
+# SIZES
+set fillers [lsort -unique [lmap inst [$block getInsts] {
+  if {![string match FILLER_* [$inst getName]]} continue
+  [$inst getMaster] getName
+}]]
+remove_fillers
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_route -start_incremental
+set resized {}
+set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
+foreach path $paths {
+  set end [get_property $path endpoint]
+  foreach inst [path_cells $path] {
+    set before [get_property $end slack_max]
+    if {$before >= $setup_margin} break
+    set from [[$inst getMaster] getName]
+    if {[set to [larger $from]] eq ""} continue
+    replace_cell [$inst getName] $to
+    if {[get_property $end slack_max] <= $before || [hold_slack $inst] < $hold_margin} {
+      replace_cell [$inst getName] $from
+    } else {
+      $inst setPlacementStatus PLACED
+      lappend resized $inst
+    }
+  }
+}
+set touched {}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set touched [lsort -unique $touched]
+foreach net $touched {
+  if {[set wire [$net getWire]] ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+puts "eco_setup: [llength $resized] cells sized up, [llength $touched] nets routed again"
+
+# ROUTES, FILL AND OUTPUTS
+source $::env(WOU_TOP_DIR)/notch.tcl
+set notch [notch_obstruct]
+if {[llength $touched]} {
+  detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 7
+  source $::env(WOU_TOP_DIR)/markers.tcl
+  set marked [marker_nets $::env(ECO_DRC)]
+  if {[llength $marked]} {
+    foreach net $marked {
+      if {[set wire [$net getWire]] ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 11
+  }
+  puts "eco_setup: [llength $marked] nets of markers between nets routed again, [llength [marker_nets $::env(ECO_DRC)]] left"
+}
+foreach obstruction $notch {
+  odb::dbObstruction_destroy $obstruction
+}
+if {[llength [set inside [notch_wires]]]} {
+  error "[llength $inside] nets have wires in the notch, the first [lindex $inside 0]"
+}
+filler_placement $fillers
+global_connect
 write_db $::env(ECO_DB)
 write_def $::env(ECO_DEF)
 source $::env(WOU_TOP_DIR)/physical.tcl
 write_verilog -remove_cells [physical_masters] $::env(ECO_NETLIST)
+extract_for_timing $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+puts "eco_setup: after, on the flow's extraction"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
