@@ -241,14 +241,19 @@ The cases C1 to C5 come from the first, N1 to N11 from the second.
        partition 0's route grows by 122 um and misses by 5 to 46 ps.
      - high
      - Centre on the midpoint of the two end partitions' zero-event pins, found by query, keeping the
-       channel 4 to 7 bus lanes free, judged at global route.
-     - open: not yet done (see runs, R6)
+       channel 4 to 7 bus lanes free, judged at global route. Tried as a region for the barrier (R8b):
+       it pushed the admission unit west and partition 7's event failed by 139.6 ps, so it was not
+       kept. The event's miss came from the trunk, which had put the partitions' flops 52 to 62 ps after
+       the top's registers; with the trunk balanced (R8) it passes without a region.
+     - global-route stage reports of R8a, R8b and R8 (``runs/top_r8.rst``); R8's whole run
    * - C3
      - A hold margin on the flow's extraction for ``ddr0_wready`` costs about 18 ps of setup on inputs
        that the flat check already fails.
      - medium
-     - The last hold round runs on the sign-off command's own parasitics (``make top-eco-hold``).
-     - routed sign-off hold and setup on the ``ddr`` inputs; flat timing check
+     - The last hold round runs on the sign-off command's own parasitics (``make top-eco-hold``). The
+       window itself was closed by the trunk (R8), and a setup ECO of threshold swaps and sizes gives
+       back what the hold cells take (``make top-eco-setup``).
+     - routed sign-off hold and setup on the ``ddr`` inputs (R8's whole run); flat timing check
    * - C4
      - Stages of channels 0 to 3 below the bank row would crowd the strip of the release select, which
        lost 50 to 140 ps once before to buffers placed there.

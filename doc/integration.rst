@@ -99,14 +99,110 @@ Clocks and resets at the pins
 ``mrst_n`` must be the same reset as the eight controllers', because the unit drops its tags with it and
 expects no acknowledgment of an old tag afterwards.
 
-The ``ddr<c>_`` budgets (440 ps in and out) count from the mean mclk arrival at the unit's port
-registers. The mclk insertion from the pin to those registers is at most 600 ps (about 425 ps planned,
-an estimate), and the signed-off run reports the measured mean with the hand-off. The die's clock
-to the controllers must be balanced to that arrival, or the controllers' side of the budget shrinks by
-the difference. The same holds for nclk and the ``axi<c>_`` budgets (450 ps) on the fabric side, which
-count from the mean nclk arrival at the fabric port stages' registers at the top. Each stage adds one
-nclk cycle in each direction, and the counts at the pins (21 AWs without a B handshake, 2 W beats ahead
-of their AW) are given in the interface note.
+Clock arrival
+~~~~~~~~~~~~~
+
+The trunk takes mclk from its pin to a tap beside each regional gate, and nclk to each partition's nclk
+pin. The top's own registers hang on a tree after a chain of delay buffers, which the flow sets until
+they meet the partitions' flops at SS. The figures below are of the hand-off R8 on the flow's extraction
+(``make top-eco-report``), with the partition's own insertion from its routed run added (185 ps at SS,
+122 ps at FF).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+   * - mclk at the eight partition clock pins, mean
+     - 373.1 ps
+     - 259.8 ps
+   * - spread of those eight arrivals (at most 30 ps)
+     - 9.8 ps
+     - 9.9 ps
+   * - mclk at the top's registers, mean
+     - 532.0 ps
+     - 353.0 ps
+   * - mclk at the partitions' flops, about
+     - 558.1 ps
+     - 381.8 ps
+   * - mclk insertion, at most (600 ps)
+     - 565.2 ps
+     - 386.0 ps
+   * - nclk at the partition pins, mean
+     - 252.5 ps
+     - 178.6 ps
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget counts from the mean clock arrival at the unit's own port registers, so the die's clock to
+the neighbour must be balanced to that arrival. Otherwise the neighbour's side of the budget shrinks by
+the difference. The minimum input and output delays are 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - clock
+     - budget in and out
+     - counts from
+   * - ``ddr<c>_``
+     - mclk
+     - 440 ps
+     - the mean mclk arrival at the top's registers (the partitions' port flops meet it within 30 ps)
+   * - ``axi<c>_``
+     - nclk
+     - 450 ps
+     - the mean nclk arrival at the top's registers, which are the fabric port stages'
+   * - ``apb_``
+     - pclk
+     - 5 ns
+     - the mean pclk arrival at the APB registers
+
+Fabric port stages
+~~~~~~~~~~~~~~~~~~
+
+Each channel's ``axi<c>_`` pins end in a port stage at the top (``u_fabric<c>``): two-entry AW, W and B
+buffers on nclk a few um inside the edge. Each stage adds one nclk cycle in each direction and passes one
+transfer per cycle, so throughput is unchanged. The counts at the pins (21 AWs without a B handshake, 2 W
+beats ahead of their AW) are given in the interface note.
+
+Resets at the ports
+~~~~~~~~~~~~~~~~~~~
+
+Each reset is asynchronous and active low, and each domain releases it through its own synchronizer. No
+port takes a transfer while the logic behind it is in reset. The interface note (Resets) gives the full
+rules and the edges on which the readies rise again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - at the fabric ports
+     - at the controller ports and APB
+   * - ``mrst_n`` (20 ns)
+     - every accepted AW without a B gets SLVERR in order, its beats are taken and dropped; the readies
+       stay low until the partitions run again
+     - ``ddr<c>_wvalid`` stays low; writes that no controller has acknowledged are lost, as in the
+       controllers, which must share this reset; the configuration returns to reset
+   * - ``nrst_n`` (20 ns)
+     - ``bvalid`` and the readies stay low; no B for AWs accepted before it; AWs not yet offered become
+       null writes, offered ones are finished with zero-strobe beats
+     - writes already admitted still go out
+   * - ``prst_n`` (40 ns)
+     - no effect
+     - an APB access in progress is dropped; the configuration keeps its values
+
+Regional clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Each channel's mclk branch passes a regional gate (``u_rgate<c>``, an ICG beside the trunk tap). The
+top's clock control holds it open while the partition is busy, while its ``gate_wake`` from the nclk side
+is set, while the top has work pending for the channel, and during and after a reset, as the
+specification (Clock structure) states. With every channel idle, 90.90% of the mclk flops sit behind
+a closed gate (``make gated-share-final`` on the final netlists of R8 and P, against at least 85%). In
+``test_mode`` every gate passes the clock.
 
 Neighbours
 ----------
@@ -132,13 +228,39 @@ and M1 to M5 inside the partitions.
 Scan
 ----
 
-The unit has 80 scan chains on ``scan_in[79:0]`` and ``scan_out[79:0]``. Bits 8c to 8c+7 belong to
-partition c, bits 64 to 70 to the top's own mclk flops, bit 71 to its pclk flops and bits 72 to 79 to
-the nclk flops of the fabric port stages. Every chain stays within one clock domain. The
-chains are made of ``SDFH*`` flops, which have only an inverted output, so data inverts once per flop
-along a chain. The chain lengths are not yet part of the hand-off. In ``test_mode``
-every regional clock gate passes the clock and the reset synchronizers pass the reset pins straight to
-the logic, so the resets can be driven from the tester.
+The unit has 80 scan chains on ``scan_in[79:0]`` and ``scan_out[79:0]``, shifted with ``scan_en`` and
+``test_mode`` at 1 and every clock at 10 ns. Every chain stays within one clock domain. The chains are
+made of ``SDFH*`` flops, which have only an inverted output, so data inverts once per flop along a chain.
+In ``test_mode`` every regional clock gate passes the clock and the reset synchronizers pass the reset
+pins straight to the logic, so the resets can be driven from the tester. ``test_mode`` must be held at
+0 in functional operation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - flops
+     - clock
+     - length (flops)
+   * - 8c to 8c+7
+     - partition c
+     - mclk and nclk
+     - 1,754 to 1,774
+   * - 64 to 70
+     - the top's own
+     - mclk
+     - 1,000 to 1,001
+   * - 71
+     - the top's APB
+     - pclk
+     - 61
+   * - 72 to 79
+     - the fabric port stages
+     - nclk
+     - 783
+
+The top's lengths are those of R8's final netlist (``make scan-shift-top``, 13,331 flops in 18,187 shift
+cycles), and the partition's those of its netlist after placement (``make scan-shift``).
 
 Only scan shift is timed for test. A capture cycle at the functional clock rate is not covered by the
 constraints.

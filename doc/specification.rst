@@ -82,32 +82,32 @@ asynchronous FIFOs, which are listed apart.
      - 1,152
    * - top
      - ``wou_order``
-     - 21,902
+     - 21,807
    * - top
      - ``wou_fabric_stage``, 8 instances
-     - 19,882
+     - 19,680
    * - top
      - ``wou_barrier``
-     - 8,480
+     - 8,820
    * - top
      - ``wou_freelist``, 8 instances
-     - 8,188
+     - 7,461
    * - top
      - ``wou_bankctl``, 8 instances
-     - 3,365
+     - 3,319
    * - top
      - ``wou_clkctl`` and the regional gates
-     - 940
+     - 982
    * - top
      - ``wou_apb``
-     - 601
+     - 593
    * - top
      - the top's own cells (buffers and selects between the units) and its reset synchronizers
-     - 11,037
+     - 10,919
 
-The top measures 74,395 own cells with the stages (74,419 with its macros and partitions), within the
+The top measures 73,581 own cells with the stages (73,605 with its macros and partitions), within the
 1.5 bar of its planned 51,000. The stages
-take 19,882 cells, about twice the 9,000 to 10,000 of the plan, because an ASAP7 flop has no enable and
+take 19,680 cells, about twice the 9,000 to 10,000 of the plan, because an ASAP7 flop has no enable and
 each of the 780 flops per stage needs a select in front of it to hold its value.
 
 The top also holds a fabric port stage for each channel, ``u_fabric0`` to ``u_fabric7``

@@ -306,6 +306,34 @@ standard-cell area of the level, macros and partitions aside.
      - 3,328 tracks on 2,639 edges
      - not judged; 63 nets with markers between nets after the ECOs
      - synthesis 74,419 cells
+   * - trunk repeaters every 110 um, synthesis with every module's ports kept (R8a)
+     - top, 5fc6382 with ef5f596
+     - detailed route, trunk and slew ECOs (stopped)
+     - -4.0 / +18.1 on the global routes; -0.7 / -21.0 after the route stage (flow's extraction)
+     - -7 / 0 (global routes)
+     - +16.5 ps (FF, global routes); +10.5 ps after the route stage
+     - 3,423 tracks on 3,218 edges
+     - not judged; 124 nets over the slew limit after the slew ECO
+     - synthesis 71,424 cells, 7,582 INVxp33 from the floorplan's repair
+   * - R8a and the barrier held between the zero-event pins (R8b)
+     - top, R8a with a region for ``u_barrier`` (uncommitted)
+     - global route
+     - -139.6 / -44.7
+     - -7,832 / -69
+     - +22.3 ps (FF)
+     - 274 tracks on 273 edges
+     - not routed
+     - as R8a
+   * - the hand-off (R8)
+     - top, 8a90683
+     - detailed route, the four ECOs and GDS
+     - -10.4 / +9.3 on the global routes; -0.1 / +14.6 after the route stage; +6.7 / +14.2 after the
+       ECOs (flow's extraction)
+     - 0 (after the ECOs)
+     - +15.1 ps (FF, flow's extraction)
+     - 3,364 tracks on 3,121 edges
+     - see the whole run (``runs/top_r8.rst``)
+     - synthesis 73,605 cells
 
 Records
 -------
@@ -331,6 +359,9 @@ Records
   (chain wires on M6 and M7 once more, the routed repair's fabric hold buffers, the write-response
   windows and sizing on mclk).
 * ``top_r7.rst``: the fabric port stages at the top, the trials S1 to S5, R6 and the hand-off R7.
+* ``top_r8.rst``: the trunk repeaters that balance the partitions against the top at both corners, the
+  synchronizers kept whole in synthesis, the barrier region that was not kept (R8a, R8b), the slew and
+  setup ECOs and the hand-off R8 with its whole sign-off run.
 * ``top_scan.rst``: the top's own scan chains and its ``scan_en`` and ``test_mode`` trees, with timing
   before and after.
 * ``handoff.rst``: the first build of the hand-off views, its check on R7 and on R5c, and the check
