@@ -99,10 +99,10 @@ reason = "no writable register field above bit 11 (Interface of the write-orderi
 # synchronizes them again on its own clocks, as its own runs check
 [[crossing]]
 scheme = "other"
-from = ["u_fabric*.chan_mrst_q", "u_fabric*.chan_nrst_q"]
-to = ["u_chan*.mrst_n", "u_chan*.nrst_n"]
+from = ["u_fabric*.chan_mrst_q"]
+to = ["u_chan*.mrst_n"]
 modes = ["func"]
-reason = "registered copies of a port stage's synchronized resets, each of which its partition synchronizes again on its own clocks"
+reason = "registered copy of a port stage's synchronized mrst_n, which its partition synchronizes again on mclk and nclk; the copy of nrst_n stays on nclk and is timed"
 
 [[crossing]]
 scheme = "reset"
