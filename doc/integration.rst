@@ -224,6 +224,8 @@ and M1 to M5 inside the partitions.
 * The static IR-drop limit is 3% per rail from the bumps to every cell. The unit splits it into 0.8% for
   the partitions and 2.2% for the top. The drop above the bumps belongs to the die.
 * Each of the sixteen macros was taken at 5 mW in the analysis.
+* On R8 the top's whole run gives 1.73% on VDD and 1.74% on VSS from the bumps, and 381.72 mW at the
+  workload (``runs/signoff.csv``), which counts each partition at the 24.81 mW of its own run.
 
 Scan
 ----
@@ -265,10 +267,25 @@ cycles), and the partition's those of its netlist after placement (``make scan-s
 Only scan shift is timed for test. A capture cycle at the functional clock rate is not covered by the
 constraints.
 
+Estimates
+---------
+
+These figures rest on models that are not sign-off quality, and the reports mark them:
+
+* The bank macros have typical timing views only, so every path through a macro is an estimate at SS and
+  FF, and their power is the 5 mW per macro of the IR analysis.
+* The sign-off command times the top with the partition's Liberty view per corner, not with its layout.
+  The flat timing check (``make flat-timing``) times both levels together from their netlists and
+  parasitics, and is the project's own script, not part of sign-off.
+* The clock arrival table above adds the partition's measured insertion to the top's trunk figures.
+
 Status
 ------
 
-Both levels are routed to GDS and the sign-off command has run on both, but the unit is not signed off;
-the README lists what is open. The RTL and the outline are frozen. ``make handoff`` builds every view,
-but the partition alone has a whole sign-off run that matches its layout. The top's hand-off layout R7
-has none yet, so its views are not from a signed-off run and the hand-off check fails on the top.
+Both levels are routed to GDS and the sign-off command has run on both, but the unit is not signed off.
+The partition passes its whole run. The top R8 passes slack, electrical, DRC, IR, routing and LVS, and
+fails the gate-level simulation at one random start state, one crossings entry (since corrected) and
+the levels check, which needs the partition's run made again at the current commit. The flat
+timing check fails on the controller inputs at SS and on removal at four partitions' reset synchronizers
+at FF. The README lists what is open, with the rows of ``signoff/pending``. The RTL and the outline are
+frozen. ``make handoff`` builds every view from the runs of P and R8 (``runs/handoff.rst``).

@@ -13,11 +13,10 @@ the hand-off folder (``wou_top/wou_top_pins.csv``, which ``make handoff`` also b
 ``doc/pin_map.csv``. The first line of the CSV names the script, the target and the layout's DEF
 checksum.
 
-The committed copy is of the hand-off layout R7, the top flow's ``eco`` variant after the hold ECO (DEF
-sha256 ``0417a3dfbbbe46a6``). The sign-off command's whole run has not been made on R7, so the copy is
-not yet from a signed-off run. The session that wrote its SDC read the parasitics of the hold ECO's
-parasitics run (``eco_hold_parasitics``), which was made on the layout before that ECO. Pins, clocks and
-budgets do not depend on the parasitics.
+The committed copy is of the hand-off layout R8, the top flow's ``eco`` variant after the setup ECO (DEF
+sha256 ``72667542d3aae4fc``), the layout that the top's whole run of commit a55316c judged. That run did
+not end in SIGNOFF PASS (``runs/top_r8.rst``), so the copy is not from a signed-off run. Its SDC session
+read that run's parasitics.
 
 Columns
 -------

@@ -332,8 +332,9 @@ standard-cell area of the level, macros and partitions aside.
      - 0 (after the ECOs)
      - +15.1 ps (FF, flow's extraction)
      - 3,364 tracks on 3,121 edges
-     - see the whole run (``runs/top_r8.rst``)
-     - synthesis 73,605 cells
+     - whole run: DRC, LVS, routing pass; SIGNOFF FAIL on gatesim, crossings and levels; setup +0.4 ps,
+       hold +12.8 ps
+     - synthesis 73,605 cells; 21,875 um2 placed
 
 Records
 -------

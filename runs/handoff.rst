@@ -95,3 +95,14 @@ What was not checked
   sign-off record names them. The top's timing views were not compared with the sign-off command's own
   timing.
 * The chain lengths are not part of the hand-off.
+
+Hand-off from R8's whole run
+----------------------------
+
+On commit c0fbeda (the layout of a55316c) we built the views again with the default variables, which name
+R8's whole run (``build/signoff/wou_top``), and ``HANDOFF_CHAN_RUN`` pointed at P's whole run. Every
+comparison of the check passed (``PASS handoff: every view equals what the sign-off runs judged``): the
+top's GDS, layout, netlist and SPEF per corner against R8's run, the partition views that R8's run read,
+and the partition's GDS, layout, netlist and SPEF against P's run. The manifest records R8's run as
+SIGNOFF FAIL (``runs/top_r8.rst``), so these views are not yet from a signed-off run. The pin map in
+``doc/pin_map.csv`` was copied from this build.

@@ -170,3 +170,74 @@ The hand-off after the swaps alone, on the flow's extraction with 5% derates:
 
 The own checks on the hand-off netlist pass: the scan shift through the top's 16 chains (13,331 flops,
 18,187 shift cycles), the gated-flop share (90.90%) and SLVT (16.91% of cells).
+
+Whole run on R8
+---------------
+
+``signoff run signoff/wou_top.toml -j 10 --record`` on commit a55316c, about 2 h 45 min::
+
+    FAIL  gatesim      12 of 24 items passed
+          fail final/test=workload: fails from seed2: %Error: wou_admit.sv:298: Assertion failed in
+          wou_tb.dut.u_u_chan3.u_admit
+    FAIL  crossings    9 of 10 items passed
+          fail other/u_fabric*.chan_mrst_q: u_fabric*.chan_nrst_q, u_chan*.nrst_n: matches no crossing
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  ir           2 of 2 items passed (1.73% on VDD, 1.74% on VSS)
+    PASS  lvs          7 of 7 items passed
+    PASS  routing      5 of 5 items passed
+    FAIL  levels       0 of 1 items passed
+          fail wou_chan: build/signoff/chan_whole/report.json says PASS, but changed since: rtl/wou_top.sv
+    SIGNOFF FAIL wou_top (not signed off): 26 passed; failed: gatesim, crossings, levels
+
+Slack passes in both modes at SS and FF, and so does every electrical check, after the slew ECO's new
+rules. LVS passes with the partition's tap master at the top (design review, class 4), so the 'tool:'
+row for the wells is gone. The run records setup +0.4 ps, hold +12.8 ps and 381.72 mW at the workload
+(``runs/signoff.csv``). Three checks fail:
+
+* The crossings entry for the port stages' reset copies also named the copy of ``nrst_n``, which stays
+  on nclk and is timed, so part of the entry matched nothing. The entry now names the ``mrst_n`` copy
+  alone, and a crossings-only run on the same layout passes 10 of 10.
+* The gate-level simulation of the final netlist fails at seed 2 in all twelve runs, on an assertion of
+  ``wou_admit`` in ``u_chan3`` at the first mclk edge. That seed starts the stage's registered copy of
+  ``mrst_n`` low, so the partition's reset input never falls. The simulation resets a flop only on a
+  falling reset or a clock edge, so the partition's reset synchronizers keep their random state through
+  that edge, and the assertion judges random credits. In silicon the reset is a level and holds every
+  flop. The RTL's copies start high by an initial value, which hid the case in the RTL bench, and the
+  synthesis netlist passed its seeds by chance. The fix needs an RTL change after freeze and a new build,
+  so it stays open in ``signoff/pending``.
+* The levels check takes the partition's result from its own whole run, which is older than the port
+  stages' change to ``rtl/wou_top.sv``. The partition's bench reads that file, so the partition's whole
+  run must be made again at the current commit. Its layout does not change.
+
+The flat timing check on R8's netlist and the top run's SS parasitics (``make flat-timing``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - result
+   * - slow func
+     - fails on the controller inputs, 3.7 to 12.3 ps over the 440 ps budget (12 endpoints)
+   * - slow shift
+     - passes; mclk insertion 570.2 ps, skew 52.4 ps
+   * - fast func, fast shift
+     - fail removal by up to 23.7 ps at the nclk and ``mrst_n`` reset synchronizers of partitions 4 to 7
+       (13 and 14 endpoints)
+
+The flat check counts the controller budget from the partitions' port flops, 26 ps after the top's
+registers that the top run counts from, so what the top run passes by about 10 ps the flat check misses
+by up to 12.3 ps. The removal misses are on the stages' reset copies into partitions 4 to 7, whose
+stages stand right above them: the wires are short, and the partitions' nclk tree comes about 110 ps
+after the top's at FF. Both stay open with their figures in ``signoff/pending``. On R5c the flat check
+failed by up to 51.8 ps at SS and passed hold.
+
+Next
+----
+
+* The partition's whole run again at the current commit, for the levels check.
+* Make the partition's reset inputs fall in simulation from any start (RTL change after freeze), and run
+  the gate-level simulation on every seed.
+* Delay the stages' reset copies into partitions 4 to 7 at FF, and take the controller inputs' hold
+  cells back where the flat check shows room.
