@@ -94,8 +94,9 @@ set park_control_budget [expr {$park_data_budget + 40}]
 # (240 ps), the same wire and skew
 set read_data_budget [expr {240 + 485 * $wire_ps_per_um + 100}]
 
-# Raw resets: about 340 um of top wire from the reset pin to the farthest partition
-set reset_budget [expr {340 * $wire_ps_per_um}]
+# Resets come from the fabric port stage's nclk flops at the top: clock to output (60 ps), up to 600 um
+# of repeated top wire and the 31 ps that an input loses at the top, as for the AXI inputs
+set reset_budget [expr {60 + 600 * $wire_ps_per_um + 31}]
 
 # Scan ports reach the west edge of the die through the top without repeaters
 set mclk_scan [expr {0.4 * $mclk_period}]
@@ -111,6 +112,7 @@ if {$mode eq "shift"} {
   set park_data_budget $mclk_scan
   set park_control_budget $mclk_scan
   set read_data_budget $mclk_scan
+  set reset_budget $nclk_scan
 }
 
 set_input_delay {*}$nclk_outside -max $axi_input_budget $axi_inputs
@@ -137,10 +139,8 @@ set_output_delay {*}$mclk_outside -min 0 $park_control
 set_input_delay {*}$mclk_outside -max $read_data_budget $read_data
 set_input_delay {*}$mclk_outside -min 0 $read_data
 
-set_input_delay {*}$mclk_outside -max $reset_budget [get_ports mrst_n]
-set_input_delay {*}$mclk_outside -min 0 [get_ports mrst_n]
-set_input_delay {*}$nclk_outside -max $reset_budget [get_ports nrst_n]
-set_input_delay {*}$nclk_outside -min 0 [get_ports nrst_n]
+set_input_delay {*}$nclk_outside -max $reset_budget [get_ports {mrst_n nrst_n}]
+set_input_delay {*}$nclk_outside -min 0 [get_ports {mrst_n nrst_n}]
 
 # A chain holds the flops of one clock, so each scan port is timed against both clocks and the crossing bound covers the other
 set_input_delay {*}$mclk_outside -add_delay -max $mclk_scan [get_ports scan_in*]
@@ -169,9 +169,10 @@ set_max_delay -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks nclk
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks nclk]
 
 # SYNCHRONIZER STAGES
-# The stages of each wou_sync are stage[i][bit] in its kept module
+# The stages of each wou_sync are stage[i][bit] in its kept module, those of each wou_rstsync stage0 and
+# stage1 in its own
 proc chan_sync_stage {index} {
-  set pattern [format {_sync[./]stage\\?\[%d\\?\]} $index]
+  set pattern [format {[./]stage(\\?\[%d\\?\]|%d\$)} $index $index]
   set cells {}
   foreach cell [all_registers -cells] {
     if {[regexp $pattern [get_full_name $cell]]} {
@@ -188,11 +189,6 @@ set_max_delay 265 -from [chan_sync_stage 0] -to [chan_sync_stage 1]
 set_max_delay 265 -from [chan_sync_stage 1] -to [chan_sync_stage 2]
 
 # RESETS
-# Raw resets are asynchronous inputs. They reach the reset synchronizers, which
-# assert at once and release on their own clock, so the release is bounded at 1.0 ns (which the
-# specification's minimum reset length assumes) instead of a recovery check; in shift the synchronizers
-# pass the pins to the logic, bounded by the shift period
-set reset_bound [expr {$mode eq "shift" ? $mclk_period : 1000}]
-set_max_delay -ignore_clock_latency -from [get_ports {mrst_n nrst_n}] $reset_bound
-# Raw resets are asynchronous at the synchronizers' clear pins, so no removal relation exists
-set_false_path -hold -from [get_ports {mrst_n nrst_n}]
+# mrst_n and nrst_n come from the port stage's nclk flops, and the stage and this partition act on the
+# same nclk edge, so recovery and removal at the nclk reset synchronizers are ordinary nclk checks.
+# mrst_n also clears the mclk reset synchronizer, which the nclk to mclk bound above covers.

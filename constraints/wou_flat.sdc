@@ -19,13 +19,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks mclk] -to [get_clocks nclk
 set_false_path -hold -from [get_clocks mclk] -to [get_clocks nclk]
 
 # SYNCHRONIZER STAGES INSIDE THE PARTITIONS
-# As in wou_chan.sdc: each stage of a wou_sync hands on to the next within 265 ps
+# As in wou_chan.sdc: each stage of a wou_sync or wou_rstsync hands on to the next within 265 ps
 set stage0 {}
 set stage1 {}
 set stage2 {}
 foreach cell [all_registers -cells] {
-  if {[regexp {^u_chan[0-9]+/.*_sync[./]stage\\?\[([0-2])\\?\]} [get_full_name $cell] -> index]} {
-    lappend stage$index $cell
+  if {[regexp {^u_chan[0-9]+/.*[./]stage(?:\\?\[([0-2])\\?\]|([01])\\?\$)} [get_full_name $cell] -> array_index flat_index]} {
+    lappend stage$array_index$flat_index $cell
   }
 }
 if {[llength $stage1]} {

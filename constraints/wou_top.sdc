@@ -167,25 +167,26 @@ foreach {from to} $crossings {
 }
 
 # SYNCHRONIZERS
-# The first stage of an mclk synchronizer must settle before the next stage samples it. With tau 20 ps
-# and a window of 20 ps for ASAP7 flops at SS, the stage-to-stage path is held to 300 ps less the setup
-# uncertainty, which leaves at least 811 ps of resolution: over 1e10 s per bit for data changing at
-# 500 MHz, before the third stage of the data synchronizers adds a whole period. pclk synchronizers have
-# 10 ns and need no bound.
-set mclk_registers {}
-foreach register [all_registers -clock mclk] {
-  dict set mclk_registers [get_full_name $register] 1
-}
-set first_stages {}
-set second_stages {}
-foreach {pattern list} {*.stage[0]$* first_stages *.stage[0][* first_stages *.stage0$* first_stages
-    *.stage[1]$* second_stages *.stage[1][* second_stages *.stage1$* second_stages} {
-  foreach cell [get_cells -quiet $pattern] {
-    if {[dict exists $mclk_registers [get_full_name $cell]]} {
-      lappend $list $cell
+# Each stage of a synchronizer hands on to the next within 265 ps (clock to output, wire and setup), so the
+# bound is 265 ps plus the clock's setup uncertainty. That leaves the specification's resolution time in
+# each later stage: 811 ps on mclk, 705 ps on nclk and 9,435 ps on pclk. The stages are stage[i] of each
+# wou_sync and stage0 and stage1 of each wou_rstsync, the port stages' nclk reset synchronizers among
+# them. The partitions bound their own, and the flat check gives those again in flat names.
+set stage_bound [dict create mclk 300 nclk 295 pclk 565]
+dict for {clock bound} $stage_bound {
+  set stages [dict create 0 {} 1 {} 2 {}]
+  foreach register [all_registers -clock $clock -cells] {
+    set name [get_full_name $register]
+    if {[string match u_chan* $name]} {
+      continue
+    }
+    if {[regexp {[./]stage(?:\\?\[([0-2])\\?\]|([01])\\?\$)} $name -> array_index flat_index]} {
+      dict lappend stages "$array_index$flat_index" $register
     }
   }
-}
-if {[llength $first_stages]} {
-  set_max_delay 300 -from $first_stages -to $second_stages
+  foreach {from to} {0 1 1 2} {
+    if {[llength [dict get $stages $to]]} {
+      set_max_delay $bound -from [dict get $stages $from] -to [dict get $stages $to]
+    }
+  }
 }

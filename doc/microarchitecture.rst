@@ -97,7 +97,8 @@ Besides the AXI and controller ports (``axi_*``, ``ddr_*``, as at the top withou
      -
      - ``mclk`` is the gated clock from the top's regional gate
 
-``mrst_n`` and ``nrst_n`` are the raw resets, synchronized again inside the partition.
+``mrst_n`` and ``nrst_n`` are nclk copies of the resets from the port stage, synchronized again inside
+the partition.
 
 Admission
 ---------

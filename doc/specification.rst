@@ -1281,7 +1281,11 @@ Every crossing path into a first stage, and every path from data held for a hand
 ``set_max_delay -ignore_clock_latency`` and ``set_false_path -hold``. The bound is 1.0 ns between nclk
 and mclk and 1.111 ns between pclk and mclk. It keeps a Gray pointer's bits within one source period of each
 other. The path from each synchronizer stage to the next is held to 265 ps (clock to output, wire and
-setup) by a ``set_max_delay``, which keeps the resolution time below. The reset pins are bounded at 1.0 ns to every synchronizer.
+setup) by a ``set_max_delay``, which keeps the resolution time below, in every ``wou_sync`` and
+``wou_rstsync`` of both levels. The top's reset pins are bounded at 1.0 ns to every synchronizer. A
+partition's ``mrst_n`` and ``nrst_n`` come from its port stage's nclk flops, so the partition times them as
+nclk inputs, with recovery and removal at its nclk reset synchronizers, and the nclk to mclk bound covers
+its mclk reset synchronizer.
 
 The scan ports have one more exception. In func ``scan_en`` is 0, so a scan input reaches only the
 unselected input of its chain's first flop, and no one samples a scan output. Setup is left out on
