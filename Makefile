@@ -95,6 +95,7 @@ signoff:
 	$(MAKE) top-place top-cts top-grt top-route top-final TOP_ROUTE_OVERFLOW=1 || status=1; \
 	$(MAKE) top-eco-trunk top-eco-slew top-eco-hold top-eco-setup top-eco-gds || status=1; \
 	$(MAKE) scan-shift-top NETLIST=$(TOP_HANDOFF)/6_final.v gated-share-final || status=1; \
+	$(MAKE) check-top-layout TOP_CHECK_DEF=$(TOP_HANDOFF)/6_final.def TOP_CHECK_LOG=$(TOP_BUILD)/check_handoff.log || status=1; \
 	$(MAKE) top-image TOP_RESULTS=$(TOP_HANDOFF) || status=1; \
 	signoff run signoff/wou_top.toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_OUT)/wou_top || status=1; \
 	$(MAKE) top-final-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS) \

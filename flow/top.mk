@@ -87,10 +87,14 @@ top-power-sources:
 # LAYOUT CHECK
 TOP_CHECK = LEF_FILES="$(TOP_LEFS)" CONFIG=$(TOP_CONFIG) openroad -no_init -exit $(TOP_DIR)/scripts/check_top_layout.tcl
 
+# The placed top by default; make signoff runs it on the hand-off layout (TOP_CHECK_DEF)
+TOP_CHECK_DEF ?= $(TOP_RESULTS)/3_3_place_gp.def
+TOP_CHECK_LOG ?= $(TOP_BUILD)/check.log
+
 check-top-layout:
-	DEF=$(TOP_RESULTS)/3_3_place_gp.def $(TOP_CHECK) > $(TOP_BUILD)/check.log 2>&1 \
-	  || (grep -E "^(PASS|FAIL|ERROR)" $(TOP_BUILD)/check.log; exit 1)
-	grep -E "^(PASS|FAIL|ERROR)" $(TOP_BUILD)/check.log
+	DEF=$(TOP_CHECK_DEF) $(TOP_CHECK) > $(TOP_CHECK_LOG) 2>&1 \
+	  || (grep -E "^(PASS|FAIL|ERROR)" $(TOP_CHECK_LOG); exit 1)
+	grep -E "^(PASS|FAIL|ERROR)" $(TOP_CHECK_LOG)
 
 # The case file moves partition 5 off its slot, turns a bank macro and puts a controller pin on the
 # west edge: the check must report those misses (exit 1), not fail to read it (exit 2)
