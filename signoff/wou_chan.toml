@@ -130,17 +130,19 @@ registers = ["u_ddrport.ddr_waddr*", "u_ddrport.open_addr*", "u_holdq.header_add
 reason = "bit numbering of [39:5] registers differs between the netlist and the RTL as read; proved equal by the project's own equivalence run on the final netlist"
 
 # CROSSINGS
+# mrst_n and nrst_n are nclk copies from the port stage: nrst_n stays on nclk and is timed, and mrst_n
+# is timed into its nclk synchronizer
 [[crossing]]
 scheme = "reset"
-from = ["mrst_n", "nrst_n"]
+from = ["mrst_n"]
 modes = ["func"]
-reason = "raw resets of the partition's two domains, each synchronized locally"
+reason = "the port stage's nclk copy of mrst_n clears the partition's mclk reset synchronizer, which releases on mclk"
 
 [[crossing]]
 scheme = "other"
-from = ["mrst_n", "nrst_n"]
+from = ["mrst_n"]
 modes = ["shift"]
-reason = "in test mode the reset synchronizers pass the pins to the logic, so that scan controls the resets"
+reason = "in test mode the reset synchronizers pass the pins to the logic, so that scan controls the resets; mrst_n, an nclk input, then reaches mclk flops, bounded by the shift period"
 
 [[crossing]]
 scheme = "synchroniser"
