@@ -254,9 +254,12 @@ APB registers
 -------------
 
 Every access takes at least four pclk cycles after the setup phase: ``apb_pready`` is low while the
-access is passed to mclk and back. While ``mrst_n`` holds mclk in reset, an access waits with
-``apb_pready`` low. Unmapped offsets read as zero and answer with ``apb_pslverr``; a write to a
-read-only register is ignored and answered with ``apb_pslverr``.
+access is passed to mclk and back. An access that mclk has not answered when ``mrst_n`` is asserted waits
+with ``apb_pready`` low until mclk has left reset, and is carried out then. One that mclk answered before
+the reset completes with that answer, and its ``apb_pready`` can rise while ``mrst_n`` is low, up to
+three pclk cycles after the fall (four in silicon, where the acknowledgment's synchronizer can take an
+edge more). Unmapped offsets read as zero and answer with ``apb_pslverr``; a write to a read-only
+register is ignored and answered with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1

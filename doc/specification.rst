@@ -298,11 +298,12 @@ the other domain's reset pin, clocked by the viewing domain:
 
 What each reset does alone at the ports is in the interface note (Resets). Inside, it works as follows.
 
-* ``mrst_n`` clears all ordering state, hold queues, free lists, tags and the mclk configuration. The
-  gate controller opens every regional gate, so that the partitions see the reset on a running clock.
-  The nclk side keeps its record of AWs without a B, answers them with SLVERR in order, and drops their
-  beats up to ``wlast``. The three asynchronous FIFOs of each partition (AW, W and B) are emptied by the
-  flush handshake described below.
+* ``mrst_n`` clears all ordering state, hold queues, free lists, tags and the mclk configuration. It
+  leaves the APB handshake and its answer in mclk alone, so an access that mclk has answered completes,
+  and one that reaches mclk in reset waits for the release. The gate controller opens every regional
+  gate, so that the partitions see the reset on a running clock. The nclk side keeps its record of AWs
+  without a B, answers them with SLVERR in order, and drops their beats up to ``wlast``. The three
+  asynchronous FIFOs of each partition (AW, W and B) are emptied by the flush handshake described below.
 * ``nrst_n`` clears the AXI side. It does not reset the FIFO pointers or their contents, because writes
   that were accepted before it must still finish. The nclk side raises a need for a flush at its first
   edge in reset, which is also the edge after which it writes no more into the FIFOs. When the mclk side
@@ -315,11 +316,11 @@ What each reset does alone at the ports is in the interface note (Resets). Insid
 * In each fabric port stage both resets act on what the stage holds, as Resets in the fabric port
   stages describes. The partition takes ``nrst_n`` and ``mrst_n`` from its stage, as flopped copies of
   the stage's synchronizer outputs, and sees only the AWs, beats and Bs that the stage passes on.
-* ``prst_n`` clears the APB side. The request to mclk is a level, which mclk acts on only at its rising
-  edge. While the mclk view of ``prst_n`` is asserted, mclk lowers its acknowledgment normally but
-  starts no access, so a reset never makes a configuration write. The mclk copies of the configuration
-  keep their values. The pclk side starts a new access only once the acknowledgment of the last one has
-  fallen.
+* ``prst_n`` clears the APB side. The request to mclk is a level, which mclk acts on once, raising its
+  acknowledgment, and not again until the request has fallen. While the mclk view of ``prst_n`` is
+  asserted, mclk lowers its acknowledgment normally but starts no access, so a reset never makes a
+  configuration write. The mclk copies of the configuration keep their values. The pclk side starts a new
+  access only once the acknowledgment of the last one has fallen.
 
 Flush handshake
 ~~~~~~~~~~~~~~~
@@ -610,8 +611,8 @@ at 14.98 ns.
 
 ``prst_n`` (APB request and acknowledgment). The pclk side waits for a left-over acknowledgment by
 itself, so the length only lets the first access after the release take its normal time. The mclk view
-of ``prst_n`` must also stay asserted until a request that rose just before the reset has reached mclk
-(3 x 1.111 + 0.05 = 3.38 ns), which the chain below covers.
+of ``prst_n`` must also stay asserted until the fall of a request that rose just before the reset has
+reached mclk, which is the chain's second step (15.49 ns).
 
 .. list-table::
    :header-rows: 1

@@ -106,7 +106,6 @@ module wou_apb (
 
   // MCLK SIDE
   logic request_m;
-  logic request_last;
   logic act;
 
   wou_sync #(
@@ -118,16 +117,9 @@ module wou_apb (
     .sync_out (request_m)
   );
 
-  // Act on the rising edge only, and never while prst_n holds the pclk side in reset.
-  always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      request_last <= 1'b0;
-    end else begin
-      request_last <= request_m;
-    end
-  end
-
-  assign act = request_m && !request_last && prst_m_n;
+  // Once per request, never in mclk's reset or while the mclk view of prst_n is asserted. A request that
+  // prst_n cuts short has fallen here before that view releases, which prst_n's minimum length ensures.
+  assign act = request_m && !ack_m && mrst_n && prst_m_n;
 
   // ACCESS DECODE
   logic        write_ok;
@@ -190,17 +182,22 @@ module wou_apb (
     end
   end
 
+  // ANSWER
+  // No mrst_n reset here, because an acknowledgment already in the pclk synchronizer is taken with this
+  // data. The data loads while a request waits rather than on act, so that mrst_n asserting late in a
+  // cycle cannot raise the acknowledgment without its data.
   always_ff @(posedge mclk) begin
-    if (!mrst_n) begin
-      ack_m <= 1'b0;
-      read_data_m <= '0;
-      error_m <= 1'b0;
-    end else if (act) begin
+    if (act) begin
       ack_m <= 1'b1;
-      read_data_m <= hold_write ? 32'd0 : read_value;
-      error_m <= hold_write ? !write_ok : !read_ok;
     end else if (!request_m) begin
       ack_m <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge mclk) begin
+    if (request_m && !ack_m) begin
+      read_data_m <= hold_write ? 32'd0 : read_value;
+      error_m <= hold_write ? !write_ok : !read_ok;
     end
   end
 

@@ -367,3 +367,5 @@ Records
   before and after.
 * ``handoff.rst``: the first build of the hand-off views, its check on R7 and on R5c, and the check
   failing on views from elsewhere.
+* ``rtl_apb_reset.rst``: APB accesses answered wrongly when ``mrst_n`` fell during them, and the change
+  to ``wou_apb``.
