@@ -183,7 +183,8 @@ rules and the edges on which the readies rise again.
      - at the controller ports and APB
    * - ``mrst_n`` (20 ns)
      - every accepted AW without a B gets SLVERR in order, its beats are taken and dropped; the readies
-       stay low until the partitions run again
+       stay low until the partitions run again; nclk must run at its period throughout, because the
+       partitions take ``mrst_n`` from their port stages on nclk
      - ``ddr<c>_wvalid`` stays low; writes that no controller has acknowledged are lost, as in the
        controllers, which must share this reset; the configuration returns to reset
    * - ``nrst_n`` (20 ns)

@@ -27,7 +27,9 @@ Clocks and resets
 
 The three clocks are asynchronous to each other. Each has its own active-low reset (``mrst_n``,
 ``nrst_n``, ``prst_n``), which may be asserted at any time and is released without regard to the
-other clocks. At power-up all three are asserted together, with every clock running. In scan shift all
+other clocks. At power-up all three are asserted together, with every clock running. Whenever
+``mrst_n`` is asserted, nclk must run at its period, because the partitions take ``mrst_n`` from their
+fabric port stages on nclk. In scan shift all
 three clocks run at 100 MHz.
 
 Ports
@@ -214,7 +216,8 @@ The unit guarantees the following, for every stream.
   another channel has been acknowledged by that channel's controller.
 * Earlier writes of s on the same channel have all their beats accepted on that port before the
   first beat of (s, n) appears.
-* A write's beats appear contiguously, in address order, with ``wlast`` on the last one.
+* A write's beats appear in address order, with ``wlast`` on the last one. No other write's beat comes
+  between them, though ``ddr<c>_wvalid`` may be low between them.
 
 Where requests meet, the outcome is as follows.
 
@@ -244,9 +247,11 @@ Latency and rate
 ----------------
 
 * When an acknowledgment on one channel completes the set that a parked write waited for, and the
-  target port is ready, has no drain in progress and its drain buffer has room, both beats of the
-  released write's first 64-byte line are on the target port within 8 mclk cycles. Cycle 0 is the cycle
-  in which ``ddr<c'>_ackvalid`` is high, and the second beat is accepted in cycle 8 or earlier.
+  target port is ready, has no drain in progress and its drain buffer has room, the released write's
+  first 64-byte line is on the target port within 8 mclk cycles. That line is the write's first two
+  beats (its only beat if it has one), wherever the write starts in its 256-byte block. Cycle 0 is the
+  cycle in which ``ddr<c'>_ackvalid`` is high, and the line's last beat is accepted in cycle 8 or
+  earlier.
 * Each channel moves one beat per mclk cycle in and out when its writes do not park, so the unit
   carries 8 x 32 B x 900 MHz = 230.4 GB/s. A channel whose writes all park runs at half that rate.
 
@@ -254,12 +259,14 @@ APB registers
 -------------
 
 Every access takes at least four pclk cycles after the setup phase: ``apb_pready`` is low while the
-access is passed to mclk and back. An access that mclk has not answered when ``mrst_n`` is asserted waits
-with ``apb_pready`` low until mclk has left reset, and is carried out then. One that mclk answered before
-the reset completes with that answer, and its ``apb_pready`` can rise while ``mrst_n`` is low, up to
-three pclk cycles after the fall (four in silicon, where the acknowledgment's synchronizer can take an
-edge more). Unmapped offsets read as zero and answer with ``apb_pslverr``; a write to a read-only
-register is ignored and answered with ``apb_pslverr``.
+access is passed to mclk and back. A read returns its register's value at an mclk edge between the setup
+phase and ``apb_pready``. Bits outside the listed fields read as zero and ignore writes. Any offset not
+in the table, including one with ``apb_paddr[1:0]`` not zero, is unmapped. An access that mclk has not
+answered when ``mrst_n`` is asserted waits with ``apb_pready`` low until mclk has left reset, and is
+carried out then. One that mclk answered before the reset completes with that answer, and its
+``apb_pready`` can rise while ``mrst_n`` is low, up to three pclk cycles after the fall (four in silicon,
+where the acknowledgment's synchronizer can take an edge more). Unmapped offsets read as zero and answer
+with ``apb_pslverr``; a write to a read-only register is ignored and answered with ``apb_pslverr``.
 
 .. list-table::
    :header-rows: 1
@@ -299,12 +306,13 @@ register is ignored and answered with ``apb_pslverr``.
      - ``ERR_STRB``
      - RO
      - 0
-     - bits 15:0: strobe faults on all ports, saturating
+     - bits 15:0: writes with a strobe fault on all ports, each counted once however many of its beats
+       are faulty, saturating
    * - 0x018
      - ``ERR_CLEAR``
      - WO
      -
-     - writing 1 to bit 0 clears ``ERR_AW`` and ``ERR_STRB``; reads as zero
+     - writing 1 to bit 0 clears ``ERR_AW`` and ``ERR_STRB``; reads as zero, without ``apb_pslverr``
 
 The mclk copies of ``GATE_CTRL`` and ``GATE_IDLE`` take a written value within 20 mclk cycles of the
 access's end.
@@ -329,21 +337,25 @@ Resets
        reset. A B that is already presented (``bvalid`` high) when the reset reaches the port completes
        unchanged. W beats taken ahead of an AW are kept for that AW. ``ddr<c>_wvalid`` stays low while
        the mclk logic is in reset, and ``awready`` and ``wready`` from the fall of ``mrst_n`` until the
-       edge given below. The configuration returns to its reset values.
+       edge given below. The configuration returns to its reset values, and ``ERR_AW`` and ``ERR_STRB``
+       are cleared with it.
    * - ``nrst_n``
      - 20 ns
      - Resets the AXI side. ``bvalid`` stays low while it is held, and ``awready`` and ``wready``
        until the edge given below. An accepted AW that was not yet offered for admission becomes a null
        write: it advances its stream and is never sent. This includes an AW that the port still held in
        its stage (at most two per port), which is also counted in ``ERR_AW``. One already offered is
-       sent, and beats that will not arrive are sent with zero strobes up to ``wlast``. No B is sent
+       sent, and beats that will not arrive are sent with zero strobes up to ``wlast``. An AW counts as
+       offered once its own write, or a later write of its port, has put a beat on a controller port,
+       and before then either outcome may occur. No B is sent
        for any AW accepted before the reset, and W beats taken before it are dropped, those taken ahead
        of an AW included. The fabric keeps its stream numbering across it.
    * - ``prst_n``
      - 40 ns
-     - Returns the APB side to reset. An access in progress is dropped, and the mclk copies of the
-       configuration keep their values until the next APB write. A reset never makes a configuration
-       write.
+     - Returns the APB side to reset. An access in progress is dropped, and a write that it cuts short
+       may or may not take effect. ``ERR_AW`` and ``ERR_STRB`` keep their counts, and each mclk copy of
+       the configuration keeps its value until an APB write to its own register. A reset never makes a
+       configuration write.
 
 The minimum lengths are derived in the specification (Resets). No port takes a transfer while the logic
 behind it is in reset, and a port opens again only after its partition has. A transfer may come in the
@@ -416,7 +428,7 @@ What the unit needs from its neighbours
 The fabric:
 
 * numbers each stream's writes ``0, 1, 2, ...`` (modulo 256) over all eight ports together;
-* presents write (s, n+1) on any port no earlier than the AW handshake of (s, n);
+* presents write (s, n+1) on any port no earlier than the nclk cycle whose edge takes the AW of (s, n);
 * after ``mrst_n``, sends a stream's second write only after the B of its first one;
 * keeps its numbering across ``nrst_n``.
 

@@ -117,12 +117,12 @@ the top and the wire to the partition has a cycle of its own. The partition does
 stages add 780 nclk flops per channel, 6,240 in all (see Fabric port stages).
 
 The hold-queue depth ``HOLD_DEPTH`` of ``wou_chan`` is the sizing parameter. It is planned at 32
-headers, and 16 to 48 are accepted. Bandwidth does not depend on it, because a parked write needs a
-header only while it waits. It moves the partition's size more than anything else (about 155 flops per
-header), and it is set from the count of the first synthesis, with the gated-flop share and the outline
-computed from the same netlist. A channel has 128 lines and a write takes at most four, so 32 headers of
-256-byte writes just fill the lines. With fewer headers long writes run out of headers first, and with
-more they run out of lines.
+headers, and 16 to 48 are accepted. The delivered unit has ``HOLD_DEPTH`` 16. Bandwidth does not depend
+on it, because a parked write needs a header only while it waits. It moves the partition's size more
+than anything else (about 155 flops per header), and it is set from the count of the first synthesis,
+with the gated-flop share and the outline computed from the same netlist. A channel has 128 lines and a
+write takes at most four, so 32 headers of 256-byte writes just fill the lines. With fewer headers long
+writes run out of headers first, and with more they run out of lines.
 
 Clocks and modes
 ----------------
@@ -764,12 +764,12 @@ its rate. The pipelines in front of the port must keep up with one beat per cycl
   bubble in nine cycles.
 * Admission runs a 4-cycle loop from request to returned credit. Four credits give one grant per cycle,
   twice what 64-byte writes need.
-* A tag comes back into use 3 cycles after its acknowledgment. An acknowledgment in cycle A frees the
-  tag in A+1, and a new first beat with it is on the pin in A+3. With the acknowledgment latency L
-  counted from the cycle of ``wlast`` to the cycle of ``ackvalid``, a tag is reused every L+4 cycles
-  from first beat to first beat. With 64-byte writes a channel starts a write every 2 cycles, so 64 tags
-  cover 128 cycles, and full rate holds for L of at most 124 mclk cycles (137.8 ns). Longer writes need
-  fewer tags per beat.
+* A tag comes back into use 4 cycles after its acknowledgment, because the controller port keeps two
+  free tags ready ahead of use. An acknowledgment in cycle A frees the tag in A+1, and a new first beat
+  with it is on the pin in A+4. With the acknowledgment latency L counted from the cycle of ``wlast`` to
+  the cycle of ``ackvalid``, a tag is reused every L+5 cycles from first beat to first beat. With 64-byte
+  writes a channel starts a write every 2 cycles, so 64 tags cover 128 cycles, and full rate holds for L
+  of at most 123 mclk cycles (136.7 ns). Longer writes need fewer tags per beat.
 
 The workload run of the bench uses a controller model inside that latency and prints
 ``FIGURE throughput_gbps X``, the bytes delivered on the eight controller ports in a steady window
