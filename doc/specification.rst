@@ -117,12 +117,12 @@ the top and the wire to the partition has a cycle of its own. The partition does
 stages add 780 nclk flops per channel, 6,240 in all (see Fabric port stages).
 
 The hold-queue depth ``HOLD_DEPTH`` of ``wou_chan`` is the sizing parameter. It is planned at 32
-headers, and 16 to 48 are accepted. Bandwidth does not depend on it, because a parked write needs a
-header only while it waits. It moves the partition's size more than anything else (about 155 flops per
-header), and it is set from the count of the first synthesis, with the gated-flop share and the outline
-computed from the same netlist. A channel has 128 lines and a write takes at most four, so 32 headers of
-256-byte writes just fill the lines. With fewer headers long writes run out of headers first, and with
-more they run out of lines.
+headers, and 16 to 48 are accepted. The delivered unit has ``HOLD_DEPTH`` 16. Bandwidth does not depend
+on it, because a parked write needs a header only while it waits. It moves the partition's size more
+than anything else (about 155 flops per header), and it is set from the count of the first synthesis,
+with the gated-flop share and the outline computed from the same netlist. A channel has 128 lines and a
+write takes at most four, so 32 headers of 256-byte writes just fill the lines. With fewer headers long
+writes run out of headers first, and with more they run out of lines.
 
 Clocks and modes
 ----------------
@@ -298,11 +298,12 @@ the other domain's reset pin, clocked by the viewing domain:
 
 What each reset does alone at the ports is in the interface note (Resets). Inside, it works as follows.
 
-* ``mrst_n`` clears all ordering state, hold queues, free lists, tags and the mclk configuration. The
-  gate controller opens every regional gate, so that the partitions see the reset on a running clock.
-  The nclk side keeps its record of AWs without a B, answers them with SLVERR in order, and drops their
-  beats up to ``wlast``. The three asynchronous FIFOs of each partition (AW, W and B) are emptied by the
-  flush handshake described below.
+* ``mrst_n`` clears all ordering state, hold queues, free lists, tags and the mclk configuration. It
+  leaves the APB handshake and its answer in mclk alone, so an access that mclk has answered completes,
+  and one that reaches mclk in reset waits for the release. The gate controller opens every regional
+  gate, so that the partitions see the reset on a running clock. The nclk side keeps its record of AWs
+  without a B, answers them with SLVERR in order, and drops their beats up to ``wlast``. The three
+  asynchronous FIFOs of each partition (AW, W and B) are emptied by the flush handshake described below.
 * ``nrst_n`` clears the AXI side. It does not reset the FIFO pointers or their contents, because writes
   that were accepted before it must still finish. The nclk side raises a need for a flush at its first
   edge in reset, which is also the edge after which it writes no more into the FIFOs. When the mclk side
@@ -315,11 +316,11 @@ What each reset does alone at the ports is in the interface note (Resets). Insid
 * In each fabric port stage both resets act on what the stage holds, as Resets in the fabric port
   stages describes. The partition takes ``nrst_n`` and ``mrst_n`` from its stage, as flopped copies of
   the stage's synchronizer outputs, and sees only the AWs, beats and Bs that the stage passes on.
-* ``prst_n`` clears the APB side. The request to mclk is a level, which mclk acts on only at its rising
-  edge. While the mclk view of ``prst_n`` is asserted, mclk lowers its acknowledgment normally but
-  starts no access, so a reset never makes a configuration write. The mclk copies of the configuration
-  keep their values. The pclk side starts a new access only once the acknowledgment of the last one has
-  fallen.
+* ``prst_n`` clears the APB side. The request to mclk is a level, which mclk acts on once, raising its
+  acknowledgment, and not again until the request has fallen. While the mclk view of ``prst_n`` is
+  asserted, mclk lowers its acknowledgment normally but starts no access, so a reset never makes a
+  configuration write. The mclk copies of the configuration keep their values. The pclk side starts a new
+  access only once the acknowledgment of the last one has fallen.
 
 Flush handshake
 ~~~~~~~~~~~~~~~
@@ -610,8 +611,8 @@ at 14.98 ns.
 
 ``prst_n`` (APB request and acknowledgment). The pclk side waits for a left-over acknowledgment by
 itself, so the length only lets the first access after the release take its normal time. The mclk view
-of ``prst_n`` must also stay asserted until a request that rose just before the reset has reached mclk
-(3 x 1.111 + 0.05 = 3.38 ns), which the chain below covers.
+of ``prst_n`` must also stay asserted until the fall of a request that rose just before the reset has
+reached mclk, which is the chain's second step (15.49 ns).
 
 .. list-table::
    :header-rows: 1
@@ -763,12 +764,12 @@ its rate. The pipelines in front of the port must keep up with one beat per cycl
   bubble in nine cycles.
 * Admission runs a 4-cycle loop from request to returned credit. Four credits give one grant per cycle,
   twice what 64-byte writes need.
-* A tag comes back into use 3 cycles after its acknowledgment. An acknowledgment in cycle A frees the
-  tag in A+1, and a new first beat with it is on the pin in A+3. With the acknowledgment latency L
-  counted from the cycle of ``wlast`` to the cycle of ``ackvalid``, a tag is reused every L+4 cycles
-  from first beat to first beat. With 64-byte writes a channel starts a write every 2 cycles, so 64 tags
-  cover 128 cycles, and full rate holds for L of at most 124 mclk cycles (137.8 ns). Longer writes need
-  fewer tags per beat.
+* A tag comes back into use 4 cycles after its acknowledgment, because the controller port keeps two
+  free tags ready ahead of use. An acknowledgment in cycle A frees the tag in A+1, and a new first beat
+  with it is on the pin in A+4. With the acknowledgment latency L counted from the cycle of ``wlast`` to
+  the cycle of ``ackvalid``, a tag is reused every L+5 cycles from first beat to first beat. With 64-byte
+  writes a channel starts a write every 2 cycles, so 64 tags cover 128 cycles, and full rate holds for L
+  of at most 123 mclk cycles (136.7 ns). Longer writes need fewer tags per beat.
 
 The workload run of the bench uses a controller model inside that latency and prints
 ``FIGURE throughput_gbps X``, the bytes delivered on the eight controller ports in a steady window
