@@ -245,6 +245,7 @@ module wou_order (
   end
 
   // LAST GRANT OF EACH CHANNEL
+  logic [CHANNELS-1:0]      advanced;        // granted at its stream's next_seq, not retired behind it
   logic [CHANNELS-1:0]      last_new;        // made a new entry, gnt_barrier holds it
   logic [CHANNELS-1:0]      last_bypass;
   logic [CHANNELS-1:0]      last_chained;
@@ -275,6 +276,8 @@ module wou_order (
   logic [CHANNELS-1:0] match [CHANNELS];   // taken grant of the head's stream
 
   logic [CHANNELS-1:0]      lookup_seq_ok;
+  logic [CHANNELS-1:0][7:0] lookup_next;      // next_seq, less one where forwarded
+  logic [CHANNELS-1:0]      lookup_synced;
   logic [CHANNELS-1:0]      lookup_exists;
   logic [CHANNELS-1:0]      lookup_open;
   logic [CHANNELS-1:0]      lookup_here;
@@ -307,7 +310,7 @@ module wou_order (
       forward_seq = '0;
       raised = '0;
       for (int d = 0; d < CHANNELS; d++) begin
-        match[c][d] = taken[d] && (taken_stream[d] == head_stream[c]);
+        match[c][d] = advanced[d] && (taken_stream[d] == head_stream[c]);
         if (match[c][d]) begin
           forward_seq = forward_seq | taken_seq[d];
           forward_new = forward_new | last_new[d];
@@ -321,6 +324,8 @@ module wou_order (
       end else begin
         lookup_seq_ok[c] = !table_synced || (table_seq == head_seq[c]);
       end
+      lookup_next[c] = (|match[c]) ? forward_seq : table_seq;
+      lookup_synced[c] = (|match[c]) || table_synced;
       lookup_exists[c] = look_exists[c] || forward_new;
       lookup_open[c] = look_open[c] || forward_new;
       lookup_here[c] = forward_new ? (match[c][c] && last_new[c]) : look_here[c];
@@ -361,6 +366,40 @@ module wou_order (
       fact_here[c] <= lookup_here[c] || new_win[c];
       fact_entry[c] <= new_win[c] ? new_entry : lookup_entry[c];
       fact_other[c] <= lookup_other[c];
+    end
+  end
+
+  // BEHIND CHECK
+  // A seq 1 to BEHIND below next_seq is behind its stream. A port holds at most 21 AWs without a B, so a
+  // waiting write of a synchronized stream is at most 167 above next_seq and never falls in that window.
+  // The check takes the lookup's next_seq a cycle later, off the lookup path. next_seq only moves
+  // forward, so a value two cycles old can find a head behind late but never wrongly.
+  localparam int BEHIND = 64;
+
+  logic [CHANNELS-1:0][7:0] seen_next;
+  logic [CHANNELS-1:0]      seen_forward;
+  logic [CHANNELS-1:0]      seen_synced;
+  logic [CHANNELS-1:0]      seen_valid;      // the head looked up stays
+  logic [CHANNELS-1:0]      fact_behind;
+
+  always_ff @(posedge clk) begin
+    seen_next <= lookup_next;
+    seen_synced <= lookup_synced;
+    for (int c = 0; c < CHANNELS; c++) begin
+      seen_forward[c] <= |match[c];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      seen_valid <= '0;
+      fact_behind <= '0;
+    end else begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        seen_valid[c] <= (count[c] != 3'd0) && !grant[c];
+        fact_behind[c] <= seen_valid[c] && !grant[c] && seen_synced[c]
+                          && (8'(seen_next[c] - head_seq[c] - 8'(!seen_forward[c])) < 8'(BEHIND));
+      end
     end
   end
 
@@ -429,7 +468,11 @@ module wou_order (
       park_ok_taken[c] = (hq_credit[c] >= CW'(2)) && |(pair_hot[c] & enough[8:2]) && (line_records[c] < 3'd3);
       park_ok[c] = park_unseen[c] ? park_ok_taken[c] : park_ok_idle[c];
 
-      candidate[c] = fact_valid[c] && fact_seq[c] && !crossed[c];
+      // A null write whose seq is behind its stream is retired at once and leaves next_seq alone. After
+      // a retirement the next head competes only after its own lookup, because the facts carried over
+      // from the granted head assume that next_seq moved.
+      candidate[c] = fact_valid[c] && (fact_seq[c] || (head_null[c] && fact_behind[c])) && !crossed[c]
+                     && !(taken[c] && !advanced[c]);
     end
 
     // At most one grant per stream in a cycle, the lower channel first. A candidate has the stream of
@@ -463,13 +506,14 @@ module wou_order (
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      crossed_next[c] = |(grant & same_head[c] & ~(8'd1 << c));
+      crossed_next[c] = |(grant & fact_seq & same_head[c] & ~(8'd1 << c));
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       gnt_valid <= '0;
+      advanced <= '0;
       park_unseen <= '0;
       crossed <= '0;
       last_new <= '0;
@@ -477,6 +521,7 @@ module wou_order (
       new_pointer <= '0;
     end else begin
       gnt_valid <= grant;
+      advanced <= grant & fact_seq;
       park_unseen <= grant & ~head_null & ~bypass;
       crossed <= crossed_next;
       last_new <= new_win;
@@ -623,7 +668,7 @@ module wou_order (
       for (int s = 0; s < STREAMS; s++) begin
         live[s] <= (live[s] & ~live_clear[s]) | live_set[s];
         for (int c = 0; c < CHANNELS; c++) begin
-          if (taken[c] && (taken_stream[c] == 6'(s))) begin
+          if (advanced[c] && (taken_stream[c] == 6'(s))) begin
             synced[s] <= 1'b1;
           end
         end
@@ -634,7 +679,7 @@ module wou_order (
   always_ff @(posedge clk) begin
     for (int s = 0; s < STREAMS; s++) begin
       for (int c = 0; c < CHANNELS; c++) begin
-        if (taken[c] && (taken_stream[c] == 6'(s))) begin
+        if (advanced[c] && (taken_stream[c] == 6'(s))) begin
           next_seq[s] <= taken_seq[c] + 8'd1;
         end
       end
@@ -694,6 +739,9 @@ module wou_order (
         end
         if (hq_free_in[c]) begin
           assert ((hq_credit[c] != CW'(HOLD_DEPTH)) || taken_park[c]);
+        end
+        if (grant[c] && !fact_seq[c]) begin
+          assert (head_null[c]);
         end
         for (int d = 0; d < c; d++) begin
           if (grant[c] && grant[d]) begin
