@@ -414,7 +414,9 @@ The fabric:
 
 * numbers each stream's writes ``0, 1, 2, ...`` (modulo 256) over all eight ports together;
 * presents write (s, n+1) on any port no earlier than the AW handshake of (s, n);
-* after ``mrst_n``, sends a stream's second write only after the B of its first one;
+* after ``mrst_n``, sends a stream's second write only after the B of its first one. Where ``nrst_n``
+  takes that B away, it waits until the port that took the first write has raised ``awready`` after the
+  reset, and then treats its next write of the stream as the first;
 * keeps its numbering across ``nrst_n``.
 
 The controller:

@@ -123,6 +123,11 @@ A park, new or joined, also needs a hold-queue credit for c (``HOLD_DEPTH`` at r
 After ``mrst_n`` each stream is unsynchronized; its first request is granted whatever its ``seq``, and
 ``next_seq`` is loaded from it. The fabric sends the stream's second write only after that one's B.
 
+A null request whose ``seq`` is 1 to 64 below ``next_seq[s]`` is behind its stream. It is granted at
+once and leaves ``next_seq[s]`` and the stream's state alone. This happens after ``nrst_n`` has taken away
+the B of a stream's first write: a later write can then resynchronize the stream before the null AW
+that a port stage held reaches the top. A normal request behind its stream is never granted.
+
 Lines
 -----
 

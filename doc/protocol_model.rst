@@ -104,7 +104,9 @@ entries, the null and lost marks, the open flops of both pins and the counts of 
 port stages. The partition takes AWs while fewer than ``PEND`` of them wait for a B, takes beats after
 their AW, offers each AW to admission in AW order, and answers in AW order from one output register once
 a write is admitted and has its last beat, with SLVERR for a malformed AW. Admission checks the stream's
-sequence number, and after ``mrst_n`` it loads it from the first request.
+sequence number, and after ``mrst_n`` it loads it from the first request. With one port no write can
+reach admission behind its stream, so the retirement of such a null write (specification,
+Resynchronization) is not modelled.
 
 Each reset falls at its pin, the stage's synchronizer then cuts the pins, and on a later step the
 stage's logic and the partition act on it together. Between those two steps the handshakes between

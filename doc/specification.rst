@@ -667,6 +667,30 @@ the level of the plan the mechanism is as follows.
 * On a release the top reads the first line of the first write straight into the target partition's
   landing buffer when it holds the credit, and the partition drains the rest.
 
+Resynchronization
+~~~~~~~~~~~~~~~~~
+
+After ``mrst_n`` the top knows no stream's ``next_seq``. It grants a stream's first request whatever its
+``seq`` and loads ``next_seq`` from it, and the fabric sends no other write of the stream before that
+write's B (interface note, What the unit needs from its neighbours). ``nrst_n`` can take that B away.
+The fabric then waits until the first write's port has reopened. A write that was offered before the
+reset is admitted before its port reopens, but a null AW that the port's stage held is passed on only
+at the reopening. The fabric's next write can still reach the top first, on another port, and load
+``next_seq`` two above the null write's ``seq``.
+
+A null write whose ``seq`` is 1 to 64 below its stream's ``next_seq`` is therefore retired: it is
+granted at once and leaves ``next_seq`` as it is. The window is safe because a port holds at most 21 AWs
+without a B, so at most 168 of a stream's writes wait for admission and a waiting ``seq`` is at most 167
+above ``next_seq``. The 88 numbers below ``next_seq`` belong only to writes that the stream has passed.
+The fabric rule keeps a null write within 2 of ``next_seq``, and a window of 64 is read from the top two
+bits of the difference. The check takes the lookup's ``next_seq`` one cycle later, so the lookup path
+keeps its depth. Because ``next_seq`` only moves forward, an old value can delay a retirement but never
+make a wrong one.
+
+A real write behind its stream waits, because granting it would break the stream's order. Without the
+wait for the reopening, a write that was offered before the reset could be overtaken in this way and
+would then stop its channel.
+
 Stale zero events
 ~~~~~~~~~~~~~~~~~
 
