@@ -1727,6 +1727,81 @@ module wou_tb;
   endtask
 
   // RUN: NRST
+  // A stream's first write after power-up is held in port 2's stage when nrst_n comes, and its next
+  // write goes on port 5 while port 2 still waits on its controller. The null write that port 2
+  // passes on once it reopens must advance the stream and hold up no later write on either port.
+  task automatic nrst_null_first();
+    localparam int PORT = 2;
+    localparam int OTHER = 5;
+    localparam int STREAM = 5;
+    wou_write first;
+    wou_write w;
+    wou_write later [$];
+    longint start;
+    bit pending;
+    wready_pct[PORT] = 0;
+    for (int s = 10; s <= 26; s++) begin
+      w = make_write(PORT, s, 1);
+      queue_write(w);
+    end
+    first = make_write(PORT, STREAM, 1);
+    first.name = "null-first";
+    queue_write(first);
+    wait_event_nclk(first, "aw", 400);
+    wait_mclk(40);
+
+    // The partition holds at most 16 AWs without a B, so the younger ones are in the stage.
+    if (model.b_queue[PORT].size() < 17 || model.b_queue[PORT][$] != first) begin
+      fail($sformatf("axi%0d has %0d AWs waiting for their B before nrst_n, so %s is not held in its stage", PORT,
+                     model.b_queue[PORT].size(), first.describe()));
+    end
+    for (int i = 16; i < model.b_queue[PORT].size(); i++) begin
+      model.withdraw(model.b_queue[PORT][i]);
+    end
+    pulse_nrst(NRST_MIN_NS);
+
+    w = make_write(OTHER, STREAM, 1);
+    queue_write(w);
+    later.push_back(w);
+    wait_mclk(300);
+    wready_pct[PORT] = 100;
+    for (int s = 27; s <= 34; s++) begin
+      w = make_write(PORT, s, rng.range(1, 4));
+      queue_write(w);
+      later.push_back(w);
+    end
+    wait_event(later[0], "b", 3000);
+    w = make_write(PORT, STREAM, 2);
+    queue_write(w);
+    later.push_back(w);
+
+    // every write after the reset has its B and reaches its controller
+    start = mcycle;
+    do begin
+      @(posedge mclk);
+      pending = 0;
+      foreach (later[i]) begin
+        pending |= !later[i].b_done || !later[i].done;
+      end
+    end while (pending && mcycle - start < 3000);
+    if (pending) begin
+      int stuck;
+      stuck = 0;
+      foreach (later[i]) begin
+        if (!later[i].b_done || !later[i].done) begin
+          if (stuck == 0) begin
+            w = later[i];
+          end
+          stuck++;
+        end
+      end
+      fail($sformatf("%0d of %0d writes after nrst_n met (%0d, %0d) in port %0d's stage are without a B or never reached their controller %0d mclk cycles later, the first %s (B %0d, on its port %0d)",
+                     stuck, later.size(), STREAM, first.seq, PORT, mcycle - start, w.describe(), w.b_done, w.done));
+      return;
+    end
+    wait_settled();
+  endtask
+
   // A held acknowledgment on channel 0 fills channel 1's hold queue with parked writes, so
   // that AWs behind them are accepted but not yet offered when nrst_n falls.
   task automatic test_nrst();
@@ -1734,6 +1809,7 @@ module wou_tb;
     wou_write w;
     power_up();
     counters_known = 0;
+    nrst_null_first();
     gen_stream_low = 0;
     gen_stream_high = 15;
     gen_beats_low = 1;
