@@ -1388,6 +1388,30 @@ module wou_tb;
   endtask
 
   // RUN: WORKLOAD
+  function automatic void window_start_all();
+    window_channel = -1;
+    window_beats = 0;
+    for (int c = 0; c < CH; c++) begin
+      window_valid[c] = 0;
+      window_accepted[c] = 0;
+      window_w_in[c] = 0;
+      window_aw_stall[c] = 0;
+      window_w_stall[c] = 0;
+    end
+    window_start = $realtime;
+    window_open = 1;
+  endfunction
+
+  function automatic real window_end_gbps();
+    window_open = 0;
+    window_end = $realtime;
+    for (int c = 0; c < CH; c++) begin
+      $display("channel %0d: %0d beats out, wvalid in %0d cycles, %0d beats in, AW stalled %0d and W stalled %0d nclk cycles",
+               c, window_accepted[c], window_valid[c], window_w_in[c], window_aw_stall[c], window_w_stall[c]);
+    end
+    return real'(window_beats) * 32.0 / (window_end - window_start);
+  endfunction
+
   task automatic test_workload();
     real gbps;
     bit [31:0] status;
@@ -1408,32 +1432,38 @@ module wou_tb;
     ack_shuffle = 1;
     gen_left = 8 * 1100;
     wait_mclk(400);
-    window_beats = 0;
-    for (int c = 0; c < CH; c++) begin
-      window_valid[c] = 0;
-      window_accepted[c] = 0;
-      window_w_in[c] = 0;
-      window_aw_stall[c] = 0;
-      window_w_stall[c] = 0;
-    end
-    window_start = $realtime;
-    window_open = 1;
+    window_start_all();
     wait_mclk(600);
     apb_read(REG_GATE_STATUS, status);
     if (status[7:0] !== 8'h00) begin
       fail($sformatf("GATE_STATUS reads %h while every channel carries traffic", status));
     end
     wait_mclk(600);
-    window_open = 0;
-    window_end = $realtime;
-    gbps = real'(window_beats) * 32.0 / (window_end - window_start);
-    for (int c = 0; c < CH; c++) begin
-      $display("channel %0d: %0d beats out, wvalid in %0d cycles, %0d beats in, AW stalled %0d and W stalled %0d nclk cycles",
-               c, window_accepted[c], window_valid[c], window_w_in[c], window_aw_stall[c], window_w_stall[c]);
-    end
+    gbps = window_end_gbps();
     $display("FIGURE throughput_gbps %0.2f", gbps);
     if (gbps < 230.0) begin
       fail($sformatf("throughput %0.2f GB/s below the 230 GB/s that one beat per mclk cycle per channel gives", gbps));
+    end
+    gen_left = 0;
+    wait_settled();
+
+    // one-beat writes, eight streams per port, each stream on its own port
+    gen_heavy_pct = 0;
+    gen_beats_low = 1;
+    gen_beats_high = 1;
+    for (int c = 0; c < CH; c++) begin
+      ack_low[c] = 30;
+      ack_high[c] = 30;
+    end
+    gen_left = 8 * 2000;
+    wait_mclk(400);
+    window_start_all();
+    wait_mclk(1200);
+    gbps = window_end_gbps();
+    $display("FIGURE throughput_one_beat_gbps %0.2f", gbps);
+    if (gbps < 230.0) begin
+      fail($sformatf("throughput %0.2f GB/s with one-beat writes below the 230 GB/s that one beat per mclk cycle per channel gives",
+                     gbps));
     end
     gen_left = 0;
     finish_run();
