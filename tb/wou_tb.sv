@@ -1594,7 +1594,113 @@ module wou_tb;
       fail($sformatf("channel %0d with every write parked moved %0.3f beats per cycle, expected about half rate", PARK,
                      rate));
     end
+    wait_settled();
+    park_alternating(2, "two_beat");
+    park_alternating(1, "one_beat");
     finish_run();
+  endtask
+
+  // Streams 32 to 63 alternate between a source channel (the stream modulo 7) and channel 7, every write
+  // from beat 0 of its block. A source write is acknowledged two mclk cycles after the B of its stream's
+  // next write, which therefore parks on channel 7 and is released alone.
+  task automatic park_alternating(int beats, string label);
+    localparam int PARK = 7;
+    localparam int FIRST = 32;
+    localparam int COUNT = 32;
+    localparam int WARM = 400;
+    localparam int WINDOW = 2000;
+    localparam int END_BEATS = 4;
+    wou_write tail [COUNT];
+    wou_write open_writes [COUNT][$];
+    wou_write ack_source [$];
+    wou_write ack_next [$];
+    int ack_wait [$];
+    longint start;
+    longint cycle;
+    longint waiting_cycles;
+    bit done;
+    real rate;
+    for (int k = 0; k < COUNT; k++) begin
+      tail[k] = null;
+    end
+    ack_low[PARK] = 4;
+    ack_high[PARK] = 4;
+    waiting_cycles = 0;
+    start = mcycle;
+    do begin
+      @(posedge mclk);
+      cycle = mcycle - start;
+      if (cycle == WARM) begin
+        window_channel = PARK;
+        window_beats = 0;
+        window_open = 1;
+      end
+      if (cycle == WARM + WINDOW) begin
+        window_open = 0;
+      end
+
+      // next write of each stream once its last AW is taken, ending on channel 7
+      done = ack_source.size() == 0;
+      for (int k = 0; k < COUNT; k++) begin
+        wou_write w;
+        bit to_park;
+        to_park = tail[k] != null && tail[k].chan != PARK;
+        done &= tail[k] != null && !to_park;
+        if ((tail[k] == null || tail[k].aw_done) && (cycle < WARM + WINDOW || to_park)) begin
+          w = make_write(to_park ? PARK : (FIRST + k) % 7, FIRST + k, beats, 0);
+          if (to_park) begin
+            ack_source.push_back(tail[k]);
+            ack_next.push_back(w);
+            ack_wait.push_back(2);
+          end else begin
+            w.hold_ack = 1;
+          end
+          queue_write(w);
+          tail[k] = w;
+          open_writes[k].push_back(w);
+        end
+      end
+
+      // source acknowledgments
+      for (int i = ack_source.size() - 1; i >= 0; i--) begin
+        if (ack_next[i].b_done) begin
+          ack_wait[i]--;
+          if (ack_wait[i] == 0) begin
+            ack_source[i].ack_now = 1;
+            ack_source.delete(i);
+            ack_next.delete(i);
+            ack_wait.delete(i);
+          end
+        end
+      end
+
+      // cycles in which a parked write on channel 7 could be released
+      if (window_open) begin
+        bit waiting;
+        waiting = 0;
+        for (int k = 0; k < COUNT; k++) begin
+          while (open_writes[k].size() > 0 && open_writes[k][0].acked) begin
+            void'(open_writes[k].pop_front());
+          end
+          if (open_writes[k].size() > 0) begin
+            waiting |= open_writes[k][0].chan == PARK && open_writes[k][0].b_done && !open_writes[k][0].appeared;
+          end
+        end
+        waiting_cycles += waiting;
+      end
+    end while (!done);
+    wait_settled();
+
+    // The window can cut a 64-byte line at each of its ends, so half the window's cycles less four beats
+    // is the floor.
+    rate = real'(window_beats) / real'(WINDOW);
+    $display("channel %0d, one write per release, %0d-beat writes: %0d beats in %0d mclk cycles, a releasable write waited in %0.1f%% of them",
+             PARK, beats, window_beats, WINDOW, 100.0 * real'(waiting_cycles) / real'(WINDOW));
+    $display("FIGURE park_rate_%s %0.3f", label, rate);
+    if (window_beats < WINDOW / 2 - END_BEATS) begin
+      fail($sformatf("channel %0d with every write parked and released alone moved %0.3f beats per mclk cycle with %0d-beat writes, below half rate",
+                     PARK, rate, beats));
+    end
   endtask
 
   // RUN: ERRORS
