@@ -1044,6 +1044,9 @@ module wou_tb;
   int           apb_phase = 0;        // 0 idle, 1 setup, 2 access
   int           apb_waits = 0;
   int           apb_resets = 0;
+  int           apb_started = 0;
+  realtime      apb_setup_time = 0.0;   // start of the last setup phase
+  bit           apb_mrst_sweep = 1'b0;  // the test judges answers given while mrst_n is low
 
   always @(posedge pclk) begin
     bit start;
@@ -1075,7 +1078,7 @@ module wou_tb;
           if ($isunknown(apb_pready)) begin
             fail($sformatf("apb_pready unknown in access cycle %0d at %h", apb_waits, apb_requests[0].addr));
           end else if (apb_pready === 1'b1) begin
-            if (!mrst_n && $realtime - mrst_fall_time > pclk_period) begin
+            if (!mrst_n && $realtime - mrst_fall_time > pclk_period && !apb_mrst_sweep) begin
               fail($sformatf("APB access to %h completed while mrst_n held mclk in reset", apb_requests[0].addr));
             end
             if (apb_waits < 4) begin
@@ -1113,6 +1116,8 @@ module wou_tb;
         apb_pwdata <= apb_requests[0].write ? apb_requests[0].wdata : noise.next32();
         apb_phase = 1;
         apb_resets = prst_count;
+        apb_setup_time = $realtime;
+        apb_started++;
       end else begin
         psel_q <= 1'b0;
         apb_penable <= 1'b0;
@@ -2527,7 +2532,98 @@ module wou_tb;
     apb_write(REG_GATE_CTRL, 32'h0000_0000);
     wait_mclk(80);
     expect_status(8'hFF);
+    apb_mrst_sweep_all();
+    check_config();
+    apb_expect(REG_ID, ID_VALUE);
     finish_run(0);
+  endtask
+
+  // mrst_n falls for its minimum time at a point swept from the setup phase of an access to past its
+  // answer. The access may wait until mclk has left reset and answer from the register map then, or
+  // complete with the answer that mclk gave before the reset. Any other answer is wrong, also one given
+  // while mrst_n is low.
+  task automatic apb_mrst_sweep_all();
+    localparam real STEP_NS = 3.0;
+    localparam real LAST_NS = 60.0;
+    localparam bit [31:0] IDLE_BEFORE = 32'h0000_00A5;
+    localparam bit [31:0] IDLE_WRITTEN = 32'h0000_00B7;
+    bit        writes [8] = '{0, 0, 0, 0, 0, 1, 1, 1};
+    bit [11:0] offsets [8] = '{REG_ID, REG_GATE_IDLE, REG_ERR_CLEAR, 12'h01C, 12'h800, REG_ID, REG_GATE_IDLE, 12'h020};
+    bit        errors [8] = '{0, 0, 0, 1, 1, 1, 0, 1};
+    int        counts [3] = '{0, 0, 0};
+    apb_mrst_sweep = 1;
+    for (int i = 0; i < 8; i++) begin
+      for (real offset = 0.0; offset <= LAST_NS; offset += STEP_NS) begin
+        int ticket;
+        bit [31:0] rdata;
+        bit [31:0] allowed [$];
+        bit error;
+        bit aborted;
+        bit right;
+        realtime fall;
+        realtime rise;
+        realtime answer;
+        allowed = '{32'h0};
+        if (!writes[i] && offsets[i] == REG_GATE_IDLE) begin
+          apb_write(REG_GATE_IDLE, IDLE_BEFORE);
+          allowed = '{IDLE_BEFORE, GATE_IDLE_RESET};
+        end else if (!writes[i] && offsets[i] == REG_ID) begin
+          allowed = '{ID_VALUE};
+        end
+        ticket = apb_post(writes[i], offsets[i], IDLE_WRITTEN);
+        wait (apb_started > ticket);
+        fork
+          begin
+            #(offset);
+            fall = $realtime;
+            pulse_mrst(MRST_MIN_NS);
+            rise = $realtime;
+          end
+          begin
+            apb_collect(ticket, rdata, error, aborted);
+            answer = $realtime;
+          end
+        join
+        right = !aborted && error === errors[i];
+        if (!writes[i]) begin
+          bit found;
+          found = 0;
+          foreach (allowed[k]) begin
+            found |= rdata === allowed[k];
+          end
+          right &= found;
+        end
+        counts[answer < fall ? 0 : answer < rise ? 1 : 2]++;
+        if (!right) begin
+          string kind;
+          string low;
+          string expected;
+          kind = writes[i] ? "write to" : "read of";
+          low = answer > fall && answer < rise ? " while mrst_n was low" : "";
+          expected = "";
+          foreach (allowed[k]) begin
+            expected = {expected, k == 0 ? "" : " or ", $sformatf("%h", allowed[k])};
+          end
+          if (writes[i]) begin
+            fail($sformatf("APB %s %h with mrst_n falling %0.1f ns after the setup phase answered %0.1f ns after the fall%s: pslverr %b, expected %b",
+                           kind, offsets[i], offset, answer - fall, low, error, errors[i]));
+          end else begin
+            fail($sformatf("APB %s %h with mrst_n falling %0.1f ns after the setup phase answered %0.1f ns after the fall%s: prdata %h pslverr %b, expected %s pslverr %b",
+                           kind, offsets[i], offset, answer - fall, low, rdata, error, expected, errors[i]));
+          end
+        end
+        wait_mclk(8);
+
+        // a write that waited for mclk is made after the reset, one answered before it is undone
+        if (writes[i] && offsets[i] == REG_GATE_IDLE) begin
+          apb_expect(REG_GATE_IDLE, GATE_IDLE_RESET, IDLE_WRITTEN);
+        end
+      end
+    end
+    apb_mrst_sweep = 0;
+    $display("APB accesses met by mrst_n: %0d answered before the fall, %0d while it was low, %0d after the rise",
+             counts[0], counts[1], counts[2]);
+    apb_write(REG_GATE_IDLE, GATE_IDLE_RESET);
   endtask
 
   // RUN: DIRECTED
@@ -3079,7 +3175,10 @@ module wou_tb;
         test_reset_min();
       end
       "gates": test_gates();
-      "apb": test_apb();
+      "apb": begin
+        cycle_limit = 40000;
+        test_apb();
+      end
       "directed": begin
         cycle_limit = 90000;
         test_directed();
