@@ -1044,6 +1044,9 @@ module wou_tb;
   int           apb_phase = 0;        // 0 idle, 1 setup, 2 access
   int           apb_waits = 0;
   int           apb_resets = 0;
+  int           apb_started = 0;
+  realtime      apb_setup_time = 0.0;   // start of the last setup phase
+  bit           apb_mrst_sweep = 1'b0;  // the test judges answers given while mrst_n is low
 
   always @(posedge pclk) begin
     bit start;
@@ -1075,7 +1078,7 @@ module wou_tb;
           if ($isunknown(apb_pready)) begin
             fail($sformatf("apb_pready unknown in access cycle %0d at %h", apb_waits, apb_requests[0].addr));
           end else if (apb_pready === 1'b1) begin
-            if (!mrst_n && $realtime - mrst_fall_time > pclk_period) begin
+            if (!mrst_n && $realtime - mrst_fall_time > pclk_period && !apb_mrst_sweep) begin
               fail($sformatf("APB access to %h completed while mrst_n held mclk in reset", apb_requests[0].addr));
             end
             if (apb_waits < 4) begin
@@ -1113,6 +1116,8 @@ module wou_tb;
         apb_pwdata <= apb_requests[0].write ? apb_requests[0].wdata : noise.next32();
         apb_phase = 1;
         apb_resets = prst_count;
+        apb_setup_time = $realtime;
+        apb_started++;
       end else begin
         psel_q <= 1'b0;
         apb_penable <= 1'b0;
@@ -1388,6 +1393,30 @@ module wou_tb;
   endtask
 
   // RUN: WORKLOAD
+  function automatic void window_start_all();
+    window_channel = -1;
+    window_beats = 0;
+    for (int c = 0; c < CH; c++) begin
+      window_valid[c] = 0;
+      window_accepted[c] = 0;
+      window_w_in[c] = 0;
+      window_aw_stall[c] = 0;
+      window_w_stall[c] = 0;
+    end
+    window_start = $realtime;
+    window_open = 1;
+  endfunction
+
+  function automatic real window_end_gbps();
+    window_open = 0;
+    window_end = $realtime;
+    for (int c = 0; c < CH; c++) begin
+      $display("channel %0d: %0d beats out, wvalid in %0d cycles, %0d beats in, AW stalled %0d and W stalled %0d nclk cycles",
+               c, window_accepted[c], window_valid[c], window_w_in[c], window_aw_stall[c], window_w_stall[c]);
+    end
+    return real'(window_beats) * 32.0 / (window_end - window_start);
+  endfunction
+
   task automatic test_workload();
     real gbps;
     bit [31:0] status;
@@ -1408,32 +1437,38 @@ module wou_tb;
     ack_shuffle = 1;
     gen_left = 8 * 1100;
     wait_mclk(400);
-    window_beats = 0;
-    for (int c = 0; c < CH; c++) begin
-      window_valid[c] = 0;
-      window_accepted[c] = 0;
-      window_w_in[c] = 0;
-      window_aw_stall[c] = 0;
-      window_w_stall[c] = 0;
-    end
-    window_start = $realtime;
-    window_open = 1;
+    window_start_all();
     wait_mclk(600);
     apb_read(REG_GATE_STATUS, status);
     if (status[7:0] !== 8'h00) begin
       fail($sformatf("GATE_STATUS reads %h while every channel carries traffic", status));
     end
     wait_mclk(600);
-    window_open = 0;
-    window_end = $realtime;
-    gbps = real'(window_beats) * 32.0 / (window_end - window_start);
-    for (int c = 0; c < CH; c++) begin
-      $display("channel %0d: %0d beats out, wvalid in %0d cycles, %0d beats in, AW stalled %0d and W stalled %0d nclk cycles",
-               c, window_accepted[c], window_valid[c], window_w_in[c], window_aw_stall[c], window_w_stall[c]);
-    end
+    gbps = window_end_gbps();
     $display("FIGURE throughput_gbps %0.2f", gbps);
     if (gbps < 230.0) begin
       fail($sformatf("throughput %0.2f GB/s below the 230 GB/s that one beat per mclk cycle per channel gives", gbps));
+    end
+    gen_left = 0;
+    wait_settled();
+
+    // one-beat writes, eight streams per port, each stream on its own port
+    gen_heavy_pct = 0;
+    gen_beats_low = 1;
+    gen_beats_high = 1;
+    for (int c = 0; c < CH; c++) begin
+      ack_low[c] = 30;
+      ack_high[c] = 30;
+    end
+    gen_left = 8 * 2000;
+    wait_mclk(400);
+    window_start_all();
+    wait_mclk(1200);
+    gbps = window_end_gbps();
+    $display("FIGURE throughput_one_beat_gbps %0.2f", gbps);
+    if (gbps < 230.0) begin
+      fail($sformatf("throughput %0.2f GB/s with one-beat writes below the 230 GB/s that one beat per mclk cycle per channel gives",
+                     gbps));
     end
     gen_left = 0;
     finish_run();
@@ -1564,7 +1599,113 @@ module wou_tb;
       fail($sformatf("channel %0d with every write parked moved %0.3f beats per cycle, expected about half rate", PARK,
                      rate));
     end
+    wait_settled();
+    park_alternating(2, "two_beat");
+    park_alternating(1, "one_beat");
     finish_run();
+  endtask
+
+  // Streams 32 to 63 alternate between a source channel (the stream modulo 7) and channel 7, every write
+  // from beat 0 of its block. A source write is acknowledged two mclk cycles after the B of its stream's
+  // next write, which therefore parks on channel 7 and is released alone.
+  task automatic park_alternating(int beats, string label);
+    localparam int PARK = 7;
+    localparam int FIRST = 32;
+    localparam int COUNT = 32;
+    localparam int WARM = 400;
+    localparam int WINDOW = 2000;
+    localparam int END_BEATS = 4;
+    wou_write tail [COUNT];
+    wou_write open_writes [COUNT][$];
+    wou_write ack_source [$];
+    wou_write ack_next [$];
+    int ack_wait [$];
+    longint start;
+    longint cycle;
+    longint waiting_cycles;
+    bit done;
+    real rate;
+    for (int k = 0; k < COUNT; k++) begin
+      tail[k] = null;
+    end
+    ack_low[PARK] = 4;
+    ack_high[PARK] = 4;
+    waiting_cycles = 0;
+    start = mcycle;
+    do begin
+      @(posedge mclk);
+      cycle = mcycle - start;
+      if (cycle == WARM) begin
+        window_channel = PARK;
+        window_beats = 0;
+        window_open = 1;
+      end
+      if (cycle == WARM + WINDOW) begin
+        window_open = 0;
+      end
+
+      // next write of each stream once its last AW is taken, ending on channel 7
+      done = ack_source.size() == 0;
+      for (int k = 0; k < COUNT; k++) begin
+        wou_write w;
+        bit to_park;
+        to_park = tail[k] != null && tail[k].chan != PARK;
+        done &= tail[k] != null && !to_park;
+        if ((tail[k] == null || tail[k].aw_done) && (cycle < WARM + WINDOW || to_park)) begin
+          w = make_write(to_park ? PARK : (FIRST + k) % 7, FIRST + k, beats, 0);
+          if (to_park) begin
+            ack_source.push_back(tail[k]);
+            ack_next.push_back(w);
+            ack_wait.push_back(2);
+          end else begin
+            w.hold_ack = 1;
+          end
+          queue_write(w);
+          tail[k] = w;
+          open_writes[k].push_back(w);
+        end
+      end
+
+      // source acknowledgments
+      for (int i = ack_source.size() - 1; i >= 0; i--) begin
+        if (ack_next[i].b_done) begin
+          ack_wait[i]--;
+          if (ack_wait[i] == 0) begin
+            ack_source[i].ack_now = 1;
+            ack_source.delete(i);
+            ack_next.delete(i);
+            ack_wait.delete(i);
+          end
+        end
+      end
+
+      // cycles in which a parked write on channel 7 could be released
+      if (window_open) begin
+        bit waiting;
+        waiting = 0;
+        for (int k = 0; k < COUNT; k++) begin
+          while (open_writes[k].size() > 0 && open_writes[k][0].acked) begin
+            void'(open_writes[k].pop_front());
+          end
+          if (open_writes[k].size() > 0) begin
+            waiting |= open_writes[k][0].chan == PARK && open_writes[k][0].b_done && !open_writes[k][0].appeared;
+          end
+        end
+        waiting_cycles += waiting;
+      end
+    end while (!done);
+    wait_settled();
+
+    // The window can cut a 64-byte line at each of its ends, so half the window's cycles less four beats
+    // is the floor.
+    rate = real'(window_beats) / real'(WINDOW);
+    $display("channel %0d, one write per release, %0d-beat writes: %0d beats in %0d mclk cycles, a releasable write waited in %0.1f%% of them",
+             PARK, beats, window_beats, WINDOW, 100.0 * real'(waiting_cycles) / real'(WINDOW));
+    $display("FIGURE park_rate_%s %0.3f", label, rate);
+    if (window_beats < WINDOW / 2 - END_BEATS) begin
+      fail($sformatf("channel %0d with every write parked and released alone moved %0.3f beats per mclk cycle with %0d-beat writes, below half rate",
+                     PARK, rate, beats));
+    end
   endtask
 
   // RUN: ERRORS
@@ -1727,6 +1868,81 @@ module wou_tb;
   endtask
 
   // RUN: NRST
+  // A stream's first write after power-up is held in port 2's stage when nrst_n comes, and its next
+  // write goes on port 5 while port 2 still waits on its controller. The null write that port 2
+  // passes on once it reopens must advance the stream and hold up no later write on either port.
+  task automatic nrst_null_first();
+    localparam int PORT = 2;
+    localparam int OTHER = 5;
+    localparam int STREAM = 5;
+    wou_write first;
+    wou_write w;
+    wou_write later [$];
+    longint start;
+    bit pending;
+    wready_pct[PORT] = 0;
+    for (int s = 10; s <= 26; s++) begin
+      w = make_write(PORT, s, 1);
+      queue_write(w);
+    end
+    first = make_write(PORT, STREAM, 1);
+    first.name = "null-first";
+    queue_write(first);
+    wait_event_nclk(first, "aw", 400);
+    wait_mclk(40);
+
+    // The partition holds at most 16 AWs without a B, so the younger ones are in the stage.
+    if (model.b_queue[PORT].size() < 17 || model.b_queue[PORT][$] != first) begin
+      fail($sformatf("axi%0d has %0d AWs waiting for their B before nrst_n, so %s is not held in its stage", PORT,
+                     model.b_queue[PORT].size(), first.describe()));
+    end
+    for (int i = 16; i < model.b_queue[PORT].size(); i++) begin
+      model.withdraw(model.b_queue[PORT][i]);
+    end
+    pulse_nrst(NRST_MIN_NS);
+
+    w = make_write(OTHER, STREAM, 1);
+    queue_write(w);
+    later.push_back(w);
+    wait_mclk(300);
+    wready_pct[PORT] = 100;
+    for (int s = 27; s <= 34; s++) begin
+      w = make_write(PORT, s, rng.range(1, 4));
+      queue_write(w);
+      later.push_back(w);
+    end
+    wait_event(later[0], "b", 3000);
+    w = make_write(PORT, STREAM, 2);
+    queue_write(w);
+    later.push_back(w);
+
+    // every write after the reset has its B and reaches its controller
+    start = mcycle;
+    do begin
+      @(posedge mclk);
+      pending = 0;
+      foreach (later[i]) begin
+        pending |= !later[i].b_done || !later[i].done;
+      end
+    end while (pending && mcycle - start < 3000);
+    if (pending) begin
+      int stuck;
+      stuck = 0;
+      foreach (later[i]) begin
+        if (!later[i].b_done || !later[i].done) begin
+          if (stuck == 0) begin
+            w = later[i];
+          end
+          stuck++;
+        end
+      end
+      fail($sformatf("%0d of %0d writes after nrst_n met (%0d, %0d) in port %0d's stage are without a B or never reached their controller %0d mclk cycles later, the first %s (B %0d, on its port %0d)",
+                     stuck, later.size(), STREAM, first.seq, PORT, mcycle - start, w.describe(), w.b_done, w.done));
+      return;
+    end
+    wait_settled();
+  endtask
+
   // A held acknowledgment on channel 0 fills channel 1's hold queue with parked writes, so
   // that AWs behind them are accepted but not yet offered when nrst_n falls.
   task automatic test_nrst();
@@ -1734,6 +1950,7 @@ module wou_tb;
     wou_write w;
     power_up();
     counters_known = 0;
+    nrst_null_first();
     gen_stream_low = 0;
     gen_stream_high = 15;
     gen_beats_low = 1;
@@ -2315,7 +2532,98 @@ module wou_tb;
     apb_write(REG_GATE_CTRL, 32'h0000_0000);
     wait_mclk(80);
     expect_status(8'hFF);
+    apb_mrst_sweep_all();
+    check_config();
+    apb_expect(REG_ID, ID_VALUE);
     finish_run(0);
+  endtask
+
+  // mrst_n falls for its minimum time at a point swept from the setup phase of an access to past its
+  // answer. The access may wait until mclk has left reset and answer from the register map then, or
+  // complete with the answer that mclk gave before the reset. Any other answer is wrong, also one given
+  // while mrst_n is low.
+  task automatic apb_mrst_sweep_all();
+    localparam real STEP_NS = 3.0;
+    localparam real LAST_NS = 60.0;
+    localparam bit [31:0] IDLE_BEFORE = 32'h0000_00A5;
+    localparam bit [31:0] IDLE_WRITTEN = 32'h0000_00B7;
+    bit        writes [8] = '{0, 0, 0, 0, 0, 1, 1, 1};
+    bit [11:0] offsets [8] = '{REG_ID, REG_GATE_IDLE, REG_ERR_CLEAR, 12'h01C, 12'h800, REG_ID, REG_GATE_IDLE, 12'h020};
+    bit        errors [8] = '{0, 0, 0, 1, 1, 1, 0, 1};
+    int        counts [3] = '{0, 0, 0};
+    apb_mrst_sweep = 1;
+    for (int i = 0; i < 8; i++) begin
+      for (real offset = 0.0; offset <= LAST_NS; offset += STEP_NS) begin
+        int ticket;
+        bit [31:0] rdata;
+        bit [31:0] allowed [$];
+        bit error;
+        bit aborted;
+        bit right;
+        realtime fall;
+        realtime rise;
+        realtime answer;
+        allowed = '{32'h0};
+        if (!writes[i] && offsets[i] == REG_GATE_IDLE) begin
+          apb_write(REG_GATE_IDLE, IDLE_BEFORE);
+          allowed = '{IDLE_BEFORE, GATE_IDLE_RESET};
+        end else if (!writes[i] && offsets[i] == REG_ID) begin
+          allowed = '{ID_VALUE};
+        end
+        ticket = apb_post(writes[i], offsets[i], IDLE_WRITTEN);
+        wait (apb_started > ticket);
+        fork
+          begin
+            #(offset);
+            fall = $realtime;
+            pulse_mrst(MRST_MIN_NS);
+            rise = $realtime;
+          end
+          begin
+            apb_collect(ticket, rdata, error, aborted);
+            answer = $realtime;
+          end
+        join
+        right = !aborted && error === errors[i];
+        if (!writes[i]) begin
+          bit found;
+          found = 0;
+          foreach (allowed[k]) begin
+            found |= rdata === allowed[k];
+          end
+          right &= found;
+        end
+        counts[answer < fall ? 0 : answer < rise ? 1 : 2]++;
+        if (!right) begin
+          string kind;
+          string low;
+          string expected;
+          kind = writes[i] ? "write to" : "read of";
+          low = answer > fall && answer < rise ? " while mrst_n was low" : "";
+          expected = "";
+          foreach (allowed[k]) begin
+            expected = {expected, k == 0 ? "" : " or ", $sformatf("%h", allowed[k])};
+          end
+          if (writes[i]) begin
+            fail($sformatf("APB %s %h with mrst_n falling %0.1f ns after the setup phase answered %0.1f ns after the fall%s: pslverr %b, expected %b",
+                           kind, offsets[i], offset, answer - fall, low, error, errors[i]));
+          end else begin
+            fail($sformatf("APB %s %h with mrst_n falling %0.1f ns after the setup phase answered %0.1f ns after the fall%s: prdata %h pslverr %b, expected %s pslverr %b",
+                           kind, offsets[i], offset, answer - fall, low, rdata, error, expected, errors[i]));
+          end
+        end
+        wait_mclk(8);
+
+        // a write that waited for mclk is made after the reset, one answered before it is undone
+        if (writes[i] && offsets[i] == REG_GATE_IDLE) begin
+          apb_expect(REG_GATE_IDLE, GATE_IDLE_RESET, IDLE_WRITTEN);
+        end
+      end
+    end
+    apb_mrst_sweep = 0;
+    $display("APB accesses met by mrst_n: %0d answered before the fall, %0d while it was low, %0d after the rise",
+             counts[0], counts[1], counts[2]);
+    apb_write(REG_GATE_IDLE, GATE_IDLE_RESET);
   endtask
 
   // RUN: DIRECTED
@@ -2867,7 +3175,10 @@ module wou_tb;
         test_reset_min();
       end
       "gates": test_gates();
-      "apb": test_apb();
+      "apb": begin
+        cycle_limit = 40000;
+        test_apb();
+      end
       "directed": begin
         cycle_limit = 90000;
         test_directed();
