@@ -56,6 +56,9 @@ export CTS_BUF_LIST = BUFx12f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4f_ASAP7_75t_S
 # Hold inside the partition reads a few ps worse in flat timing than alone, and sign-off read 4.6 ps
 # at the fast corner after a repair with a margin of 10
 export HOLD_SLACK_MARGIN = 20
+# Setup is repaired with 15 ps in hand: the sign-off run's extraction read the AXI input paths 9 ps worse
+# than the flow's own after a repair to zero
+export SETUP_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CHAN_FLOW_DIR)/post_cts.tcl
 export SKIP_REPORT_METRICS = 1

@@ -147,7 +147,10 @@ foreach iterm [$scan_enable getITerms] {
   }
   lappend sinks [list $iterm $x $y]
 }
-set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+# Buffers above the first level drive clusters spread over the partition, where a BUFx4f left the
+# first level's inputs at the slew limit after extraction
+set leaf_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set upper_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set level 0
 set made 0
 set tree {}
@@ -156,7 +159,7 @@ while {[llength $sinks] > $fanout} {
   set cluster_index 0
   foreach cluster [chan_split $sinks $fanout] {
     set name "scan_en_tree_${level}_$cluster_index"
-    set inst [odb::dbInst_create $block $buffer_master $name]
+    set inst [odb::dbInst_create $block [expr {$level ? $upper_master : $leaf_master}] $name]
     set net [odb::dbNet_create $block "${name}_net"]
     set x [expr {int([tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 1 }]] / [llength $cluster])}]
     set y [expr {int([tcl::mathop::+ {*}[lmap sink $cluster { lindex $sink 2 }]] / [llength $cluster])}]
