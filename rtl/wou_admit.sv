@@ -82,7 +82,9 @@ module wou_admit #(
   output logic            idle
 );
 
-  localparam int DEPTH = 8;
+  // A one-beat write holds its entry for 9 cycles, from its pop to its beat, so 8 entries cap the rate
+  localparam int DEPTH = 16;
+  localparam int CREDITS = wou_pkg::REQUEST_CREDITS;
 
   // QUEUE OF ADMITTED AWS
   logic [39:5]      entry_addr [DEPTH];
@@ -96,11 +98,11 @@ module wou_admit #(
   logic [DEPTH-1:0] entry_park;
   logic [DEPTH-1:0] entry_requested;
 
-  logic [3:0]       tail;
-  logic [3:0]       request_pointer;
-  logic [3:0]       grant_pointer;
-  logic [3:0]       head;
-  logic [2:0]       credits;
+  logic [4:0]       tail;
+  logic [4:0]       request_pointer;
+  logic [4:0]       grant_pointer;
+  logic [4:0]       head;
+  logic [3:0]       credits;
   logic             request_send;
   logic             aw_bad;
 
@@ -109,19 +111,19 @@ module wou_admit #(
   assign end_row = {1'b0, aw_addr[7:5]} + {1'b0, aw_len[2:0]};
   assign aw_bad = (aw_size != 3'd5) || (aw_burst != 2'b01) || (aw_len[7:3] != '0) || (end_row > 4'd7);
 
-  assign aw_pop = aw_valid && ((tail - head) != 4'(DEPTH));
+  assign aw_pop = aw_valid && ((tail - head) != 5'(DEPTH));
   assign request_send = (request_pointer != tail) && (credits != '0) && !recover_start;
 
   // FILL, REQUEST AND GRANT
   always_ff @(posedge clk) begin
     if (aw_pop) begin
-      entry_addr[tail[2:0]] <= aw_addr;
-      entry_len[tail[2:0]] <= aw_len[2:0];
-      entry_stream[tail[2:0]] <= aw_user[5:0];
-      entry_seq[tail[2:0]] <= aw_user[13:6];
+      entry_addr[tail[3:0]] <= aw_addr;
+      entry_len[tail[3:0]] <= aw_len[2:0];
+      entry_stream[tail[3:0]] <= aw_user[5:0];
+      entry_seq[tail[3:0]] <= aw_user[13:6];
     end
     if (gnt_valid) begin
-      entry_header[grant_pointer[2:0]] <= create_slot;
+      entry_header[grant_pointer[3:0]] <= create_slot;
     end
   end
 
@@ -130,7 +132,7 @@ module wou_admit #(
       tail <= '0;
       request_pointer <= '0;
       grant_pointer <= '0;
-      credits <= 3'd4;
+      credits <= 4'(CREDITS);
       entry_bad <= '0;
       entry_null <= '0;
       entry_no_b <= '0;
@@ -146,20 +148,20 @@ module wou_admit #(
       end
       if (aw_pop) begin
         tail <= tail + 1'b1;
-        entry_bad[tail[2:0]] <= aw_bad;
-        entry_null[tail[2:0]] <= aw_bad || recovering || recover_start;
-        entry_no_b[tail[2:0]] <= recovering || recover_start;
-        entry_requested[tail[2:0]] <= 1'b0;
+        entry_bad[tail[3:0]] <= aw_bad;
+        entry_null[tail[3:0]] <= aw_bad || recovering || recover_start;
+        entry_no_b[tail[3:0]] <= recovering || recover_start;
+        entry_requested[tail[3:0]] <= 1'b0;
       end
       if (request_send) begin
         request_pointer <= request_pointer + 1'b1;
-        entry_requested[request_pointer[2:0]] <= 1'b1;
+        entry_requested[request_pointer[3:0]] <= 1'b1;
       end
       if (gnt_valid) begin
         grant_pointer <= grant_pointer + 1'b1;
-        entry_park[grant_pointer[2:0]] <= gnt_park;
+        entry_park[grant_pointer[3:0]] <= gnt_park;
       end
-      credits <= credits - 3'(request_send) + 3'(gnt_valid);
+      credits <= credits - 4'(request_send) + 4'(gnt_valid);
       ord_req_valid <= request_send;
       ord_err_aw <= aw_pop && aw_bad;
     end
@@ -167,20 +169,20 @@ module wou_admit #(
 
   always_ff @(posedge clk) begin
     if (request_send) begin
-      ord_req_stream <= entry_stream[request_pointer[2:0]];
-      ord_req_seq <= entry_seq[request_pointer[2:0]];
-      ord_req_beats <= entry_len[request_pointer[2:0]];
-      ord_req_null <= entry_null[request_pointer[2:0]];
+      ord_req_stream <= entry_stream[request_pointer[3:0]];
+      ord_req_seq <= entry_seq[request_pointer[3:0]];
+      ord_req_beats <= entry_len[request_pointer[3:0]];
+      ord_req_null <= entry_null[request_pointer[3:0]];
     end
   end
 
   // Grants apply to the oldest request not yet granted
-  assign bypass_add_valid = gnt_valid && !gnt_park && !entry_null[grant_pointer[2:0]];
-  assign bypass_add_stream = entry_stream[grant_pointer[2:0]];
+  assign bypass_add_valid = gnt_valid && !gnt_park && !entry_null[grant_pointer[3:0]];
+  assign bypass_add_stream = entry_stream[grant_pointer[3:0]];
   assign create_valid = gnt_valid && gnt_park;
-  assign create_addr = entry_addr[grant_pointer[2:0]];
-  assign create_len = entry_len[grant_pointer[2:0]];
-  assign create_stream = entry_stream[grant_pointer[2:0]];
+  assign create_addr = entry_addr[grant_pointer[3:0]];
+  assign create_len = entry_len[grant_pointer[3:0]];
+  assign create_stream = entry_stream[grant_pointer[3:0]];
   assign create_barrier = gnt_barrier;
   assign create_first = gnt_first;
 
@@ -211,10 +213,10 @@ module wou_admit #(
   logic            write_done;
 
   assign granted = (head != grant_pointer);
-  assign head_len = entry_len[head[2:0]];
-  assign head_park = entry_park[head[2:0]];
-  assign head_null = entry_null[head[2:0]];
-  assign head_header = entry_header[head[2:0]];
+  assign head_len = entry_len[head[3:0]];
+  assign head_park = entry_park[head[3:0]];
+  assign head_null = entry_null[head[3:0]];
+  assign head_header = entry_header[head[3:0]];
 
   // After an nclk reset the W path is final, and the beats that never arrived are made up with zero strobes
   assign beat_synthetic = !w_valid && w_final;
@@ -223,7 +225,7 @@ module wou_admit #(
   assign fault_now = w_valid && interior && !(&w_strb) && !zeroing;
   assign zero_now = zeroing || fault_now || beat_synthetic;
   assign beat_is_last = (beat == head_len);
-  assign beat_addr = (beat == '0) ? entry_addr[head[2:0]] : next_addr;
+  assign beat_addr = (beat == '0) ? entry_addr[head[3:0]] : next_addr;
   assign beat_strb = zero_now ? '0 : w_strb;
 
   // The lines of a parked write come from the hold queue one cycle after the lookup
@@ -237,7 +239,7 @@ module wou_admit #(
   assign bypass_addr = beat_addr;
   assign bypass_data = beat_synthetic ? '0 : w_data;
   assign bypass_strb = beat_strb;
-  assign bypass_stream = entry_stream[head[2:0]];
+  assign bypass_stream = entry_stream[head[3:0]];
 
   assign park_valid = granted && head_park && beat_available && lines_ready;
   assign park_take = park_valid && park_ready;
@@ -258,8 +260,8 @@ module wou_admit #(
   assign strobe_value = beat_strb;
   assign strobe_zero_start = zero_now && !zeroing;
 
-  assign b_push = write_done && !entry_no_b[head[2:0]];
-  assign b_error = entry_bad[head[2:0]] || faulted || fault_now;
+  assign b_push = write_done && !entry_no_b[head[3:0]];
+  assign b_error = entry_bad[head[3:0]] || faulted || fault_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -295,10 +297,10 @@ module wou_admit #(
   // INVARIANTS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (credits <= 3'd4);
+      assert (credits <= 4'(CREDITS));
       if (gnt_valid) begin
         assert (grant_pointer != request_pointer);
-        assert (!(gnt_park && entry_null[grant_pointer[2:0]]));
+        assert (!(gnt_park && entry_null[grant_pointer[3:0]]));
       end
       if (bypass_take) begin
         assert (bypass_valid);

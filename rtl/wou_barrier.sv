@@ -19,6 +19,11 @@ module wou_barrier (
   output logic [7:0]      look_open,     // its youngest entry can take a write in the next cycle
   output logic [7:0]      look_here,     // and it is on the looking channel
   output logic [7:0][4:0] look_entry,
+  input  logic [7:0][5:0] look_behind_stream,   // the same for the entry behind each head
+  output logic [7:0]      look_behind_exists,
+  output logic [7:0]      look_behind_open,
+  output logic [7:0]      look_behind_here,
+  output logic [7:0][4:0] look_behind_entry,
   output logic            new_ready,
   output logic [4:0]      new_entry,
 
@@ -72,6 +77,7 @@ module wou_barrier (
   logic [ENTRIES-1:0] full;
   logic [ENTRIES-1:0] may_release;   // can release in this cycle
   logic [5:0]         stream  [ENTRIES];
+  logic [5:0]         stream_copy [ENTRIES];   // for the lookups, so the release match keeps its load
   logic [2:0]         channel [ENTRIES];
   logic [4:0]         prev    [ENTRIES];
   logic [7:0]         owe     [ENTRIES];
@@ -332,6 +338,7 @@ module wou_barrier (
     for (int e = 0; e < ENTRIES; e++) begin
       if (create_hit[e]) begin
         stream[e] <= create_stream;
+        stream_copy[e] <= create_stream;
         channel[e] <= create_channel;
         prev[e] <= create_prev;
         owe[e] <= '0;
@@ -403,12 +410,31 @@ module wou_barrier (
       for (int e = 0; e < ENTRIES; e++) begin
         logic hit;
         logic tail;
-        hit = valid[e] && (stream[e] == look_stream[c]);
+        hit = valid[e] && (stream_copy[e] == look_stream[c]);
         tail = hit && !released[e] && !has_next[e] && !may_release[e] && !may_next[e];
         look_exists[c] = look_exists[c] | hit;
         look_open[c] = look_open[c] | tail;
         look_here[c] = look_here[c] | (tail && on_channel[e][c]);
         look_entry[c] = look_entry[c] | (tail ? 5'(e) : 5'd0);
+      end
+    end
+  end
+
+  always_comb begin
+    look_behind_exists = '0;
+    look_behind_open = '0;
+    look_behind_here = '0;
+    look_behind_entry = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        logic hit;
+        logic tail;
+        hit = valid[e] && (stream_copy[e] == look_behind_stream[c]);
+        tail = hit && !released[e] && !has_next[e] && !may_release[e] && !may_next[e];
+        look_behind_exists[c] = look_behind_exists[c] | hit;
+        look_behind_open[c] = look_behind_open[c] | tail;
+        look_behind_here[c] = look_behind_here[c] | (tail && on_channel[e][c]);
+        look_behind_entry[c] = look_behind_entry[c] | (tail ? 5'(e) : 5'd0);
       end
     end
   end
@@ -437,6 +463,9 @@ module wou_barrier (
       for (int e = 0; e < ENTRIES; e++) begin
         if (select[e]) begin
           assert (may_release[e]);
+        end
+        if (valid[e]) begin
+          assert (stream_copy[e] == stream[e]);
         end
       end
     end

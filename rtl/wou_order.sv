@@ -29,6 +29,11 @@ module wou_order (
   input  logic [7:0]      look_open,
   input  logic [7:0]      look_here,
   input  logic [7:0][4:0] look_entry,
+  output logic [7:0][5:0] look_behind_stream,   // the same for the entry behind each head
+  input  logic [7:0]      look_behind_exists,
+  input  logic [7:0]      look_behind_open,
+  input  logic [7:0]      look_behind_here,
+  input  logic [7:0][4:0] look_behind_entry,
   input  logic            new_ready,
   input  logic [4:0]      new_entry,
 
@@ -64,6 +69,7 @@ module wou_order (
   localparam int DEPTH = wou_pkg::REQUEST_CREDITS;
   localparam int HOLD_DEPTH = wou_pkg::HOLD_DEPTH;
   localparam int CW = $clog2(HOLD_DEPTH + 1);
+  localparam int SLOT_BITS = $clog2(DEPTH);
 
   // INPUT REGISTERS
   logic [CHANNELS-1:0]      in_valid;
@@ -102,15 +108,15 @@ module wou_order (
   // REQUEST QUEUES
   // Each queue is a ring with a one-hot read pointer, so a grant only moves the pointer. The granted
   // write is kept for one cycle in the taken registers.
-  logic [5:0]          q_stream [CHANNELS][DEPTH];
-  logic [7:0]          q_seq    [CHANNELS][DEPTH];
-  logic [2:0]          q_beats  [CHANNELS][DEPTH];
-  logic                q_null   [CHANNELS][DEPTH];
-  logic [DEPTH-1:0]    q_read   [CHANNELS];
-  logic [1:0]          q_write  [CHANNELS];
-  logic [2:0]          count    [CHANNELS];
-  logic [CHANNELS-1:0] taken;          // granted in the previous cycle
-  logic [CHANNELS-1:0] grant;
+  logic [5:0]            q_stream [CHANNELS][DEPTH];
+  logic [7:0]            q_seq    [CHANNELS][DEPTH];
+  logic [2:0]            q_beats  [CHANNELS][DEPTH];
+  logic                  q_null   [CHANNELS][DEPTH];
+  logic [DEPTH-1:0]      q_read   [CHANNELS];
+  logic [SLOT_BITS-1:0]  q_write  [CHANNELS];
+  logic [SLOT_BITS:0]    count    [CHANNELS];
+  logic [CHANNELS-1:0]   taken;          // granted in the previous cycle
+  logic [CHANNELS-1:0]   grant;
 
   assign taken = gnt_valid;
 
@@ -120,10 +126,14 @@ module wou_order (
   logic [CHANNELS-1:0][2:0] head_need;   // lines of a park
   logic [CHANNELS-1:0][3:0] need_hot;    // the same, one-hot from 1 line
   logic [CHANNELS-1:0][6:0] pair_hot;    // lines of the head and of the write behind it, one-hot from 2
-  logic [CHANNELS-1:0][5:0] second_stream;
-  logic [CHANNELS-1:0][7:0] second_seq;
-  logic [CHANNELS-1:0][2:0] second_beats;
-  logic [CHANNELS-1:0]      second_null;
+  logic [CHANNELS-1:0][5:0] behind_stream;   // the entry behind the head, from two entries on
+  logic [CHANNELS-1:0][7:0] behind_seq;
+  logic [CHANNELS-1:0][2:0] behind_beats;
+  logic [CHANNELS-1:0]      behind_null;
+  logic [CHANNELS-1:0][5:0] third_stream;
+  logic [CHANNELS-1:0][7:0] third_seq;
+  logic [CHANNELS-1:0][2:0] third_beats;
+  logic [CHANNELS-1:0]      third_null;
   logic [CHANNELS-1:0][2:0] next_need;   // of the head after a grant
   logic [CHANNELS-1:0]      same;      // the entry behind the head is of its stream
   logic [CHANNELS-1:0]      succ;      // and carries the next seq
@@ -134,38 +144,44 @@ module wou_order (
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      second_stream[c] = '0;
-      second_seq[c] = '0;
-      second_beats[c] = '0;
-      second_null[c] = 1'b0;
+      third_stream[c] = '0;
+      third_seq[c] = '0;
+      third_beats[c] = '0;
+      third_null[c] = 1'b0;
       for (int i = 0; i < DEPTH; i++) begin
-        if (q_read[c][(i + DEPTH - 1) % DEPTH]) begin
-          second_stream[c] = second_stream[c] | q_stream[c][i];
-          second_seq[c] = second_seq[c] | q_seq[c][i];
-          second_beats[c] = second_beats[c] | q_beats[c][i];
-          second_null[c] = second_null[c] | q_null[c][i];
+        if (q_read[c][(i + DEPTH - 2) % DEPTH]) begin
+          third_stream[c] = third_stream[c] | q_stream[c][i];
+          third_seq[c] = third_seq[c] | q_seq[c][i];
+          third_beats[c] = third_beats[c] | q_beats[c][i];
+          third_null[c] = third_null[c] | q_null[c][i];
         end
       end
-      same[c] = (second_stream[c] == head_stream[c]);
-      succ[c] = same[c] && (second_seq[c] == head_seq[c] + 8'd1);
-      next_need[c] = lines_of((count[c] >= 3'd2) ? second_beats[c] : in_beats[c]);
+      same[c] = (behind_stream[c] == head_stream[c]);
+      succ[c] = same[c] && (behind_seq[c] == head_seq[c] + 8'd1);
+      next_need[c] = lines_of((count[c] >= 2) ? behind_beats[c] : in_beats[c]);
     end
   end
 
-  // The head has its own registers, because every lookup fans out from them and the grant needs its
-  // null flag and lines early. The stream is held three times, for the grant, the barrier lookup and
-  // the stream tables, so each copy is placed by its own loads. The tables' copy is decoded into two
-  // one-hot halves. The grant only selects between values made ready without it.
+  // The head and the entry behind it have their own registers, because every lookup fans out from
+  // them and the grant needs the head's null flag and lines early. Each stream is held three times,
+  // for the grant, the barrier lookup and the stream tables, so each copy is placed by its own loads.
+  // The tables' copy is decoded into two one-hot halves. The grant only selects between values made
+  // ready without it.
   logic [CHANNELS-1:0][7:0] table_high;
   logic [CHANNELS-1:0][7:0] table_low;
+  logic [CHANNELS-1:0][7:0] behind_high;
+  logic [CHANNELS-1:0][7:0] behind_low;
   logic [CHANNELS-1:0][5:0] stream_next;
+  logic [CHANNELS-1:0][5:0] behind_next;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       if (grant[c]) begin
-        stream_next[c] = (count[c] >= 3'd2) ? second_stream[c] : in_stream[c];
+        stream_next[c] = (count[c] >= 2) ? behind_stream[c] : in_stream[c];
+        behind_next[c] = (count[c] >= 3) ? third_stream[c] : in_stream[c];
       end else begin
-        stream_next[c] = (count[c] == 3'd0) ? in_stream[c] : head_stream[c];
+        stream_next[c] = (count[c] == 0) ? in_stream[c] : head_stream[c];
+        behind_next[c] = (count[c] >= 2) ? behind_stream[c] : in_stream[c];
       end
     end
   end
@@ -173,26 +189,46 @@ module wou_order (
   always_ff @(posedge clk) begin
     head_stream <= stream_next;
     look_stream <= stream_next;
+    behind_stream <= behind_next;
+    look_behind_stream <= behind_next;
     for (int c = 0; c < CHANNELS; c++) begin
       table_high[c] <= 8'd1 << stream_next[c][5:3];
       table_low[c] <= 8'd1 << stream_next[c][2:0];
+      behind_high[c] <= 8'd1 << behind_next[c][5:3];
+      behind_low[c] <= 8'd1 << behind_next[c][2:0];
       if (grant[c]) begin
-        if (count[c] >= 3'd2) begin
-          head_seq[c] <= second_seq[c];
-          head_null[c] <= second_null[c];
-          head_need[c] <= lines_of(second_beats[c]);
-          need_hot[c] <= 4'd1 << second_beats[c][2:1];
+        if (count[c] >= 2) begin
+          head_seq[c] <= behind_seq[c];
+          head_null[c] <= behind_null[c];
+          head_need[c] <= lines_of(behind_beats[c]);
+          need_hot[c] <= 4'd1 << behind_beats[c][2:1];
         end else begin
           head_seq[c] <= in_seq[c];
           head_null[c] <= in_null[c];
           head_need[c] <= lines_of(in_beats[c]);
           need_hot[c] <= 4'd1 << in_beats[c][2:1];
         end
-      end else if (count[c] == 3'd0) begin
-        head_seq[c] <= in_seq[c];
-        head_null[c] <= in_null[c];
-        head_need[c] <= lines_of(in_beats[c]);
-        need_hot[c] <= 4'd1 << in_beats[c][2:1];
+        if (count[c] >= 3) begin
+          behind_seq[c] <= third_seq[c];
+          behind_beats[c] <= third_beats[c];
+          behind_null[c] <= third_null[c];
+        end else begin
+          behind_seq[c] <= in_seq[c];
+          behind_beats[c] <= in_beats[c];
+          behind_null[c] <= in_null[c];
+        end
+      end else begin
+        if (count[c] == 0) begin
+          head_seq[c] <= in_seq[c];
+          head_null[c] <= in_null[c];
+          head_need[c] <= lines_of(in_beats[c]);
+          need_hot[c] <= 4'd1 << in_beats[c][2:1];
+        end
+        if (count[c] < 2) begin
+          behind_seq[c] <= in_seq[c];
+          behind_beats[c] <= in_beats[c];
+          behind_null[c] <= in_null[c];
+        end
       end
       // A park right after a grant of the same channel needs the lines of both heads
       pair_hot[c] <= 7'd1 << (head_need[c] + next_need[c] - 3'd2);
@@ -208,12 +244,12 @@ module wou_order (
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        count[c] <= grant[c] ? (count[c] + 3'(in_valid[c]) - 3'd1) : (count[c] + 3'(in_valid[c]));
+        count[c] <= count[c] + (SLOT_BITS+1)'(in_valid[c]) - (SLOT_BITS+1)'(grant[c]);
         if (grant[c]) begin
           q_read[c] <= {q_read[c][DEPTH-2:0], q_read[c][DEPTH-1]};
         end
         if (in_valid[c]) begin
-          q_write[c] <= q_write[c] + 2'd1;
+          q_write[c] <= q_write[c] + 1'b1;
         end
       end
     end
@@ -329,10 +365,70 @@ module wou_order (
     end
   end
 
+  // BEHIND LOOKUP
+  // The same lookup for the entry behind each head, so that it can follow a grant in the next cycle.
+  // A grant of this cycle on another channel is not seen here, and holds such a head back a cycle.
+  logic [CHANNELS-1:0] match_behind [CHANNELS];
+
+  logic [CHANNELS-1:0]      behind_seq_ok;
+  logic [CHANNELS-1:0]      behind_exists;
+  logic [CHANNELS-1:0]      behind_open;
+  logic [CHANNELS-1:0]      behind_here;
+  logic [CHANNELS-1:0][4:0] behind_entry;
+  logic [CHANNELS-1:0]      behind_other;
+
+  always_comb begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      logic       forward_new;
+      logic [4:0] forward_entry;
+      logic [7:0] forward_seq;
+      logic [7:0] raised;
+      logic [7:0] table_seq;
+      logic       table_synced;
+      logic       table_other;
+
+      table_seq = '0;
+      table_synced = 1'b0;
+      table_other = 1'b0;
+      for (int t = 0; t < STREAMS; t++) begin
+        if (behind_high[c][t / 8] && behind_low[c][t % 8]) begin
+          table_seq = table_seq | next_seq[t];
+          table_synced = table_synced | synced[t];
+          table_other = table_other | other_live[t][c];
+        end
+      end
+
+      forward_new = 1'b0;
+      forward_entry = '0;
+      forward_seq = '0;
+      raised = '0;
+      for (int d = 0; d < CHANNELS; d++) begin
+        match_behind[c][d] = taken[d] && (taken_stream[d] == behind_stream[c]);
+        if (match_behind[c][d]) begin
+          forward_seq = forward_seq | taken_seq[d];
+          forward_new = forward_new | last_new[d];
+          forward_entry = forward_entry | (last_new[d] ? gnt_barrier[d] : 5'd0);
+          raised[d] = last_bypass[d];
+        end
+      end
+
+      if (|match_behind[c]) begin
+        behind_seq_ok[c] = (forward_seq == behind_seq[c] - 8'd1);
+      end else begin
+        behind_seq_ok[c] = !table_synced || (table_seq == behind_seq[c]);
+      end
+      behind_exists[c] = look_behind_exists[c] || forward_new;
+      behind_open[c] = look_behind_open[c] || forward_new;
+      behind_here[c] = forward_new ? (match_behind[c][c] && last_new[c]) : look_behind_here[c];
+      behind_entry[c] = forward_new ? forward_entry : look_behind_entry[c];
+      behind_other[c] = table_other || |(raised & ~(8'd1 << c));
+    end
+  end
+
   // HEAD FACTS
-  // After a grant the next entry competes at once only as the next write of the same stream, with
-  // the facts of the granted head and the entry that the grant made. Any other new head waits one
-  // cycle for its lookup.
+  // After a grant the entry behind competes at once. As the next write of the same stream it takes
+  // the facts of the granted head and the entry that the grant made, otherwise those of its own
+  // lookup. A head that arrives with the grant waits one cycle for its lookup.
   logic [CHANNELS-1:0]      fact_valid;
   logic [CHANNELS-1:0]      fact_seq;
   logic [CHANNELS-1:0]      fact_exists;
@@ -348,19 +444,28 @@ module wou_order (
       fact_valid <= '0;
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        fact_valid[c] <= grant[c] ? ((count[c] >= 3'd2) && same[c]) : (count[c] != 3'd0);
+        fact_valid[c] <= grant[c] ? (count[c] >= 2) : (count[c] != 0);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < CHANNELS; c++) begin
-      fact_seq[c] <= grant[c] ? succ[c] : lookup_seq_ok[c];
-      fact_exists[c] <= lookup_exists[c] || new_win[c];
-      fact_open[c] <= lookup_open[c] || new_win[c];
-      fact_here[c] <= lookup_here[c] || new_win[c];
-      fact_entry[c] <= new_win[c] ? new_entry : lookup_entry[c];
-      fact_other[c] <= lookup_other[c];
+      if (grant[c] && !same[c]) begin
+        fact_seq[c] <= behind_seq_ok[c];
+        fact_exists[c] <= behind_exists[c];
+        fact_open[c] <= behind_open[c];
+        fact_here[c] <= behind_here[c];
+        fact_entry[c] <= behind_entry[c];
+        fact_other[c] <= behind_other[c];
+      end else begin
+        fact_seq[c] <= grant[c] ? succ[c] : lookup_seq_ok[c];
+        fact_exists[c] <= lookup_exists[c] || new_win[c];
+        fact_open[c] <= lookup_open[c] || new_win[c];
+        fact_here[c] <= lookup_here[c] || new_win[c];
+        fact_entry[c] <= new_win[c] ? new_entry : lookup_entry[c];
+        fact_other[c] <= lookup_other[c];
+      end
     end
   end
 
@@ -376,6 +481,7 @@ module wou_order (
   logic [CHANNELS-1:0]      park_ok_taken;   // after a park grant of the previous cycle
   logic [CHANNELS-1:0]      park_unseen;     // copy of taken_park next to the grant logic
   logic [CHANNELS-1:0]      same_head [CHANNELS];
+  logic [CHANNELS-1:0]      same_behind [CHANNELS];   // the entry behind c against the head of d
   localparam int PAIRS = CHANNELS * (CHANNELS - 1) / 2;
   logic [PAIRS-1:0]         same_prev;   // same_head of the previous cycle, pair (c, d < c) at c(c-1)/2+d
   logic [CHANNELS-1:0]      candidate;
@@ -397,14 +503,21 @@ module wou_order (
     for (int c = 0; c < CHANNELS; c++) begin
       for (int d = 0; d < CHANNELS; d++) begin
         same_head[c][d] = (head_stream[c] == head_stream[d]);
+        same_behind[c][d] = (behind_stream[c] == head_stream[d]);
       end
     end
   end
 
+  // The pair is compared on the heads of the next cycle, which a grant takes from behind
   always_ff @(posedge clk) begin
     for (int c = 1; c < CHANNELS; c++) begin
       for (int d = 0; d < c; d++) begin
-        same_prev[c * (c - 1) / 2 + d] <= same_head[c][d];
+        case ({grant[c], grant[d]})
+          2'b00: same_prev[c * (c - 1) / 2 + d] <= same_head[c][d];
+          2'b01: same_prev[c * (c - 1) / 2 + d] <= same_behind[d][c];
+          2'b10: same_prev[c * (c - 1) / 2 + d] <= same_behind[c][d];
+          default: same_prev[c * (c - 1) / 2 + d] <= (behind_stream[c] == behind_stream[d]);
+        endcase
       end
     end
   end
@@ -456,14 +569,15 @@ module wou_order (
   end
 
   // GRANT REGISTERS
-  // A stream granted on another channel waits one cycle, for its lookup to see that grant. Only a head
-  // that stays can be held back by it. A new head after a grant is of the granted stream, which no
-  // other channel was granted in the cycle, so the compare is made on the heads of the grant's cycle.
+  // A stream granted on another channel waits one cycle, for its lookup to see that grant. After a
+  // grant of its own channel the next head is the entry behind, so that entry is compared. A granted
+  // head shares its stream with no other grant, so the first term is zero then.
   logic [CHANNELS-1:0] crossed_next;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      crossed_next[c] = |(grant & same_head[c] & ~(8'd1 << c));
+      crossed_next[c] = |(grant & same_head[c] & ~(8'd1 << c))
+                        || (grant[c] && |(grant & same_behind[c] & ~(8'd1 << c)));
     end
   end
 
@@ -654,7 +768,7 @@ module wou_order (
   // GATE CONTROL
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      busy[c] = (count[c] != 3'd0) || in_valid[c] || gnt_valid[c] || zero_in_valid[c] || hq_free_in[c]
+      busy[c] = (count[c] != 0) || in_valid[c] || gnt_valid[c] || zero_in_valid[c] || hq_free_in[c]
                 || (hq_credit[c] != CW'(HOLD_DEPTH));
     end
   end
@@ -664,7 +778,7 @@ module wou_order (
     if (rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (in_valid[c]) begin
-          assert (count[c] < 3'(DEPTH));
+          assert (count[c] < DEPTH);
         end
         if (taken_park[c]) begin
           assert (hq_credit[c] != '0);
@@ -672,7 +786,7 @@ module wou_order (
         end
         assert (park_unseen[c] == taken_park[c]);
         // The head copies hold an unknown until the first request arrives
-        if (count[c] != 3'd0) begin
+        if (count[c] != 0) begin
           assert (look_stream[c] == head_stream[c]);
           assert (table_high[c] == 8'd1 << head_stream[c][5:3]);
           assert (table_low[c] == 8'd1 << head_stream[c][2:0]);
@@ -687,10 +801,19 @@ module wou_order (
           assert (crossed[c] == |(match[c] & ~(8'd1 << c)));
         end
         for (int i = 0; i < DEPTH; i++) begin
-          if ((count[c] != 3'd0) && q_read[c][i]) begin
+          if ((count[c] != 0) && q_read[c][i]) begin
             assert ((head_stream[c] == q_stream[c][i]) && (head_seq[c] == q_seq[c][i]));
             assert ((head_null[c] == q_null[c][i]) && (head_need[c] == lines_of(q_beats[c][i])));
           end
+          if ((count[c] >= 2) && q_read[c][(i + DEPTH - 1) % DEPTH]) begin
+            assert ((behind_stream[c] == q_stream[c][i]) && (behind_seq[c] == q_seq[c][i]));
+            assert ((behind_null[c] == q_null[c][i]) && (behind_beats[c] == q_beats[c][i]));
+          end
+        end
+        if (count[c] >= 2) begin
+          assert (look_behind_stream[c] == behind_stream[c]);
+          assert (behind_high[c] == 8'd1 << behind_stream[c][5:3]);
+          assert (behind_low[c] == 8'd1 << behind_stream[c][2:0]);
         end
         if (hq_free_in[c]) begin
           assert ((hq_credit[c] != CW'(HOLD_DEPTH)) || taken_park[c]);

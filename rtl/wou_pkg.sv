@@ -6,7 +6,7 @@ package wou_pkg;
   localparam int BARRIERS = 32;
   localparam int LINES = 128;
   localparam int TAGS = 64;
-  localparam int REQUEST_CREDITS = 4;
+  localparam int REQUEST_CREDITS = 8;
   localparam int HOLD_DEPTH = 16;  // sizing parameter, 16 to 48
 
 endpackage

@@ -361,6 +361,11 @@ module wou_top (
   logic [CHANNELS-1:0]        look_open;
   logic [CHANNELS-1:0]        look_here;
   logic [CHANNELS-1:0][4:0]   look_entry;
+  logic [CHANNELS-1:0][5:0]   look_behind_stream;
+  logic [CHANNELS-1:0]        look_behind_exists;
+  logic [CHANNELS-1:0]        look_behind_open;
+  logic [CHANNELS-1:0]        look_behind_here;
+  logic [CHANNELS-1:0][4:0]   look_behind_entry;
   logic [CHANNELS-1:0]        released_valid;
   logic [CHANNELS-1:0][5:0]   released_stream;
   logic [CHANNELS-1:0]        release_read;
@@ -417,6 +422,11 @@ module wou_top (
     .look_open       (look_open),
     .look_here       (look_here),
     .look_entry      (look_entry),
+    .look_behind_stream (look_behind_stream),
+    .look_behind_exists (look_behind_exists),
+    .look_behind_open   (look_behind_open),
+    .look_behind_here   (look_behind_here),
+    .look_behind_entry  (look_behind_entry),
     .new_ready       (new_ready),
     .new_entry       (new_entry),
     .create_valid    (create_valid),
@@ -452,6 +462,11 @@ module wou_top (
     .look_open       (look_open),
     .look_here       (look_here),
     .look_entry      (look_entry),
+    .look_behind_stream (look_behind_stream),
+    .look_behind_exists (look_behind_exists),
+    .look_behind_open   (look_behind_open),
+    .look_behind_here   (look_behind_here),
+    .look_behind_entry  (look_behind_entry),
     .new_ready       (new_ready),
     .new_entry       (new_entry),
     .create_valid    (create_valid),
