@@ -41,11 +41,11 @@ model or a script that covers it.
        the release alone.
      - bench run backpressure, case two releases during a long drain with random ``wready``
    * - 4
-     - The offer and grant loop, registered both ways, takes 4 cycles, so 64-byte writes reach half a
-       beat per cycle, 115.2 GB/s.
+     - The offer and grant loop, registered both ways, takes 7 cycles, while one-beat writes need a grant
+       per channel in every cycle.
      - high
-     - A 4-entry request queue per channel at the top, with credits and up to one grant per channel
-       per cycle.
+     - An 8-entry request queue per channel at the top, whose credits cover the loop, and a lookup of
+       the entry behind each head, with up to one grant per channel per cycle.
      - bench run workload, ``FIGURE throughput_gbps`` against 230
    * - 5
      - An entry on channel B holds two writes of s. After the release, the next write of s on B is

@@ -102,11 +102,13 @@ Besides the AXI and controller ports (``axi_*``, ``ddr_*``, as at the top withou
 Admission
 ---------
 
-The partition holds four request credits. It sends ``ord_req`` when it has a credit, and gets one back
-with every grant. The top keeps a 4-entry request queue per channel and grants only the head of each
-queue, so grants come back in request order. A null request (malformed AW, or one withdrawn by
-``nrst_n``) is granted with ``park`` = 0 and starts nothing; the partition then finishes it without
-sending anything to the controller.
+The partition holds eight request credits. It sends ``ord_req`` when it has a credit, and gets one back
+with every grant. The top keeps an 8-entry request queue per channel and grants only the head of each
+queue, so grants come back in request order. A request's credit returns 7 cycles after it was sent, so
+eight credits allow a grant in every cycle. The top looks up the head and the entry behind it in every
+cycle, so the entry behind can be granted in the cycle after the head. A null request (malformed AW, or
+one withdrawn by ``nrst_n``) is granted with ``park`` = 0 and starts nothing; the partition then
+finishes it without sending anything to the controller.
 
 For a normal request of stream s on channel c the top decides in this order:
 

@@ -652,7 +652,7 @@ Ordering
 The guarantees are in the interface note (Order) and the messages that make them in the contract. At
 the level of the plan the mechanism is as follows.
 
-* Each partition offers every accepted AW once to the top, through a 4-entry request queue per channel
+* Each partition offers every accepted AW once to the top, through an 8-entry request queue per channel
   with credits. The top grants a stream's writes strictly in ``seq`` order, at most one per stream and
   one per channel in a cycle.
 * A write bypasses when its stream has no barrier entry and no other channel is live for it. Otherwise it
@@ -761,8 +761,13 @@ its rate. The pipelines in front of the port must keep up with one beat per cycl
   is read. In the 10.6 ns round trip mclk removes 9.5 beats, so the W FIFO holds at least 10 beats. A
   Gray-pointer FIFO takes a power of two, so it has 16. With 8 the workload measured 204.9 GB/s, one
   bubble in nine cycles.
-* Admission runs a 4-cycle loop from request to returned credit. Four credits give one grant per cycle,
-  twice what 64-byte writes need.
+* Admission runs a 7-cycle loop from request to returned credit: the partition's request register, the
+  top's input register, the request queue and head registers, the head facts, the grant register and
+  the partition's grant register. Eight credits cover it, so a channel can be granted in every cycle.
+* The top looks up the facts of the entry behind each head in the same cycle as the head's own, so a
+  new head of another stream is granted in the cycle after the grant before it.
+* A one-beat write holds its entry in the partition's admission queue for 9 cycles, from its pop to its
+  beat, so that queue has 16 entries.
 * A tag comes back into use 3 cycles after its acknowledgment. An acknowledgment in cycle A frees the
   tag in A+1, and a new first beat with it is on the pin in A+3. With the acknowledgment latency L
   counted from the cycle of ``wlast`` to the cycle of ``ackvalid``, a tag is reused every L+4 cycles
