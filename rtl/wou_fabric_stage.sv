@@ -47,6 +47,7 @@ module wou_fabric_stage (
 );
 
   localparam logic [1:0] SLVERR = 2'b10;
+  localparam int COUNT_BITS = $clog2(wou_pkg::PEND_DEPTH + 2);  // the partition's pending AWs and its B register
 
   // RESET SYNCHRONIZERS
   logic nclk_rst_n;
@@ -142,8 +143,8 @@ module wou_fabric_stage (
   logic [1:0]   b_skid_resp;
 
   // Forwarded AWs without a B, forwarded AWs without their last beat, Bs of null AWs to discard
-  logic [4:0]   pending_count;
-  logic [4:0]   open_bursts;
+  logic [COUNT_BITS-1:0] pending_count;
+  logic [COUNT_BITS-1:0] open_bursts;
   logic [1:0]   discard_count;
 
   // Handshake registers
@@ -411,7 +412,7 @@ module wou_fabric_stage (
   // A B that the partition had presented when mrst_n came waits there while its resets are held, and is
   // taken after them. Its write may be lost, so the Bs of every AW forwarded before the reset become
   // SLVERR, like the Bs held in the stage.
-  logic [4:0] slverr_count;
+  logic [COUNT_BITS-1:0] slverr_count;
 
   assign b_push_id = b_push_lost ? aw_main_fields[63:56] : chan_bid;
   assign b_push_resp = (b_push_lost || !mrst_nclk_n || (slverr_count != '0)) ? SLVERR : chan_bresp;
@@ -470,8 +471,8 @@ module wou_fabric_stage (
   // COUNTS AND READIES
   // ---------------------------------------------------------------------------
 
-  logic [4:0] pending_count_next;
-  logic [4:0] open_bursts_next;
+  logic [COUNT_BITS-1:0] pending_count_next;
+  logic [COUNT_BITS-1:0] open_bursts_next;
   logic [1:0] discard_count_next;
   logic       aw_open_next;
   logic       w_open_next;
@@ -482,8 +483,8 @@ module wou_fabric_stage (
       open_bursts_next = '0;
       discard_count_next = '0;
     end else begin
-      pending_count_next = pending_count + 5'(aw_forward) - 5'(b_take);
-      open_bursts_next = open_bursts + 5'(aw_forward) - 5'(w_forward && chan_wlast);
+      pending_count_next = pending_count + COUNT_BITS'(aw_forward) - COUNT_BITS'(b_take);
+      open_bursts_next = open_bursts + COUNT_BITS'(aw_forward) - COUNT_BITS'(w_forward && chan_wlast);
       discard_count_next = discard_count + 2'(aw_forward && aw_main_null) - 2'(b_discard);
     end
   end
@@ -546,7 +547,7 @@ module wou_fabric_stage (
       assert (!w_skid_valid || w_main_valid);
       assert (!b_skid_valid || b_main_valid);
       assert (open_bursts <= pending_count);
-      assert (5'(discard_count) <= pending_count);
+      assert (COUNT_BITS'(discard_count) <= pending_count);
       if (aw_forward) begin
         assert (!aw_main_lost);
         assert (!aw_main_null || ((aw_main_size == '0) && (aw_main_len == '0)));

@@ -57,10 +57,10 @@ module wou_ingress (
 );
 
   localparam int SETTLE = 4;         // own cycles between a pointer clear and the handshake edge that reports it
-  localparam int AW_DEPTH_LOG2 = 3;
+  localparam int AW_DEPTH_LOG2 = 4;
   localparam int W_DEPTH_LOG2 = 4;
-  localparam int PEND_LOG2 = 4;
-  localparam int PEND_DEPTH = 1 << PEND_LOG2;    // AWs without a B
+  localparam int PEND_DEPTH = wou_pkg::PEND_DEPTH;    // AWs without a B
+  localparam int PEND_LOG2 = $clog2(PEND_DEPTH);
   localparam int OPEN_LIMIT = 32;    // AWs whose wlast has not arrived
 
   typedef enum logic [1:0] {
@@ -409,7 +409,7 @@ module wou_ingress (
   always_ff @(posedge mclk) begin
     if (mclk_rst_n && b_push) begin
       assert (m_state == M_RUN);
-      assert (b_write_used < 5'd16);
+      assert (b_write_used < (PEND_LOG2+1)'(PEND_DEPTH));
     end
   end
 

@@ -38,6 +38,10 @@ Change
 * The partition's admission queue grows from 8 to 16 entries. A one-beat write holds its entry for 9
   cycles, from its pop to its beat, so 8 entries would have held the rate at 8/9.
 
+* The partition's ingress keeps up to 32 AWs without a B (``PEND_DEPTH``, was 16), and its AW FIFO has
+  16 entries (was 8). The B FIFO follows ``PEND_DEPTH`` to 32 entries, and the fabric port stage's
+  counts of forwarded AWs take one more bit.
+
 The logic depth of the grant decision and of the release path is unchanged. The grant now also selects
 the facts of the next cycle, which adds one select after the grant on the way to the fact registers.
 
