@@ -264,7 +264,7 @@ The cases C1 to C5 come from the first, N1 to N11 from the second.
      - The stage changes rules that the bench checks: with ``bready`` low the pin takes more AWs than
        16, and it takes W beats before their AW.
      - low
-     - The interface note restates the counts (21 AWs, 2 beats ahead) and the bench checks them.
+     - The interface note restates the counts (37 AWs, 2 beats ahead) and the bench checks them.
      - pin model invariant (``COUNT_PROBE`` fails at 20); bench runs backpressure and directed
    * - N1
      - The partition gates its handshakes with its own reset, about 600 um from the stage. A reset that
@@ -295,7 +295,7 @@ The cases C1 to C5 come from the first, N1 to N11 from the second.
    * - N5
      - The plan's count of 18 AWs without a B at the pin leaves out the stage's B entries.
      - medium
-     - 21: 16 in the partition, 1 in its B register, 2 Bs and 2 AWs in the stage.
+     - 37: 32 in the partition, 1 in its B register, 2 Bs and 2 AWs in the stage.
      - pin model invariant; bench run backpressure
    * - N6
      - Exactly one B per AW cannot hold under ``nrst_n``, whose fabric master is reset with it.

@@ -165,7 +165,7 @@ Fabric port stages
 
 Each channel's ``axi<c>_`` pins end in a port stage at the top (``u_fabric<c>``): two-entry AW, W and B
 buffers on nclk a few um inside the edge. Each stage adds one nclk cycle in each direction and passes one
-transfer per cycle, so throughput is unchanged. The counts at the pins (21 AWs without a B handshake, 2 W
+transfer per cycle, so throughput is unchanged. The counts at the pins (37 AWs without a B handshake, 2 W
 beats ahead of their AW) are given in the interface note.
 
 Resets at the ports

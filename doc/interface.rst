@@ -195,8 +195,8 @@ Every malformed AW and every strobe fault is counted in an APB register (``ERR_A
 Each port takes AWs and W beats into a buffer of two entries each and returns Bs through a third, in
 its fabric port stage. The following hold at the pins:
 
-* With ``bready`` low, a port takes AWs until 21 of them have had no B handshake, and then keeps
-  ``awready`` low until a B handshake. It takes all 21 when the beats of each write arrive and the
+* With ``bready`` low, a port takes AWs until 37 of them have had no B handshake, and then keeps
+  ``awready`` low until a B handshake. It takes all 37 when the beats of each write arrive and the
   ordering logic admits the writes. ``awready`` may also fall earlier, for example while admission
   waits.
 * ``wready`` does not wait for an AW. A port takes up to two W beats ahead of their AW, and a further
@@ -380,8 +380,8 @@ be taken on the 6th.
 The last column depends on the phase of mclk against nclk at the release. The rules that go with it:
 
 * ``wready`` rises on the edge of the table, and ``awready`` with it, unless a case below holds.
-* ``awready`` stays low while 21 AWs wait for their B.
-* A port's stage keeps AWs only while the partition cannot take them (16 AWs waiting for their B in the
+* ``awready`` stays low while 37 AWs wait for their B.
+* A port's stage keeps AWs only while the partition cannot take them (32 AWs waiting for their B in the
   partition, or its AW FIFO full). An AW taken on the last edge before a reset still goes on to the
   partition on the reset's first edge. Where the stage held two AWs when ``nrst_n`` came, ``awready``
   rises one edge later than the table and ``wready`` two edges later. Where it held two when ``mrst_n``
@@ -389,8 +389,8 @@ The last column depends on the phase of mclk against nclk at the release. The ru
   write's last beat.
 * After ``mrst_n`` alone, where a port had taken two beats ahead of an AW that it had not yet taken,
   ``wready`` rises only after that AW has been taken and passed on.
-* After ``mrst_n`` alone, where a port's partition held 16 AWs that still owed beats, ``wready`` rises
-  on the edge of the table and ``awready`` only after the first of their Bs. Where those 16 had all
+* After ``mrst_n`` alone, where a port's partition held 32 AWs that still owed beats, ``wready`` rises
+  on the edge of the table and ``awready`` only after the first of their Bs. Where those 32 had all
   their beats and wait for Bs that a port with ``bready`` low cannot take, both rise only after a B
   handshake.
 * After ``nrst_n`` alone, the edge holds for a channel that had presented the B of every AW it accepted

@@ -125,7 +125,7 @@ The model checks the following.
   drops only beats of the lost AW at its head.
 * Ownership. Every B from the partition has a forwarded AW, and a dropped B belongs to a null AW.
 * Resets. No pin takes a transfer after the stage has seen a reset before its partition has reopened.
-* Count. At most ``PEND`` + 5 AWs wait for their B at the pin, which stands for 16 + 5 = 21.
+* Count. At most ``PEND`` + 5 AWs wait for their B at the pin, which stands for 32 + 5 = 37.
 * Deadlock. From every state, every accepted AW can still be answered or withdrawn and both pins can
   reopen. This is a rumur liveness property.
 
@@ -401,7 +401,7 @@ deep had not finished after 15 minutes and 12 million states, so we cut it down.
   channels are therefore not covered there. ``ord_full`` may come in any cycle after an entry is made.
 * Neither model has resets, sleep, the bank port's arbitration or sequence numbers that wrap.
 * The pin model has one channel and one stream, 4 writes of 1 or 2 beats, ``PEND`` 2 for the
-  partition's 16 and at most two reset falls. The second run has ``PEND`` 1 and three falls, so that
+  partition's 32 and at most two reset falls. The second run has ``PEND`` 1 and three falls, so that
   both resets can be followed by a third during the reopening. With ``PEND`` 2 and three falls it took
   270 s and 31 million states, too close to the limit to keep. A W beat leads its AW by at most the
   next write.

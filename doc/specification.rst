@@ -210,16 +210,16 @@ about 760 flops per stage.
      - the pin may take AWs, or beats, again after a reset
      - either reset
    * - forwarded without B
-     - AWs passed to the partition whose B it has not returned (0 to 17)
+     - AWs passed to the partition whose B it has not returned (0 to 33)
      - ``nrst_n``
    * - forwarded without ``wlast``
-     - AWs passed to the partition whose last beat has not been passed on (0 to 16)
+     - AWs passed to the partition whose last beat has not been passed on (0 to 32)
      - ``nrst_n``
    * - Bs to discard
      - Bs of null AWs still to come from the partition (0 to 2)
      - ``nrst_n``
    * - Bs to make SLVERR
-     - Bs still to come from the partition for AWs passed on before the mrst_n view asserted (0 to 17)
+     - Bs still to come from the partition for AWs passed on before the mrst_n view asserted (0 to 33)
      - ``nrst_n``, and loaded from forwarded without B while the view is asserted
    * - lost AW done
      - the lost AW at the head of the AW buffer has had its ``wlast``
@@ -237,11 +237,11 @@ In normal operation the stage works as follows.
   buffer.
 
 The counts at the pin follow from the partition and the three buffers. The partition's nclk side
-takes an AW only while fewer than ``PEND_DEPTH`` = 16 AWs are without a B in ``wou_ingress`` (after the
-AW it takes, ``pend_count`` is at most 16), and one more B waits for ``axi_bready`` in its output
+takes an AW only while fewer than ``PEND_DEPTH`` = 32 AWs are without a B in ``wou_ingress`` (after the
+AW it takes, ``pend_count`` is at most 32), and one more B waits for ``axi_bready`` in its output
 register ``b_valid_q``. With ``bready`` held low at the pin, the B buffer fills with 2 Bs, then the
-partition's output register, then its 16 pending AWs, and the AW buffer with 2 more. A pin therefore
-takes at most 16 + 1 + 2 + 2 = 21 AWs that have had no B handshake, and takes exactly 21 when each
+partition's output register, then its 32 pending AWs, and the AW buffer with 2 more. A pin therefore
+takes at most 32 + 1 + 2 + 2 = 37 AWs that have had no B handshake, and takes exactly 37 when each
 write's beats arrive and admission keeps up. The pin model checks the bound, and a probe that claims
 one AW fewer fails (Protocol models).
 
@@ -402,7 +402,7 @@ the first nclk edge on which both of the stage's synchronizers are released and 
 ``axi_wready`` is high. The pin's readies are loaded from their next values, so they rise on that edge.
 There is no fixed count, because the partition's reopening after ``nrst_n`` waits on its recovery,
 which can wait on the controllers. The W pin must not wait for ``axi_awready``. After ``mrst_n`` alone,
-a partition whose 16 pending AWs still owe beats keeps ``axi_awready`` low after its flush, and those
+a partition whose 32 pending AWs all still owe beats keeps ``axi_awready`` low after its flush, and those
 AWs are answered only once their beats have come through the pin, so neither pin would ever open. Its
 ``axi_wready`` rises on the edge that ends the flush. Both readies are cut at once by the partition's
 own synchronizers, and their flops are low when the partition leaves reset, so neither can open a pin
@@ -509,8 +509,8 @@ only where a buffer is full:
   waits for that write's ``wlast`` at the pin and for the partition's Bs.
 * After ``mrst_n`` alone, with two beats in the W buffer that were taken ahead of an AW not yet
   accepted, ``wready`` rises only after that AW has been passed on.
-* After ``mrst_n`` alone, where the partition's 16 pending AWs still owe beats, ``wready`` rises on the
-  first edge and ``awready`` once the partition has answered one of them. Where all 16 have their beats
+* After ``mrst_n`` alone, where the partition's 32 pending AWs still owe beats, ``wready`` rises on the
+  first edge and ``awready`` once the partition has answered one of them. Where all 32 have their beats
   and wait for Bs that the full B buffer cannot take, both rise after a B handshake at the pin.
 
 Minimum reset length
@@ -761,6 +761,8 @@ its rate. The pipelines in front of the port must keep up with one beat per cycl
   is read. In the 10.6 ns round trip mclk removes 9.5 beats, so the W FIFO holds at least 10 beats. A
   Gray-pointer FIFO takes a power of two, so it has 16. With 8 the workload measured 204.9 GB/s, one
   bubble in nine cycles.
+* One-beat writes need one AW per mclk cycle, so the AW FIFO covers the same round trip and also has 16
+  entries. With 8 it held one-beat writes to 0.89 beats per cycle.
 * Admission runs a 7-cycle loop from request to returned credit: the partition's request register, the
   top's input register, the request queue and head registers, the head facts, the grant register and
   the partition's grant register. Eight credits cover it, so a channel can be granted in every cycle.
@@ -768,6 +770,11 @@ its rate. The pipelines in front of the port must keep up with one beat per cycl
   new head of another stream is granted in the cycle after the grant before it.
 * A one-beat write holds its entry in the partition's admission queue for 9 cycles, from its pop to its
   beat, so that queue has 16 entries.
+* The ingress must hold every AW that arrives between its acceptance and its B (Little's law). For
+  one-beat writes that takes 18.7 ns (5.4 ns through the AW FIFO, 8.9 ns in admission and 4.4 ns
+  through the B FIFO), in which 16.8 AWs arrive at 0.9 per ns. More than 16 must therefore be without a
+  B. The IDs of the pending AWs are kept in a ring of a power-of-two depth, so ``PEND_DEPTH`` is 32, and
+  the B FIFO has as many entries. With 16 the unit carried 197.1 GB/s of one-beat writes.
 * A tag comes back into use 3 cycles after its acknowledgment. An acknowledgment in cycle A frees the
   tag in A+1, and a new first beat with it is on the pin in A+3. With the acknowledgment latency L
   counted from the cycle of ``wlast`` to the cycle of ``ackvalid``, a tag is reused every L+4 cycles
