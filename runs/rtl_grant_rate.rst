@@ -22,6 +22,12 @@ register and the partition's grant register. Four credits carry four grants in s
 cycle. A new head of another stream than the channel's last grant also waited one cycle for its lookup,
 which brought eight streams per port down to 0.50.
 
+With one grant per cycle the partition's ingress held the rate next. An AW spends 18.7 ns from its
+acceptance to its B (5.4 ns through the AW FIFO, 8.9 ns in admission, 4.4 ns through the B FIFO), so at
+0.9 AWs per ns about 17 AWs are without a B (Little's law). The ingress took AWs only while fewer than
+16 were, which gave 0.77 AWs per ns. Its AW FIFO of 8 entries, which must cover the pointer round trip
+as the W FIFO does, was the next limit, at 0.89 beats per cycle.
+
 Change
 ------
 
@@ -48,68 +54,124 @@ the facts of the next cycle, which adds one select after the grant on the way to
 Figures
 -------
 
-The rate comes from a separate testbench outside the repository with the input above. The project's
-bench ran every run at seed 1 with the same verdicts and figures before and after.
+The rate comes from a separate testbench with the input above, over a 3,000-cycle window after 1,500
+cycles of warm-up. "Lookup" is the state after the credits, the lookup of the entry behind and the
+16-entry admission queue, "ingress" the state after the 32 pending AWs and the 16-entry AW FIFO.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - before
-     - after
+     - lookup
+     - ingress
    * - one-beat writes, eight streams per port (GB/s)
      - 115.1
      - 197.1
+     - 230.2
    * - beats per mclk cycle per channel, eight streams / one stream
      - 0.500 / 0.572
      - 0.856 / 0.856
+     - 1.000 / 1.000
    * - ``awready`` high while an AW waits
      - 45%
      - 77%
-   * - 64-byte writes (GB/s)
+     - 90%
+   * - 64-byte and 256-byte writes (GB/s)
      - 230.2
      - 230.2
+     - 230.2 / 230.2
    * - bench workload, ``FIGURE throughput_gbps``
+     - 230.42
      - 230.42
      - 230.42
    * - bench ordering, ``FIGURE release_cycles``
      - 8
      - 8
+     - 8
    * - partition synthesis: cells, mclk flops, area (um2)
      - 54,532, 8,807, 8,066.6
      - 56,802, 9,300, 8,372.4
+     - 59,552, 9,323, 8,724.8
    * - top synthesis: cells, registers, area (um2)
      - 73,761, 13,416, 31,962.8
      - 86,625, 14,512, 33,594.3
+     - 86,456, 14,536, 33,589.0
 
-Synthesis estimates the layout's timing at the slow corner. After the change the partition misses nclk
-by 33 ps at the W FIFO input, as before, and meets mclk, with 1.5 ps on its latest internal path, from
-``u_admit.head`` to ``u_ddrport.outstanding``. The top's latest path, from ``u_chan6/ord_zero_valid``
-through the lookup to ``u_order/fact_entry``, misses mclk by 1 ps.
+With the ingress change the window shows 24 AWs without a B in the ingress and 14 to 15 entries of
+the AW FIFO in use, because the fabric offers AWs faster than mclk removes them. The 3,000-cycle window
+gives 230.2 GB/s for the nominal 230.4, one beat per cycle on every channel.
 
-Before the change the partition's estimate missed mclk by 11 ps at the ``ddr_wvalid`` port and its
-latest internal mclk path (from ``u_admit.head``) had 9.4 ps. The top's estimate missed nclk by 3 ps at
-a fabric stage's W input, and its latest mclk path (the release match into ``u_bankctl0``) had 5.8 ps.
-The 16-entry admission queue takes 7.9 ps from the partition's path out of ``u_admit.head``, and the
-top's 1 ps miss lies within the 3% by which layouts part from the estimate. Both margins are thin and
-must be judged on the next layout.
+Cells of the top
+----------------
 
-The gated-flop share on the new synthesis netlists is 90.13% (82,551 mclk flops, 8,151 of them
-ungated), against the 85% of the requirements.
+The top's synthesis keeps each cell's unit in its name, so the growth is counted by unit. Almost all of
+it is in ``wou_order``, where the optimizer also places most of the barrier table's second lookup port.
+Trial syntheses with one part tied off give the shares below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit or part
+     - before
+     - ingress
+   * - ``wou_order``
+     - 21,785
+     - 34,135
+   * - ``wou_barrier``
+     - 8,745
+     - 9,244
+   * - the rest of the top
+     - 43,231
+     - 43,077
+   * - lookup of the entry behind in the stream tables (trial without it)
+     -
+     - 3,889
+   * - second lookup port of the barrier table (trial without it)
+     -
+     - 2,893
+   * - request queues of 8 entries instead of 4 (trial with 4)
+     -
+     - 2,054
+   * - registers of the entry behind, its selects, forwarding and pair compares (remainder)
+     -
+     - about 3,800
+
+The top stays at 86,456 cells, over the size bar of 76,500. The two lookup ports, the deeper queues and
+the entry behind are what give one grant per cycle with interleaved streams, and without the lookup of
+the entry behind the rate falls back to 0.5 beats per cycle. No cheaper structure was found that keeps
+the rate: the stream tables and the barrier table need one lookup per candidate head in the cycle
+before it competes, and the copies of the stream registers keep the grant within the clock.
+
+Timing
+------
+
+Synthesis estimates the layout's timing at the slow corner. The top meets mclk with 2 ps to spare. Its
+latest paths run from ``u_order/head_stream`` and ``u_order/behind_stream`` through the lookups to
+``u_order/fact_seq`` (7.8 and 9.9 ps) and from the barrier's stream registers to
+``u_bankctl7/release_held`` (7.9 ps). Its nclk paths to the fabric ports have 12.5 ps.
+
+The partition misses nclk by 26 ps at the W FIFO input, the path that missed by 33 ps before, and meets
+mclk, with 19.5 ps on its latest internal path (``u_seqtrk.release_pending_count`` to
+``u_seqtrk.count_is_one``) and 22.4 ps from ``u_admit.head`` to ``u_ddrport.open``. Its estimate also
+shows the paths from the reset synchronizers to ``axi_awready``, ``axi_wready`` and ``axi_bvalid`` 32
+to 50 ps over their port budgets. The change does not touch them, and the layout's earlier runs judge
+these ports.
 
 Open
 ----
 
-One-beat writes still miss the requirement, at 197.1 GB/s. With the grants now one per cycle, the
-partition's ingress limits the rate. An AW spends 18.7 ns from its acceptance to its B in the ingress
-(5.4 ns through the AW crossing, 8.9 ns in admission, 4.4 ns through the B crossing). The ingress takes
-AWs only while fewer than 16 wait for a B, and it held 14 to 16 of them, for 0.77 AWs per ns against
-the 0.9 that one beat per mclk cycle needs. Its AW FIFO of 8 entries is the next limit, at 0.89 beats
-per cycle, because it must cover the pointer round trip as the W FIFO does. In a trial outside the
-repository with a 16-entry AW FIFO and 32 pending AWs, the same input reached 1.000 beats per cycle on
-every channel, 230.2 GB/s. Sending the request in the AW's pop cycle, with the 16-entry AW FIFO and 16
-pending AWs, reached only 205.0 GB/s. More pending AWs change the counts that the interface note gives at the pins (21 AWs
-without a B), so that change is left to a decision on the interface.
-
-Not checked here: the layout, the sign-off runs and the equivalence check on the new netlists. The
-cell counts in the specification (Design) still give the counts before the change.
+* The bench checks the pin's count of AWs without a B against 21, which it does not take from the RTL.
+  With the 37 that the pin now takes, 11 of the 12 runs fail on that check alone (apb passes), at both
+  levels. The sign-off runs of lock, design, bench, mutants and coverage pass lock and design and fail
+  bench (6 of 17 items at the top, 5 of 16 at the partition). Coverage and mutants stop on the failing
+  runs, so no survivors or coverage figures exist for this state. A copy of the bench with the count
+  at 37, and with the directed cases that fill a partition given 16 AWs more, passes all twelve runs
+  at seed 1 with the figures above. The bench's count and those cases (``stage_counts``,
+  ``stage_nrst_held``, ``stage_mrst_held``, ``stage_mrst_owed`` and the pin model's ``count_probe``,
+  ``lost_early``, ``no_discard``, ``nrst_drops_aw``, ``null_without_beat`` and ``open_on_awready``)
+  must take the new counts. ``model_stage_second_reset`` still passes but no longer fills the partition.
+* The top's size is over its bar, as above.
+* Not checked here: the layout, the gate-level simulation, the equivalence check on the new netlists and
+  the gated-flop share. The cell counts in the specification (Design) still give the counts before the
+  change.
