@@ -367,5 +367,5 @@ Records
   before and after.
 * ``handoff.rst``: the first build of the hand-off views, its check on R7 and on R5c, and the check
   failing on views from elsewhere.
-* ``rtl_grant_rate.rst``: eight request credits and the lookup of the entry behind each head, for one
-  grant per cycle with one-beat writes, and the ingress limit that remains.
+* ``rtl_grant_rate.rst``: eight request credits, the lookup of the entry behind each head and the
+  ingress's 32 pending AWs, for one beat per cycle with one-beat writes, and the top's cells by unit.
