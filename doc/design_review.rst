@@ -41,11 +41,11 @@ model or a script that covers it.
        the release alone.
      - bench run backpressure, case two releases during a long drain with random ``wready``
    * - 4
-     - The offer and grant loop, registered both ways, takes 4 cycles, so 64-byte writes reach half a
-       beat per cycle, 115.2 GB/s.
+     - The offer and grant loop, registered both ways, takes 7 cycles, while one-beat writes need a grant
+       per channel in every cycle.
      - high
-     - A 4-entry request queue per channel at the top, with credits and up to one grant per channel
-       per cycle.
+     - An 8-entry request queue per channel at the top, whose credits cover the loop, and a lookup of
+       the entry behind each head, with up to one grant per channel per cycle.
      - bench run workload, ``FIGURE throughput_gbps`` against 230
    * - 5
      - An entry on channel B holds two writes of s. After the release, the next write of s on B is
@@ -264,7 +264,7 @@ The cases C1 to C5 come from the first, N1 to N11 from the second.
      - The stage changes rules that the bench checks: with ``bready`` low the pin takes more AWs than
        16, and it takes W beats before their AW.
      - low
-     - The interface note restates the counts (21 AWs, 2 beats ahead) and the bench checks them.
+     - The interface note restates the counts (37 AWs, 2 beats ahead) and the bench checks them.
      - pin model invariant (``COUNT_PROBE`` fails at 20); bench runs backpressure and directed
    * - N1
      - The partition gates its handshakes with its own reset, about 600 um from the stage. A reset that
@@ -295,7 +295,7 @@ The cases C1 to C5 come from the first, N1 to N11 from the second.
    * - N5
      - The plan's count of 18 AWs without a B at the pin leaves out the stage's B entries.
      - medium
-     - 21: 16 in the partition, 1 in its B register, 2 Bs and 2 AWs in the stage.
+     - 37: 32 in the partition, 1 in its B register, 2 Bs and 2 AWs in the stage.
      - pin model invariant; bench run backpressure
    * - N6
      - Exactly one B per AW cannot hold under ``nrst_n``, whose fabric master is reset with it.

@@ -369,3 +369,7 @@ Records
   failing on views from elsewhere.
 * ``rtl_apb_reset.rst``: APB accesses answered wrongly when ``mrst_n`` fell during them, and the change
   to ``wou_apb``.
+* ``rtl_nrst_resync.rst``: a channel blocked for good by a null write that reached the top behind its
+  stream after ``nrst_n``, and its retirement in ``wou_order``.
+* ``rtl_grant_rate.rst``: eight request credits, the lookup of the entry behind each head and the
+  ingress's 32 pending AWs, for one beat per cycle with one-beat writes, and the top's cells by unit.
