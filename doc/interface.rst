@@ -432,7 +432,9 @@ The fabric:
 * after ``mrst_n``, sends a stream's second write only after the B of its first one. Where ``nrst_n``
   takes that B away, it waits until the port that took the first write has raised ``awready`` after the
   reset, and then treats its next write of the stream as the first;
-* keeps its numbering across ``nrst_n``.
+* keeps its numbering across ``nrst_n``;
+* keeps at most 128 writes of one stream without a B handshake, over all ports together, so that the
+  numbers of the writes that wait stay apart from those of the writes that have passed.
 
 The controller:
 

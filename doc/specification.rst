@@ -680,9 +680,11 @@ at the reopening. The fabric's next write can still reach the top first, on anot
 ``next_seq`` two above the null write's ``seq``.
 
 A null write whose ``seq`` is 1 to 64 below its stream's ``next_seq`` is therefore retired: it is
-granted at once and leaves ``next_seq`` as it is. The window is safe because a port holds at most 21 AWs
-without a B, so at most 168 of a stream's writes wait for admission and a waiting ``seq`` is at most 167
-above ``next_seq``. The 88 numbers below ``next_seq`` belong only to writes that the stream has passed.
+granted at once and leaves ``next_seq`` as it is. The window is safe because the fabric keeps at
+most 128 of a stream's writes without a B (interface note, What the unit needs from its neighbours), so
+a waiting ``seq`` is at most 127 above ``next_seq``. The 128 numbers below ``next_seq`` belong only to
+writes that the stream has passed. The ports alone would not bound it, because eight ports hold up to
+296 AWs without a B.
 The fabric rule keeps a null write within 2 of ``next_seq``, and a window of 64 is read from the top two
 bits of the difference. The check takes the lookup's ``next_seq`` one cycle later, so the lookup path
 keeps its depth. Because ``next_seq`` only moves forward, an old value can delay a retirement but never
@@ -1487,7 +1489,7 @@ author. It instantiates ``wou_top`` as ``dut``, and the partition uses the same 
      - malformed AWs and strobe faults on bypassed and parked writes, APB error counters
    * - ``backpressure``
      - random ``wready``, ``bready`` and AXI valid gaps, long drains with releases on the same channel,
-       21 AWs without a B at a pin and W beats ahead of their AW
+       37 AWs without a B at a pin and W beats ahead of their AW
    * - ``mrst``
      - ``mrst_n`` alone in mid-traffic, one B per accepted AW, access in the first cycle after
    * - ``nrst``
