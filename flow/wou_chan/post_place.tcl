@@ -1,6 +1,7 @@
 # PORT BUFFERS
 # Timing-driven placement and later repair replace a port's buffer with logic where that saves delay.
 # Every switching port gets a buffer of its own again where it lost it, and its net is then fixed.
+set core [[ord::get_db_block] getCoreArea]
 foreach bterm [[ord::get_db_block] getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {mclk nclk}} {
@@ -23,6 +24,17 @@ foreach bterm [[ord::get_db_block] getBTerms] {
     $buffer swapMaster [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R]
     $buffer setDoNotTouch 1
   }
+
+  # Timing-driven placement drew some port buffers 60 um in towards their loads, so that the top's
+  # weak driver, not the buffer, drove that wire (37 ps and a 76 ps slew on axi_wvalid). Each port
+  # buffer goes back to its pin, and detailed placement legalizes it there.
+  set pin [$bterm getBBox]
+  set master [$buffer getMaster]
+  set x [expr {([$pin xMin] + [$pin xMax] - [$master getWidth]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax] - [$master getHeight]) / 2}]
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
 }
 
 write_def $::env(RESULTS_DIR)/3_3_place_gp.def
