@@ -16,9 +16,11 @@ module wou_bankctl (
   input  logic       drain_beat,
   input  logic       drain_free,
 
-  // release read decided by the barrier table in this cycle
+  // release read decided by the barrier table in this cycle, and in the next whether its line holds
+  // one beat
   input  logic       release_read,
   input  logic [6:0] release_line,
+  input  logic       release_single,
 
   // macro port of the pair
   output logic       macro_enable,
@@ -60,135 +62,14 @@ module wou_bankctl (
   end
 
   // DRAIN REQUEST QUEUE
+  // Every request is written at the tail and stays until its read is made. The head is offered to the
+  // bank, so a request that finds the queue empty is offered in the cycle after it arrives.
   logic [2:0] count;
   logic [1:0] head;
   logic [1:0] tail;
   logic [6:0] queue_line [DEPTH];
   logic       queue_beat [DEPTH];
   logic       queue_free [DEPTH];
-
-  logic       drain_ready;
-  logic       from_register;           // queue empty: serve the input register directly
-  logic [6:0] next_line;
-  logic       next_beat;
-  logic       next_free;
-
-  assign drain_ready = (count != 3'd0) || request_valid;
-  assign from_register = (count == 3'd0);
-  assign next_line = from_register ? request_line : queue_line[head];
-  assign next_beat = from_register ? request_beat : queue_beat[head];
-  assign next_free = from_register ? request_free : queue_free[head];
-
-  // SLOT OWNER FOR THE NEXT CYCLE
-  // The slot registers are loaded as if no release read came, and the release read, which arrives late
-  // from the barrier table, is only registered. In the next cycle it takes the slot over at the macro
-  // pins. A drain read loaded in the same cycle is not lost, because the release read also kept it in
-  // the queue.
-  logic       slot_park;               // cycle belongs to park beats, unless a release read takes it
-  logic       slot_read;               // cycle reads address
-  logic       slot_release;            // the read is the second beat of a release read
-  logic       slot_free;               // the read frees its line
-  logic [7:0] address;
-  logic       release_slot;            // cycle reads the first beat of a release read
-  logic       release_macro;           // copy of release_slot for the macro pins alone
-  logic [6:0] release_held;            // its line
-  logic       last_drain;
-  logic       park_seen;               // a park beat was at the pins last cycle
-
-  logic       choose_drain;
-  logic       pop_drain;               // pop unless a release read takes the slot
-
-  assign park_seen = park_ack || park_nack;
-  assign choose_drain = drain_ready && (!park_seen || !last_drain);
-  assign pop_drain = choose_drain && !release_slot;
-
-  logic       park_next;
-  logic       read_next;
-  logic       release_next;
-  logic       free_next;
-  logic       last_next;
-  logic [7:0] address_next;
-
-  always_comb begin
-    if (release_slot) begin
-      park_next = 1'b0;
-      read_next = 1'b1;
-      release_next = 1'b1;
-      free_next = 1'b1;
-      last_next = last_drain;
-      address_next = {release_held, 1'b1};
-    end else begin
-      park_next = !choose_drain;
-      read_next = choose_drain;
-      release_next = 1'b0;
-      free_next = choose_drain && next_free;
-      last_next = choose_drain;
-      address_next = {next_line, next_beat};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      slot_park <= 1'b0;
-      slot_read <= 1'b0;
-      slot_release <= 1'b0;
-      slot_free <= 1'b0;
-      release_slot <= 1'b0;
-      release_macro <= 1'b0;
-      last_drain <= 1'b0;
-    end else begin
-      slot_park <= park_next;
-      slot_read <= read_next;
-      slot_release <= release_next;
-      slot_free <= free_next;
-      release_slot <= release_read;
-      release_macro <= release_read;
-      last_drain <= release_read ? last_drain : last_next;
-    end
-  end
-
-  // The line is only used after a release read, so it is loaded every cycle
-  always_ff @(posedge clk) begin
-    address <= address_next;
-    release_held <= release_line;
-  end
-
-  // SLOT IN USE
-  logic       use_park;
-  logic       use_read;
-  logic       use_release;
-  logic       use_free;
-  logic [7:0] use_address;
-
-  assign use_park = slot_park && !release_slot;
-  assign use_read = slot_read || release_slot;
-  assign use_release = slot_release || release_slot;
-  assign use_free = slot_free && !release_slot;
-  assign use_address = release_slot ? {release_held, 1'b0} : address;
-
-  // QUEUE UPDATE
-  // A request always has a free slot at the tail, so it is written there whether or not it is kept.
-  logic       push_kept;               // the request stays in the queue without a release read
-  logic       pop_queue;               // the head leaves the queue without a release read
-  logic [2:0] count_idle;              // count with a release read
-  logic [2:0] count_served;            // count without one
-
-  assign push_kept = request_valid && !(from_register && pop_drain);
-  assign pop_queue = pop_drain && !from_register;
-  assign count_idle = count + 3'(request_valid);
-  assign count_served = count + 3'(push_kept) - 3'(pop_queue);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      count <= '0;
-      head <= '0;
-      tail <= '0;
-    end else begin
-      count <= release_read ? count_idle : count_served;
-      head <= head + 2'(pop_queue && !release_read);
-      tail <= tail + 2'(release_read ? request_valid : push_kept);
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (request_valid) begin
@@ -198,55 +79,171 @@ module wou_bankctl (
     end
   end
 
+  // SLOT OF THIS CYCLE
+  // A release read arrives late from the barrier table and is only registered. In the next cycle it
+  // takes the slot at the macro pins, and its second row, if the line holds two beats, takes the one
+  // after. Any other cycle offers the queue head as a drain read, and a park beat at the pins takes the
+  // cycle instead when the last read or write made was a drain read, or when no read is offered. So
+  // the bank only idles when neither waits, and the two alternate when both do.
+  logic       slot_read;               // a read is offered: the queue head or a second release row
+  logic       slot_drain;              // the offered read is the queue head
+  logic       slot_release;            // the offered read is the second row of a release read
+  logic       slot_free;               // the offered read frees its line
+  logic       park_open;               // a park beat takes the cycle, unless a release read does
+  logic       park_macro;              // copy of park_open for the macro pins alone
+  logic [7:0] address;
+  logic       last_drain;              // the last drain read or park write was a drain read
+  logic       release_slot;            // cycle reads the first row of a release read
+  logic       release_macro;           // copy of release_slot for the macro pins alone
+  logic [6:0] release_held;            // its line
+
+  logic       park_write;
+  logic       drain_read;
+
+  assign park_write = park_valid && park_open && !release_slot;
+  assign drain_read = slot_drain && !release_slot && !park_write;
+
+  // NEXT SLOT
+  // The offers with the head kept and with the head read are both made from registers, so the late
+  // park beat only selects between them.
+  logic       pop;
+  logic       second_next;
+  logic [1:0] after_head;
+  logic       stay_valid;
+  logic [7:0] stay_address;
+  logic       stay_free;
+  logic       after_valid;
+  logic [7:0] after_address;
+  logic       after_free;
+
+  assign pop = drain_read;
+  assign second_next = release_slot && !release_single;
+  assign after_head = head + 2'd1;
+
+  assign stay_valid = (count != 3'd0) || request_valid;
+  assign stay_address = (count != 3'd0) ? {queue_line[head], queue_beat[head]} : {request_line, request_beat};
+  assign stay_free = (count != 3'd0) ? queue_free[head] : request_free;
+
+  assign after_valid = (count > 3'd1) || request_valid;
+  assign after_address = (count > 3'd1) ? {queue_line[after_head], queue_beat[after_head]}
+                                        : {request_line, request_beat};
+  assign after_free = (count > 3'd1) ? queue_free[after_head] : request_free;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count <= '0;
+      head <= '0;
+      tail <= '0;
+      slot_read <= 1'b0;
+      slot_drain <= 1'b0;
+      slot_release <= 1'b0;
+      slot_free <= 1'b0;
+      park_open <= 1'b0;
+      park_macro <= 1'b0;
+      last_drain <= 1'b0;
+      release_slot <= 1'b0;
+      release_macro <= 1'b0;
+    end else begin
+      count <= count + 3'(request_valid) - 3'(pop);
+      head <= pop ? after_head : head;
+      tail <= tail + 2'(request_valid);
+      if (second_next) begin
+        slot_read <= 1'b1;
+        slot_drain <= 1'b0;
+        slot_release <= 1'b1;
+        slot_free <= 1'b1;
+        park_open <= 1'b0;
+        park_macro <= 1'b0;
+      end else if (pop) begin
+        slot_read <= after_valid;
+        slot_drain <= after_valid;
+        slot_release <= 1'b0;
+        slot_free <= after_valid && after_free;
+        park_open <= 1'b1;
+        park_macro <= 1'b1;
+      end else begin
+        slot_read <= stay_valid;
+        slot_drain <= stay_valid;
+        slot_release <= 1'b0;
+        slot_free <= stay_valid && stay_free;
+        park_open <= !stay_valid || (last_drain && !park_write);
+        park_macro <= !stay_valid || (last_drain && !park_write);
+      end
+      last_drain <= pop || (last_drain && !park_write);
+      release_slot <= release_read;
+      release_macro <= release_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (second_next) begin
+      address <= {release_held, 1'b1};
+    end else begin
+      address <= pop ? after_address : stay_address;
+    end
+    release_held <= release_line;
+  end
+
   // MACRO PINS
   // The park address and data come straight from the partition's register. The pins take their own
-  // copy of the release flag, which has no other load, so it can be placed for the wire to the macros.
-  logic park_write;
+  // copies of the release and park flags, which have no other load, so that the late park beat reaches
+  // the macros through two gates and can be placed for the wire to them.
+  logic park_pins;
 
-  assign park_write = use_park && park_valid;
-  assign macro_enable = slot_read || release_macro || (slot_park && park_valid);
-  assign macro_write = slot_park && park_valid && !release_macro;
+  assign park_pins = park_valid && park_macro;
+  assign macro_enable = release_macro || slot_read || park_valid;
+  assign macro_write = park_pins && !release_macro;
   always_comb begin
     if (release_macro) begin
       macro_address = {release_held, 1'b0};
-    end else if (slot_park) begin
+    end else if (park_pins) begin
       macro_address = {park_line, park_beat};
     end else begin
       macro_address = address;
     end
   end
 
-  // ACKNOWLEDGMENT AND READ QUALIFIERS
+  // ACKNOWLEDGMENT, READ QUALIFIERS AND FREED LINE
+  // The freed line is registered, because whether the head was read depends on the late park beat.
+  logic read_made;
+
+  assign read_made = release_slot || slot_release || drain_read;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       park_ack <= 1'b0;
       park_nack <= 1'b0;
       read_valid <= 1'b0;
       read_release <= 1'b0;
+      free_valid <= 1'b0;
     end else begin
       park_ack <= park_write;
-      park_nack <= !use_park && park_valid;
-      read_valid <= use_read;
-      read_release <= use_release;
+      park_nack <= park_valid && !park_write;
+      read_valid <= read_made;
+      read_release <= release_slot || slot_release;
+      free_valid <= (release_slot && release_single) || slot_release || (drain_read && slot_free);
     end
   end
 
-  // FREE AFTER THE LAST READ OF A LINE
-  assign free_valid = use_read && use_free;
-  assign free_line = use_address[7:1];
+  always_ff @(posedge clk) begin
+    free_line <= release_slot ? release_held : address[7:1];
+  end
 
-  assign busy = drain_ready || use_read || park_ack || park_nack || read_valid;
+  assign busy = request_valid || (count != 3'd0) || slot_read || release_slot || park_ack || park_nack
+                || read_valid || free_valid;
 
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (request_valid) begin
-        assert (count < 3'(DEPTH));
-      end
+      assert ((count + 3'(request_valid)) <= 3'(DEPTH));
       if (release_read) begin
-        assert (!release_slot);
+        assert (!release_slot && !slot_release);
+      end
+      if (slot_drain) begin
+        assert ((count != 3'd0) && (address == {queue_line[head], queue_beat[head]}));
       end
       assert (release_macro == release_slot);
+      assert (park_macro == park_open);
     end
   end
 

@@ -34,6 +34,7 @@ module wou_barrier (
   input  logic [7:0]      capture_valid,
   input  logic [7:0][4:0] capture_entry,
   input  logic [7:0][6:0] capture_line,
+  input  logic [7:0]      capture_single,
 
   // releases to the partitions
   output logic [7:0]      rel_valid,
@@ -44,9 +45,10 @@ module wou_barrier (
   output logic [7:0]      release_read,
   output logic [7:0][6:0] release_line,
 
-  // releases of the previous cycle, for the live bits
+  // releases of the previous cycle, for the live bits and the bank controllers
   output logic [7:0]      released_valid,
   output logic [7:0][5:0] released_stream,
+  output logic [7:0]      released_single,   // the released line holds one beat
 
   // arming reads the live set of the entry's stream
   output logic [5:0]      arm_stream,
@@ -77,6 +79,7 @@ module wou_barrier (
   logic [7:0]         owe     [ENTRIES];
   logic [1:0]         age     [ENTRIES];
   logic [6:0]         line    [ENTRIES];
+  logic               single  [ENTRIES];   // the first write has one beat
 
   logic [CHANNELS-1:0] on_channel [ENTRIES];
 
@@ -183,15 +186,18 @@ module wou_barrier (
     rel_barrier <= release_index;
   end
 
-  // The stream of a release is read from the entry in the next cycle, to keep it off the select.
+  // The stream of a release, and whether its line holds one beat, are read from the entry in the next
+  // cycle, to keep them off the select.
   assign released_valid = rel_valid;
 
   always_comb begin
     released_stream = '0;
+    released_single = '0;
     for (int c = 0; c < CHANNELS; c++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (released[e] && on_channel[e][c]) begin
           released_stream[c] = released_stream[c] | stream[e];
+          released_single[c] = released_single[c] | single[e];
         end
       end
     end
@@ -349,6 +355,7 @@ module wou_barrier (
       for (int c = 0; c < CHANNELS; c++) begin
         if (capture_hit[c][e]) begin
           line[e] <= capture_line[c];
+          single[e] <= capture_single[c];
         end
       end
     end

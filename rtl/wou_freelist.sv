@@ -8,6 +8,7 @@ module wou_freelist (
   input  logic [2:0] reserve_lines,    // 1 to 4
   input  logic       reserve_first,    // first write of a new barrier entry
   input  logic [4:0] reserve_barrier,
+  input  logic       reserve_single,   // the write has one beat
 
   // line freed after its last read
   input  logic       free_valid,
@@ -21,6 +22,7 @@ module wou_freelist (
   output logic       capture_valid,
   output logic [4:0] capture_barrier,
   output logic [6:0] capture_line,
+  output logic       capture_single,
 
   // admission view
   output logic [7:0] lines_avail,      // free lines not promised to a grant
@@ -41,6 +43,7 @@ module wou_freelist (
   logic [2:0]       left      [DEPTH]; // lines still to send for a reservation
   logic             first     [DEPTH];
   logic [4:0]       barrier   [DEPTH];
+  logic             single    [DEPTH];
   logic             started;           // head reservation has sent a line
 
   // LOWEST FREE LINE
@@ -111,12 +114,14 @@ module wou_freelist (
       capture_valid <= 1'b0;
       capture_barrier <= '0;
       capture_line <= '0;
+      capture_single <= 1'b0;
     end else begin
       line_valid <= send;
       line <= pick;
       capture_valid <= send && first[head] && !started;
       capture_barrier <= barrier[head];
       capture_line <= pick;
+      capture_single <= single[head];
     end
   end
 
@@ -131,12 +136,14 @@ module wou_freelist (
         left[i] <= '0;
         first[i] <= 1'b0;
         barrier[i] <= '0;
+        single[i] <= 1'b0;
       end
     end else begin
       if (push) begin
         left[tail] <= reserve_lines;
         first[tail] <= reserve_first;
         barrier[tail] <= reserve_barrier;
+        single[tail] <= reserve_single;
         tail <= tail + 2'd1;
       end
       if (send && !last) begin

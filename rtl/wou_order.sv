@@ -55,6 +55,7 @@ module wou_order (
   output logic [7:0][2:0] reserve_lines,
   output logic [7:0]      reserve_first,
   output logic [7:0][4:0] reserve_entry,
+  output logic [7:0]      reserve_single,  // the write has one beat
 
   output logic [7:0]      busy
 );
@@ -118,6 +119,7 @@ module wou_order (
   logic [CHANNELS-1:0][7:0] head_seq;
   logic [CHANNELS-1:0]      head_null;
   logic [CHANNELS-1:0][2:0] head_need;   // lines of a park
+  logic [CHANNELS-1:0]      head_single; // one beat
   logic [CHANNELS-1:0][3:0] need_hot;    // the same, one-hot from 1 line
   logic [CHANNELS-1:0][6:0] pair_hot;    // lines of the head and of the write behind it, one-hot from 2
   logic [CHANNELS-1:0][5:0] second_stream;
@@ -181,17 +183,20 @@ module wou_order (
           head_seq[c] <= second_seq[c];
           head_null[c] <= second_null[c];
           head_need[c] <= lines_of(second_beats[c]);
+          head_single[c] <= (second_beats[c] == 3'd0);
           need_hot[c] <= 4'd1 << second_beats[c][2:1];
         end else begin
           head_seq[c] <= in_seq[c];
           head_null[c] <= in_null[c];
           head_need[c] <= lines_of(in_beats[c]);
+          head_single[c] <= (in_beats[c] == 3'd0);
           need_hot[c] <= 4'd1 << in_beats[c][2:1];
         end
       end else if (count[c] == 3'd0) begin
         head_seq[c] <= in_seq[c];
         head_null[c] <= in_null[c];
         head_need[c] <= lines_of(in_beats[c]);
+        head_single[c] <= (in_beats[c] == 3'd0);
         need_hot[c] <= 4'd1 << in_beats[c][2:1];
       end
       // A park right after a grant of the same channel needs the lines of both heads
@@ -250,6 +255,7 @@ module wou_order (
   logic [CHANNELS-1:0]      last_chained;
   logic [CHANNELS-1:0][4:0] last_prev;
   logic [CHANNELS-1:0][2:0] last_lines;
+  logic [CHANNELS-1:0]      last_single;
   logic [CHANNELS-1:0]      taken_park;
   logic [CHANNELS-1:0]      taken_bypass;
   logic [CHANNELS-1:0][5:0] taken_stream;
@@ -493,6 +499,7 @@ module wou_order (
       last_chained[c] <= chained[c];
       last_prev[c] <= fact_entry[c];
       last_lines[c] <= head_need[c];
+      last_single[c] <= head_single[c];
     end
   end
 
@@ -522,6 +529,7 @@ module wou_order (
       reserve_lines[c] = last_lines[c];
       reserve_first[c] = last_new[c];
       reserve_entry[c] = gnt_barrier[c];
+      reserve_single[c] = last_single[c];
     end
   end
 

@@ -73,8 +73,10 @@ module wou_park #(
   logic [1:0]      send_slot;
   logic            send;
   logic            fill;
+  logic            direct;           // the beat from admission goes out in the cycle it is kept
   logic [SLOTS-1:0] sendable;
   logic [SLOTS-1:0] resendable;
+  logic [SLOTS-1:0] nacked;          // answered with a nack in this cycle
 
   // Answers come back in send order, so the sent slots wait in a small queue
   logic [1:0]      flight_slot [SLOTS];
@@ -83,13 +85,17 @@ module wou_park #(
   logic [1:0]      answered_slot;
   logic            answer;
 
+  // A nacked beat goes again in the cycle its answer arrives, and a beat from admission goes out as
+  // it is kept when no kept beat waits, so that a beat is at the bank in every cycle it can take one.
   assign park_ready = !(&slot_busy);
   assign fill = park_valid && park_ready;
-  assign sendable = slot_busy & ~slot_flight;
-  assign resendable = sendable & slot_resend;
-  assign send = |sendable;
   assign answer = wack || wnack;
   assign answered_slot = flight_slot[flight_head[1:0]];
+  assign nacked = wnack ? (SLOTS'(1) << answered_slot) : '0;
+  assign sendable = (slot_busy & ~slot_flight) | nacked;
+  assign resendable = (slot_busy & ~slot_flight & slot_resend) | nacked;
+  assign direct = fill && (sendable == '0);
+  assign send = (sendable != '0) || fill;
 
   always_comb begin
     fill_slot = '0;
@@ -102,7 +108,7 @@ module wou_park #(
 
   // A nacked beat goes again before fresh ones
   always_comb begin
-    send_slot = '0;
+    send_slot = fill_slot;
     for (int i = SLOTS - 1; i >= 0; i--) begin
       if ((resendable != '0) ? resendable[i] : sendable[i]) begin
         send_slot = 2'(i);
@@ -118,8 +124,8 @@ module wou_park #(
     end
     if (send) begin
       flight_slot[flight_tail[1:0]] <= send_slot;
-      bank_wdata <= slot_data[send_slot];
-      {bank_wline, bank_wbeat} <= slot_row[send_slot];
+      bank_wdata <= direct ? park_data : slot_data[send_slot];
+      {bank_wline, bank_wbeat} <= direct ? park_row : slot_row[send_slot];
     end
   end
 
@@ -137,9 +143,6 @@ module wou_park #(
           slot_busy[i] <= 1'b1;
           slot_resend[i] <= 1'b0;
         end
-        if (send && (send_slot == 2'(i))) begin
-          slot_flight[i] <= 1'b1;
-        end
         if (answer && (answered_slot == 2'(i))) begin
           slot_flight[i] <= 1'b0;
           if (wack) begin
@@ -147,6 +150,9 @@ module wou_park #(
           end else begin
             slot_resend[i] <= 1'b1;
           end
+        end
+        if (send && (send_slot == 2'(i))) begin
+          slot_flight[i] <= 1'b1;
         end
       end
       if (send) begin
@@ -258,13 +264,9 @@ module wou_park #(
   logic [1:0]   land_valid;
   logic         land_next;        // beat of the release read that arrives next
   logic [1:0]   land_retired;
-  logic         land_drop;
   logic         drain_land;
   logic         drain_land_taken;
-  logic         drain_land_dropped;
   logic         retire_taken;
-  logic         retire_dropped;
-  logic         drop_stored;
 
   assign drain_land = drain_valid && drain_rel;
   assign land_available[0] = land_valid[0] || (drain_land && !land_next);
@@ -273,13 +275,10 @@ module wou_park #(
   assign land_data[1] = land_valid[1] ? land[1] : drain_data;
 
   assign drain_land_taken = drain_land && land_take[land_next] && !land_valid[land_next];
-  assign drain_land_dropped = drain_land && land_next && (land_drop || land_discard);
-  assign drop_stored = land_discard && land_valid[1];
   assign retire_taken = |land_take;
-  assign retire_dropped = drain_land_dropped || drop_stored;
 
   always_ff @(posedge clk) begin
-    if (drain_land && !drain_land_taken && !drain_land_dropped) begin
+    if (drain_land && !drain_land_taken) begin
       land[land_next] <= drain_data;
     end
   end
@@ -289,7 +288,6 @@ module wou_park #(
       land_valid <= '0;
       land_next <= 1'b0;
       land_retired <= '0;
-      land_drop <= 1'b0;
       ord_dr_free <= 1'b0;
     end else begin
       for (int k = 0; k < 2; k++) begin
@@ -297,26 +295,20 @@ module wou_park #(
           land_valid[k] <= 1'b0;
         end
       end
-      if (drop_stored) begin
-        land_valid[1] <= 1'b0;
+      if (drain_land && !drain_land_taken) begin
+        land_valid[land_next] <= 1'b1;
       end
-      if (drain_land) begin
+      // The release read of a single-beat owner reads one row, so its take retires both places
+      if (land_discard) begin
+        land_next <= 1'b0;
+      end else if (drain_land) begin
         land_next <= !land_next;
-        if (!drain_land_taken && !drain_land_dropped) begin
-          land_valid[land_next] <= 1'b1;
-        end
       end
-      // An owner of a single beat leaves the second landing beat unused
-      if (land_discard && !land_valid[1] && !(drain_land && land_next)) begin
-        land_drop <= 1'b1;
-      end else if (drain_land_dropped) begin
-        land_drop <= 1'b0;
-      end
-      if (land_retired + 2'(retire_taken) + 2'(retire_dropped) == 2'd2) begin
+      if (land_retired + 2'(retire_taken) + 2'(land_discard) == 2'd2) begin
         land_retired <= '0;
         ord_dr_free <= 1'b1;
       end else begin
-        land_retired <= land_retired + 2'(retire_taken) + 2'(retire_dropped);
+        land_retired <= land_retired + 2'(retire_taken) + 2'(land_discard);
         ord_dr_free <= 1'b0;
       end
     end
@@ -355,7 +347,7 @@ module wou_park #(
   end
 
   assign idle = !(|slot_busy) && !bank_wvalid && (order_head == order_tail) && (own_used == '0)
-                && !drain_valid && (land_valid == '0) && (land_retired == '0) && !land_drop
+                && !drain_valid && (land_valid == '0) && (land_retired == '0)
                 && !ord_dr_free && !bank_rvalid;
 
   // INVARIANTS
@@ -371,8 +363,11 @@ module wou_park #(
       if (drain_own && (own_stored || !own_take)) begin
         assert ((own_tail - own_head) != 3'(OWN_PLACES));
       end
-      if (drain_land && !drain_land_taken && !drain_land_dropped) begin
+      if (drain_land && !drain_land_taken) begin
         assert (!land_valid[land_next]);
+      end
+      if (land_discard) begin
+        assert (land_take[0] && !land_valid[1] && !(drain_land && land_next));
       end
     end
   end

@@ -367,3 +367,5 @@ Records
   before and after.
 * ``handoff.rst``: the first build of the hand-off views, its check on R7 and on R5c, and the check
   failing on views from elsewhere.
+* ``rtl_park_rate.rst``: half rate on a channel whose writes all park, from the bank slots decided in the
+  cycle itself, the partition's resend and one-row release reads.
