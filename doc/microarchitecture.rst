@@ -129,7 +129,7 @@ Lines
 At a park grant the top takes the lines from channel c's free list and sends them on ``bank_line``,
 one per cycle, in grant order. The partition gives them to its parked headers in grant order. Beat
 ``k`` of a parked write goes to line ``k >> 1`` of the write, row ``{line, k & 1}``. The top frees a line
-after a release read (which reads both beats) or after a drain read with ``bank_rfree`` = 1.
+after a release read or after a drain read with ``bank_rfree`` = 1.
 
 Live bits, counters and zero events
 -----------------------------------
@@ -167,9 +167,9 @@ to a new entry at once. A grant decided in the release cycle treats the released
 write joins it, a new entry for its stream arms at creation, and the released entry's channel counts as
 live for the bypass decision. ``ord_rel`` and ``ord_gnt`` to one partition leave the top with the same
 latency, and where both arrive in one cycle the partition applies the release first, so a header made
-by that grant is never marked by it. If that channel's landing credit is free, the top also reads both beats of the
-first write's first line, in the cycle after the decision and the next, and sets ``rel_read``; the data
-comes back with ``bank_rdata_rel`` = 1.
+by that grant is never marked by it. If that channel's landing credit is free, the top also reads the
+first write's first line, in the cycle after the decision and, unless that write has one beat, the next,
+and sets ``rel_read``; the data comes back with ``bank_rdata_rel`` = 1.
 
 An entry that may release in the next cycle takes no join or chain, and the grant waits a cycle. The
 top cannot tell that in time from the event streams, so it treats every owed channel with a zero event
@@ -196,17 +196,21 @@ Bypass beats leave the W FIFO only into the port's output flop, so park beats be
 with the owe set that includes the own channel, this keeps a stream's order on one channel.
 
 The drain buffer holds 6 beats: two for the landing line (the top's credit) and four for the partition's
-own drain reads, which the partition never asks for beyond its free places.
+own drain reads, which the partition never asks for beyond its free places. A landing owner of one beat
+gets a one-row release read, and its take frees both landing places.
 
 Bank port
 ---------
 
-``wou_bankctl`` decides each cycle what channel c's bank pair does: a release read (first, both beats,
-two cycles), a drain read, or a park write. Drain reads and park writes alternate when both are waiting.
-A park beat that finds the slot taken is nacked, and the partition sends it again. ``bank_wack`` or
-``bank_wnack`` arrives for every beat, in order, at a fixed delay, so the partition keeps up to four
-sent beats until they are acked. The partition sends ``ord_full`` once every beat of a first write is
-acked.
+``wou_bankctl`` decides each cycle what channel c's bank pair does: a release read (first, one row per
+beat of the line, so one or two cycles), a drain read, or a park write. Drain reads and park writes
+alternate when both are waiting. The decision is made in the cycle itself: a park beat at the pins takes
+the cycle unless a release read has it, or a drain read waits and the last drain read or park write was
+a park write. Otherwise the beat is nacked. ``bank_wack`` or ``bank_wnack`` arrives for every beat, in
+order, at a fixed delay, and the partition keeps up to four sent beats until they are acked. It sends a
+nacked beat again in the cycle the nack arrives, ahead of fresh ones, and a fresh beat goes out in the
+cycle it is kept when no kept beat waits. The partition sends ``ord_full`` once every beat of a first
+write is acked.
 
 Sleep
 -----

@@ -782,10 +782,15 @@ Channel c owns ``u_bank<c>_lo`` and ``u_bank<c>_hi``, two ``fakeram_256x128`` ma
 one beat per row, which is 128 lines of two rows (8 KiB per channel, 64 KiB for the unit). The bank is
 single-port, and ``wou_bankctl`` gives each cycle to one of:
 
-* A release read, which goes first and takes both beats in two cycles.
+* A release read, which goes first and reads the line's rows in one or two cycles, one row when the
+  first write has one beat.
 * A drain read or a park write, alternating when both wait, so neither can starve.
 
-A park beat that loses its slot to a release read is nacked and sent again by the partition. The free
+The drain read at the head of the bank controller's queue is offered in every cycle that no release read
+takes, and a park beat at the pins takes the cycle instead when the last drain read or park write was a
+drain read, or when no read waits. The choice is made in the cycle itself, on the late park beat, so the
+bank is idle only when nothing waits for it. A park beat that meets a release read, or a drain read
+whose turn it is, is nacked, and the partition sends it again in the cycle the nack arrives. The free
 list of each channel is a 128-line bitmap, which hands out up to four lines per parked write and takes a
 line back after its release read or its last drain read.
 
