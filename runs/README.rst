@@ -373,3 +373,5 @@ Records
   stream after ``nrst_n``, and its retirement in ``wou_order``.
 * ``rtl_grant_rate.rst``: eight request credits, the lookup of the entry behind each head and the
   ingress's 32 pending AWs, for one beat per cycle with one-beat writes, and the top's cells by unit.
+* ``rtl_park_rate.rst``: half rate on a channel whose writes all park, from the bank slots decided in the
+  cycle itself, the partition's resend and one-row release reads.
