@@ -295,8 +295,16 @@ module wou_admit #(
   assign idle = queue_empty && !ord_req_valid && !ord_err_aw && !ord_err_strb;
 
   // INVARIANTS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (credits <= 4'(CREDITS));
       if (gnt_valid) begin
         assert (grant_pointer != request_pointer);
@@ -307,5 +315,6 @@ module wou_admit #(
       end
     end
   end
+`endif
 
 endmodule

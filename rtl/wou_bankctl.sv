@@ -233,8 +233,16 @@ module wou_bankctl (
                 || read_valid || free_valid;
 
   // CHECKS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert ((count + 3'(request_valid)) <= 3'(DEPTH));
       if (release_read) begin
         assert (!release_slot && !slot_release);
@@ -246,5 +254,6 @@ module wou_bankctl (
       assert (park_macro == park_open);
     end
   end
+`endif
 
 endmodule

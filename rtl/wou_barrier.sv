@@ -455,8 +455,16 @@ module wou_barrier (
   end
 
   // CHECKS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       if (create_valid) begin
         assert (!valid[create_entry]);
         assert (offered_before == (ENTRIES'(1) << create_entry));
@@ -477,5 +485,6 @@ module wou_barrier (
       end
     end
   end
+`endif
 
 endmodule

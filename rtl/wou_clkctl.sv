@@ -116,8 +116,16 @@ module wou_clkctl (
   assign gate_closed = ~gate_enable;
 
   // CHECKS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (!gate_enable[c]) begin
           assert (gate_sleep[c]);
@@ -125,5 +133,6 @@ module wou_clkctl (
       end
     end
   end
+`endif
 
 endmodule

@@ -266,8 +266,16 @@ module wou_ddrport #(
   assign idle = !out_valid && !open && (outstanding == '0) && !ack_q;
 
   // INVARIANTS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       if (ack_q) begin
         assert (!tag_free[ack_tag_q]);
         assert (!((tag_count != '0) && (tag_queue[0] == ack_tag_q)));
@@ -282,5 +290,6 @@ module wou_ddrport #(
       end
     end
   end
+`endif
 
 endmodule

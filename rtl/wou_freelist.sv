@@ -174,8 +174,16 @@ module wou_freelist (
 
   // CHECKS
   // Every reservation was admitted against the free count, so a line is always there to send.
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       if (send) begin
         assert (bitmap != '0);
       end
@@ -190,5 +198,6 @@ module wou_freelist (
       end
     end
   end
+`endif
 
 endmodule

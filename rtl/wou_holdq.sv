@@ -450,8 +450,16 @@ module wou_holdq #(
   assign idle = !(|header_valid) && line_queue_empty && !ord_full_valid && !ord_hq_free && !strobe_valid_q;
 
   // INVARIANTS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       if (create_valid) begin
         assert (!header_valid[create_slot]);
       end
@@ -472,5 +480,6 @@ module wou_holdq #(
       end
     end
   end
+`endif
 
 endmodule

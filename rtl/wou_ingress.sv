@@ -406,11 +406,20 @@ module wou_ingress (
   assign idle = (m_state == M_RUN) && !n_need_synced && !aw_nonempty && !w_nonempty;
 
   // INVARIANTS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge mclk) begin
-    if (mclk_rst_n && b_push) begin
+    if (!mclk_rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (mclk_rst_n && reset_seen && b_push) begin
       assert (m_state == M_RUN);
       assert (b_write_used < (PEND_LOG2+1)'(PEND_DEPTH));
     end
   end
+`endif
 
 endmodule

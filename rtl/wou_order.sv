@@ -827,8 +827,16 @@ module wou_order (
   end
 
   // CHECKS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       for (int c = 0; c < CHANNELS; c++) begin
         if (in_valid[c]) begin
           assert (count[c] < DEPTH);
@@ -883,5 +891,6 @@ module wou_order (
       assert ((new_win & (new_win - 8'd1)) == '0);
     end
   end
+`endif
 
 endmodule

@@ -351,8 +351,16 @@ module wou_park #(
                 && !ord_dr_free && !bank_rvalid;
 
   // INVARIANTS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       assert (!(wack && wnack));
       if (answer) begin
         assert (flight_head != flight_tail);
@@ -371,5 +379,6 @@ module wou_park #(
       end
     end
   end
+`endif
 
 endmodule

@@ -143,8 +143,16 @@ module wou_seqtrk (
   assign idle = !ord_zero_valid && !bypass_pending && !release_pending && !ack_pending;
 
   // INVARIANTS
+  // Checked only once a reset has been seen, since a simulation from a random start state holds
+  // none of them before its first reset edge
+`ifndef SYNTHESIS
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       if (ack_pending && !bypass_hit[ack_pending_stream] && !release_hit[ack_pending_stream]) begin
         assert (count[ack_pending_stream] != '0);
       end
@@ -156,5 +164,6 @@ module wou_seqtrk (
       end
     end
   end
+`endif
 
 endmodule
