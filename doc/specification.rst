@@ -685,8 +685,10 @@ most 128 of a stream's writes without a B (interface note, What the unit needs f
 a waiting ``seq`` is at most 127 above ``next_seq``. The 128 numbers below ``next_seq`` belong only to
 writes that the stream has passed. The ports alone would not bound it, because eight ports hold up to
 296 AWs without a B.
-The fabric rule keeps a null write within 2 of ``next_seq``, and a window of 64 is read from the top two
-bits of the difference. The check takes the lookup's ``next_seq`` one cycle later, so the lookup path
+Each ``nrst_n`` that takes away the B of a stream's first write can leave one more null write below
+``next_seq``, so a null write is a few numbers behind at most, and a window of 64 is read from the top two
+bits of the difference. A retirement forwards nothing to the lookups of the heads and of the entries
+behind them, since ``next_seq`` stays. The check takes the lookup's ``next_seq`` one cycle later, so the lookup path
 keeps its depth. Because ``next_seq`` only moves forward, an old value can delay a retirement but never
 make a wrong one.
 

@@ -414,7 +414,7 @@ module wou_order (
       forward_seq = '0;
       raised = '0;
       for (int d = 0; d < CHANNELS; d++) begin
-        match_behind[c][d] = taken[d] && (taken_stream[d] == behind_stream[c]);
+        match_behind[c][d] = advanced[d] && (taken_stream[d] == behind_stream[c]);
         if (match_behind[c][d]) begin
           forward_seq = forward_seq | taken_seq[d];
           forward_new = forward_new | last_new[d];
@@ -481,8 +481,9 @@ module wou_order (
   end
 
   // BEHIND CHECK
-  // A seq 1 to BEHIND below next_seq is behind its stream. A port holds at most 21 AWs without a B, so a
-  // waiting write of a synchronized stream is at most 167 above next_seq and never falls in that window.
+  // A seq 1 to BEHIND below next_seq is behind its stream. The fabric keeps at most 128 writes of a
+  // stream without a B, so a waiting write of a synchronized stream is at most 127 above next_seq and
+  // never falls in that window.
   // The check takes the lookup's next_seq a cycle later, off the lookup path. next_seq only moves
   // forward, so a value two cycles old can find a head behind late but never wrongly.
   localparam int BEHIND = 64;
