@@ -11,7 +11,13 @@ package wou_ref;
   // FABRIC PORT STAGE
   localparam int STAGE_AW = 2;          // AWs that the stage at each pin holds
   localparam int STAGE_W = 2;           // W beats that the pin takes before their AW
-  localparam int PIN_AW_LIMIT = 21;     // AWs accepted at a pin without a B handshake
+  localparam int STAGE_B = 2;           // Bs that the stage holds
+  localparam int CHAN_AW_LIMIT = 32;    // AWs without a B in a partition's ingress
+  localparam int CHAN_B_HELD = 1;       // the partition's B output register
+
+  // With bready low the Bs fill the stage, then the partition's output register, then its pending AWs,
+  // and the stage's AW buffer takes two more.
+  localparam int PIN_AW_LIMIT = CHAN_AW_LIMIT + CHAN_B_HELD + STAGE_B + STAGE_AW;
 
   typedef enum int {
     DELIVER_YES,        // must reach its controller exactly once

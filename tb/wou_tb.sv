@@ -1881,7 +1881,7 @@ module wou_tb;
     longint start;
     bit pending;
     wready_pct[PORT] = 0;
-    for (int s = 10; s <= 26; s++) begin
+    for (int s = 10; s <= 10 + CHAN_AW_LIMIT; s++) begin
       w = make_write(PORT, s, 1);
       queue_write(w);
     end
@@ -1891,12 +1891,12 @@ module wou_tb;
     wait_event_nclk(first, "aw", 400);
     wait_mclk(40);
 
-    // The partition holds at most 16 AWs without a B, so the younger ones are in the stage.
-    if (model.b_queue[PORT].size() < 17 || model.b_queue[PORT][$] != first) begin
+    // The partition holds at most CHAN_AW_LIMIT AWs without a B, so the younger ones are in the stage.
+    if (model.b_queue[PORT].size() <= CHAN_AW_LIMIT || model.b_queue[PORT][$] != first) begin
       fail($sformatf("axi%0d has %0d AWs waiting for their B before nrst_n, so %s is not held in its stage", PORT,
                      model.b_queue[PORT].size(), first.describe()));
     end
-    for (int i = 16; i < model.b_queue[PORT].size(); i++) begin
+    for (int i = CHAN_AW_LIMIT; i < model.b_queue[PORT].size(); i++) begin
       model.withdraw(model.b_queue[PORT][i]);
     end
     pulse_nrst(NRST_MIN_NS);
@@ -1906,7 +1906,7 @@ module wou_tb;
     later.push_back(w);
     wait_mclk(300);
     wready_pct[PORT] = 100;
-    for (int s = 27; s <= 34; s++) begin
+    for (int s = 43; s <= 50; s++) begin
       w = make_write(PORT, s, rng.range(1, 4));
       queue_write(w);
       later.push_back(w);
