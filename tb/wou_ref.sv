@@ -19,6 +19,9 @@ package wou_ref;
   // and the stage's AW buffer takes two more.
   localparam int PIN_AW_LIMIT = CHAN_AW_LIMIT + CHAN_B_HELD + STAGE_B + STAGE_AW;
 
+  // FABRIC
+  localparam int STREAM_AW_LIMIT = 128; // writes of one stream without a B handshake, over all ports
+
   typedef enum int {
     DELIVER_YES,        // must reach its controller exactly once
     DELIVER_NEVER,      // malformed, lost by mrst_n, or never accepted

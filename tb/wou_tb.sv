@@ -186,6 +186,7 @@ module wou_tb;
   bit         aw_wait_set [CH];
   int         next_seq [STREAMS];
   bit         aw_busy [STREAMS];
+  int         unanswered [STREAMS];     // AWs accepted on any port without a B handshake
   int         resync [STREAMS];         // 0 free, 1 first write after mrst_n may go, 2 waiting for its B
   wou_write   resync_write [STREAMS];
 
@@ -519,6 +520,7 @@ module wou_tb;
         if (resync[s] == 2) begin
           resync[s] = 0;
         end
+        unanswered[s] = 0;
       end
       nrst_count++;
     end
@@ -825,6 +827,7 @@ module wou_tb;
     // B
     if (model.b_queue[c].size() > 0 && axi_bvalid[c] === 1'b1 && axi_bready[c] === 1'b1) begin
       w = model.b_queue[c][0];
+      unanswered[w.stream]--;
       if (resync[w.stream] == 2 && resync_write[w.stream] == w) begin
         resync[w.stream] = 0;
         resync_write[w.stream] = null;
@@ -842,6 +845,11 @@ module wou_tb;
         fail($sformatf("axi%0d accepted %s in nclk cycle %0d with %0d AWs already waiting for their B, the limit is %0d",
                        c, w.describe(), ncycle, model.b_queue[c].size(), PIN_AW_LIMIT));
       end
+      if (unanswered[w.stream] >= STREAM_AW_LIMIT) begin
+        fail($sformatf("fabric model: axi%0d took %s with %0d writes of its stream already without a B, the limit is %0d",
+                       c, w.describe(), unanswered[w.stream], STREAM_AW_LIMIT));
+      end
+      unanswered[w.stream]++;
       lead_beats[c] -= w.w_sent;
       model.aw_handshake(w, ncycle, mcycle);
       aw_busy[w.stream] = 0;
@@ -896,7 +904,8 @@ module wou_tb;
       end
       if (aw_wait[c] > 0) begin
         aw_wait[c]--;
-      end else if (!aw_busy[w.stream] && resync[w.stream] != 2 && !noise.chance(aw_gap_pct)) begin
+      end else if (!aw_busy[w.stream] && resync[w.stream] != 2 && unanswered[w.stream] < STREAM_AW_LIMIT
+                   && !noise.chance(aw_gap_pct)) begin
         void'(awq[c].pop_front());
         aw_wait_set[c] = 0;
         aw_cur[c] = w;
@@ -3129,6 +3138,7 @@ module wou_tb;
     for (int s = 0; s < STREAMS; s++) begin
       next_seq[s] = 0;
       aw_busy[s] = 0;
+      unanswered[s] = 0;
       resync[s] = 1;
       resync_write[s] = null;
     end
