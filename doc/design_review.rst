@@ -262,10 +262,10 @@ The cases C1 to C5 come from the first, N1 to N11 from the second.
      - placed and global-routed mclk and nclk reports (runs, R6)
    * - C5
      - The stage changes rules that the bench checks: with ``bready`` low the pin takes more AWs than
-       16, and it takes W beats before their AW.
+       32, and it takes W beats before their AW.
      - low
      - The interface note restates the counts (37 AWs, 2 beats ahead) and the bench checks them.
-     - pin model invariant (``COUNT_PROBE`` fails at 20); bench runs backpressure and directed
+     - pin model invariant (``COUNT_PROBE`` fails at 36); bench runs backpressure and directed
    * - N1
      - The partition gates its handshakes with its own reset, about 600 um from the stage. A reset that
        falls just before an edge can be seen at that edge by one end and not by the other, so the stage
@@ -276,7 +276,7 @@ The cases C1 to C5 come from the first, N1 to N11 from the second.
        partition fall on that edge.
      - pin model variant ``UNGATED_FORWARD``; bench reset sweeps at each phase
    * - N2
-     - 16 AWs in the partition still owe beats when ``mrst_n`` comes. Their SLVERR Bs wait for the beats,
+     - 32 AWs in the partition still owe beats when ``mrst_n`` comes. Their SLVERR Bs wait for the beats,
        which wait for a W pin that opens only on the partition's ``awready``: deadlock.
      - high
      - The W pin reopens on the partition's ``awready`` or ``wready``, the AW pin on ``awready`` alone.

@@ -362,7 +362,7 @@ over a range of cycles.
      - partition recovery held up by a held acknowledgment, pins closed until it ends
        (``OPEN_AFTER_COUNT``)
    * - ``tests/cases/model_stage_open_on_awready.txt``
-     - ``mrst_n`` with 16 pending AWs owing beats, beats must pass the W pin (``OPEN_ON_AWREADY``)
+     - ``mrst_n`` with 32 pending AWs owing beats, beats must pass the W pin (``OPEN_ON_AWREADY``)
    * - ``tests/cases/model_stage_keep_okay.txt``
      - OKAY Bs in the stage's B buffer at ``mrst_n`` (``KEEP_OKAY``)
    * - ``tests/cases/model_stage_no_forced_slverr.txt``
@@ -373,11 +373,11 @@ over a range of cycles.
    * - ``tests/cases/model_stage_no_discard.txt``
      - null AWs' SLVERRs meet the next writes' Bs at half-rate ``bready`` (``NO_DISCARD``)
    * - ``tests/cases/model_stage_lost_early.txt``
-     - two lost AWs behind 17 Bs that the partition owes (``LOST_EARLY``)
+     - two lost AWs behind 33 Bs that the partition owes (``LOST_EARLY``)
    * - ``tests/cases/model_stage_ungated_forward.txt``
      - reset swept over the edges after an AW handshake (``UNGATED_FORWARD``)
    * - ``tests/cases/model_stage_count_probe.txt``
-     - 21 AWs without a B on every channel, beats ahead of their AWs (``COUNT_PROBE``)
+     - 37 AWs without a B on every channel, beats ahead of their AWs (``COUNT_PROBE``)
    * - ``tests/cases/model_stage_second_reset.txt``
      - a second reset swept over the reopening after ``nrst_n``, ``mrst_n`` and both (``FALLS`` 3)
 
