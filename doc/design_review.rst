@@ -337,6 +337,60 @@ takes no B while the partition is in reset, it reaches the pin OKAY after the re
 the reset may have lost (variant ``NO_FORCED_SLVERR``). The stage now counts the
 AWs it had forwarded without a B when the reset came, and makes their Bs SLVERR.
 
+Changes after freeze
+--------------------
+
+Four changes to the frozen RTL were reviewed in the same way, by working concrete cases through the
+changed RTL: the retirement of a null write behind its stream, the grant rate (eight credits, the lookup
+of the entry behind each head, the deeper admission queue and ingress), bank slots decided in the cycle
+with the park resend and one-row release reads, and the APB answer across ``mrst_n``. No fault was shown
+in the bank slots and park resend or in the APB answer. Case R1 comes from the first two changes
+together.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Stream 5 is resynchronized by (5, 2) on channel 3, so ``next_seq`` is 3. The null writes (5, 0) and
+       (5, 1), left by two ``nrst_n`` pulses in the stages of ports 2 and 5, each reach the top after the
+       fabric's next write of the stream, as the specification allows (Resynchronization). (5, 1)
+       waits on channel 5 behind a head of another stream. (5, 0) is retired on channel 2 in the cycle
+       before that head is granted, and the lookup of the entry behind forwards the retirement as if
+       ``next_seq`` had moved to 1. (5, 1) is then granted as a write at ``next_seq``, ``next_seq``
+       falls back to 2, and (5, 3) and every later write of channel 3 wait for good.
+     - high
+     - The lookup of the entry behind forwards only grants at ``next_seq`` (``advanced``), as the head's
+       lookup does.
+     - unit case of the ordering logic with the null on channel 2 swept over 17 cycles (one offset stops
+       before the fix, none after); a check that every grant at ``next_seq`` of a synchronized stream
+       carries its ``next_seq``
+   * - R2
+     - The bench still counts 21 AWs without a B at a pin, while the pins now take 37. Every run but the
+       apb run stops at that check within 7 us (workload: ``axi4`` takes its 22nd AW at 207 ns), so the
+       runs that cover the four changes end long before their own checks.
+     - medium
+     - The bench takes the count from ``PEND_DEPTH`` + 5, and the directed cases that fill a partition
+       take 16 AWs more.
+     - the bench itself; with the count at 37 the workload carries 230.42 GB/s for 64-byte and one-beat
+       writes, and the allpark run 0.501 and 0.498 beats per cycle
+   * - R3
+     - The retirement check's comment rests the window on 21 AWs per port, at most 167 above
+       ``next_seq``. The ports now hold 296, more than the numbering, so only the fabric's limit of 128
+       keeps the window safe. The specification keeps a null write within 2 of ``next_seq``, but in
+       case R1 (5, 0) is 3 below.
+     - low
+     - The comment names the fabric's limit of 128. The specification says that every ``nrst_n`` that
+       takes away the B of a stream's first write can add one to the distance.
+     - reading
+
+Cases R1 to R3 are open. Their fixes and the tests named for them are not yet in the design or the bench.
+
 Not yet reviewed
 ----------------
 
