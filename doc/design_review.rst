@@ -367,9 +367,10 @@ together.
      - high
      - The lookup of the entry behind forwards only grants at ``next_seq`` (``advanced``), as the head's
        lookup does.
-     - unit case of the ordering logic with the null on channel 2 swept over 17 cycles (one offset stops
-       before the fix, none after); a check that every grant at ``next_seq`` of a synchronized stream
-       carries its ``next_seq``
+     - a unit case of the ordering logic with the null on channel 2 swept over 17 cycles (one offset
+       stops before the fix, none after), not kept in the bench; the ordering logic's check that every
+       grant at ``next_seq`` of a synchronized stream carries its ``next_seq``, in every bench run, though
+       no bench run reaches two such nulls
    * - R2
      - The bench still counts 21 AWs without a B at a pin, while the pins now take 37. Every run but the
        apb run stops at that check within 7 us (workload: ``axi4`` takes its 22nd AW at 207 ns), so the
@@ -389,7 +390,7 @@ together.
        takes away the B of a stream's first write can add one to the distance.
      - reading
 
-Cases R1 to R3 are open. Their fixes and the tests named for them are not yet in the design or the bench.
+The fixes of R1 to R3 are in the design, the bench and the documents.
 
 Not yet reviewed
 ----------------

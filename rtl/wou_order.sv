@@ -883,6 +883,9 @@ module wou_order (
         if (grant[c] && !fact_seq[c]) begin
           assert (head_null[c]);
         end
+        if (advanced[c] && synced[taken_stream[c]]) begin
+          assert (taken_seq[c] == next_seq[taken_stream[c]]);
+        end
         for (int d = 0; d < c; d++) begin
           if (grant[c] && grant[d]) begin
             assert (head_stream[c] != head_stream[d]);
