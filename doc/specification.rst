@@ -46,9 +46,11 @@ level is padded or cut to meet an estimate. The top also holds the eight regiona
 
 The cells go to the units as below. The top's synthesis groups every cell into its unit, and its count
 is that of the netlist that the top's flow places, with the fabric port stages. The partition's flow
-synthesizes it flat, so its units are counted in a synthesis of the same sources that keeps the units
-as groups (57,404 cells against the flow's 54,532). The ingress's own count leaves out its three
-asynchronous FIFOs, which are listed apart.
+synthesizes it flat, so its units were counted in a synthesis of the same sources that keeps the units
+as groups (57,404 cells against the flow's 54,532), before the changes after freeze. The ingress's own
+count leaves out its three asynchronous FIFOs, which are listed apart. The partition now measures
+60,274 cells, with eight request credits, a 16-entry admission queue, 32 pending AWs and a 16-entry AW
+FIFO.
 
 .. list-table::
    :header-rows: 1
@@ -82,32 +84,34 @@ asynchronous FIFOs, which are listed apart.
      - 1,152
    * - top
      - ``wou_order``
-     - 21,807
+     - 34,983
    * - top
      - ``wou_fabric_stage``, 8 instances
-     - 19,680
+     - 19,902
    * - top
      - ``wou_barrier``
-     - 8,820
+     - 9,303
    * - top
      - ``wou_freelist``, 8 instances
-     - 7,461
+     - 8,084
    * - top
      - ``wou_bankctl``, 8 instances
-     - 3,319
+     - 3,487
    * - top
      - ``wou_clkctl`` and the regional gates
-     - 982
+     - 954
    * - top
      - ``wou_apb``
-     - 593
+     - 602
    * - top
      - the top's own cells (buffers and selects between the units) and its reset synchronizers
-     - 10,919
+     - 10,922
 
-The top measures 73,581 own cells with the stages (73,605 with its macros and partitions), within the
-1.5 bar of its planned 51,000. The stages
-take 19,680 cells, about twice the 9,000 to 10,000 of the plan, because an ASAP7 flop has no enable and
+The top measures 88,258 own cells with the stages (88,282 with its macros and partitions), over the
+1.5 bar of its planned 51,000 (76,500). ``wou_order`` grew from 21,807 cells by the lookup of the entry
+behind each head, its 8-deep request queues and the barrier table's second lookup port, which one-beat
+writes need for a grant per cycle (Throughput). The stages
+take 19,902 cells, about twice the 9,000 to 10,000 of the plan, because an ASAP7 flop has no enable and
 each of the 780 flops per stage needs a select in front of it to hold its value.
 
 The top also holds a fabric port stage for each channel, ``u_fabric0`` to ``u_fabric7``

@@ -335,6 +335,70 @@ standard-cell area of the level, macros and partitions aside.
      - whole run: DRC, LVS, routing pass; SIGNOFF FAIL on gatesim, crossings and levels; setup +0.4 ps,
        hold +12.8 ps
      - synthesis 73,605 cells; 21,875 um2 placed
+   * - partition with the reset inputs timed on nclk and every reset synchronizer bounded (P2a, trial)
+     - partition, c92ad00 RTL with the new constraints
+     - GDS, sign-off slack and electrical
+     - setup -9.3 ps in sign-off (AXI inputs, 101 endpoints)
+     - -163
+     - +13.8 ps (FF)
+     - 0
+     - not run
+     - synthesis 54,532 cells
+   * - as P2a, setup repaired with 15 ps in hand and the scan enable tree's upper levels strong (P2b, trial)
+     - partition, b92a7e3
+     - GDS, sign-off slack and electrical
+     - -18.0 ps in sign-off (AXI inputs, 1,320 endpoints); with the margin alone +4.8 ps
+     - -4,261
+     - +16.1 ps (FF)
+     - 0
+     - not run
+     - as P2a
+   * - as P2b with every port buffer at its pin (P2c, trial)
+     - partition, 3674a38
+     - GDS, sign-off slack and electrical
+     - +2.3 ps in sign-off
+     - 0
+     - +11.6 ps (FF)
+     - 0
+     - not run
+     - as P2a
+   * - the partition at the changes after freeze (P2)
+     - partition, 09d720a RTL
+     - GDS and the whole sign-off run
+     - see ``partition_p2.rst``
+     - 0
+     - see ``partition_p2.rst``
+     - 0
+     - see ``partition_p2.rst``
+     - synthesis 60,274 cells
+   * - R8's RTL with the new constraints and P2a's views (R9a)
+     - top, 708a684
+     - detailed route, the four ECOs and GDS, sign-off slack and electrical
+     - -30.1 / -3.7 on the global routes; -2.5 / +10.1 after the ECOs (flow's extraction); sign-off
+       -15.5 ps (partition 7's zero event, 179 endpoints)
+     - -905 in sign-off
+     - +10.6 ps in sign-off
+     - 1,668 tracks
+     - not run; slew over the limit on 10 pins
+     - synthesis 73,761 cells
+   * - the changes after freeze (R9b)
+     - top, 1b2953d
+     - global route, stopped by congestion
+     - -346.5 / -312.8 with congestion allowed
+     - -11,866 / -9,777
+     - -25.4 ps (FF, the partitions' reset inputs)
+     - 9,627 tracks, 13,495 after repair
+     - not routed
+     - synthesis 88,773 cells
+   * - as R9b at placement density 0.30 (R9c, trial)
+     - top, 1b2953d
+     - global route
+     - -165.4 / -26.9
+     - -9,618 / -13,116
+     - -4.2 ps (FF)
+     - 6,072 tracks
+     - not routed
+     - as R9b
 
 Records
 -------
@@ -371,6 +435,12 @@ Records
   to ``wou_apb``.
 * ``rtl_nrst_resync.rst``: a channel blocked for good by a null write that reached the top behind its
   stream after ``nrst_n``, and its retirement in ``wou_order``.
+* ``rtl_invariants_reset.rst``: invariants judged before the first reset edge from a random start
+  state, and their check from the first reset on.
+* ``partition_p2.rst``: the partition at the changes after freeze, with its reset inputs timed on nclk,
+  the setup margin, the scan enable tree and the port buffers, and its whole run.
+* ``top_r9.rst``: the top with the new constraints on R8's RTL, and at the changes after freeze, where
+  global routing stops at the inner corner.
 * ``rtl_grant_rate.rst``: eight request credits, the lookup of the entry behind each head and the
   ingress's 32 pending AWs, for one beat per cycle with one-beat writes, and the top's cells by unit.
 * ``rtl_park_rate.rst``: half rate on a channel whose writes all park, from the bank slots decided in the

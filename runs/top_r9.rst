@@ -1,0 +1,73 @@
+Top R9: new constraints, then the changes after freeze
+======================================================
+
+R9 is the top built again after the constraint changes (the partitions' reset inputs timed on nclk,
+every reset synchronizer's stage pair bounded) and then after the RTL changes after freeze (the null
+write's retirement, the grant rate, the all-park rate, the APB answer across ``mrst_n``). The machine was
+new, so every stage ran from synthesis.
+
+R9a: R8's RTL with the new constraints
+--------------------------------------
+
+R9a is R8's RTL with the new SDC and the views of partition P2a. It went through the whole flow and
+the four ECOs, then through the sign-off command's slack, electrical and crossings checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - mclk WNS (ps)
+     - nclk WNS (ps)
+     - hold at FF (ps)
+   * - global route (overflow 1,668 tracks)
+     - -30.1 (74 endpoints)
+     - -3.7
+     - +23.3
+   * - hold ECO (187 delay cells)
+     - -15.2
+     -
+     - +25.2
+   * - setup ECO (311 SLVT swaps, 10 sizes)
+     - -2.5 (1 endpoint)
+     - +10.1
+     - +11.0
+   * - sign-off slack
+     - -15.5 (179 endpoints)
+     -
+     - +10.6
+
+The crossings pass, 10 of 10, so the top's new stage bounds and the reset entry hold. The sign-off run's
+worst path is again partition 7's zero event (``u_chan7/ord_zero_valid`` to ``u_order.fact_entry``), the
+class that R8 had closed, and the electrical check found ten pins over the slew limit, the worst on the
+slew ECO's own buffers (``slew_eco634738/A``, 0.521 ns) and on a fabric repeater (0.351 ns). R9a was a
+check of the constraints on a known design and was not carried further.
+
+R9b and R9c: the changes after freeze
+-------------------------------------
+
+With the changes after freeze the top synthesizes to 88,773 cells against 73,761, and ``wou_order``
+grows from 21,807 to 34,983 cells: the lookup of the entry behind each head reads the 64-entry stream
+tables and the barrier table's stream registers a second time for every channel, and the request queues
+are 8 deep. All of that sits at the inner corner with the rest of the ordering logic. Global routing
+stopped with congestion::
+
+    Total         35878083       7173065           19.99%             8 /  8 / 9627
+    [WARNING GRT-9012] 3% of the die asks for more than detailed routing can fill, up to 156% near (435.5, 156.2) um.
+
+The overflow lies in the street west of the inner corner and along the notch's corner (x 476 to 478 um,
+y 234 to 238 um), where R9a had little. With congestion allowed (R9b) the stage's repair added 36,062
+hold buffers, the overflow grew to 13,495 tracks, and the worst paths were detours: the bank read data
+of channel 6 took a 480 ps buffer stage on its way round the corner, for -346.5 ps on mclk and -312.8 ps
+on nclk. At a placement density of 0.30 (R9c) the overflow fell to 6,072 tracks and the slack to
+-165.4 ps on mclk and -26.9 ps on nclk, still far from detailed routing.
+
+No top of the changes after freeze reached detailed routing, so no hand-off, gate-level simulation,
+flat timing or whole run exists for it. R8 remains the last routed top, of the RTL before these changes.
+
+Next
+----
+
+The cause is the second lookup's wiring at the corner, not the density. The next step is to cut it at
+its cause: a lookup of the entry behind that shares the head's table read (the tables are read by a
+one-hot row and column, so the two reads can share the row select), or that keeps only the facts a
+grant needs, then the placement judged again at global route before routing.
