@@ -399,6 +399,15 @@ standard-cell area of the level, macros and partitions aside.
      - 6,072 tracks
      - not routed
      - as R9b
+   * - as R9b at placement density 0.25 (R9d)
+     - top, 1b2953d
+     - global route
+     - -146.8 / -26.1
+     - -9,835 / -16,025
+     - -9.2 ps (FF)
+     - 3,086 tracks
+     - not routed
+     - as R9b
 
 Records
 -------

@@ -61,6 +61,13 @@ of channel 6 took a 480 ps buffer stage on its way round the corner, for -346.5 
 on nclk. At a placement density of 0.30 (R9c) the overflow fell to 6,072 tracks and the slack to
 -165.4 ps on mclk and -26.9 ps on nclk, still far from detailed routing.
 
+At 0.25 (R9d) the first global routes overflowed by 3,086 tracks, near R8's 3,364, and the flow now
+places at that density. The slack at that stage was -146.8 ps on mclk (117 endpoints) and -26.1 ps on
+nclk (1,277 endpoints), against R8's -10.4 ps and +9.3 ps. The worst mclk path is again partition 7's
+zero event, now into the facts of the entry behind (``u_chan7`` to ``u_order.fact_here``, -208.5 ps), and
+the nclk misses are the port stages' AXI inputs, where hold repair put eight delay cells in front of a
+flop that sits 280 ps down the nclk tree.
+
 No top of the changes after freeze reached detailed routing, so no hand-off, gate-level simulation,
 flat timing or whole run exists for it. R8 remains the last routed top, of the RTL before these changes.
 

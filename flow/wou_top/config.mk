@@ -48,10 +48,10 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M6
 
 # PLACEMENT
-# The top's logic gathers at the inner corner whatever the density. After the clock tree and repair the
-# first global routes overflowed there by 10,022 tracks at 0.55, 4,582 at 0.40 and 3,866 at 0.30, and
-# after the routing stage's own repairs 0.40 kept the least.
-export PLACE_DENSITY = 0.40
+# The top's logic gathers at the inner corner whatever the density. With the ordering logic's lookup of
+# the entry behind each head the global routes overflowed there by 9,627 tracks at 0.40, 6,072 at 0.30
+# and 3,086 at 0.25 (R8's RTL: 1,668 at 0.40).
+export PLACE_DENSITY = 0.25
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
