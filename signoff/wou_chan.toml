@@ -100,6 +100,15 @@ output_ns = [0.0, 0.444]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
+# Resets come from the port stage's nclk flops at the top: the flop, up to 600 um of top wire and the
+# 31 ps that an input loses at the top
+[[timing.port]]
+name = "*rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.391]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
 # Shift mode times every port against the 10 ns shift clock
 [[timing.port]]
 name = "*"
