@@ -26,6 +26,7 @@ module wou_tb;
   logic mrst_n = 1'b1;
   logic nrst_n = 1'b1;
   logic prst_n = 1'b1;
+  logic test_mode = 1'b0;                 // scan capture: every reset synchronizer passes its pin
 
   // AXI SLAVE PORTS
   logic         axi_awvalid [CH];
@@ -133,7 +134,7 @@ module wou_tb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (80'd0),
     .scan_out    (scan_out),
     .mclk        (mclk),
@@ -605,7 +606,7 @@ module wou_tb;
     if (!mrst_n || !nrst_n || (ready_m_part && ready_m_clear < 0) || (ready_n_part && ready_n_clear < 0)) begin
       return;
     end
-    ready_kind = ready_m_part && ready_n_part ? "both" : ready_m_part ? "mrst" : "nrst";
+    ready_kind = ready_m_part && ready_n_part ? "both" : ready_m_part ? (test_mode ? "mrst_test" : "mrst") : "nrst";
     ready_release_ncycle = mrst_rise_ncycle > nrst_rise_ncycle ? mrst_rise_ncycle : nrst_rise_ncycle;
     ready_m_part = 1'b0;
     ready_n_part = 1'b0;
@@ -650,8 +651,10 @@ module wou_tb;
     ready_following = nrst_n;
     fork
       begin
-        edges_after(0, CHAN_RELEASE);
-        edges_after(1, 3);
+        // In test mode the stage and the partition take the pin itself, so the partition's mclk logic
+        // acts on the first mclk edge after the release
+        edges_after(0, test_mode ? 0 : CHAN_RELEASE);
+        edges_after(1, test_mode ? 1 : 3);
         if (number == m_reset_number) begin
           ready_m_clear = $realtime;
           ready_clear_edge();
@@ -680,6 +683,7 @@ module wou_tb;
   function automatic string ready_resets();
     case (ready_kind)
       "mrst": return "mrst_n";
+      "mrst_test": return "mrst_n in test mode";
       "nrst": return "nrst_n";
       default: return "mrst_n and nrst_n";
     endcase
@@ -1870,6 +1874,14 @@ module wou_tb;
     pulse_mrst(24.3);
     bready_hold[5] = 0;
     wait_mclk(600);
+
+    // mrst_n in test mode, with traffic
+    test_mode = 1'b1;
+    wait_mclk(40);
+    pulse_mrst(21.7);
+    wait_mclk(300);
+    test_mode = 1'b0;
+    wait_mclk(100);
     gen_left = 0;
     wait_settled();
     check_config();
