@@ -1469,7 +1469,9 @@ which the crossing structure does not allow, and no chain may end on a first sta
   40 um under a buffer, clusters of those buffers up to one root, and repeaters at most 80 um apart.
   Unbuffered, ``scan_en`` reached the partitions' pins with a slew of 5.75 ns.
 * The clock gates are ``ICGx*`` with their test enable on ``test_mode``. The reset synchronizers pass the
-  reset pin straight to the logic while ``test_mode`` is 1.
+  reset pin straight to the logic while ``test_mode`` is 1. After ``mrst_n`` in test mode the partition's
+  mclk logic therefore starts its clear on the first mclk edge after the release, three nclk and two mclk
+  edges sooner than in func (interface note, Readies after a reset).
 
 Verification and sign-off
 -------------------------
@@ -1502,7 +1504,8 @@ author. It instantiates ``wou_top`` as ``dut``, and the partition uses the same 
      - random ``wready``, ``bready`` and AXI valid gaps, long drains with releases on the same channel,
        37 AWs without a B at a pin and W beats ahead of their AW
    * - ``mrst``
-     - ``mrst_n`` alone in mid-traffic, one B per accepted AW, access in the first cycle after
+     - ``mrst_n`` alone in mid-traffic, one B per accepted AW, access in the first cycle after, and once
+       in test mode
    * - ``nrst``
      - ``nrst_n`` alone mid-burst and with unoffered AWs queued, null writes, zero-strobe completion
    * - ``prst``
