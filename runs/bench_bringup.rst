@@ -189,3 +189,100 @@ on that mutant and passes without it. The five that survive are those of the lis
 numbers: 9 (the old 8), 19 (18), 20 (19), 91 and 98. In the same run coverage was 100% of lines
 (1,815) and 99.73% of branches (750 of 752); the two branches missed are saturation arms of the APB
 error counters (``rtl/wou_apb.sv:245`` and ``246``).
+
+Mutants of the current draw
+---------------------------
+
+The last sign-off runs left four survivors on the top (``signoff/wou_top.toml``: 9, 19, 97, 109) and
+eight on the partition (``signoff/wou_chan.toml``: 7, 9, 91, 92, 105, 107, 109, 110; the partition's
+mutants stand in ``wou_chan`` and so in all eight copies at the top). We took each to the specification
+and the interface note as before. One changes what the ports do, and the others change nothing that a
+legal run can see.
+
+Partition survivor 9 ties the test-mode term of the partition's mclk reset synchronizer to 0
+(``rtl/wou_rstsync.sv:25``), so in test mode the mclk logic leaves ``mrst_n`` two mclk edges after the
+pin instead of at once. The specification has the synchronizers pass their pin in test mode, and the
+bench never set ``test_mode``. The ``mrst`` run now ends with an ``mrst_n`` pulse of 21.7 ns in test
+mode, with traffic, and its ready check starts the clear on the first mclk edge after the release (no
+stage and no synchronizer edges). The pins of the unchanged RTL open on nclk edge 11 after the release,
+which the check expects. On the mutant every port fails there, in Verilator from a copy of the RTL in
+``build/`` and in the sign-off command's mutant run (``mutants/runs/9.log``)::
+
+    BENCH FAIL at 3467.870 ns: axi0 awready 0 at nclk edge 11 after the release of mrst_n in test mode, expected high
+    BENCH FAIL at 3467.870 ns: axi0 wready 0 at nclk edge 11 after the release of mrst_n in test mode with 0 beats taken ahead of their AW
+
+The rise in test mode has figures of its own (``ready_edge_mrst_test_low`` and ``_high``, both 11), so
+``ready_edge_mrst_low`` still reads 15.
+
+The rest are equivalent for every legal input:
+
+* Top 9, 19, 97 and 109 are survivors 8, 18, 98 and 108 of the first draw under new numbers, and the
+  reasons above hold unchanged.
+* Partition 7, ``wack`` without its reset. In reset it copies ``bank_wack``, which answers park beats of
+  this partition alone. The top enters reset at the pin and the partition up to 2.0 ns later, so
+  ``bank_wack`` is low from the partition's second edge in reset, and ``wack`` is low when the partition
+  leaves it.
+* Partition 91, ``ord_req_valid`` without its reset. In reset it copies the request condition, which is
+  false from the second edge in reset, when both pointers are zero. The one pulse this allows reaches
+  the top in its own reset, which starts earlier and lasts at least the 20 ns of the pin.
+* Partition 92, the sequence tracker's idle without ``ack_pending``. In the cycle after an
+  acknowledgment the port still counts a write outstanding, or the acknowledgment was the stream's last
+  and ``ord_zero_valid`` is high, or a counted write has not yet reached the port and keeps admission or
+  the port busy.
+* Partition 105, the last-beat strobes also written by beat 0. Beats park in order, so every later beat
+  overwrites the field and it ends with the last beat's strobes. A one-beat write drains with the
+  first-beat field and never reads this one.
+* Partition 107, ``strobe_header_q`` loaded only in cycles without a park beat. A park beat is taken only
+  when the line lookup of the cycle before was for the same header, so a run of taken beats and the
+  cycle before it share one header, and the register holds that header either way.
+* Partition 109, the FIFO clear of the mclk side made in the flush state instead of the clear state.
+  Flush always comes just before clear. In neither state does the mclk side pop or push, and the nclk
+  side pushes nothing until the mclk side has left both, so every pointer is zero on both sides when
+  traffic starts, as without the mutant.
+* Partition 110, the park unit's idle held at 1. Every parked beat, drain read and landing place belongs
+  to a header that the hold queue keeps valid until the port has taken its last beat, so the hold
+  queue's idle is low whenever the park unit's is. The sign-off command proved the same of its
+  ``ord_dr_free`` term (mutant 94).
+
+For 92 and 110 we also put a monitor into a copy of the partition in ``build/``, which reported each
+cycle in which ``ack_pending``, or the park unit, was the only reason the partition was busy. It
+reported none in the twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+     - bar
+   * - partition, all modules
+     - 28 of 30
+     - 29 of 30
+     - 26
+   * - partition, control logic
+     - 14 of 20 (one proved equivalent)
+     - 14 of 20 (one proved equivalent)
+     - 14
+   * - top, all modules
+     - 28 of 30
+     - 28 of 30
+     - 26
+   * - top, control logic
+     - 18 of 20
+     - 18 of 20
+     - 14
+   * - ``make bench``, twelve runs
+     - 29.4 s
+     - 29.7 s
+     - 35 s
+
+The after column comes from ``signoff run signoff/wou_chan.toml -j 4 --only
+lock,design,bench,mutants,coverage`` and the same for ``signoff/wou_top.toml``, both PARTIAL with every
+check run passing. Coverage stayed at 100% of lines on both (781 and 1,980) and of branches on the
+partition (431), and at 815 of 817 branches on the top, where the two saturation arms of the APB error
+counters (``rtl/wou_apb.sv:242`` and ``243``) are still missed. The control draw of the partition sits
+exactly at its bar, and the six survivors there are all of the equivalent kind above, so a later draw
+that adds one more such mutant would fail the check.
+
+Not run: the bench on netlists, and the new test-mode pulse in any run but ``mrst``. The test-mode case
+covers ``mrst_n`` alone. ``nrst_n`` in test mode is not checked, and neither is shift.
