@@ -96,12 +96,12 @@ check-top-layout:
 	  || (grep -E "^(PASS|FAIL|ERROR)" $(TOP_CHECK_LOG); exit 1)
 	grep -E "^(PASS|FAIL|ERROR)" $(TOP_CHECK_LOG)
 
-# The case file moves partition 5 off its slot, turns a bank macro and puts a controller pin on the
-# west edge: the check must report those misses (exit 1), not fail to read it (exit 2)
+# The case file moves partition 5 off its slot, turns a bank macro, puts a controller pin on the west
+# edge and routes a net on M8: the check must report those misses (exit 1), not fail to read it (exit 2)
 check-top-layout-case:
 	@DEF=$(TOP_DIR)/tests/cases/top_layout_bad.def $(TOP_CHECK) > $(TOP_BUILD)/check_case.log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|ERROR)" $(TOP_BUILD)/check_case.log; \
-	  if [ $$status -ne 1 ] || ! grep -q "^FAIL" $(TOP_BUILD)/check_case.log; then \
+	  if [ $$status -ne 1 ] || ! grep -q "^FAIL" $(TOP_BUILD)/check_case.log || ! grep -q "^FAIL layers" $(TOP_BUILD)/check_case.log; then \
 	    echo "check_top_layout did not fail the bad layout as it must (exit $$status)"; exit 1; \
 	  fi; \
 	  echo "check_top_layout failed the bad layout, as it must"

@@ -42,6 +42,16 @@ class that R8 had closed, and the electrical check found ten pins over the slew 
 slew ECO's own buffers (``slew_eco634738/A``, 0.521 ns) and on a fabric repeater (0.351 ns). R9a was a
 check of the constraints on a known design and was not carried further.
 
+The top's floorplan check ran on R9a's hand-off layout, the first routed layout it has seen. Its layer
+check crashed there on a database call that a placed layout never reaches, and now reads the routed
+layers from the DEF's nets. It then passed in 39 s::
+
+    PASS outline: L in a 954.720 x 477.360 um box (455745 um2), area 341809 um2
+    PASS partitions: eight in R0, in channel order at y 6.480, channels at most 11.826 um
+    PASS pins: west 245, notch_west 1520, notch_south 1520, south 2714, corner 2
+    PASS banks: sixteen macros in the bank field, each pair facing its pin channel, pairs 4 to 7 at the inner corner
+    PASS layers: signals on M2 to M7
+
 R9b and R9c: the changes after freeze
 -------------------------------------
 

@@ -308,20 +308,16 @@ if {[catch {
   if {[dict get $layers MAX_ROUTING_LAYER] ne "M7" || [dict get $layers MIN_ROUTING_LAYER] ni {M1 M2}} {
     miss layers "flow routes signals on [dict get $layers MIN_ROUTING_LAYER] to [dict get $layers MAX_ROUTING_LAYER], not within M1 to M7"
   }
+  # Signal wires are read from the DEF's NETS section, where each routed segment names its layer
   set high_wires 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-      set layer [$shape getTechLayer]
-      if {$layer ne "NULL" && [scan [$layer getName] M%d level] == 1 && $level > 7} {
-        incr high_wires
-      }
-    }
+  set nets_start [string first "\nNETS " $text]
+  set nets_end [string first "\nEND NETS" $text]
+  if {$nets_start >= 0 && $nets_end > $nets_start} {
+    set nets [string range $text $nets_start $nets_end]
+    set high_wires [regexp -all {(?:ROUTED|NEW)\s+M(?:[89]|[1-9][0-9])\M} $nets]
   }
   if {$high_wires} {
-    miss layers "$high_wires signal wire shapes above M7"
+    miss layers "$high_wires routed signal segments above M7"
   }
   if {[dict get $layers MAX_ROUTING_LAYER] eq "M7" && $high_wires == 0} {
     pass layers "signals on [dict get $layers MIN_ROUTING_LAYER] to M7"

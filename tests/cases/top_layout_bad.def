@@ -90,4 +90,8 @@ PINS 55 ;
     - scan_out[10] + NET scan_out[10] + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 196188 ) N ;
     - test_mode + NET test_mode + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -100 -12 ) ( 100 12 ) + FIXED ( 100 193212 ) N ;
 END PINS
+NETS 1 ;
+    - scan_en ( PIN scan_en )
+      + ROUTED M8 ( 100 193020 ) ( 20000 * ) ;
+END NETS
 END DESIGN
