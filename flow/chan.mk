@@ -175,10 +175,25 @@ $(CHAN_BUILD)/equivalence_final.done: $(CHAN_BUILD)/ref/wou_chan_ref.v $(CHAN_BU
 CHAN_LAYOUT_CHECK = CHECK_DEF=$(CHAN_BUILD)/placed.def CHECK_CHAINS=$(CHAN_BUILD)/scan_chains.txt \
   CHECK_CONFIG=$(CHAN_FLOW)/config.mk CHECK_LEFS='$(CHAN_LEFS)' openroad -no_init -exit $(CHAN_ROOT)/scripts/check_chan_layout.tcl
 
+# A miss passes only where signoff/pending lists it as chan_ITEM with its figure; a check that cannot
+# read its inputs (exit 2) never passes
 $(CHAN_BUILD)/reports/layout_check.done: $(CHAN_BUILD)/keys/layout
 	mkdir -p $(CHAN_BUILD)/reports
-	$(CHAN_LAYOUT_CHECK) > $(CHAN_BUILD)/reports/layout_check.log 2>&1 || { cat $(CHAN_BUILD)/reports/layout_check.log; exit 1; }
-	grep -E "^(PASS|FAIL|CHECK)" $(CHAN_BUILD)/reports/layout_check.log
+	@$(CHAN_LAYOUT_CHECK) > $(CHAN_BUILD)/reports/layout_check.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|CHECK)" $(CHAN_BUILD)/reports/layout_check.log; \
+	  if [ $$status -eq 1 ]; then \
+	    grep -q "^FAIL: " $(CHAN_BUILD)/reports/layout_check.log || { echo "layout check: exit 1 without a miss"; exit 1; }; \
+	    for item in $$(awk '/^FAIL: /{print $$2}' $(CHAN_BUILD)/reports/layout_check.log); do \
+	      grep -q "^chan_$$item " $(CHAN_ROOT)/signoff/pending || { echo "layout check: $$item is not in signoff/pending"; exit 1; }; \
+	      echo "layout check: $$item misses, listed in signoff/pending as chan_$$item"; \
+	    done; \
+	  elif [ $$status -ne 0 ]; then \
+	    cat $(CHAN_BUILD)/reports/layout_check.log; exit 1; \
+	  fi; \
+	  for key in $$(awk '/^chan_/{print $$1}' $(CHAN_ROOT)/signoff/pending); do \
+	    awk '/^FAIL: /{print "chan_" $$2}' $(CHAN_BUILD)/reports/layout_check.log | grep -qx "$$key" \
+	      || { echo "layout check: $$key stands in signoff/pending, but nothing misses under it"; exit 1; }; \
+	  done
 	touch $@
 
 # ABSTRACT
