@@ -283,10 +283,12 @@ These figures rest on models that are not sign-off quality, and the reports mark
 Status
 ------
 
-Both levels are routed to GDS and the sign-off command has run on both, but the unit is not signed off.
-The partition passes its whole run. The top R8 passes slack, electrical, DRC, IR, routing and LVS, and
-fails the gate-level simulation at one random start state, one crossings entry (since corrected) and
-the levels check, which needs the partition's run made again at the current commit. The flat
-timing check fails on the controller inputs at SS and on removal at four partitions' reset synchronizers
-at FF. The README lists what is open, with the rows of ``signoff/pending``. The RTL and the outline are
-frozen. ``make handoff`` builds every view from the runs of P and R8 (``runs/handoff.rst``).
+The unit is not signed off. The RTL carries the changes after freeze, and the partition at that RTL
+(P2) is routed to GDS with its whole sign-off run. The top at that RTL is not yet routed: its global
+routes overflow at the inner corner (``runs/top_r9.rst``). Every top figure in these notes, and every
+view that ``make handoff`` builds (``runs/handoff.rst``), is of R8 and P, which are of the RTL before
+those changes. At the current RTL the pins take up to 37 AWs without a B handshake, and the fabric must
+keep at most 128 writes of one stream without a B (interface note, What the unit needs from its
+neighbours). Inside the unit, the partitions now time their reset inputs from the port stages on nclk,
+so the partitions' views carry the removal at their nclk reset synchronizers. The README lists what is
+open, with the rows of ``signoff/pending``.

@@ -59,12 +59,8 @@ With the changes after freeze the top synthesizes to 88,773 cells against 73,761
 grows from 21,807 to 34,983 cells: the lookup of the entry behind each head reads the 64-entry stream
 tables and the barrier table's stream registers a second time for every channel, and the request queues
 are 8 deep. All of that sits at the inner corner with the rest of the ordering logic. Global routing
-stopped with congestion::
-
-    Total         35878083       7173065           19.99%             8 /  8 / 9627
-    [WARNING GRT-9012] 3% of the die asks for more than detailed routing can fill, up to 156% near (435.5, 156.2) um.
-
-The overflow lies in the street west of the inner corner and along the notch's corner (x 476 to 478 um,
+stopped with congestion, 9,627 tracks of overflow and up to 156% of what detailed routing can fill near
+(435.5, 156.2) um (the router's lines are in ``tools/log_excerpts.rst``). The overflow lies in the street west of the inner corner and along the notch's corner (x 476 to 478 um,
 y 234 to 238 um), where R9a had little. With congestion allowed (R9b) the stage's repair added 36,062
 hold buffers, the overflow grew to 13,495 tracks, and the worst paths were detours: the bank read data
 of channel 6 took a 480 ps buffer stage on its way round the corner, for -346.5 ps on mclk and -312.8 ps
