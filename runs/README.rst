@@ -363,14 +363,14 @@ standard-cell area of the level, macros and partitions aside.
      - not run
      - as P2a
    * - the partition at the changes after freeze (P2)
-     - partition, 09d720a RTL
-     - GDS and the whole sign-off run
-     - see ``partition_p2.rst``
+     - partition, 3e867a7
+     - GDS and the whole sign-off run: SIGNOFF PASS (27 checks)
+     - +3.1 ps in sign-off (both clocks, both modes, SS and FF)
      - 0
-     - see ``partition_p2.rst``
+     - +8.5 ps
      - 0
-     - see ``partition_p2.rst``
-     - synthesis 60,274 cells
+     - pass
+     - synthesis 60,274 cells; 10,845 um2
    * - R8's RTL with the new constraints and P2a's views (R9a)
      - top, 708a684
      - detailed route, the four ECOs and GDS, sign-off slack and electrical

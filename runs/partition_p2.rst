@@ -50,3 +50,46 @@ P2b showed the cause of the AXI input misses. Timing-driven placement had drawn 
 to their pins before detailed placement. P2 is P2c's flow on the changed RTL (60,274 cells at synthesis),
 with +3.1 ps of setup and +8.5 ps of hold in the sign-off command's slack check, and electrical and
 crossings passing.
+
+Whole run
+---------
+
+The first whole run on P2 failed only the sdc check, because the reset inputs now carry an input delay
+and the configuration gave them no port budget. With the port entry for ``mrst_n`` and ``nrst_n``
+(391 ps in func) the second whole run, at commit 3e867a7, passed::
+
+    PASS  slack        42 of 42 items passed, 553 s
+    PASS  gatesim      24 of 24 items passed, 3029 s
+    PASS  mutants      2 of 2 items passed, 3167 s
+    SIGNOFF PASS wou_chan: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P (before the changes)
+     - P2
+   * - synthesis cells
+     - 54,532
+     - 60,274
+   * - setup / hold (ps)
+     - +4.3 / +15.8
+     - +3.1 / +8.5
+   * - removal at the nclk reset synchronizers (ps)
+     - not timed
+     - +141.6
+   * - IR drop VDD / VSS
+     - within 0.8%
+     - 0.22% / 0.21%
+   * - power at the workload
+     -
+     - 28.3 mW
+   * - utilization at the outline
+     - 57.93%
+     - 62.70% (``signoff/pending``)
+
+The gate-level simulation passes on the synthesis and final netlists from three random starts and from
+all ones. The own checks on P2's final netlist pass: the scan shift through all 8 chains (15,234 flops),
+SLVT at 13.12% of cells, and the gated-flop share of 89.77% on the synthesis netlists of both levels.
+The layout check misses utilization, 62.70% at the frozen outline against 58%, because the changes after
+freeze grew the partition by 5,742 cells while ``HOLD_DEPTH`` is already at its smallest accepted value.

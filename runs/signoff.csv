@@ -5,6 +5,8 @@ wou_chan,bench_ready_edge_both_high,24
 wou_chan,bench_ready_edge_both_low,24
 wou_chan,bench_ready_edge_mrst_high,15
 wou_chan,bench_ready_edge_mrst_low,15
+wou_chan,bench_ready_edge_mrst_test_high,11
+wou_chan,bench_ready_edge_mrst_test_low,11
 wou_chan,bench_ready_edge_nrst_high,24
 wou_chan,bench_ready_edge_nrst_low,24
 wou_chan,bench_release_cycles,8
