@@ -284,8 +284,8 @@ Status
 ------
 
 The unit is not signed off. The RTL carries the changes after freeze, and the partition at that RTL
-(P2) is routed to GDS with its whole sign-off run. The top at that RTL is not yet routed: its global
-routes overflow at the inner corner (``runs/top_r9.rst``). Every top figure in these notes, and every
+(P2) is routed to GDS with its whole sign-off run. The top at that RTL routes but misses mclk by
+173.7 ps before its ECOs (``runs/top_r9.rst``). Every top figure in these notes, and every
 view that ``make handoff`` builds (``runs/handoff.rst``), is of R8 and P, which are of the RTL before
 those changes. At the current RTL the pins take up to 37 AWs without a B handshake, and the fabric must
 keep at most 128 writes of one stream without a B (interface note, What the unit needs from its

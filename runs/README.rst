@@ -400,13 +400,13 @@ standard-cell area of the level, macros and partitions aside.
      - not routed
      - as R9b
    * - as R9b at placement density 0.25 (R9d)
-     - top, 1b2953d
-     - global route
-     - -146.8 / -26.1
-     - -9,835 / -16,025
-     - -9.2 ps (FF)
+     - top, 09d720a RTL
+     - detailed route and GDS, no ECOs
+     - -146.8 / -26.1 on the global routes; -173.7 / -22.4 after the route stage
+     - -13,467 / -149 after the route stage
+     - +9.1 ps (FF)
      - 3,086 tracks
-     - not routed
+     - 0 (the router's own check)
      - as R9b
 
 Records

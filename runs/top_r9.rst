@@ -74,13 +74,19 @@ zero event, now into the facts of the entry behind (``u_chan7`` to ``u_order.fac
 the nclk misses are the port stages' AXI inputs, where hold repair put eight delay cells in front of a
 flop that sits 280 ps down the nclk tree.
 
-No top of the changes after freeze reached detailed routing, so no hand-off, gate-level simulation,
-flat timing or whole run exists for it. R8 remains the last routed top, of the RTL before these changes.
+R9d then went through detailed routing (16 minutes on 12 threads). The router's violations fell from
+34,485 in its first pass to none, and the route stage's repair ended at -173.7 ps on mclk (190
+endpoints, again ``u_chan7`` to ``u_order.fact_here``), -22.4 ps on nclk (27 endpoints) and +9.1 ps of
+hold at FF. So the top of the current RTL routes at 0.25, and what remains is timing: the zero-event path
+into the lookups, about 160 ps beyond what the ECOs won back on R8. R9d had no ECOs, hand-off,
+gate-level simulation, flat timing or whole run, and R8 remains the last hand-off top, of the RTL before
+these changes.
 
 Next
 ----
 
-The cause is the second lookup's wiring at the corner, not the density. The next step is to cut it at
+The congestion came from the second lookup's wiring at the corner, and the timing miss comes from the
+same logic on the zero-event path. The next step is to cut it at
 its cause: a lookup of the entry behind that shares the head's table read (the tables are read by a
 one-hot row and column, so the two reads can share the row select), or that keeps only the facts a
 grant needs, then the placement judged again at global route before routing.
