@@ -386,7 +386,7 @@ standard-cell area of the level, macros and partitions aside.
      - global route, stopped by congestion
      - -346.5 / -312.8 with congestion allowed
      - -11,866 / -9,777
-     - -25.4 ps (FF, the partitions' reset inputs)
+     - -25.4 ps (FF, the AXI inputs into the port stages)
      - 9,627 tracks, 13,495 after repair
      - not routed
      - synthesis 88,773 cells
