@@ -36,7 +36,7 @@ the four ECOs, then through the sign-off command's slack, electrical and crossin
      -
      - +10.6
 
-The crossings pass, 10 of 10, so the top's new stage bounds and the reset entry hold. The sign-off run's
+The crossings pass, 10 of 10. The sign-off run's
 worst path is again partition 7's zero event (``u_chan7/ord_zero_valid`` to ``u_order.fact_entry``), the
 class that R8 had closed, and the electrical check found ten pins over the slew limit, the worst on the
 slew ECO's own buffers (``slew_eco634738/A``, 0.521 ns) and on a fabric repeater (0.351 ns). R9a was a
