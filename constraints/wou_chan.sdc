@@ -83,12 +83,20 @@ set ddr_budget [expr {440 + 80 * $wire_ps_per_um}]
 set mclk_split [expr {($mclk_period - 35) / 2}]
 set nclk_split [expr {($nclk_period - 30) / 2}]
 
+# The zero event's valid is the one ord_ output that the top does not register first: the barrier table
+# reads it at the pins in its release check and in both lookups. On the routed top that path took 290 ps
+# of wire from partition 7 and 500 ps of table and lookup logic, so the partition keeps 150 ps from its
+# mean arrival, for its register at the pin and the pin's buffer, and the top the rest.
+set pin_register_budget [expr {$mclk_period - 35 - 150}]
+
 # Park beats go straight to the macro pins: from partition 7 to its pair at the inner corner 485 um of
 # wire (243 ps), five hold buffers at the macro inputs (110 ps), the macro setup of 50 ps with its 10%
-# derate (55 ps) and 100 ps of skew to the macro clock. Valid, line and beat also pass the bank
-# controller's slot select and address mux (40 ps).
+# derate (55 ps) and 100 ps of skew to the macro clock.
 set park_data_budget [expr {485 * $wire_ps_per_um + 110 + 55 + 100}]
-set park_control_budget [expr {$park_data_budget + 40}]
+# Valid, line and beat also decide the bank controller's slot in their own cycle and select its address
+# mux. On the routed top that took the rest of the period from partitions 6 and 7, so these registers,
+# like the zero event's, sit at their pins with 150 ps from the mean arrival.
+set park_control_budget $pin_register_budget
 
 # Read data comes straight from the macro outputs: clock to output of 218 ps with its 10% derate
 # (240 ps), the same wire and skew
@@ -108,6 +116,7 @@ if {$mode eq "shift"} {
   set axi_output_budget $nclk_scan
   set ddr_budget $mclk_scan
   set mclk_split $mclk_scan
+  set pin_register_budget $mclk_scan
   set nclk_split $nclk_scan
   set park_data_budget $mclk_scan
   set park_control_budget $mclk_scan
@@ -129,6 +138,7 @@ set_input_delay {*}$mclk_outside -max $mclk_split $top_inputs
 set_input_delay {*}$mclk_outside -min 0 $top_inputs
 set_output_delay {*}$mclk_outside -max $mclk_split $top_outputs
 set_output_delay {*}$mclk_outside -min 0 $top_outputs
+set_output_delay {*}$mclk_outside -max $pin_register_budget [get_ports ord_zero_valid]
 set_output_delay {*}$nclk_outside -max $nclk_split [get_ports gate_wake]
 set_output_delay {*}$nclk_outside -min 0 [get_ports gate_wake]
 

@@ -1251,6 +1251,11 @@ in the partition's own configuration. The fabric budgets were set again from the
    * - ``ddr_``
      - 480 ps
      - 440 ps plus 40 ps for the 80 um from the south edge
+   * - ``ord_zero_valid``
+     - 926 ps
+     - read at the top straight from the pins, in the barrier table's release check and both lookups, so
+       the partition keeps 150 ps, its register at the pin, and the top the rest: on the routed top the
+       path from partition 7 took 290 ps of wire and 500 ps of table and lookup logic
    * - ``ord_``, ``gate_`` (mclk), ``bank_line``, ``bank_wack``, ``bank_wnack``, drain requests, ``bank_rdata_valid``, ``bank_rdata_rel``
      - 538 ps
      - registered at both ends, so the period less its uncertainty is split half and half; the top needs

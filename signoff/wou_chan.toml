@@ -62,10 +62,38 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "ord_zero_valid"
+modes = ["func"]
+output_ns = [0.0, 0.926]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "ord*"
 modes = ["func"]
 input_ns = [0.0, 0.538]
 output_ns = [0.0, 0.538]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "bank_wvalid"
+modes = ["func"]
+output_ns = [0.0, 0.926]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "bank_wline"
+modes = ["func"]
+output_ns = [0.0, 0.926]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "bank_wbeat"
+modes = ["func"]
+output_ns = [0.0, 0.926]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
