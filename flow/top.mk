@@ -256,6 +256,7 @@ top-eco-setup: $(TOP_HANDOFF)/6_final.odb
 	  SLOW_LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES) $(wildcard $(CHAN_LIB_FAST))" \
 	  ECO_SETUP_MARGIN=$(shell sed -n 's/^export ECO_SETUP_MARGIN = //p' $(TOP_CONFIG)) \
 	  ECO_SETUP_HOLD_MARGIN=$(shell sed -n 's/^export ECO_SETUP_HOLD_MARGIN = //p' $(TOP_CONFIG)) \
+	  ECO_UNHOLD_MARGIN=$(shell sed -n 's/^export ECO_UNHOLD_MARGIN = //p' $(TOP_CONFIG)) \
 	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
 	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_setup.tcl > $(TOP_HANDOFF_REPORTS)/eco_setup.log 2>&1 \
 	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_setup.log; exit 1; }

@@ -164,6 +164,9 @@ export ECO_HOLD_MARGIN = 2
 # harsher than the flow's
 export ECO_SETUP_MARGIN = 10
 export ECO_SETUP_HOLD_MARGIN = 10
+# A hold buffer on a failing setup path is removed where its path keeps this hold slack at FF without it:
+# the margin above covers the two extractions, and the removal's own wire change is not estimated
+export ECO_UNHOLD_MARGIN = 30
 
 # FINAL
 # The platform leaves M8 and M9 without resistance, which stops the final report's supply analysis

@@ -1,4 +1,5 @@
-# SETUP BY THRESHOLD SWAPS AND SIZES
+# SETUP BY HOLD CELLS REMOVED, THRESHOLD SWAPS AND SIZES
+# Hold buffers that a failing path no longer needs go first (below).
 # The hold ECO's cells on the controller inputs cost setup (ddr5_wready -7.5 ps on R8), and the window
 # between hold at FF and setup at SS there is about 125 ps of cells at SS. A lower threshold voltage speeds
 # a cell more at the slow corner's 0.63 V than at the fast corner, so each failing path's cells go to SLVT
@@ -84,6 +85,80 @@ proc path_cells {path} {
   return $insts
 }
 
+# HOLD CELLS, SWAPS AND SIZES
+set fillers [lsort -unique [lmap inst [$block getInsts] {
+  if {![string match FILLER_* [$inst getName]]} continue
+  [$inst getMaster] getName
+}]]
+remove_fillers
+global_route -start_incremental
+
+# HOLD CELLS THAT SETUP NO LONGER AFFORDS
+# Repair before routing put chains of up to nine hold buffers on the fabric stages' inputs, with its
+# margin of 60 ps and its estimates. On R9d's routed top those paths had 65 to 105 ps of hold at FF, and
+# their chains cost the setup misses on nclk (8 cells, 210 ps at SS, on axi4_wvalid into a skid register).
+# On each failing path a hold buffer goes where the hold through it, less its own delay on that path,
+# keeps ECO_UNHOLD_MARGIN, and its input net takes its loads and is routed again.
+set unhold_margin $::env(ECO_UNHOLD_MARGIN)
+
+proc hold_through {name} {
+  set paths [find_timing_paths -path_delay min -through [get_pins $name/Y]]
+  if {![llength $paths]} {
+    return ""
+  }
+  set path [lindex $paths 0]
+  set in ""
+  set out ""
+  foreach point [get_property $path points] {
+    switch -- [get_full_name [get_property $point pin]] \
+      "$name/A" { set in [get_property $point arrival] } \
+      "$name/Y" { set out [get_property $point arrival] }
+  }
+  if {$in eq "" || $out eq ""} {
+    return ""
+  }
+  return [expr {[get_property $path slack] - ($out - $in)}]
+}
+
+set unheld_loads {}
+set removed 0
+set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
+foreach path $paths {
+  set names {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    if {[catch {get_full_name [get_property $pin instance]} name]} continue
+    if {[string match hold* $name] && [get_full_name $pin] eq "$name/Y"} {
+      lappend names $name
+    }
+  }
+  set end [get_property $path endpoint]
+  foreach name $names {
+    if {[get_property $end slack_max] >= $setup_margin} break
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set after [hold_through $name]
+    if {$after eq "" || $after < $unhold_margin} continue
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend unheld_loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+      }
+    }
+    remove_buffers $name
+    incr removed
+  }
+}
+# The nets that took the removed buffers' loads, found from those loads once every removal is done
+set unheld {}
+foreach load $unheld_loads {
+  lassign $load name pin
+  if {[set inst [$block findInst $name]] eq "NULL"} continue
+  if {[set net [[$inst findITerm $pin] getNet]] ne "NULL"} {
+    lappend unheld $net
+  }
+}
+puts "eco_setup: $removed hold buffers removed from failing paths"
+
 # SWAPS
 set swapped 0
 set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
@@ -103,12 +178,8 @@ foreach path $paths {
 }
 puts "eco_setup: $swapped cells swapped to SLVT"
 
+
 # SIZES
-set fillers [lsort -unique [lmap inst [$block getInsts] {
-  if {![string match FILLER_* [$inst getName]]} continue
-  [$inst getMaster] getName
-}]]
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -116,7 +187,6 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-global_route -start_incremental
 set resized {}
 set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 -slack_max $setup_margin]
 foreach path $paths {
@@ -135,7 +205,7 @@ foreach path $paths {
     }
   }
 }
-set touched {}
+set touched $unheld
 foreach inst $resized {
   foreach iterm [$inst getITerms] {
     if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
@@ -164,16 +234,21 @@ set notch [notch_obstruct]
 if {[llength $touched]} {
   detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 7
   source $::env(WOU_TOP_DIR)/markers.tcl
-  set marked [marker_nets $::env(ECO_DRC)]
-  if {[llength $marked]} {
+  # The nets of markers between nets are routed again, up to three rounds: on R9d, with hold buffers
+  # removed at the inner corner, one round left 6 of them
+  set marked_total 0
+  foreach seed {11 13 17} {
+    set marked [marker_nets $::env(ECO_DRC)]
+    if {![llength $marked]} break
+    incr marked_total [llength $marked]
     foreach net $marked {
       if {[set wire [$net getWire]] ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed 11
+    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1 -or_seed $seed
   }
-  puts "eco_setup: [llength $marked] nets of markers between nets routed again, [llength [marker_nets $::env(ECO_DRC)]] left"
+  puts "eco_setup: $marked_total nets of markers between nets routed again, [llength [marker_nets $::env(ECO_DRC)]] left"
 }
 foreach obstruction $notch {
   odb::dbObstruction_destroy $obstruction
