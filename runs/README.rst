@@ -408,6 +408,25 @@ standard-cell area of the level, macros and partitions aside.
      - 3,086 tracks
      - 0 (the router's own check)
      - as R9b
+   * - the five unregistered outputs at 150 ps from the mean arrival (P3)
+     - partition, 13d4b1a
+     - GDS and the whole sign-off run: SIGNOFF PASS (27 checks)
+     - +2.7 ps in sign-off (both clocks, both modes, SS and FF)
+     - 0
+     - +15.5 ps
+     - 0
+     - pass
+     - synthesis 60,218 cells
+   * - R9d's flow on P3's views, with the hold buffers of failing paths removed in the setup ECO (R10)
+     - top, ee9797d
+     - detailed route, the four ECOs, GDS and the whole sign-off run
+     - -25.3 / -27.1 on the global routes; -2.4 / -9.9 after the route stage; +0.5 / +10.1 after the
+       ECOs (flow's extraction); sign-off +4.7 ps (both clocks)
+     - 0 in sign-off
+     - +11.0 ps in sign-off (FF)
+     - 2,886 tracks
+     - 0 (the router's own check); the top run's DRC check unfinished
+     - synthesis 88,419 cells
 
 Records
 -------
@@ -454,3 +473,5 @@ Records
   ingress's 32 pending AWs, for one beat per cycle with one-beat writes, and the top's cells by unit.
 * ``rtl_park_rate.rst``: half rate on a channel whose writes all park, from the bank slots decided in the
   cycle itself, the partition's resend and one-row release reads.
+* ``top_r10.rst``: the partition outputs that the top reads without a register first (P3), the top R10
+  on their views, the hold buffers removed in the setup ECO, and both whole sign-off runs.

@@ -106,3 +106,14 @@ top's GDS, layout, netlist and SPEF per corner against R8's run, the partition v
 and the partition's GDS, layout, netlist and SPEF against P's run. The manifest records R8's run as
 SIGNOFF FAIL (``runs/top_r8.rst``), so these views are not yet from a signed-off run. The pin map in
 ``doc/pin_map.csv`` was copied from this build.
+
+Hand-off at P3 and R10
+----------------------
+
+With the default variables and ``HANDOFF_CHAN_RUN=build/signoff/wou_chan`` (P3's whole run, SIGNOFF
+PASS), ``make handoff`` built every view of the top R10 and the partition P3 in 2.5 minutes on two
+threads, while R10's whole run was still at its DRC check. The manifest then stopped::
+
+    handoff_manifest: no record of the top run at .../build/signoff/wou_top/report.json
+
+so no manifest or check exists for these views yet, and the pin map was not copied again.
