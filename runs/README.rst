@@ -419,13 +419,13 @@ standard-cell area of the level, macros and partitions aside.
      - synthesis 60,218 cells
    * - R9d's flow on P3's views, with the hold buffers of failing paths removed in the setup ECO (R10)
      - top, ee9797d
-     - detailed route, the four ECOs, GDS and the whole sign-off run
+     - detailed route, the four ECOs, GDS and the whole sign-off run, which stopped out of memory
      - -25.3 / -27.1 on the global routes; -2.4 / -9.9 after the route stage; +0.5 / +10.1 after the
        ECOs (flow's extraction); sign-off +4.7 ps (both clocks)
      - 0 in sign-off
      - +11.0 ps in sign-off (FF)
      - 2,886 tracks
-     - 0 (the router's own check); the top run's DRC check unfinished
+     - 0 (the router's own check); no verdict from the top run's DRC check, which stopped (out of memory)
      - synthesis 88,419 cells
 
 Records

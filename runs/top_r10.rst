@@ -123,9 +123,9 @@ netlists.
 Whole sign-off run
 ------------------
 
-The sign-off command's whole run on R10's hand-off layout started at commit ee9797d, with
+The sign-off command's whole run (``--record``) on R10's hand-off layout started at commit ee9797d, with
 ``signoff/pending`` as it then stood less its ``wou_top:gatesim`` row (the row named R8's miss, and the
-run reads the rows when it starts). By the time of this record it had printed::
+run reads the rows when it starts). Before it stopped (below) it had printed::
 
     OPEN  size         1 of 2 items passed, 53 s
     PASS  design       14 of 14 items passed, 57 s
@@ -162,12 +162,16 @@ start (R8's run had failed at seed 2 on an invariant judged before the first res
 caught 28 of 30 over all modules and 18 of 20 in control logic; its survivors 9, 19, 97 and 109 are
 those of the earlier runs, argued in ``runs/bench_bringup.rst``.
 
-The run's DRC check was slow: two and a half hours into the run it had judged 479 of its 921 windows, so its
-DRC, IR, routing, clock, SDC and constraint checks and its record had not finished when these changes
-were committed. The size, routing, clock, SDC and constraint checks were started again on their own
-(``--only``, output folder ``build/signoff/top_rest``) beside it; see the README for what finished.
-Without the whole run's record, ``make handoff`` builds every view but its manifest stops with
-``no record of the top run``.
+The run never finished. Two and a half hours in, its DRC check had judged 479 of its 921 windows, and
+the size, routing, clock, SDC and constraint checks were started again on their own beside it
+(``--only``); size came out as in the whole run. With that run, a local run of ``.ci/run`` and the
+whole run's own DRC and timing sessions side by side, the machine ran out of memory, and the kernel
+ended the whole run's main process (22 GB resident) after 169 minutes; the separate run was then
+stopped. Its DRC, IR, routing, clock, SDC and constraint checks therefore
+have no verdict, and no ``report.json`` or record was written. The supply analysis of VDD had finished
+inside the IR check with a worst drop of 1.91% (13.4 mV of 0.7 V), against the top's 2.2%; VSS had not
+started. Without the whole run's record, ``make handoff`` builds every view but its manifest stops
+with ``no record of the top run``.
 
 The flat check (``make flat-timing`` on R10's and P3's final netlists, the top run's SS parasitics)
 passed in all four sessions::
@@ -185,3 +189,5 @@ Weaknesses
   endpoint. Those buffers are about a quarter of the top's placed cells and part of the inner corner's
   congestion. The setup ECO only removes those on failing paths.
 * The top's setup margin at sign-off is 4.7 ps, and 4.3 ps in the flat check.
+* Three sign-off runs and CI side by side ran the machine out of memory; a whole run of the top needs
+  the machine to itself.
