@@ -170,8 +170,10 @@ ended the whole run's main process (22 GB resident) after 169 minutes; the separ
 stopped. Its DRC, IR, routing, clock, SDC and constraint checks therefore
 have no verdict, and no ``report.json`` or record was written. The supply analysis of VDD had finished
 inside the IR check with a worst drop of 1.91% (13.4 mV of 0.7 V), against the top's 2.2%; VSS had not
-started. Without the whole run's record, ``make handoff`` builds every view but its manifest stops
-with ``no record of the top run``.
+started. A later run of the clock, SDC and constraint checks alone (``--only``, with the machine's
+memory to spare) was stopped in its timing sessions after 53 minutes, without a verdict, when these
+changes were committed. Without the whole run's record, ``make handoff`` builds every view but its
+manifest stops with ``no record of the top run``.
 
 The flat check (``make flat-timing`` on R10's and P3's final netlists, the top run's SS parasitics)
 passed in all four sessions::
