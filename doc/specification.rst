@@ -1502,7 +1502,8 @@ author. It instantiates ``wou_top`` as ``dut``, and the partition uses the same 
    * - ``ordering``
      - streams spread over channels with random acknowledgment order, ``FIGURE release_cycles``
    * - ``allpark``
-     - every write parks, half rate, free lists and hold queues full
+     - every write parks, half rate with one write per release (also with six AWs at each port) and with
+       four writes per release, free lists and hold queues full
    * - ``errors``
      - malformed AWs and strobe faults on bypassed and parked writes, APB error counters
    * - ``backpressure``

@@ -106,6 +106,7 @@ package wou_ref;
     bit          w_after_aw;      // W waits for the AW handshake
     int          w_delay;         // nclk cycles from the AW handshake to the first beat
     int          aw_delay;        // nclk cycles at the head of the queue before AW is presented
+    wou_write    aw_after;        // AW presented only once this write's AW is taken
     bit          aw_done;
     longint      aw_ncycle;
     longint      aw_mcycle;
@@ -154,6 +155,7 @@ package wou_ref;
       w_after_aw = 1;
       w_delay = 0;
       aw_delay = 0;
+      aw_after = null;
       aw_done = 0;
       aw_ncycle = 0;
       aw_mcycle = 0;

@@ -239,7 +239,15 @@ module wou_tb;
   longint     window_w_in [CH];
   longint     window_aw_stall [CH];
   longint     window_w_stall [CH];
+  longint     window_aw_valid [CH];     // nclk cycles with an AW presented
+  longint     window_ncycles = 0;
   int         release_max = -1;
+
+  // all-park phases
+  wou_write   park_open [STREAMS][$];   // each stream's writes not yet acknowledged, oldest first
+  wou_write   park_source [$];          // source writes, each acknowledged after the B of its trigger
+  wou_write   park_trigger [$];
+  int         park_delay [$];
 
   // apb model
   bit [31:0]  gate_ctrl_value;
@@ -735,6 +743,7 @@ module wou_tb;
   // FABRIC SIDE, NCLK
   always @(posedge nclk) begin
     ncycle++;
+    window_ncycles += window_open;
     // an edge in the same time step as the reset's fall does not count
     n_edges_in_nrst = nrst_n || $realtime <= nrst_fall_time ? 0 : n_edges_in_nrst + 1;
     n_edges_in_mrst = mrst_n || $realtime <= mrst_fall_time ? 0 : n_edges_in_mrst + 1;
@@ -867,6 +876,7 @@ module wou_tb;
     end
 
     if (window_open) begin
+      window_aw_valid[c] += axi_awvalid[c] === 1'b1;
       window_aw_stall[c] += axi_awvalid[c] === 1'b1 && axi_awready[c] !== 1'b1;
       window_w_stall[c] += axi_wvalid[c] === 1'b1 && axi_wready[c] !== 1'b1;
       window_w_in[c] += axi_wvalid[c] === 1'b1 && axi_wready[c] === 1'b1;
@@ -909,7 +919,7 @@ module wou_tb;
       if (aw_wait[c] > 0) begin
         aw_wait[c]--;
       end else if (!aw_busy[w.stream] && resync[w.stream] != 2 && unanswered[w.stream] < STREAM_AW_LIMIT
-                   && !noise.chance(aw_gap_pct)) begin
+                   && (w.aw_after == null || w.aw_after.aw_done) && !noise.chance(aw_gap_pct)) begin
         void'(awq[c].pop_front());
         aw_wait_set[c] = 0;
         aw_cur[c] = w;
@@ -1571,6 +1581,9 @@ module wou_tb;
     real rate;
     longint start_beats;
     realtime start_time;
+    int group;                          // writes per release in park_joined
+    group = 4;
+    void'($value$plusargs("park_group=%d", group));
     power_up();
     for (int g = 0; g <= GROUPS; g++) begin
       wou_write h;
@@ -1615,6 +1628,8 @@ module wou_tb;
     wait_settled();
     park_alternating(2, "two_beat");
     park_alternating(1, "one_beat");
+    park_short_queues();
+    park_joined(group, group == 4 ? "joined_four" : $sformatf("joined_%0d", group));
     finish_run();
   endtask
 
@@ -1718,6 +1733,231 @@ module wou_tb;
     if (window_beats < WINDOW / 2 - END_BEATS) begin
       fail($sformatf("channel %0d with every write parked and released alone moved %0.3f beats per mclk cycle with %0d-beat writes, below half rate",
                      PARK, rate, beats));
+    end
+  endtask
+
+  // park phase bookkeeping
+  function automatic void park_start();
+    for (int s = 0; s < STREAMS; s++) begin
+      park_open[s].delete();
+    end
+    park_source.delete();
+    park_trigger.delete();
+    park_delay.delete();
+  endfunction
+
+  function automatic void park_window_start(int c);
+    window_channel = c;
+    window_beats = 0;
+    window_ncycles = 0;
+    window_aw_valid[c] = 0;
+    window_open = 1;
+  endfunction
+
+  // A source write is acknowledged two mclk cycles after the B of its trigger write.
+  function automatic void park_source_acks();
+    for (int i = park_source.size() - 1; i >= 0; i--) begin
+      if (park_trigger[i].b_done) begin
+        park_delay[i]--;
+        if (park_delay[i] == 0) begin
+          park_source[i].ack_now = 1;
+          park_source.delete(i);
+          park_trigger.delete(i);
+          park_delay.delete(i);
+        end
+      end
+    end
+  endfunction
+
+  // A parked write on channel c whose earlier writes are all acknowledged waits for its release.
+  function automatic bit park_releasable(int c);
+    bit waiting;
+    waiting = 0;
+    for (int s = 0; s < STREAMS; s++) begin
+      while (park_open[s].size() > 0 && park_open[s][0].acked) begin
+        void'(park_open[s].pop_front());
+      end
+      if (park_open[s].size() > 0) begin
+        waiting |= park_open[s][0].chan == c && park_open[s][0].b_done && !park_open[s][0].appeared;
+      end
+    end
+    return waiting;
+  endfunction
+
+  function automatic int port_aws(int c);
+    return awq[c].size() + (aw_cur[c] != null ? 1 : 0);
+  endfunction
+
+  // Streams 0 to 31 alternate between a source channel (the stream modulo 7) and channel 7 with one-beat
+  // writes, as in park_alternating, but each port holds at most six AWs not yet taken. The stream of each
+  // new write is drawn at random from those with no AW waiting whose next port has room.
+  task automatic park_short_queues();
+    localparam int PARK = 7;
+    localparam int COUNT = 32;
+    localparam int PORT_DEPTH = 6;
+    localparam int WARM = 3000;
+    localparam int WINDOW = 6000;
+    localparam int END_BEATS = 4;
+    wou_write tail [COUNT];
+    int idle [$];
+    longint start;
+    longint cycle;
+    longint waiting_cycles;
+    bit done;
+    real rate;
+    park_start();
+    for (int k = 0; k < COUNT; k++) begin
+      tail[k] = null;
+    end
+    ack_low[PARK] = 4;
+    ack_high[PARK] = 4;
+    waiting_cycles = 0;
+    start = mcycle;
+    do begin
+      @(posedge mclk);
+      cycle = mcycle - start;
+      if (cycle == WARM) begin
+        park_window_start(PARK);
+      end
+      if (cycle == WARM + WINDOW) begin
+        window_open = 0;
+      end
+
+      // new writes, ending every stream on channel 7
+      forever begin
+        wou_write w;
+        int k;
+        idle.delete();
+        for (int i = 0; i < COUNT; i++) begin
+          bit to_park;
+          to_park = tail[i] != null && tail[i].chan != PARK;
+          if ((tail[i] == null || tail[i].aw_done) && (cycle < WARM + WINDOW || to_park)
+              && port_aws(to_park ? PARK : i % 7) < PORT_DEPTH) begin
+            idle.push_back(i);
+          end
+        end
+        if (idle.size() == 0) begin
+          break;
+        end
+        k = idle[rng.range(0, idle.size() - 1)];
+        if (tail[k] != null && tail[k].chan != PARK) begin
+          w = make_write(PARK, k, 1, 0);
+          park_source.push_back(tail[k]);
+          park_trigger.push_back(w);
+          park_delay.push_back(2);
+        end else begin
+          w = make_write(k % 7, k, 1, 0);
+          w.hold_ack = 1;
+        end
+        queue_write(w);
+        tail[k] = w;
+        park_open[k].push_back(w);
+      end
+
+      park_source_acks();
+      if (window_open) begin
+        waiting_cycles += park_releasable(PARK);
+      end
+      done = park_source.size() == 0;
+      for (int k = 0; k < COUNT; k++) begin
+        done &= tail[k] != null && tail[k].chan == PARK;
+      end
+    end while (!done);
+    wait_settled();
+
+    rate = real'(window_beats) / real'(WINDOW);
+    $display("channel %0d, one write per release, six AWs per port: %0d beats in %0d mclk cycles, an AW waited at axi%0d in %0d of %0d nclk cycles, a releasable write in %0.1f%% of the mclk cycles",
+             PARK, window_beats, WINDOW, PARK, window_aw_valid[PARK], window_ncycles,
+             100.0 * real'(waiting_cycles) / real'(WINDOW));
+    $display("FIGURE park_rate_short_queues %0.3f", rate);
+    if (window_aw_valid[PARK] < window_ncycles) begin
+      fail($sformatf("short port queues: axi%0d had no AW waiting in %0d of %0d nclk cycles, so the port did not load the channel",
+                     PARK, window_ncycles - window_aw_valid[PARK], window_ncycles));
+    end
+    if (100 * waiting_cycles < 95 * WINDOW) begin
+      fail($sformatf("short port queues: a releasable write on channel %0d waited in %0.1f%% of the window, below 95%%",
+                     PARK, 100.0 * real'(waiting_cycles) / real'(WINDOW)));
+    end
+    if (window_beats < WINDOW / 2 - END_BEATS) begin
+      fail($sformatf("channel %0d with every write parked and six AWs per port moved %0.3f beats per mclk cycle, below half rate",
+                     PARK, rate));
+    end
+  endtask
+
+  // Group g of stream g modulo 32 is a one-beat write on the stream's source channel (the stream modulo 7)
+  // and 'size' one-beat writes on channel 7, all queued at the start. The source write is acknowledged two
+  // mclk cycles after the B of the group's last write, so the whole group parks and is released together.
+  // Each write waits at its port for the AW of the write before it in its stream, so that a later group's
+  // source write cannot overtake the writes on channel 7 and leave their release waiting on its own.
+  task automatic park_joined(int size, string label);
+    localparam int PARK = 7;
+    localparam int COUNT = 32;
+    localparam int WARM = 2000;
+    localparam int WINDOW = 6000;
+    localparam int END_BEATS = 4;
+    int groups;
+    longint start;
+    longint cycle;
+    longint waiting_cycles;
+    real rate;
+    park_start();
+    ack_low[PARK] = 4;
+    ack_high[PARK] = 4;
+
+    // enough groups for half rate to last past the window
+    groups = (WARM + WINDOW) / (2 * size) + COUNT;
+    for (int g = 0; g < groups; g++) begin
+      wou_write first;
+      wou_write w;
+      int stream;
+      stream = g % COUNT;
+      first = make_write(stream % 7, stream, 1, 0);
+      first.hold_ack = 1;
+      if (park_open[stream].size() > 0) begin
+        first.aw_after = park_open[stream][$];
+      end
+      queue_write(first);
+      park_open[stream].push_back(first);
+      for (int k = 0; k < size; k++) begin
+        w = make_write(PARK, stream, 1, 0);
+        w.aw_after = park_open[stream][$];
+        queue_write(w);
+        park_open[stream].push_back(w);
+      end
+      park_source.push_back(first);
+      park_trigger.push_back(w);
+      park_delay.push_back(2);
+    end
+
+    waiting_cycles = 0;
+    start = mcycle;
+    do begin
+      @(posedge mclk);
+      cycle = mcycle - start;
+      if (cycle == WARM) begin
+        park_window_start(PARK);
+      end
+      if (cycle == WARM + WINDOW) begin
+        window_open = 0;
+      end
+      park_source_acks();
+      if (window_open) begin
+        waiting_cycles += park_releasable(PARK);
+      end
+    end while (cycle < WARM + WINDOW || park_source.size() > 0);
+    wait_settled();
+
+    rate = real'(window_beats) / real'(WINDOW);
+    $display("channel %0d, %0d writes per release: %0d beats in %0d mclk cycles, a releasable write waited in %0.1f%% of them",
+             PARK, size, window_beats, WINDOW, 100.0 * real'(waiting_cycles) / real'(WINDOW));
+    $display("FIGURE park_rate_%s %0.3f", label, rate);
+    if (100 * waiting_cycles <= 95 * WINDOW) begin
+      fail($sformatf("%0d writes per release: a releasable write on channel %0d waited in %0.1f%% of the window, not above 95%%",
+                     size, PARK, 100.0 * real'(waiting_cycles) / real'(WINDOW)));
+    end
+    if (window_beats < WINDOW / 2 - END_BEATS) begin
+      fail($sformatf("channel %0d with every write parked and %0d released together moved %0.3f beats per mclk cycle, below half rate",
+                     PARK, size, rate));
     end
   endtask
 
@@ -3180,7 +3420,10 @@ module wou_tb;
         cycle_limit = 40000;
         test_ordering();
       end
-      "allpark": test_allpark();
+      "allpark": begin
+        cycle_limit = 40000;
+        test_allpark();
+      end
       "errors": begin
         cycle_limit = 30000;
         test_errors();
