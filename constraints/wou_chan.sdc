@@ -83,10 +83,12 @@ set ddr_budget [expr {440 + 80 * $wire_ps_per_um}]
 set mclk_split [expr {($mclk_period - 35) / 2}]
 set nclk_split [expr {($nclk_period - 30) / 2}]
 
-# The zero event's valid is the one ord_ output that the top does not register first: the barrier table
-# reads it at the pins in its release check and in both lookups. On the routed top that path took 290 ps
-# of wire from partition 7 and 500 ps of table and lookup logic, so the partition keeps 150 ps from its
-# mean arrival, for its register at the pin and the pin's buffer, and the top the rest.
+# Two ord_ outputs are not registered first at the top. The barrier table reads the zero event's valid
+# at the pins in its release check and in both lookups: on the routed top that path took 290 ps of wire
+# from partition 7 and 500 ps of table and lookup logic. The grant decision reads the hold-queue free,
+# so that a freed header's credit is granted again in the free's cycle at the pin. Each of them keeps
+# 150 ps from the partition's mean arrival, for its register at the pin and the pin's buffer, and the
+# top the rest.
 set pin_register_budget [expr {$mclk_period - 35 - 150}]
 
 # Park beats go straight to the macro pins: from partition 7 to its pair at the inner corner 485 um of
@@ -138,7 +140,7 @@ set_input_delay {*}$mclk_outside -max $mclk_split $top_inputs
 set_input_delay {*}$mclk_outside -min 0 $top_inputs
 set_output_delay {*}$mclk_outside -max $mclk_split $top_outputs
 set_output_delay {*}$mclk_outside -min 0 $top_outputs
-set_output_delay {*}$mclk_outside -max $pin_register_budget [get_ports ord_zero_valid]
+set_output_delay {*}$mclk_outside -max $pin_register_budget [get_ports {ord_zero_valid ord_hq_free}]
 set_output_delay {*}$nclk_outside -max $nclk_split [get_ports gate_wake]
 set_output_delay {*}$nclk_outside -min 0 [get_ports gate_wake]
 

@@ -56,6 +56,10 @@ module wou_admit #(
   input  logic [HIDX-1:0] lines_header_q,
   input  logic [27:0]     lines_q,
   input  logic [2:0]      lines_count_q,
+  input  logic            arrive_valid,
+  input  logic [HIDX-1:0] arrive_header,
+  input  logic [2:0]      arrive_index,
+  input  logic [6:0]      arrive_line,
   output logic            strobe_valid,
   output logic [HIDX-1:0] strobe_header,
   output logic [2:0]      strobe_beat,
@@ -205,6 +209,7 @@ module wou_admit #(
   logic [39:5]     beat_addr;
   logic [31:0]     beat_strb;
   logic            lines_ready;
+  logic            line_arriving;
   logic [6:0]      beat_line;
   logic            park_take;
   logic            null_take;
@@ -228,10 +233,13 @@ module wou_admit #(
   assign beat_addr = (beat == '0) ? entry_addr[head[3:0]] : next_addr;
   assign beat_strb = zero_now ? '0 : w_strb;
 
-  // The lines of a parked write come from the hold queue one cycle after the lookup
+  // The lines of a parked write come from the hold queue one cycle after the lookup. A line that
+  // arrives for the head's beat is used in its own cycle, two cycles before the lookup has it, because
+  // every cycle a header waits here holds its hold-queue credit.
   assign lines_header = head_header;
-  assign lines_ready = (lines_header_q == head_header) && (lines_count_q > {1'b0, beat[2:1]});
-  assign beat_line = lines_q[7*beat[2:1] +: 7];
+  assign line_arriving = arrive_valid && (arrive_header == head_header) && (arrive_index == {1'b0, beat[2:1]});
+  assign lines_ready = ((lines_header_q == head_header) && (lines_count_q > {1'b0, beat[2:1]})) || line_arriving;
+  assign beat_line = line_arriving ? arrive_line : lines_q[7*beat[2:1] +: 7];
 
   assign bypass_valid = granted && !head_park && !head_null && beat_available;
   assign bypass_first = (beat == '0);

@@ -16,24 +16,26 @@ module wou_barrier (
   // lookup of each channel's head stream for the grant decision
   input  logic [7:0][5:0] look_stream,
   output logic [7:0]      look_exists,   // the stream has an entry
-  output logic [7:0]      look_open,     // its youngest entry can take a write in the next cycle
+  output logic [7:0]      look_link,     // its youngest entry is not released, so a new one can follow it
+  output logic [7:0]      look_open,     // and it can take a write in the next cycle
   output logic [7:0]      look_here,     // and it is on the looking channel
   output logic [7:0][4:0] look_entry,
   input  logic [7:0][5:0] look_behind_stream,   // the same for the entry behind each head
   output logic [7:0]      look_behind_exists,
+  output logic [7:0]      look_behind_link,
   output logic [7:0]      look_behind_open,
   output logic [7:0]      look_behind_here,
   output logic [7:0][4:0] look_behind_entry,
-  output logic            new_ready,
-  output logic [4:0]      new_entry,
+  output logic [1:0]      new_ready,     // two free entries offered, the second only with the first
+  output logic [1:0][4:0] new_entry,
 
-  // entry made by the grant of the previous cycle
-  input  logic            create_valid,
-  input  logic [4:0]      create_entry,
-  input  logic [5:0]      create_stream,
-  input  logic [2:0]      create_channel,
-  input  logic            create_chained,
-  input  logic [4:0]      create_prev,
+  // entries made by the grants of the previous cycle, one on each offer
+  input  logic [1:0]      create_valid,
+  input  logic [1:0][4:0] create_entry,
+  input  logic [1:0][5:0] create_stream,
+  input  logic [1:0][2:0] create_channel,
+  input  logic [1:0]      create_chained,
+  input  logic [1:0][4:0] create_prev,
 
   // first line of an entry's first write
   input  logic [7:0]      capture_valid,
@@ -55,9 +57,9 @@ module wou_barrier (
   output logic [7:0][5:0] released_stream,
   output logic [7:0]      released_single,   // the released line holds one beat
 
-  // arming reads the live set of the entry's stream
-  output logic [5:0]      arm_stream,
-  input  logic [7:0]      arm_live,
+  // arming reads the live set of each arming entry's stream, two entries a cycle
+  output logic [1:0][5:0] arm_stream,
+  input  logic [1:0][7:0] arm_live,
 
   output logic [7:0]      busy
 );
@@ -210,17 +212,17 @@ module wou_barrier (
   end
 
   // ARMING
-  // Stage one picks an entry that has waited ARM_AGE cycles as the oldest of its stream. Stage two loads
-  // its owe set from the live bits of that cycle, clears and raises of the cycle included.
+  // Stage one picks up to two entries that have waited ARM_AGE cycles as the oldest of their streams,
+  // the lowest and the highest. Stage two loads each owe set from the live bits of that cycle, clears
+  // and raises of the cycle included. Half rate on a channel whose writes all park makes about one entry
+  // per cycle, so a single arm per cycle would queue the entries.
   logic [ENTRIES-1:0] oldest;
   logic [ENTRIES-1:0] arm_candidate;
   logic [ENTRIES-1:0] arm_first;     // lowest candidate
-  logic               arm_pending;
-  logic [4:0]         arm_index;
-  logic               arm_pick_valid;
-  logic [4:0]         arm_pick;
-  logic [ENTRIES-1:0] arm_now;       // one-hot of arm_index while arm_pending
-  logic [5:0]         arm_pick_stream;
+  logic [ENTRIES-1:0] arm_last;      // highest candidate, when it is not the lowest
+  logic [ENTRIES-1:0] arm_now;       // entries armed in this cycle
+  logic [ENTRIES-1:0] arm_now_last;  // of them, the one on the second live set
+  logic [1:0][5:0]    arm_pick_stream;
 
   always_comb begin
     oldest = valid & ~has_prev & ~released;
@@ -228,29 +230,34 @@ module wou_barrier (
       arm_candidate[e] = oldest[e] && !armed[e] && (age[e] == ARM_AGE) && !arm_now[e];
     end
     arm_first = arm_candidate & (~arm_candidate + ENTRIES'(1));
-    arm_pick_valid = |arm_candidate;
-    arm_pick = '0;
+    arm_last = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (arm_candidate[e] && ((arm_candidate >> e) == ENTRIES'(1)) && !arm_first[e]) begin
+        arm_last[e] = 1'b1;
+      end
+    end
     arm_pick_stream = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (arm_first[e]) begin
-        arm_pick = arm_pick | 5'(e);
-        arm_pick_stream = arm_pick_stream | stream[e];
+        arm_pick_stream[0] = arm_pick_stream[0] | stream[e];
+      end
+      if (arm_last[e]) begin
+        arm_pick_stream[1] = arm_pick_stream[1] | stream[e];
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      arm_pending <= 1'b0;
       arm_now <= '0;
+      arm_now_last <= '0;
     end else begin
-      arm_pending <= arm_pick_valid;
-      arm_now <= arm_first;
+      arm_now <= arm_first | arm_last;
+      arm_now_last <= arm_last;
     end
   end
 
   always_ff @(posedge clk) begin
-    arm_index <= arm_pick;
     arm_stream <= arm_pick_stream;
   end
 
@@ -258,8 +265,7 @@ module wou_barrier (
   // The flag may be set for an entry that does not release: an owed channel counts as cleared when
   // any zero event for it is in the input registers or at the partition pins, whatever its stream,
   // and an entry that arms counts as owing nothing. The stream compare is left out to keep the lookup
-  // off the event match. It only keeps joins and chained entries away for a cycle, and it holds for
-  // every release.
+  // off the event match. It only keeps joins away for a cycle, and it holds for every release.
   logic [ENTRIES-1:0] may_next;
 
   always_comb begin
@@ -280,16 +286,25 @@ module wou_barrier (
   end
 
   // A new entry always takes the index offered in the cycle before, which is decoded from a register
-  // here, so only create_valid comes late.
+  // here, so only create_valid comes late. A predecessor that was released before the create, or is
+  // released in its cycle, is gone: the entry is the oldest of its stream and links to nothing.
   logic [ENTRIES-1:0] create_hit;
+  logic [ENTRIES-1:0] create_second;   // made on the second offer
   logic [ENTRIES-1:0] link_hit;
+  logic [1:0]         prev_live;
   logic [ENTRIES-1:0] prev_released;
-  logic [ENTRIES-1:0] offered_before;
+  logic [ENTRIES-1:0] offered_before [2];
 
   always_comb begin
-    create_hit = create_valid ? offered_before : '0;
+    create_second = create_valid[1] ? offered_before[1] : '0;
+    create_hit = (create_valid[0] ? offered_before[0] : '0) | create_second;
     link_hit = '0;
-    link_hit[create_prev] = create_valid && create_chained;
+    for (int p = 0; p < 2; p++) begin
+      prev_live[p] = create_chained[p] && valid[create_prev[p]] && !released[create_prev[p]];
+      if (create_valid[p] && prev_live[p]) begin
+        link_hit[create_prev[p]] = 1'b1;
+      end
+    end
     for (int e = 0; e < ENTRIES; e++) begin
       prev_released[e] = released[prev[e]];
     end
@@ -309,8 +324,7 @@ module wou_barrier (
         if (create_hit[e]) begin
           valid[e] <= 1'b1;
           released[e] <= 1'b0;
-          // A predecessor released in the grant's own cycle is gone, so the entry is the oldest.
-          has_prev[e] <= create_chained && !released[create_prev];
+          has_prev[e] <= create_second[e] ? prev_live[1] : prev_live[0];
           has_next[e] <= 1'b0;
           armed[e] <= 1'b0;
           full[e] <= 1'b0;
@@ -343,15 +357,15 @@ module wou_barrier (
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
       if (create_hit[e]) begin
-        stream[e] <= create_stream;
-        stream_copy[e] <= create_stream;
-        channel[e] <= create_channel;
-        prev[e] <= create_prev;
+        stream[e] <= create_stream[create_second[e]];
+        stream_copy[e] <= create_stream[create_second[e]];
+        channel[e] <= create_channel[create_second[e]];
+        prev[e] <= create_prev[create_second[e]];
         owe[e] <= '0;
         age[e] <= '0;
       end else begin
         if (arm_now[e]) begin
-          owe[e] <= arm_live;
+          owe[e] <= arm_live[arm_now_last[e]];
         end else begin
           owe[e] <= owe_left[e];
         end
@@ -368,48 +382,56 @@ module wou_barrier (
     end
   end
 
-  // FREE ENTRY FOR THE NEXT GRANT
-  // The index offered in a cycle is not offered again in the next one, because the grant that may
-  // take it is only known by its create a cycle later. Both picks are made, with and without that
-  // index, and create_valid selects one.
+  // FREE ENTRIES FOR THE NEXT GRANTS
+  // An index offered in a cycle is not offered in the next one, because the grant that may take it is
+  // only known by its create a cycle later. The two offers are the lowest and the highest free index.
   logic [ENTRIES-1:0] free_now;
-  logic [ENTRIES-1:0] free_kept;      // without the index offered before
-  logic [ENTRIES-1:0] offered;
-  logic [4:0]         free_pick;
-  logic [4:0]         kept_pick;
+  logic [ENTRIES-1:0] offered [2];
+  logic [4:0]         low_pick;
+  logic [4:0]         high_pick;
 
   always_comb begin
-    offered = '0;
-    offered[new_entry] = new_ready;
-    free_now = ~valid & ~offered;
-    free_kept = free_now & ~offered_before;
-    free_pick = '0;
-    kept_pick = '0;
+    for (int p = 0; p < 2; p++) begin
+      offered[p] = '0;
+      offered[p][new_entry[p]] = new_ready[p];
+    end
+    free_now = ~valid & ~create_hit & ~offered[0] & ~offered[1];
+    low_pick = '0;
+    high_pick = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (free_now[e]) begin
-        free_pick = 5'(e);
+        low_pick = 5'(e);
       end
-      if (free_kept[e]) begin
-        kept_pick = 5'(e);
+    end
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (free_now[e]) begin
+        high_pick = 5'(e);
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      new_ready <= 1'b0;
+      new_ready <= '0;
       new_entry <= '0;
-      offered_before <= '0;
+      offered_before[0] <= '0;
+      offered_before[1] <= '0;
     end else begin
-      new_ready <= create_valid ? |free_kept : |free_now;
-      new_entry <= create_valid ? kept_pick : free_pick;
-      offered_before <= offered;
+      new_ready[0] <= |free_now;
+      new_ready[1] <= (free_now & (free_now - ENTRIES'(1))) != '0;
+      new_entry[0] <= low_pick;
+      new_entry[1] <= high_pick;
+      offered_before[0] <= offered[0];
+      offered_before[1] <= offered[1];
     end
   end
 
   // LOOKUP
+  // The youngest entry of a stream that is not released is its tail. A tail that may release in this
+  // cycle or the next takes no join, but a new entry can still follow it.
   always_comb begin
     look_exists = '0;
+    look_link = '0;
     look_open = '0;
     look_here = '0;
     look_entry = '0;
@@ -417,11 +439,14 @@ module wou_barrier (
       for (int e = 0; e < ENTRIES; e++) begin
         logic hit;
         logic tail;
+        logic open;
         hit = valid[e] && (stream_copy[e] == look_stream[c]);
-        tail = hit && !released[e] && !has_next[e] && !may_release[e] && !may_next[e];
+        tail = hit && !released[e] && !has_next[e];
+        open = tail && !may_release[e] && !may_next[e];
         look_exists[c] = look_exists[c] | hit;
-        look_open[c] = look_open[c] | tail;
-        look_here[c] = look_here[c] | (tail && on_channel[e][c]);
+        look_link[c] = look_link[c] | tail;
+        look_open[c] = look_open[c] | open;
+        look_here[c] = look_here[c] | (open && on_channel[e][c]);
         look_entry[c] = look_entry[c] | (tail ? 5'(e) : 5'd0);
       end
     end
@@ -429,6 +454,7 @@ module wou_barrier (
 
   always_comb begin
     look_behind_exists = '0;
+    look_behind_link = '0;
     look_behind_open = '0;
     look_behind_here = '0;
     look_behind_entry = '0;
@@ -436,11 +462,14 @@ module wou_barrier (
       for (int e = 0; e < ENTRIES; e++) begin
         logic hit;
         logic tail;
+        logic open;
         hit = valid[e] && (stream_copy[e] == look_behind_stream[c]);
-        tail = hit && !released[e] && !has_next[e] && !may_release[e] && !may_next[e];
+        tail = hit && !released[e] && !has_next[e];
+        open = tail && !may_release[e] && !may_next[e];
         look_behind_exists[c] = look_behind_exists[c] | hit;
-        look_behind_open[c] = look_behind_open[c] | tail;
-        look_behind_here[c] = look_behind_here[c] | (tail && on_channel[e][c]);
+        look_behind_link[c] = look_behind_link[c] | tail;
+        look_behind_open[c] = look_behind_open[c] | open;
+        look_behind_here[c] = look_behind_here[c] | (open && on_channel[e][c]);
         look_behind_entry[c] = look_behind_entry[c] | (tail ? 5'(e) : 5'd0);
       end
     end
@@ -465,15 +494,34 @@ module wou_barrier (
       reset_seen <= 1'b1;
     end
     if (rst_n && reset_seen) begin
-      if (create_valid) begin
-        assert (!valid[create_entry]);
-        assert (offered_before == (ENTRIES'(1) << create_entry));
+      for (int p = 0; p < 2; p++) begin
+        if (create_valid[p]) begin
+          assert (!valid[create_entry[p]]);
+          assert (offered_before[p] == (ENTRIES'(1) << create_entry[p]));
+        end
       end
-      if (arm_pending) begin
-        assert (arm_now == (ENTRIES'(1) << arm_index));
-        assert (valid[arm_index] && oldest[arm_index] && !armed[arm_index]);
-      end else begin
-        assert (arm_now == '0);
+      if (create_valid == 2'b11) begin
+        assert (create_entry[0] != create_entry[1]);
+        assert (create_stream[0] != create_stream[1]);
+      end
+      if (new_ready[1]) begin
+        assert (new_ready[0] && (new_entry[0] != new_entry[1]));
+      end
+      for (int c = 0; c < CHANNELS; c++) begin
+        logic [ENTRIES-1:0] tails;
+        for (int e = 0; e < ENTRIES; e++) begin
+          tails[e] = valid[e] && (stream_copy[e] == look_stream[c]) && !released[e] && !has_next[e];
+        end
+        assert ((tails & (tails - ENTRIES'(1))) == '0);
+      end
+      assert ((arm_now_last & ~arm_now) == '0);
+      assert ((arm_now_last & (arm_now_last - ENTRIES'(1))) == '0);
+      assert (($countones(arm_now) <= 2) && ($countones(arm_now & ~arm_now_last) <= 1));
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (arm_now[e]) begin
+          assert (valid[e] && oldest[e] && !armed[e]);
+          assert (stream[e] == arm_stream[arm_now_last[e]]);
+        end
       end
       for (int e = 0; e < ENTRIES; e++) begin
         if (select[e]) begin

@@ -245,6 +245,9 @@ module wou_chan #(
   logic [HIDX-1:0] lines_header_q;
   logic [27:0]     lines_q;
   logic [2:0]      lines_count_q;
+  logic            arrive_valid;
+  logic [HIDX-1:0] arrive_header;
+  logic [2:0]      arrive_index;
   logic            strobe_valid;
   logic [HIDX-1:0] strobe_header;
   logic [2:0]      strobe_beat;
@@ -310,6 +313,10 @@ module wou_chan #(
     .lines_header_q    (lines_header_q),
     .lines_q           (lines_q),
     .lines_count_q     (lines_count_q),
+    .arrive_valid      (arrive_valid),
+    .arrive_header     (arrive_header),
+    .arrive_index      (arrive_index),
+    .arrive_line       (line),
     .strobe_valid      (strobe_valid),
     .strobe_header     (strobe_header),
     .strobe_beat       (strobe_beat),
@@ -399,6 +406,9 @@ module wou_chan #(
     .lines_header_q    (lines_header_q),
     .lines_q           (lines_q),
     .lines_count_q     (lines_count_q),
+    .arrive_valid      (arrive_valid),
+    .arrive_header     (arrive_header),
+    .arrive_index      (arrive_index),
     .strobe_valid      (strobe_valid),
     .strobe_header     (strobe_header),
     .strobe_beat       (strobe_beat),

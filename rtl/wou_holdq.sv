@@ -30,6 +30,9 @@ module wou_holdq #(
   output logic [HIDX-1:0] lines_header_q,
   output logic [27:0]     lines_q,
   output logic [2:0]      lines_count_q,
+  output logic            arrive_valid,    // line of this cycle, for the header and line index below
+  output logic [HIDX-1:0] arrive_header,
+  output logic [2:0]      arrive_index,
 
   // PARK BEATS
   input  logic            strobe_valid,
@@ -240,6 +243,9 @@ module wou_holdq #(
                                                : line_queue_needed[line_queue_head[2:0]];
   assign line_target_count = line_queue_empty ? 3'd0 : header_line_count[line_target];
   assign line_target_done = line_valid && (line_target_count + 1'b1 == line_target_needed);
+  assign arrive_valid = line_valid;
+  assign arrive_header = line_target;
+  assign arrive_index = line_target_count;
 
   always_comb begin
     line_hit = '0;

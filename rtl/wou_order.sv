@@ -26,32 +26,34 @@ module wou_order (
   // barrier table lookup of each head stream
   output logic [7:0][5:0] look_stream,
   input  logic [7:0]      look_exists,
+  input  logic [7:0]      look_link,
   input  logic [7:0]      look_open,
   input  logic [7:0]      look_here,
   input  logic [7:0][4:0] look_entry,
   output logic [7:0][5:0] look_behind_stream,   // the same for the entry behind each head
   input  logic [7:0]      look_behind_exists,
+  input  logic [7:0]      look_behind_link,
   input  logic [7:0]      look_behind_open,
   input  logic [7:0]      look_behind_here,
   input  logic [7:0][4:0] look_behind_entry,
-  input  logic            new_ready,
-  input  logic [4:0]      new_entry,
+  input  logic [1:0]      new_ready,
+  input  logic [1:0][4:0] new_entry,
 
-  // entry made by the grant of the previous cycle
-  output logic            create_valid,
-  output logic [4:0]      create_entry,
-  output logic [5:0]      create_stream,
-  output logic [2:0]      create_channel,
-  output logic            create_chained,
-  output logic [4:0]      create_prev,
+  // entries made by the grants of the previous cycle, one on each offer
+  output logic [1:0]      create_valid,
+  output logic [1:0][4:0] create_entry,
+  output logic [1:0][5:0] create_stream,
+  output logic [1:0][2:0] create_channel,
+  output logic [1:0]      create_chained,
+  output logic [1:0][4:0] create_prev,
 
   // releases decided in the previous cycle
   input  logic [7:0]      released_valid,
   input  logic [7:0][5:0] released_stream,
 
   // live set for an arming entry
-  input  logic [5:0]      arm_stream,
-  output logic [7:0]      arm_live,
+  input  logic [1:0][5:0] arm_stream,
+  output logic [1:0][7:0] arm_live,
 
   // free lists
   input  logic [7:0][7:0] lines_avail,
@@ -78,7 +80,6 @@ module wou_order (
   logic [CHANNELS-1:0][7:0] in_seq;
   logic [CHANNELS-1:0][2:0] in_beats;
   logic [CHANNELS-1:0]      in_null;
-  logic [CHANNELS-1:0]      hq_free_in;
   logic [CHANNELS-1:0]      zero_in_valid;    // copy of the events for the filter and the live bits
   logic [CHANNELS-1:0][5:0] zero_in_stream;
 
@@ -87,12 +88,10 @@ module wou_order (
       in_valid <= '0;
       event_valid <= '0;
       zero_in_valid <= '0;
-      hq_free_in <= '0;
     end else begin
       in_valid <= req_valid;
       event_valid <= zero_valid;
       zero_in_valid <= zero_valid;
-      hq_free_in <= hq_free;
     end
   end
 
@@ -287,7 +286,9 @@ module wou_order (
 
   // LAST GRANT OF EACH CHANNEL
   logic [CHANNELS-1:0]      advanced;        // granted at its stream's next_seq, not retired behind it
-  logic [CHANNELS-1:0]      last_new;        // made a new entry, gnt_barrier holds it
+  logic [CHANNELS-1:0]      last_new;        // made a new entry on the first offer, gnt_barrier holds it
+  logic [CHANNELS-1:0]      last_second;     // the same on the second offer
+  logic [CHANNELS-1:0]      last_made;       // either
   logic [CHANNELS-1:0]      last_bypass;
   logic [CHANNELS-1:0]      last_chained;
   logic [CHANNELS-1:0][4:0] last_prev;
@@ -302,6 +303,8 @@ module wou_order (
     taken_stream <= head_stream;
     taken_seq <= head_seq;
   end
+
+  assign last_made = last_new | last_second;
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -321,6 +324,7 @@ module wou_order (
   logic [CHANNELS-1:0][7:0] lookup_next;      // next_seq, less one where forwarded
   logic [CHANNELS-1:0]      lookup_synced;
   logic [CHANNELS-1:0]      lookup_exists;
+  logic [CHANNELS-1:0]      lookup_link;
   logic [CHANNELS-1:0]      lookup_open;
   logic [CHANNELS-1:0]      lookup_here;
   logic [CHANNELS-1:0][4:0] lookup_entry;
@@ -355,8 +359,8 @@ module wou_order (
         match[c][d] = advanced[d] && (taken_stream[d] == head_stream[c]);
         if (match[c][d]) begin
           forward_seq = forward_seq | taken_seq[d];
-          forward_new = forward_new | last_new[d];
-          forward_entry = forward_entry | (last_new[d] ? gnt_barrier[d] : 5'd0);
+          forward_new = forward_new | last_made[d];
+          forward_entry = forward_entry | (last_made[d] ? gnt_barrier[d] : 5'd0);
           raised[d] = last_bypass[d];
         end
       end
@@ -369,8 +373,9 @@ module wou_order (
       lookup_next[c] = (|match[c]) ? forward_seq : table_seq;
       lookup_synced[c] = (|match[c]) || table_synced;
       lookup_exists[c] = look_exists[c] || forward_new;
+      lookup_link[c] = look_link[c] || forward_new;
       lookup_open[c] = look_open[c] || forward_new;
-      lookup_here[c] = forward_new ? (match[c][c] && last_new[c]) : look_here[c];
+      lookup_here[c] = forward_new ? (match[c][c] && last_made[c]) : look_here[c];
       lookup_entry[c] = forward_new ? forward_entry : look_entry[c];
       lookup_other[c] = table_other || |(raised & ~(8'd1 << c));
     end
@@ -383,6 +388,7 @@ module wou_order (
 
   logic [CHANNELS-1:0]      behind_seq_ok;
   logic [CHANNELS-1:0]      behind_exists;
+  logic [CHANNELS-1:0]      behind_link;
   logic [CHANNELS-1:0]      behind_open;
   logic [CHANNELS-1:0]      behind_here;
   logic [CHANNELS-1:0][4:0] behind_entry;
@@ -417,8 +423,8 @@ module wou_order (
         match_behind[c][d] = advanced[d] && (taken_stream[d] == behind_stream[c]);
         if (match_behind[c][d]) begin
           forward_seq = forward_seq | taken_seq[d];
-          forward_new = forward_new | last_new[d];
-          forward_entry = forward_entry | (last_new[d] ? gnt_barrier[d] : 5'd0);
+          forward_new = forward_new | last_made[d];
+          forward_entry = forward_entry | (last_made[d] ? gnt_barrier[d] : 5'd0);
           raised[d] = last_bypass[d];
         end
       end
@@ -429,8 +435,9 @@ module wou_order (
         behind_seq_ok[c] = !table_synced || (table_seq == behind_seq[c]);
       end
       behind_exists[c] = look_behind_exists[c] || forward_new;
+      behind_link[c] = look_behind_link[c] || forward_new;
       behind_open[c] = look_behind_open[c] || forward_new;
-      behind_here[c] = forward_new ? (match_behind[c][c] && last_new[c]) : look_behind_here[c];
+      behind_here[c] = forward_new ? (match_behind[c][c] && last_made[c]) : look_behind_here[c];
       behind_entry[c] = forward_new ? forward_entry : look_behind_entry[c];
       behind_other[c] = table_other || |(raised & ~(8'd1 << c));
     end
@@ -443,12 +450,15 @@ module wou_order (
   logic [CHANNELS-1:0]      fact_valid;
   logic [CHANNELS-1:0]      fact_seq;
   logic [CHANNELS-1:0]      fact_exists;
+  logic [CHANNELS-1:0]      fact_link;
   logic [CHANNELS-1:0]      fact_open;
   logic [CHANNELS-1:0]      fact_here;
   logic [CHANNELS-1:0][4:0] fact_entry;
   logic [CHANNELS-1:0]      fact_other;
 
-  logic [CHANNELS-1:0]      new_win;
+  logic [CHANNELS-1:0]      new_win;         // takes the first offered entry
+  logic [CHANNELS-1:0]      new_second;      // takes the second
+  logic [CHANNELS-1:0]      new_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -465,16 +475,24 @@ module wou_order (
       if (grant[c] && !same[c]) begin
         fact_seq[c] <= behind_seq_ok[c];
         fact_exists[c] <= behind_exists[c];
+        fact_link[c] <= behind_link[c];
         fact_open[c] <= behind_open[c];
         fact_here[c] <= behind_here[c];
         fact_entry[c] <= behind_entry[c];
         fact_other[c] <= behind_other[c];
       end else begin
         fact_seq[c] <= grant[c] ? succ[c] : lookup_seq_ok[c];
-        fact_exists[c] <= lookup_exists[c] || new_win[c];
-        fact_open[c] <= lookup_open[c] || new_win[c];
-        fact_here[c] <= lookup_here[c] || new_win[c];
-        fact_entry[c] <= new_win[c] ? new_entry : lookup_entry[c];
+        fact_exists[c] <= lookup_exists[c] || new_any[c];
+        fact_link[c] <= lookup_link[c] || new_any[c];
+        fact_open[c] <= lookup_open[c] || new_any[c];
+        fact_here[c] <= lookup_here[c] || new_any[c];
+        if (new_win[c]) begin
+          fact_entry[c] <= new_entry[0];
+        end else if (new_second[c]) begin
+          fact_entry[c] <= new_entry[1];
+        end else begin
+          fact_entry[c] <= lookup_entry[c];
+        end
         fact_other[c] <= lookup_other[c];
       end
     end
@@ -574,18 +592,23 @@ module wou_order (
 
       open[c] = fact_open[c];
 
+      // A new entry follows the stream's tail unless the write joins it. Where every entry of the
+      // stream is released, the new entry follows none.
       bypass[c] = !fact_exists[c] && !fact_other[c];
       join_entry[c] = open[c] && fact_here[c];
-      chained[c] = open[c] && !fact_here[c];
-      fresh[c] = (!fact_exists[c] && fact_other[c]) || chained[c];
+      chained[c] = fact_link[c] && !join_entry[c];
+      fresh[c] = (!fact_exists[c] && fact_other[c]) || (fact_exists[c] && !join_entry[c]);
 
-      // The park of the previous cycle is not yet in the credits and the free list. It selects
-      // between two checks made on registers alone, because it arrives late.
+      // The park of the previous cycle is not yet in the credits and the free list, and a header freed
+      // in the partition's last cycle is only at its pin. Both select between checks made on registers
+      // alone, because they arrive late.
       for (int k = 1; k <= 8; k++) begin
         enough[k] = (lines_avail[c] >= 8'(k));
       end
-      park_ok_idle[c] = (hq_credit[c] >= CW'(1)) && |(need_hot[c] & enough[4:1]) && (line_records[c] < 3'd4);
-      park_ok_taken[c] = (hq_credit[c] >= CW'(2)) && |(pair_hot[c] & enough[8:2]) && (line_records[c] < 3'd3);
+      park_ok_idle[c] = (hq_free[c] || (hq_credit[c] >= CW'(1)))
+                        && |(need_hot[c] & enough[4:1]) && (line_records[c] < 3'd4);
+      park_ok_taken[c] = (hq_free[c] ? (hq_credit[c] >= CW'(1)) : (hq_credit[c] >= CW'(2)))
+                         && |(pair_hot[c] & enough[8:2]) && (line_records[c] < 3'd3);
       park_ok[c] = park_unseen[c] ? park_ok_taken[c] : park_ok_idle[c];
 
       // A null write whose seq is behind its stream is retired at once and leaves next_seq alone. After
@@ -604,17 +627,21 @@ module wou_order (
           duplicate[c] = 1'b1;
         end
       end
-      want_new[c] = candidate[c] && !duplicate[c] && !head_null[c] && fresh[c] && park_ok[c] && new_ready;
+      want_new[c] = candidate[c] && !duplicate[c] && !head_null[c] && fresh[c] && park_ok[c] && new_ready[0];
     end
 
-    // One new entry per cycle. The priority turns every cycle, so it never waits for the decision.
+    // Two new entries per cycle: the first offer goes to the first channel in this cycle's order, the
+    // second to the last. The order turns every cycle, so it never waits for the decision.
     for (int c = 0; c < CHANNELS; c++) begin
       new_win[c] = want_new[c] && ((want_new & ahead[c]) == '0);
+      new_second[c] = want_new[c] && new_ready[1] && ((want_new & ahead[c]) != '0)
+                      && ((want_new & ~ahead[c] & ~(CHANNELS'(1) << c)) == '0);
     end
+    new_any = new_win | new_second;
 
     for (int c = 0; c < CHANNELS; c++) begin
       grant[c] = candidate[c] && !duplicate[c]
-                 && (head_null[c] || bypass[c] || (join_entry[c] && park_ok[c]) || new_win[c]);
+                 && (head_null[c] || bypass[c] || (join_entry[c] && park_ok[c]) || new_any[c]);
     end
   end
 
@@ -638,6 +665,7 @@ module wou_order (
       park_unseen <= '0;
       crossed <= '0;
       last_new <= '0;
+      last_second <= '0;
       last_bypass <= '0;
       new_pointer <= '0;
     end else begin
@@ -646,6 +674,7 @@ module wou_order (
       park_unseen <= grant & ~head_null & ~bypass;
       crossed <= crossed_next;
       last_new <= new_win;
+      last_second <= new_second;
       last_bypass <= grant & ~head_null & bypass;
       new_pointer <= new_pointer + 3'd1;
     end
@@ -655,7 +684,7 @@ module wou_order (
     for (int c = 0; c < CHANNELS; c++) begin
       gnt_park[c] <= !head_null[c] && !bypass[c];
       gnt_first[c] <= !head_null[c] && !bypass[c] && fresh[c];
-      gnt_barrier[c] <= fresh[c] ? new_entry : fact_entry[c];
+      gnt_barrier[c] <= fresh[c] ? new_entry[new_second[c]] : fact_entry[c];
       last_chained[c] <= chained[c];
       last_prev[c] <= fact_entry[c];
       last_lines[c] <= head_need[c];
@@ -663,21 +692,23 @@ module wou_order (
     end
   end
 
-  // NEW ENTRY
+  // NEW ENTRIES
   always_comb begin
-    create_valid = |last_new;
+    create_valid = {|last_second, |last_new};
     create_entry = '0;
     create_stream = '0;
     create_channel = '0;
-    create_chained = 1'b0;
+    create_chained = '0;
     create_prev = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (last_new[c]) begin
-        create_entry = create_entry | gnt_barrier[c];
-        create_stream = create_stream | taken_stream[c];
-        create_channel = create_channel | 3'(c);
-        create_chained = create_chained | last_chained[c];
-        create_prev = create_prev | last_prev[c];
+      for (int p = 0; p < 2; p++) begin
+        if ((p == 0) ? last_new[c] : last_second[c]) begin
+          create_entry[p] = create_entry[p] | gnt_barrier[c];
+          create_stream[p] = create_stream[p] | taken_stream[c];
+          create_channel[p] = create_channel[p] | 3'(c);
+          create_chained[p] = create_chained[p] | last_chained[c];
+          create_prev[p] = create_prev[p] | last_prev[c];
+        end
       end
     end
   end
@@ -687,13 +718,15 @@ module wou_order (
     for (int c = 0; c < CHANNELS; c++) begin
       reserve_valid[c] = taken_park[c];
       reserve_lines[c] = last_lines[c];
-      reserve_first[c] = last_new[c];
+      reserve_first[c] = last_made[c];
       reserve_entry[c] = gnt_barrier[c];
       reserve_single[c] = last_single[c];
     end
   end
 
   // HOLD-QUEUE CREDITS
+  // A freed header counts from its cycle at the pin. The partition registers the free at the pin, and
+  // the loop from a grant to the credit that its header returns is part of every header's hold time.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int c = 0; c < CHANNELS; c++) begin
@@ -701,7 +734,7 @@ module wou_order (
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
-        hq_credit[c] <= hq_credit[c] - CW'(taken_park[c]) + CW'(hq_free_in[c]);
+        hq_credit[c] <= hq_credit[c] - CW'(taken_park[c]) + CW'(hq_free[c]);
       end
     end
   end
@@ -813,16 +846,19 @@ module wou_order (
   // The same clears and raises as the table update, compared with the arming stream alone
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      arm_live[c] = (live[arm_stream][c] && !(event_kept[c] && (zero_in_stream[c] == arm_stream)))
-                    || (taken_bypass[c] && (taken_stream[c] == arm_stream))
-                    || (released_valid[c] && (released_stream[c] == arm_stream));
+      for (int p = 0; p < 2; p++) begin
+        arm_live[p][c] = (live[arm_stream[p]][c] && !(event_kept[c] && (zero_in_stream[c] == arm_stream[p])))
+                         || (taken_bypass[c] && (taken_stream[c] == arm_stream[p]))
+                         || (released_valid[c] && (released_stream[c] == arm_stream[p]));
+      end
     end
   end
 
   // GATE CONTROL
+  // A free at the pin needs no term of its own: its header still holds a credit.
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      busy[c] = (count[c] != 0) || in_valid[c] || gnt_valid[c] || zero_in_valid[c] || hq_free_in[c]
+      busy[c] = (count[c] != 0) || in_valid[c] || gnt_valid[c] || zero_in_valid[c]
                 || (hq_credit[c] != CW'(HOLD_DEPTH));
     end
   end
@@ -877,9 +913,10 @@ module wou_order (
           assert (behind_high[c] == 8'd1 << behind_stream[c][5:3]);
           assert (behind_low[c] == 8'd1 << behind_stream[c][2:0]);
         end
-        if (hq_free_in[c]) begin
+        if (hq_free[c]) begin
           assert ((hq_credit[c] != CW'(HOLD_DEPTH)) || taken_park[c]);
         end
+        assert (hq_credit[c] <= CW'(HOLD_DEPTH));
         if (grant[c] && !fact_seq[c]) begin
           assert (head_null[c]);
         end
@@ -893,6 +930,11 @@ module wou_order (
         end
       end
       assert ((new_win & (new_win - 8'd1)) == '0);
+      assert ((new_second & (new_second - 8'd1)) == '0);
+      assert ((new_win & new_second) == '0);
+      if (new_second != '0) begin
+        assert (new_win != '0);
+      end
     end
   end
 `endif

@@ -358,11 +358,13 @@ module wou_top (
   logic [1:0][CHANNELS-1:0][5:0] event_stream;
   logic [CHANNELS-1:0][5:0]   look_stream;
   logic [CHANNELS-1:0]        look_exists;
+  logic [CHANNELS-1:0]        look_link;
   logic [CHANNELS-1:0]        look_open;
   logic [CHANNELS-1:0]        look_here;
   logic [CHANNELS-1:0][4:0]   look_entry;
   logic [CHANNELS-1:0][5:0]   look_behind_stream;
   logic [CHANNELS-1:0]        look_behind_exists;
+  logic [CHANNELS-1:0]        look_behind_link;
   logic [CHANNELS-1:0]        look_behind_open;
   logic [CHANNELS-1:0]        look_behind_here;
   logic [CHANNELS-1:0][4:0]   look_behind_entry;
@@ -389,16 +391,16 @@ module wou_top (
   logic [CHANNELS-1:0]        freelist_busy;
   logic [CHANNELS-1:0]        bankctl_busy;
   logic [CHANNELS-1:0]        gate_enable;
-  logic                       new_ready;
-  logic [4:0]                 new_entry;
-  logic                       create_valid;
-  logic [4:0]                 create_entry;
-  logic [5:0]                 create_stream;
-  logic [2:0]                 create_channel;
-  logic                       create_chained;
-  logic [4:0]                 create_prev;
-  logic [5:0]                 arm_stream;
-  logic [7:0]                 arm_live;
+  logic [1:0]                 new_ready;
+  logic [1:0][4:0]            new_entry;
+  logic [1:0]                 create_valid;
+  logic [1:0][4:0]            create_entry;
+  logic [1:0][5:0]            create_stream;
+  logic [1:0][2:0]            create_channel;
+  logic [1:0]                 create_chained;
+  logic [1:0][4:0]            create_prev;
+  logic [1:0][5:0]            arm_stream;
+  logic [1:0][7:0]            arm_live;
   logic [7:0]                 gate_ctrl;
   logic [11:0]                gate_idle;
   logic [7:0]                 gate_closed;
@@ -422,11 +424,13 @@ module wou_top (
     .event_stream    (event_stream),
     .look_stream     (look_stream),
     .look_exists     (look_exists),
+    .look_link       (look_link),
     .look_open       (look_open),
     .look_here       (look_here),
     .look_entry      (look_entry),
     .look_behind_stream (look_behind_stream),
     .look_behind_exists (look_behind_exists),
+    .look_behind_link   (look_behind_link),
     .look_behind_open   (look_behind_open),
     .look_behind_here   (look_behind_here),
     .look_behind_entry  (look_behind_entry),
@@ -463,11 +467,13 @@ module wou_top (
     .landing_free    (ord_dr_free),
     .look_stream     (look_stream),
     .look_exists     (look_exists),
+    .look_link       (look_link),
     .look_open       (look_open),
     .look_here       (look_here),
     .look_entry      (look_entry),
     .look_behind_stream (look_behind_stream),
     .look_behind_exists (look_behind_exists),
+    .look_behind_link   (look_behind_link),
     .look_behind_open   (look_behind_open),
     .look_behind_here   (look_behind_here),
     .look_behind_entry  (look_behind_entry),

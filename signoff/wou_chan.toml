@@ -69,6 +69,13 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
+name = "ord_hq_free"
+modes = ["func"]
+output_ns = [0.0, 0.926]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
 name = "ord*"
 modes = ["func"]
 input_ns = [0.0, 0.538]
