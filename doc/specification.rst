@@ -121,8 +121,11 @@ the top and the wire to the partition has a cycle of its own. The partition does
 stages add 780 nclk flops per channel, 6,240 in all (see Fabric port stages).
 
 The hold-queue depth ``HOLD_DEPTH`` of ``wou_chan`` is the sizing parameter. It is planned at 32
-headers, and 16 to 48 are accepted. The delivered unit has ``HOLD_DEPTH`` 16. Bandwidth does not depend
-on it, because a parked write needs a header only while it waits. It moves the partition's size more
+headers, and 16 to 48 are accepted. The delivered unit has ``HOLD_DEPTH`` 16. Bandwidth of writes that
+do not park does not depend on it, because a parked write needs a header only while it waits. A channel
+whose writes all park needs a header for each write from its park grant to its last beat at the port,
+so at 16 it holds half rate with up to four one-beat writes per release and not with eight (see
+Throughput). It moves the partition's size more
 than anything else (about 155 flops per header), and it is set from the count of the first synthesis,
 with the gated-flop share and the outline computed from the same netlist. A channel has 128 lines and a
 write takes at most four, so 32 headers of 256-byte writes just fill the lines. With fewer headers long
@@ -662,7 +665,8 @@ the level of the plan the mechanism is as follows.
   one per channel in a cycle.
 * A write bypasses when its stream has no barrier entry and no other channel is live for it. Otherwise it
   joins the stream's youngest entry on its own channel, or parks under a new entry chained behind the
-  youngest one. A park needs a hold-queue credit and free lines, and waits for them at the grant, so no
+  youngest one. A youngest entry that may release in this cycle or the next takes no join, so a write
+  of its stream parks under a new entry behind it. A park needs a hold-queue credit and free lines, and waits for them at the grant, so no
   admitted write waits for one that was not admitted and a resource stall cannot deadlock.
 * Each partition counts, per stream, the writes that were bypassed or released on it and are not yet
   acknowledged, and sends a zero event when a count returns to zero.
@@ -814,6 +818,20 @@ its rate. The pipelines in front of the port must keep up with one beat per cycl
   the cycle of ``ackvalid``, a tag is reused every L+5 cycles from first beat to first beat. With 64-byte
   writes a channel starts a write every 2 cycles, so 64 tags cover 128 cycles, and full rate holds for L
   of at most 123 mclk cycles (136.7 ns). Longer writes need fewer tags per beat.
+
+* A channel whose writes all park needs a hold-queue header for every write from its park grant to
+  its last beat at the port. At half rate and ``HOLD_DEPTH`` 16 that time, counted to the credit's
+  return at the top, must stay below 32 cycles on average. The top counts a freed header in the free's
+  cycle at the partition pin, and admission uses a line for its beat in the cycle it arrives from the
+  free list, so with four one-beat writes per release a header is held 29 cycles and the channel keeps
+  half rate. In a release of eight one-beat writes the first waits about 14 cycles for the others, and
+  the channel reaches 0.43 beats per cycle at 16 headers (0.50 at 48).
+* Where every second write of a stream goes to the parked channel, every write makes a barrier entry,
+  about one per cycle at half rate. The table therefore offers two new entries and arms two entries
+  per cycle. With six AWs at each port this traffic reaches 0.490 beats per cycle, below half rate: the
+  32 entries are nearly all in use (28.3 on average), because a source channel's entry waits about
+  19 cycles behind its stream's entry on the parked channel before it becomes the oldest. With 32 AWs
+  at each port it reaches 0.500.
 
 The workload run of the bench uses a controller model inside that latency and prints
 ``FIGURE throughput_gbps X``, the bytes delivered on the eight controller ports in a steady window
@@ -1256,6 +1274,10 @@ in the partition's own configuration. The fabric budgets were set again from the
      - read at the top straight from the pins, in the barrier table's release check and both lookups, so
        the partition keeps 150 ps, its register at the pin, and the top the rest: on the routed top the
        path from partition 7 took 290 ps of wire and 500 ps of table and lookup logic
+   * - ``ord_hq_free``
+     - 926 ps
+     - read at the top straight from the pins as a late select of the grant decision, so that a freed
+       header's credit is granted in the free's cycle; the same 150 ps as ``ord_zero_valid``
    * - ``ord_``, ``gate_`` (mclk), ``bank_line``, ``bank_wack``, ``bank_wnack``, drain requests, ``bank_rdata_valid``, ``bank_rdata_rel``
      - 538 ps
      - registered at both ends, so the period less its uncertainty is split half and half; the top needs
