@@ -115,13 +115,16 @@ For a normal request of stream s on channel c the top decides in this order:
 
 * If ``next_seq[s]`` is not ``seq``, the request waits (except directly after ``mrst_n``, below).
 * If s has no barrier entry and no channel other than c is live for s, the write bypasses.
-* If the youngest entry of s is on c and not yet released, the write joins it (``park`` = 1,
-  ``first`` = 0).
+* If the youngest entry of s is on c, not yet released and cannot release in this cycle or the next,
+  the write joins it (``park`` = 1, ``first`` = 0).
 * Otherwise the write parks under a new entry (``park`` = 1, ``first`` = 1), chained behind the youngest
-  entry of s.
+  entry of s that is not released. If every entry of s is released, the new entry follows none.
 
 A park, new or joined, also needs a hold-queue credit for c (``HOLD_DEPTH`` at reset) and
-``beats+2 >> 1`` free lines of c. Without them the grant waits. A new entry needs a free entry too.
+``beats+2 >> 1`` free lines of c. Without them the grant waits. A new entry needs a free entry too. The
+table offers two free entries per cycle, so at most two grants of a cycle make new entries: the first
+and the last channel that wants one, in a priority order that turns every cycle. A header freed in the
+partition counts at the top in the cycle its ``ord_hq_free`` is at the pin.
 
 After ``mrst_n`` each stream is unsynchronized; its first request is granted whatever its ``seq``, and
 ``next_seq`` is loaded from it. The fabric sends the stream's second write only after that one's B.
@@ -179,10 +182,11 @@ by that grant is never marked by it. If that channel's landing credit is free, t
 first write's first line, in the cycle after the decision and, unless that write has one beat, the next,
 and sets ``rel_read``; the data comes back with ``bank_rdata_rel`` = 1.
 
-An entry that may release in the next cycle takes no join or chain, and the grant waits a cycle. The
-top cannot tell that in time from the event streams, so it treats every owed channel with a zero event
-in its input register or at its pins as cleared, whatever the event's stream. A join or chain can
-therefore wait a cycle for an entry that does not release. The release itself is not delayed.
+An entry that may release in this cycle or the next takes no join, and a write that would join it parks
+under a new entry behind it. The top cannot tell that in time from the event streams, so it treats every
+owed channel with a zero event in its input register or at its pins as cleared, whatever the event's
+stream. A write can therefore make a new entry behind an entry that does not release. The release itself
+is not delayed. Up to two entries arm in a cycle, each with its own lookup of the live bits.
 
 Partition headers and drain
 ---------------------------

@@ -82,6 +82,7 @@ module wou_barrier (
   logic [ENTRIES-1:0] may_release;   // can release in this cycle
   logic [5:0]         stream  [ENTRIES];
   logic [5:0]         stream_copy [ENTRIES];   // for the lookups, so the release match keeps its load
+  logic [5:0]         stream_late [ENTRIES];   // for arming and the released stream, off the release match
   logic [2:0]         channel [ENTRIES];
   logic [4:0]         prev    [ENTRIES];
   logic [7:0]         owe     [ENTRIES];
@@ -204,7 +205,7 @@ module wou_barrier (
     for (int c = 0; c < CHANNELS; c++) begin
       for (int e = 0; e < ENTRIES; e++) begin
         if (released[e] && on_channel[e][c]) begin
-          released_stream[c] = released_stream[c] | stream[e];
+          released_stream[c] = released_stream[c] | stream_late[e];
           released_single[c] = released_single[c] | single[e];
         end
       end
@@ -239,10 +240,10 @@ module wou_barrier (
     arm_pick_stream = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (arm_first[e]) begin
-        arm_pick_stream[0] = arm_pick_stream[0] | stream[e];
+        arm_pick_stream[0] = arm_pick_stream[0] | stream_late[e];
       end
       if (arm_last[e]) begin
-        arm_pick_stream[1] = arm_pick_stream[1] | stream[e];
+        arm_pick_stream[1] = arm_pick_stream[1] | stream_late[e];
       end
     end
   end
@@ -359,6 +360,7 @@ module wou_barrier (
       if (create_hit[e]) begin
         stream[e] <= create_stream[create_second[e]];
         stream_copy[e] <= create_stream[create_second[e]];
+        stream_late[e] <= create_stream[create_second[e]];
         channel[e] <= create_channel[create_second[e]];
         prev[e] <= create_prev[create_second[e]];
         owe[e] <= '0;
@@ -476,10 +478,22 @@ module wou_barrier (
   end
 
   // GATE CONTROL
+  // Registered, because the gate controllers sit at the partitions' taps. A channel gets an entry only
+  // after a park grant, which the admission's busy already holds, so the cycle of delay opens no gap.
+  logic [CHANNELS-1:0] busy_next;
+
   always_comb begin
-    busy = ~credit | rel_valid | full_in_valid | landing_in;
+    busy_next = ~credit | rel_valid | full_in_valid | landing_in;
     for (int e = 0; e < ENTRIES; e++) begin
-      busy = busy | (valid[e] ? on_channel[e] : '0);
+      busy_next = busy_next | (valid[e] ? on_channel[e] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy <= '0;
+    end else begin
+      busy <= busy_next;
     end
   end
 
@@ -528,7 +542,7 @@ module wou_barrier (
           assert (may_release[e]);
         end
         if (valid[e]) begin
-          assert (stream_copy[e] == stream[e]);
+          assert ((stream_copy[e] == stream[e]) && (stream_late[e] == stream[e]));
         end
       end
     end

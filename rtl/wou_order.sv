@@ -551,6 +551,7 @@ module wou_order (
   logic [CHANNELS-1:0]      candidate;
   logic [CHANNELS-1:0]      duplicate;
   logic [CHANNELS-1:0]      want_new;
+  logic [CHANNELS-1:0]      want_any;        // the same before the duplicate check, for the order alone
   logic [CW-1:0]            hq_credit [CHANNELS];
   logic [2:0]               new_pointer;
   logic [CHANNELS-1:0]      ahead [CHANNELS];   // channels before c in this cycle's order
@@ -627,15 +628,18 @@ module wou_order (
           duplicate[c] = 1'b1;
         end
       end
-      want_new[c] = candidate[c] && !duplicate[c] && !head_null[c] && fresh[c] && park_ok[c] && new_ready[0];
+      want_any[c] = candidate[c] && !head_null[c] && fresh[c] && park_ok[c] && new_ready[0];
+      want_new[c] = want_any[c] && !duplicate[c];
     end
 
     // Two new entries per cycle: the first offer goes to the first channel in this cycle's order, the
-    // second to the last. The order turns every cycle, so it never waits for the decision.
+    // second to the last. The order turns every cycle, so it never waits for the decision. It is taken
+    // before the duplicate check, to keep that check off the path, so a duplicate can leave an offer
+    // unused for a cycle.
     for (int c = 0; c < CHANNELS; c++) begin
-      new_win[c] = want_new[c] && ((want_new & ahead[c]) == '0);
-      new_second[c] = want_new[c] && new_ready[1] && ((want_new & ahead[c]) != '0)
-                      && ((want_new & ~ahead[c] & ~(CHANNELS'(1) << c)) == '0);
+      new_win[c] = want_new[c] && ((want_any & ahead[c]) == '0);
+      new_second[c] = want_new[c] && new_ready[1] && ((want_any & ahead[c]) != '0)
+                      && ((want_any & ~ahead[c] & ~(CHANNELS'(1) << c)) == '0);
     end
     new_any = new_win | new_second;
 
@@ -932,9 +936,6 @@ module wou_order (
       assert ((new_win & (new_win - 8'd1)) == '0);
       assert ((new_second & (new_second - 8'd1)) == '0);
       assert ((new_win & new_second) == '0);
-      if (new_second != '0) begin
-        assert (new_win != '0);
-      end
     end
   end
 `endif
