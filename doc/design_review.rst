@@ -392,6 +392,48 @@ together.
 
 The fixes of R1 to R3 are in the design, the bench and the documents.
 
+The changes for half rate with one-beat writes that all park were reviewed the same way: two barrier
+entries offered and two armed per cycle, a new entry behind a stream's tail that may release, the
+hold-queue free counted at the top's pin, and a line used by admission in the cycle it arrives. The
+cases walked cycle by cycle were a tail released in the lookup's cycle, in the grant's and in the
+create's, the owe set of an entry whose predecessor released one or two cycles before its create, two
+creates and two arms in one cycle, the credit count across ``mrst_n``, and a line arriving for a head that
+is not the one waiting. No functional fault was shown. A scratch bench outside the repository ran 30
+random stress runs and 4 with ``mrst_n`` pulses in park-heavy traffic, with every assertion on; it is
+not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R4
+     - ``ord_hq_free`` now reaches the grant decision of all eight channels through ``park_ok``, the
+       offer order and ``grant``. A synthesis of the ordering logic alone, with the pin at 440 ps (its
+       150 ps in the partition and R10's 290 ps of wire for ``ord_zero_valid``), left that path 1.4 ps.
+     - medium
+     - none in the RTL: the partition registers the free at its pin, as it does ``ord_zero_valid``, and
+       the top's layout closes the path
+     - R11's global route: the worst path through an ``ord_hq_free`` pin has +31.1 ps; routed sign-off
+       slack
+   * - R5
+     - The allpark run's phase with six AWs at each port moves 0.490 beats per cycle on channel 7,
+       below half rate.
+     - medium
+     - none yet: the 32 barrier entries are nearly all in use; the miss stands in ``signoff/pending``
+       with its figure
+     - bench run allpark
+   * - R6
+     - The microarchitecture note still said that an entry that may release takes no join or chain, and
+       the specification's budget table gave ``ord_hq_free`` the 538 ps of the registered ``ord_`` ports.
+     - low
+     - both notes now say what the RTL and the constraints do
+     - reading
+
 Not yet reviewed
 ----------------
 

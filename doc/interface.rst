@@ -254,6 +254,9 @@ Latency and rate
   earlier.
 * Each channel moves one beat per mclk cycle in and out when its writes do not park, so the unit
   carries 8 x 32 B x 900 MHz = 230.4 GB/s. A channel whose writes all park runs at half that rate.
+  The delivered unit falls short of it with one-beat writes in two cases: where every second write of
+  each stream parks and the fabric keeps only six AWs at each port (0.490 beats per cycle), and where
+  eight writes share each release (0.43).
 
 APB registers
 -------------
