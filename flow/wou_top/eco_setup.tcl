@@ -226,6 +226,16 @@ foreach net $touched {
   }
 }
 global_route -end_incremental
+# A swap keeps the footprint, but the incremental session takes the detailed wires off the nets of every
+# cell whose master changed. On R11 nine swaps and no size left 15 nets without wires, so every signal
+# net without wires is routed again with the rest.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] ne "NULL"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend touched $net
+  }
+}
+set touched [lsort -unique $touched]
 puts "eco_setup: [llength $resized] cells sized up, [llength $touched] nets routed again"
 
 # ROUTES, FILL AND OUTPUTS
@@ -252,6 +262,16 @@ if {[llength $touched]} {
 }
 foreach obstruction $notch {
   odb::dbObstruction_destroy $obstruction
+}
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+if {$open} {
+  error "$open signal nets have no wires after the setup ECO"
 }
 if {[llength [set inside [notch_wires]]]} {
   error "[llength $inside] nets have wires in the notch, the first [lindex $inside 0]"
