@@ -427,6 +427,36 @@ standard-cell area of the level, macros and partitions aside.
      - 2,886 tracks
      - 0 (the router's own check); no verdict from the top run's DRC check, which stopped (out of memory)
      - synthesis 88,419 cells
+   * - the half-rate changes: line arrival in admission, ``ord_hq_free`` at its pin (P4)
+     - partition, 674d709 (run at d616452)
+     - GDS and the whole sign-off run: SIGNOFF FAIL on the allpark run's six-AW phase (bench open;
+       coverage, mutants and gate-level simulation stop on it); every other check passes
+     - +8.6 ps in sign-off (both clocks, both modes, SS and FF)
+     - 0
+     - +16.5 ps
+     - 0
+     - pass
+     - synthesis 60,014 cells
+   * - R10's flow on P4's views at the half-rate changes, first global route (R11a)
+     - top, 674d709
+     - global route
+     - -112.3 / -0.5 (114 endpoints; barrier busy to the gates, release select, grant)
+     - -2,321.5 / -0.5
+     - +25.6 ps (FF)
+     - 3,902 tracks
+     -
+     - synthesis 92,320 cells
+   * - the same with the barrier busy registered, a third entry-stream copy and the offer order before
+       the duplicate check (R11)
+     - top, d616452 (setup ECO fixed at 958be56)
+     - detailed route, the four ECOs, GDS and the whole sign-off run
+     - -3.2 / +12.5 on the global routes; +20.3 / +19.4 after the route stage; +10.1 / +18.8 after the
+       ECOs (flow's extraction)
+     - -7.8 / 0 on the global routes
+     - +26.4 ps after the ECOs (FF, flow's extraction)
+     - 2,421 tracks
+     - 0 (the router's own check, the notch's obstruction aside)
+     - synthesis 92,408 cells
 
 Records
 -------
@@ -475,3 +505,8 @@ Records
   cycle itself, the partition's resend and one-row release reads.
 * ``top_r10.rst``: the partition outputs that the top reads without a register first (P3), the top R10
   on their views, the hold buffers removed in the setup ECO, and both whole sign-off runs.
+* ``rtl_park_entries.rst``: half rate with one-beat writes that all park, from two barrier entries and
+  two arms per cycle, a new entry behind a releasing tail, the hold-queue credit at the pin and lines
+  used on arrival, and the six-AW case that still misses.
+* ``top_r11.rst``: the partition P4 and the top R11 at those changes, the top's timing fixes after its
+  first global route, the setup ECO's unrouted nets, and both whole sign-off runs.

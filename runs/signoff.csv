@@ -1,6 +1,4 @@
 name,figure,value
-wou_chan,bench_park_rate_one_beat,0.498
-wou_chan,bench_park_rate_two_beat,0.501
 wou_chan,bench_ready_edge_both_high,24
 wou_chan,bench_ready_edge_both_low,24
 wou_chan,bench_ready_edge_mrst_high,15
@@ -12,19 +10,19 @@ wou_chan,bench_ready_edge_nrst_low,24
 wou_chan,bench_release_cycles,8
 wou_chan,bench_throughput_gbps,230.42
 wou_chan,bench_throughput_one_beat_gbps,230.42
-wou_chan,cell_area_um2,10833
+wou_chan,cell_area_um2,11582.9
 wou_chan,core_area_um2,15696.2
 wou_chan,die_area_um2,16266.8
 wou_chan,excepted_endpoints,12938
 wou_chan,exceptions,10
-wou_chan,hold_slack_ns,0.015521
+wou_chan,hold_slack_ns,0.016485
 wou_chan,max_delays_ns,11.265
 wou_chan,period_ns,1.111
-wou_chan,power_mw,27.9911
-wou_chan,setup_slack_ns,0.002664
-wou_chan,synth_cells,60218
+wou_chan,power_mw,29.0706
+wou_chan,setup_slack_ns,0.008617
+wou_chan,synth_cells,60014
 wou_chan,timed_endpoints,62460
-wou_chan,wire_length_um,401100
+wou_chan,wire_length_um,414728
 wou_top,bench_ready_edge_both_high,24
 wou_top,bench_ready_edge_both_low,24
 wou_top,bench_ready_edge_mrst_high,15

@@ -1,0 +1,125 @@
+Partition P4 and top R11: the half-rate changes laid out
+========================================================
+
+P4 and R11 are the flows of P3 and R10, unchanged, on the RTL with the half-rate changes
+(``rtl_park_entries.rst``): the partition at commit 674d709 (line arrival in admission, ``ord_hq_free``
+registered at its pin with 150 ps from the mean arrival) and the top at d616452 (two barrier entries and
+two arms per cycle, the free counted at the pin, and the timing changes below).
+
+Top timing before layout
+------------------------
+
+The first global route of the top at 674d709 missed mclk setup by 112.3 ps on 114 endpoints, against
+R10's 25.3 ps on 2. Its worst groups, from the route's own timing::
+
+    -112.3  u_barrier.channel -> u_clkctl.gate_enable[6]      (1 endpoint)
+     -56.2  u_order.head_null[0] -> u_order.behind_seq         (16; grant and head registers, 60 in all)
+     -54.6  u_barrier.stream -> u_bankctl5.release_held        (6; release select, 29 in all)
+     -40.8  u_mrst_sync.stage1 -> u_freelist6.capture_barrier  (1)
+     -31.9  u_chan7/ord_zero_valid -> u_order.fact_here        (3)
+
+* The barrier table's busy, an OR over its entries, went without a register to the gate controllers at
+  the partitions' taps. It is registered now. A channel gets an entry only after a park grant, which the
+  admission's busy already holds, so the cycle of delay opens no gap.
+* The entry stream that feeds the release match drove 15 loads with a 167 ps slew, because both arm
+  picks and the released stream read it. They read a third copy now.
+* The offer order of the two new entries is taken before the duplicate check.
+
+At d616452 the global route missed by 3.2 ps on three controller inputs (``ddr4_wready`` to
+``ddr6_wready``), and every path through an ``ord_hq_free`` pin kept at least 31.1 ps.
+
+Partition P4
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P3
+     - P4
+   * - synthesis (cells)
+     - 60,218
+     - 60,014
+   * - setup / hold in sign-off (ps)
+     - +2.7 / +15.5
+     - +8.6 / +16.5
+   * - IR drop
+     - 0.20%
+     - 0.29%
+   * - power at the workload
+     - 28.0 mW
+     - 29.1 mW
+   * - utilization at the outline (layout check)
+     - 62.89%
+     - 62.70% (``signoff/pending``)
+   * - SLVT share of the routed cells
+     - 10.39%
+     - 9.97%
+
+The scan shift passes through the 8 chains of P4's final netlist (15,234 flops).
+
+The whole sign-off run of P4 (``--record``, started at d616452) ended with SIGNOFF FAIL. Every layout,
+timing, DRC, LVS, IR, power, equivalence and crossing check passed. The bench was open on the allpark
+run's six-AW phase (0.490 beats per cycle, ``signoff/pending``). Coverage, mutants and gate-level
+simulation failed on the same run: coverage and mutants stop when a run does not pass with no mutant
+on, so no mutant was drawn, and the netlists fail the same phase::
+
+    OPEN  bench        15 of 16 items passed
+    ERROR coverage     1 of 2 items passed
+    ERROR mutants      0 of 1 items passed
+    FAIL  gatesim      22 of 24 items passed
+            fail synth/test=allpark: fails from seed1, seed2, seed3, ones: ... 0.490 beats per mclk cycle
+    SIGNOFF FAIL wou_chan (not signed off): 23 passed; failed: coverage, mutants, gatesim; open: bench
+
+Their pending rows were added after the run had read the list, so the three show as failed, not open.
+
+Top R11
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - mclk WNS (ps)
+     - nclk WNS (ps)
+     - hold at FF (ps)
+   * - global route (2,421 tracks of overflow)
+     - -3.2 (3 endpoints)
+     - +12.5
+     - +46.0
+   * - detailed route (no violations)
+     - +20.3
+     - +19.4
+     - +15.3
+   * - trunk and slew ECOs
+     - +20.8
+     - +18.8
+     - +14.8
+   * - hold ECO on the sign-off command's parasitics (647 delay cells)
+     - +1.2 (worst of both clocks)
+     - see mclk
+     - +27.3
+   * - setup ECO (no hold buffer removed, 9 SLVT swaps, no size)
+     - +10.1
+     - +18.8
+     - +26.4
+
+Figures are on the flow's extraction with 5% derates. After the trunk ECO the partition clock ports
+lie within 19.0 ps of one another at SS and 8.8 ps at FF, and the flat mclk skew without the
+partitions' own is 43.2 ps, with an insertion of at most 551.0 ps.
+
+The first setup ECO pass left 15 signal nets without wires. Its nine swaps change the cells' masters,
+the incremental session then takes the detailed wires off their nets, and with no size the stage did
+not route. The stage now routes every signal net without wires, and fails if one is left. On the first
+pass's database that check stopped with "15 signal nets have no wires after the setup ECO". A second
+pass of the fixed stage on that database routed the 15 nets and swapped nothing more; the hand-off layout
+is its output. A clean ``make`` runs the stage once.
+
+The router reports 6,084 violations at the end of each ECO's routing, all of them pins of the fabric
+ports against the notch's obstruction, which exists only while the router works; the route stage and
+every routing round before that count had none.
+
+On the hand-off layout the own checks pass: the floorplan check (outline, partitions with channels of
+at most 11.826 um, pin sides, banks, signals on M2 to M7), the scan shift through the top's 16 chains
+(15,086 flops), SLVT at 15.88% of cells, and the gated-flop share of 89.46% on P4's and R11's final
+netlists.
