@@ -123,3 +123,42 @@ On the hand-off layout the own checks pass: the floorplan check (outline, partit
 at most 11.826 um, pin sides, banks, signals on M2 to M7), the scan shift through the top's 16 chains
 (15,086 flops), SLVT at 15.88% of cells, and the gated-flop share of 89.46% on P4's and R11's final
 netlists.
+
+Whole sign-off run of R11
+-------------------------
+
+The whole run (``--record``) started at commit 8b63327 on the hand-off layout. It printed::
+
+    OPEN  size         1 of 2 items passed        (92,408 cells against 76,500)
+    PASS  design, structure, equiv, grid, placement, rtl, crossings, macros, parasitics, corners, power
+    OPEN  bench        16 of 17 items passed      (allpark, six AWs per port: 0.490)
+    OPEN  coverage     1 of 2 items passed        (stops at the allpark run)
+    OPEN  mutants      0 of 1 items passed        (does not start while the allpark run fails)
+    OPEN  gatesim      22 of 24 items passed      (allpark on both netlists)
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 11 pins over; worst slew_eco605712/A 0.4333 ns (at most 0.32),
+                 corner_rep417156/A 0.3636 ns (at most 0.32)
+    PASS  slack        48 of 48 items passed      (setup +6.5 ps at SS, hold +19.0 ps at FF)
+
+Its DRC check then worked through the GDS in 922 windows at about two a minute on four jobs, which would
+have taken more than seven hours, so we stopped the run after 62 minutes, with 52 windows done and none
+failing so far; it wrote no record. The checks that it had not reached (routing, IR, LVS, clocks, SDC,
+constraints and exceptions) were run on their own afterwards (below).
+
+The 11 pins lie on four nets:
+
+* ``_17241_``, the wire of a buffer that the slew ECO put in (``slew_eco605713``, BUFx12f), 433 ps;
+* ``corner_net417141``, a hop of the inner-corner repeater chain whose BUFx16f driver is kept from
+  change, 364 ps;
+* the ``test_mode`` tree's net at fabric stage 4 (BUFx8, nine loads), 349 ps;
+* a NAND2x1 driving seven loads, 343 to 345 ps.
+
+The slew ECO judges the limits on the flow's extraction, which left all four under 320 ps. A trial of
+the ECO on the sign-off command's SS parasitics found only two of the nets over the limit and stopped on
+the corner repeater, which it may not buffer behind; it was not kept. The nets stand in
+``signoff/pending``.
+
+The flat check with P4's netlist fails in the slow func session on the controller inputs of every
+channel (``ddr4_wready`` into ``u_chan4``'s drain buffer at -23.0 ps, 29 endpoints), while the top's own
+timing by the partition's views meets them. The other three sessions pass (hold +9.6 ps at FF, mclk
+insertion 561.3 ps and skew 53.5 ps at SS).
