@@ -143,7 +143,9 @@ The whole run (``--record``) started at commit 8b63327 on the hand-off layout. I
 Its DRC check then worked through the GDS in 922 windows at about two a minute on four jobs, which would
 have taken more than seven hours, so we stopped the run after 62 minutes, with 52 windows done and none
 failing so far; it wrote no record. The checks that it had not reached (routing, IR, LVS, clocks, SDC,
-constraints and exceptions) were run on their own afterwards (below).
+constraints and exceptions) were started on their own (``--only``); that run was stopped after 103 minutes,
+in its tiled routing check and its timing audit, without a verdict. None of these checks has a verdict on
+R11.
 
 The 11 pins lie on four nets:
 
