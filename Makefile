@@ -93,7 +93,7 @@ signoff:
 	$(MAKE) scan-shift NETLIST=$(CHAN_RESULTS)/6_final.v || status=1; \
 	$(MAKE) slvt DEF=$(CHAN_RESULTS)/6_final.def || status=1; \
 	$(MAKE) top-place top-cts top-grt top-route top-final TOP_ROUTE_OVERFLOW=1 || status=1; \
-	$(MAKE) top-eco-trunk top-eco-slew top-eco-hold top-eco-setup top-eco-gds || status=1; \
+	$(MAKE) top-eco-trunk top-eco-slew top-eco-hold top-eco-setup top-eco-slew-final top-eco-gds || status=1; \
 	$(MAKE) scan-shift-top NETLIST=$(TOP_HANDOFF)/6_final.v gated-share-final || status=1; \
 	$(MAKE) check-top-layout TOP_CHECK_DEF=$(TOP_HANDOFF)/6_final.def TOP_CHECK_LOG=$(TOP_BUILD)/check_handoff.log || status=1; \
 	$(MAKE) top-image TOP_RESULTS=$(TOP_HANDOFF) || status=1; \

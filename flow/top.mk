@@ -263,6 +263,37 @@ top-eco-setup: $(TOP_HANDOFF)/6_final.odb
 	grep -A2 "^eco_setup:" $(TOP_HANDOFF_REPORTS)/eco_setup.log
 	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
 
+# Slews on the sign-off command's own extraction of the hand-off layout, which reads higher than the flow's
+# on nets of several loads: its electrical check lists the pins over the limit, and the slew ECO mends their
+# nets, wires over SLEW_FINAL_WIRE_UM by buffers along them. TOP_ECO_SLEW_REPORTS, given on the command line,
+# names slew reports of an earlier check of the same layout in place of a new one.
+TOP_ECO_SLEW_CHECK = $(TOP_DIR)/build/signoff/eco_slew_electrical
+TOP_ECO_SLEW_REPORTS ?=
+.PHONY: top-eco-slew-final
+top-eco-slew-final: $(TOP_HANDOFF)/6_final.odb
+	if [ -z "$(TOP_ECO_SLEW_REPORTS)" ]; then \
+	  cd $(TOP_DIR) && signoff run signoff/wou_top.toml -j 8 --only electrical --out build/signoff/eco_slew_electrical \
+	    > $(TOP_HANDOFF_REPORTS)/eco_slew_electrical.log 2>&1; \
+	  tail -3 $(TOP_HANDOFF_REPORTS)/eco_slew_electrical.log; \
+	fi
+	reports="$(or $(TOP_ECO_SLEW_REPORTS),$$(ls $(TOP_ECO_SLEW_CHECK)/timing/*/*/max_slew.rpt))"; \
+	  for report in $(TOP_ECO_SLEW_CHECK)/timing/func/SS/max_slew.rpt $$reports; do \
+	    test -s $$report || { echo "no slew report $$report"; exit 1; }; \
+	  done; \
+	  cd $(TOP_BUILD) && WOU_TOP_DIR=$(TOP_DIR)/flow/wou_top DB=$< STREET_UM=$(STREET_UM) \
+	  SDC=$(TOP_DIR)/constraints/wou_top.sdc LIB_FILES="$(TOP_LIB_FILES) $(wildcard $(CHAN_LIB))" \
+	  SLEW_REPORTS="$$reports" \
+	  SLEW_BUFFER=$(shell sed -n 's/^export SLEW_BUFFER = //p' $(TOP_CONFIG)) \
+	  SLEW_WIRE_BUFFER=$(shell sed -n 's/^export SLEW_WIRE_BUFFER = //p' $(TOP_CONFIG)) \
+	  SLEW_WIRE_UM=$(shell sed -n 's/^export SLEW_FINAL_WIRE_UM = //p' $(TOP_CONFIG)) \
+	  RCX_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules ECO_DRC=$(TOP_HANDOFF_REPORTS)/6_eco_slew_final_drc.rpt \
+	  ECO_DB=$(TOP_HANDOFF)/6_final.odb ECO_DEF=$(TOP_HANDOFF)/6_final.def ECO_NETLIST=$(TOP_HANDOFF)/6_final.v \
+	  ECO_SPEF=$(TOP_HANDOFF)/6_final.spef \
+	  $(TOP_PNR) -threads $(TOP_THREADS) -exit $(TOP_DIR)/flow/wou_top/eco_slew.tcl > $(TOP_HANDOFF_REPORTS)/eco_slew_final.log 2>&1 \
+	  || { tail -20 $(TOP_HANDOFF_REPORTS)/eco_slew_final.log; exit 1; }
+	grep "^eco_slew:" $(TOP_HANDOFF_REPORTS)/eco_slew_final.log
+	$(MAKE) --no-print-directory top-eco-report TOP_RESULTS=$(TOP_HANDOFF) TOP_REPORTS=$(TOP_HANDOFF_REPORTS)
+
 top-eco-gds: $(TOP_HANDOFF)/6_final.def
 	$(TOP_LATE) FLOW_VARIANT=eco do-gds
 

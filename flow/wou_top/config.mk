@@ -157,6 +157,9 @@ export SLEW_WIRE_BUFFER = BUFx12f_ASAP7_75t_L
 # Nets whose farthest load lies beyond this get buffers on their wire instead of a larger driver: R8's
 # routes left BUFx12f and BUFx16f drivers at 390 to 607 ps over 240 to 430 um
 export SLEW_WIRE_UM = 200
+# On the sign-off command's slews, shorter wires get buffers too: R11 left a BUFx8 at 349 ps over 78 um
+# to eight loads, and BUFx12f and BUFx16f at 364 to 433 ps over 163 to 185 um
+export SLEW_FINAL_WIRE_UM = 60
 # Hold aimed at on the sign-off command's own parasitics (eco_hold.tcl)
 export ECO_HOLD_MARGIN = 2
 # Threshold swaps after the hold ECO aim at this setup slack on the flow's extraction, and keep this hold

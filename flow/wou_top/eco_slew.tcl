@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 proc stronger {master} {
   set sizes {
     BUFx2 BUFx6f BUFx3 BUFx6f BUFx4 BUFx6f BUFx4f BUFx6f BUFx5 BUFx6f BUFx6f BUFx12f BUFx8 BUFx12f
-    BUFx12f BUFx16f INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 SDFHx1 SDFHx3 SDFHx2 SDFHx4
+    BUFx12f BUFx16f INVx1 INVx3 INVx2 INVx4 INVx3 INVx5 SDFHx1 SDFHx3 SDFHx2 SDFHx4 NAND2x1 NAND2x2
   }
   if {![regexp {^([A-Za-z0-9]+?)_(ASAP7_75t_\w+)$} $master -> base suffix] || ![dict exists $sizes $base]} {
     return ""
@@ -34,13 +34,35 @@ proc stronger {master} {
   return $name
 }
 
-with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+# The pins come from this extraction, or from slew reports of the sign-off command's timing check where
+# SLEW_REPORTS names them: on nets of several loads it reads up to 64 ps more than this session does
+# from the same SPEF (R11: 349 against 285 ps on a test-mode net of eight loads)
+set texts {}
+if {[info exists ::env(SLEW_REPORTS)] && [string trim $::env(SLEW_REPORTS)] ne ""} {
+  foreach report $::env(SLEW_REPORTS) {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp -line {^max slew$} $text]} {
+      error "$report is no slew report"
+    }
+    lappend texts $text
+  }
+} else {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  lappend texts $text
+}
 set nets {}
-foreach line [split $text "\n"] {
-  if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
-    set net [[$block findITerm $name] getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set nets [$net getName] $net
+foreach text $texts {
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+ \(VIOLATED\)} $line -> name]} {
+      if {[set iterm [$block findITerm $name]] eq "NULL"} {
+        error "no pin $name in the database"
+      }
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        dict set nets [$net getName] $net
+      }
     }
   }
 }
@@ -151,7 +173,9 @@ dict for {name net} $nets {
     # Long wires get buffers, since a larger driver does not shorten them. A held net stays held in
     # both its parts (a fabric chain's hop of 240 um to a partition pin).
     set held [$net isDoNotTouch]
+    set held_driver [$inst isDoNotTouch]
     $net setDoNotTouch false
+    $inst setDoNotTouch false
     set held_loads {}
     foreach iterm [$net getITerms] {
       if {[[$iterm getInst] isDoNotTouch]} {
@@ -165,14 +189,17 @@ dict for {name net} $nets {
         -buffer_name slew_eco -net_name slew_eco_net]
       set added [$block findInst [get_full_name $buffer]]
       add_changed $added
-      if {$held} {
+      if {$held || $held_driver} {
         $added setDoNotTouch true
+      }
+      if {$held} {
         [[$added findITerm Y] getNet] setDoNotTouch true
       }
     }
     $net setDoNotTouch $held
-    foreach inst $held_loads {
-      $inst setDoNotTouch true
+    $inst setDoNotTouch $held_driver
+    foreach load $held_loads {
+      $load setDoNotTouch true
     }
   } elseif {[set master [stronger [[$inst getMaster] getName]]] ne ""} {
     set held [$inst isDoNotTouch]
@@ -227,6 +254,16 @@ if {[llength $marked]} {
 puts "eco_slew: [llength $marked] nets of markers between nets routed again, [llength [marker_nets $::env(ECO_DRC)]] left"
 foreach obstruction $notch {
   odb::dbObstruction_destroy $obstruction
+}
+set open 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr open
+  }
+}
+if {$open} {
+  error "$open signal nets have no wires after the slew ECO"
 }
 if {[llength [set inside [notch_wires]]]} {
   error "[llength $inside] nets have wires in the notch, the first [lindex $inside 0]"
