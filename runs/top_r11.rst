@@ -164,3 +164,86 @@ The flat check with P4's netlist fails in the slow func session on the controlle
 channel (``ddr4_wready`` into ``u_chan4``'s drain buffer at -23.0 ps, 29 endpoints), while the top's own
 timing by the partition's views meets them. The other three sessions pass (hold +9.6 ps at FF, mclk
 insertion 561.3 ps and skew 53.5 ps at SS).
+
+Slew ECO on the sign-off command's slews
+----------------------------------------
+
+The flow's slew ECO judges on the flow's own extraction. Read by the router's timer from the sign-off
+command's SS parasitics of the same layout, the four nets came out lower than the sign-off command gives
+them, most on nets of several loads::
+
+    pin                              sign-off check   router's timer, same SPEF
+    slew_eco605712/A                 433 ps           409 ps
+    corner_rep417156/A               364 ps           364 ps
+    u_fabric4.u_nrst_sync._07_/A1    349 ps           285 ps   (test_mode net, eight loads)
+    load_slew425284/A                344 ps           288 ps   (NAND2x1, six loads)
+
+A margin on the router's reading would have taken about 50 hops of the inner-corner chains between 275
+and 310 ps, which the sign-off check passes. The new last ECO stage (``make top-eco-slew-final``, after
+the setup ECO) therefore takes its pins from the slew reports of the sign-off command's electrical
+check on the hand-off layout, and mends their nets with the slew ECO's edits. Wires over 60 um now get
+buffers along them (``SLEW_FINAL_WIRE_UM``), a kept driver stays kept with its new buffer, and a
+NAND2x1 becomes a NAND2x2. On R11 it used the reports of the whole run above and changed six cells
+(two buffers midway to the slew ECO buffer's two loads, one in the middle of the corner hop, two on the test_mode
+net, each driving half of its loads, and the NAND2x1 sized up), routing ten nets again. No signal net
+was left without wires (the stage now checks this, as the setup ECO does). Setup and hold on the flow's
+extraction stayed at +10.1 and +26.2 ps. The layout after this stage is the hand-off layout R11s.
+
+Whole sign-off runs of R11s and P4
+----------------------------------
+
+The top's whole run (``-j 8 --record``) started at commit 3527444 on R11s. It printed::
+
+    OPEN  size         1 of 2 items passed        (92,408 cells against 76,500)
+    OPEN  bench        16 of 17 items passed      (allpark, six AWs per port: 0.490)
+    OPEN  coverage, mutants, gatesim              (stop on the allpark run)
+    PASS  lock, design, structure, equiv, placement, crossings, rtl, grid, parasitics, corners,
+          power, macros, exceptions, clocks, constrained, sdc
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        48 of 48 items passed      (setup +6.5 ps at SS, hold +19.0 ps at FF)
+    PASS  drc          3 of 3 items passed, 9241 s   (922 windows at eight jobs)
+    PASS  ir           2 of 2 items passed, 12171 s  (VDD 1.96%, VSS 1.86% against the top's 2.2%)
+
+The last slew ECO therefore closed the electrical check, and DRC and IR now have a verdict on the top.
+The routing check worked through the die in strips and found markers in each of its first five::
+
+    38  Lef58EolKeepOut      7  Metal Spacing      6  Min Width
+     6  Lef58SpacingEndOfLine                     2  Corner Spacing
+
+The same class of marker is in the route stage's own layout, before any ECO: the open router's checker
+(``drt::check_drc``) on the route stage's DEF finds six in the westmost strip (five short pieces of M5
+and M6 under the minimum width, one corner spacing on M2), and the same six on the hand-off DEF, while
+the router's own check counts none in that strip. So the router leaves them and does not see them.
+R8's routing check had passed (``runs/top_r8.rst``).
+
+After about 3 hours 40 minutes, in its routing and LVS checks, the kernel ended the run's main process when
+memory ran out (40 GB resident), with the partition's whole run and a 9 GB session of the open
+router's checker beside it. The partition's whole run (``-j 2``, started at the same commit) was ended
+with it, in its gate-level simulation, after every other check had printed PASS or OPEN (bench, coverage
+and mutants on the allpark run); equivalence, slack, electrical, DRC, LVS, IR (0.29%) and routing
+passed. Neither run wrote a record, so both levels keep the records of R11 and P4 in
+``runs/signoff.csv``.
+
+Controller inputs in the flat check
+-----------------------------------
+
+The worst path of the flat check's slow func session, from a report of the same session on R11 and P4
+(``report_checks`` from the ``ddr*`` ports), runs from ``ddr4_wready`` through the top's input buffer
+and five hold buffers to the partition pin, and then through the partition's acknowledgment and drain
+logic to its outstanding-write counter::
+
+    440.0  ddr4_wready (in)
+    460.4  input3003/Y (BUFx2)
+    477.6  hold493942/Y ... 572.6 hold605735/Y   (five hold buffers, 112 ps)
+    596.2  u_chan4/buf6070/Y
+    1009.4 u_chan4/u_ddrport.outstanding[6]$_SDFF_PP0_/D
+
+The hold buffers come from the top's hold repair. The controller inputs have a minimum delay of 0 from
+the top's mean clock arrival, while the partition's flops behind those pins are clocked later, so the
+partition's view asks the top for hold delay on every ``ddr_wready`` net. The partition's own
+constraints count the same minimum delay from the partition's own mean arrival, so its repair pads its
+short paths for little more than the hold time. Padding the pin net at the top delays the long paths inside the partition as well, by
+about 130 ps, which the partition's input budget of 440 ps plus 80 um of wire does not allow for. The
+fix is for the partition to carry the hold requirement of these inputs in its own constraints, so that
+its repair pads only its short paths, and the top's hold buffers on these nets go. It needs the
+partition and the top laid out again and is not done at R11s; the miss stands in ``signoff/pending``.
