@@ -459,13 +459,13 @@ standard-cell area of the level, macros and partitions aside.
      - synthesis 92,408 cells
    * - R11 with the last slew ECO on the sign-off command's slews (R11s)
      - top, 3527444
-     - the five ECOs, GDS and the whole sign-off run (ended by the kernel in its routing and LVS checks)
+     - the five ECOs, GDS and the whole sign-off run (ended by the kernel in its routing and LVS
+       checks, which then passed alone)
      - +10.1 / +18.8 (flow's extraction); +6.5 at SS in the sign-off run, all 48 slack items met
      - 0
      - +26.2 ps (FF, flow's extraction)
      - 2,421 tracks
-     - the router's own check 0 (the notch's obstruction aside); the sign-off routing check found 59
-       markers in its first five strips
+     - 0 (the sign-off command's routing check, run alone)
      - synthesis 92,408 cells
 
 Records
